@@ -1,0 +1,302 @@
+=========================
+Dupnitsa-SSU interface
+=========================
+
+This is what the unit shows at its ports and registers, complete enough to
+verify from. Operation is described in *Dupnitsa-SSU strand steering unit*.
+All ``core_clk`` ports are sampled and driven on the rising edge. C stands for
+``CHAINS_PER_CLUSTER`` and Q for its queue index width.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 10 ns, asynchronous to ``core_clk``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 80 ns
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low, at least 80 ns
+   * - ``rn_valid``
+     - in
+     - 1
+     - core
+     - a group is offered on ``rn_uop``
+   * - ``rn_ready``
+     - out
+     - 1
+     - core
+     - the unit can accept a group; a register output
+   * - ``rn_uop``
+     - in
+     - 320
+     - core
+     - eight micro-ops, slot ``s`` at ``40*s``
+   * - ``pt_in``
+     - in
+     - 768
+     - core
+     - pass-through bus
+   * - ``pt_out``
+     - out
+     - 768
+     - core
+     - ``pt_in`` delayed by exactly one cycle
+   * - ``cl_uop_valid``
+     - out
+     - 16
+     - core
+     - lane ``4*k + i`` is cluster ``k``'s i-th micro-op this cycle
+   * - ``cl_uop``
+     - out
+     - 16 x (40 + Q)
+     - core
+     - lane ``n`` at ``(40 + Q) * n``: micro-op (40), queue index (Q)
+   * - ``cl_copy_valid``
+     - out
+     - 8
+     - core
+     - lane ``2*k + i`` is cluster ``k``'s i-th copy this cycle
+   * - ``cl_copy``
+     - out
+     - 8 x 11
+     - core
+     - copy records, lane ``n`` at ``11 * n``
+   * - ``cl_uop_credit``
+     - in
+     - 4 x 3
+     - core
+     - micro-op entries freed this cycle, cluster ``k`` at ``3*k``
+   * - ``cl_copy_credit``
+     - in
+     - 4 x 2
+     - core
+     - copy entries freed this cycle, cluster ``k`` at ``2*k``
+   * - ``cl_empty``
+     - in
+     - 4 x C
+     - core
+     - bit ``C*k + q``: queue ``q`` of cluster ``k`` holds nothing
+   * - ``rob_recover_valid``
+     - in
+     - 1
+     - core
+     - recovery request, one cycle
+   * - ``rob_recover_tag``
+     - in
+     - 6
+     - core
+     - checkpoint tag of the branch
+   * - ``rob_recover_slot``
+     - in
+     - 3
+     - core
+     - slot of the branch in its group
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring
+     - register ring input, one byte a cycle
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring
+     - register ring output
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - scan chains; outputs are low until the chains are stitched
+
+Lanes of one cluster fill from the lowest, in slot order, with no gaps.
+Micro-op and copy lanes are valid only in the cycle that their valid bit is
+high. A micro-op and the copies that its sources need are on the ports in the
+same cycle.
+
+Cluster side
+============
+
+Clusters must:
+
+- give back a micro-op or copy credit for each entry that leaves their pool,
+  at most 7 micro-op and 3 copy credits a cycle;
+- lower ``cl_empty`` for a queue in the cycle after a micro-op for it is on
+  ``cl_uop`` and keep it low until the queue is empty;
+- flush, on a recovery, every micro-op and copy younger than the branch,
+  including those on the ports in cycle R1, and give back their credits.
+
+Register ring
+=============
+
+The ring carries frames of five bytes, one byte in each cycle in which
+``ring_in_valid`` is high. Bytes of one frame need not be in consecutive
+cycles. The ring master leaves at least 16 ``ring_clk`` cycles between the
+last byte of a frame and the first byte of the next.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - byte
+     - field
+     - meaning
+   * - 0
+     - command
+     - 1 read, 2 write, 3 response; any other value is forwarded unchanged
+   * - 1
+     - hop count
+     - the node that sees 0 is the target; others forward the frame with the count less one
+   * - 2
+     - address
+     - register address
+   * - 3
+     - data
+     - write data; the read data in a response
+   * - 4
+     - status
+     - 0 from the master; 1 done, 2 not ready, 3 no such register
+
+The target node holds the frame until the access is done and then forwards it
+as a response (command 3) with the data and status filled in. Frames that are
+not for the node (command 1 or 2 with a hop count above 0, or any other
+command) are forwarded with one cycle of delay a byte. A frame for the node
+while the core is in reset, or while the ring half of the handshake is still
+in reset, is answered with status 2 and its data unchanged. A frame cut short
+by a ring reset is lost.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xD5
+     - identifies the unit
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x01
+     - bit 0: counters enabled
+   * - 0x02
+     - ``HOLDOFF``
+     - RW
+     - 0x02
+     - bits 2:0: send hold-off in cycles; 0 reads and acts as 1
+   * - 0x03
+     - ``CLEAR``
+     - WO
+     - 0
+     - writing bit 0 as 1 clears every counter; reads as 0
+   * - 0x04
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0: a credit return went above the pool; bit 1: a group waited for picks
+   * - 0x10 to 0x13
+     - ``GROUPS``
+     - RO
+     - 0
+     - groups accepted
+   * - 0x14 to 0x17
+     - ``UOPS``
+     - RO
+     - 0
+     - micro-ops sent
+   * - 0x18 to 0x1B
+     - ``COPIES``
+     - RO
+     - 0
+     - copies sent
+   * - 0x1C to 0x1F
+     - ``CUTS``
+     - RO
+     - 0
+     - cycles in which stage P cut a group
+   * - 0x20 to 0x23
+     - ``PICK_WAITS``
+     - RO
+     - 0
+     - cycles in which a group waited in stage A for picks
+   * - 0x24 to 0x27
+     - ``RECOVERIES``
+     - RO
+     - 0
+     - recovery requests taken
+   * - 0x28 to 0x2B
+     - ``CHECKPOINTS``
+     - RO
+     - 0
+     - checkpoints written
+
+Counters are 32 bits, little endian, and wrap. Reading the lowest byte of a
+counter copies the whole counter into a snapshot, and the other three bytes
+read from that snapshot. Any other address reads 0 with status 3, and a write
+to it or to a read-only register is ignored with status 3.
+
+Meeting requests
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - recovery request while a checkpoint write is pending
+     - the write is dropped; the read for the recovery goes ahead
+   * - second request during a restore (R2 to R4)
+     - the restore starts again at R2 with the new tag and slot
+   * - request in the cycle a group is accepted
+     - that group is discarded
+   * - request in the cycle a group is cut
+     - the part on the output registers in R1 is delivered; the rest is discarded
+   * - request while a group is on the output registers
+     - that group counts as delivered; nothing is loaded at the end of R1
+   * - request while rename holds an unaccepted group
+     - rename withdraws it; it is never accepted
+   * - a chain frees in the cycle a slot extends it
+     - the extension wins and the chain stays busy
+   * - two slots of a group target one tail
+     - the older extends it, the younger starts a new chain
+   * - credits returned in the cycle they are consumed
+     - both count at that edge
+   * - ring access while the core is in reset
+     - answered with status 2 (not ready); nothing changes
+   * - ring write to ``STATUS`` in the cycle the core sets a bit
+     - the set wins; the bit stays 1
+   * - ring write to ``CLEAR`` in the cycle a counter counts
+     - the clear wins; that count is lost
+   * - cluster of a new chain, and which free chain it gets
+     - the order is free, within the rules of the specification
