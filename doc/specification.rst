@@ -248,8 +248,9 @@ group can reach the output register.
 
 At 20 chains per cluster the word needs 1,536 of the 2,048 bits, so it fits.
 The send hold-off, the credits and the in-flight state are live and are not
-part of the checkpoint. Word bit ``i`` lies in macro ``i / 256`` at bit
-``i % 256``; all eight macros share one address.
+part of the checkpoint. Word bit ``i`` lies in macro ``i % 8`` at bit
+``i / 8``, so the used bits spread evenly over all eight macros, and all eight
+share one address.
 
 Recovery
 --------
@@ -278,7 +279,7 @@ restores the tables to just after that branch. Cycle R1 is the cycle in which
 
 The group on the output registers in R1 counts as delivered, and the clusters
 flush it along with everything else younger than the branch. No discarded
-group has consumed credits. A checkpoint write still pending in R1 is dropped.
+group has consumed credits. A checkpoint captured at the edge that ends R1 is never written.
 A second request during R2 to R4 restarts the sequence with its own tag and
 slot. A request cancels a group that is waiting on ``rn_uop`` and has not been
 accepted: rename must withdraw it and may drop ``rn_valid`` even though
@@ -354,7 +355,7 @@ synchronized reset into its enable, so that gated registers still reset.
      - checkpoint memory contents, the ring node
    * - ``rst_ring_n``
      - the ring node and any frame in it, both halves of each handshake
-     - configuration and counters, the whole core domain
+     - configuration and counters, the rest of the core domain
 
 Each reset must be held low for at least 80 ns, which is eight ``ring_clk``
 cycles and 64 ``core_clk`` cycles. That covers the two synchronizer stages
@@ -370,3 +371,820 @@ falling-edge flops at the head of their chains. Clock gates are
 ``scan_en``. They gate the pipeline register banks on valid, the checkpoint
 registers on branch groups, and the counters. The pass-through register is not
 gated.
+
+Derived sizes and margins
+=========================
+
+The numbers here follow from the sizes and rules above, and a change to one
+of them can be checked against the others this way. Times are at the SS
+corner unless stated.
+
+Bit budgets
+-----------
+
+Register numbers and checkpoint tags are 6 bits because there are 64 of each.
+The payload index takes the 11 bits that are left of a 40-bit slot.
+
+.. list-table:: Micro-op and copy widths
+   :header-rows: 1
+
+   * - item
+     - made of
+     - bits (C = 16)
+     - bits (C = 20)
+   * - micro-op
+     - valid 1, dest 1 + 6, two sources 2 x (1 + 6), branch 1, tag 6, payload 11
+     - 40
+     - 40
+   * - rename group (``rn_uop``)
+     - 8 micro-ops
+     - 320
+     - 320
+   * - cluster micro-op lane
+     - micro-op and queue index (Q)
+     - 44
+     - 45
+   * - ``cl_uop``
+     - 16 lanes
+     - 704
+     - 720
+   * - copy record
+     - register 6, destination cluster 2, ordering slot 3
+     - 11
+     - 11
+   * - ``cl_copy``
+     - 8 lanes
+     - 88
+     - 88
+
+Checkpoint word
+---------------
+
+A strand entry is ``CHAIN_W + 5`` bits, a chain entry 8 bits and a slot
+record ``9 + CHAIN_W`` bits. The chain table has 4 x C entries, so chain
+entry ``c`` is numbered densely as ``C*k + q`` for queue ``q`` of cluster
+``k``, the same numbering as ``cl_empty``. The package constants
+``CKPT_CHAIN_LSB``, ``CKPT_RECORD_LSB`` and ``CKPT_USED_W`` give the
+following.
+
+.. list-table:: Checkpoint word against the 2,048 bits of the macros
+   :header-rows: 1
+
+   * - C
+     - ``CHAIN_W``
+     - strand table
+     - chain table
+     - slot records
+     - used
+     - spare
+     - used bits per macro
+   * - 14
+     - 6
+     - 64 x 11 = 704
+     - 56 x 8 = 448
+     - 8 x 15 = 120
+     - 1,272
+     - 776
+     - 159
+   * - 16
+     - 6
+     - 64 x 11 = 704
+     - 64 x 8 = 512
+     - 8 x 15 = 120
+     - 1,336
+     - 712
+     - 167
+   * - 20
+     - 7
+     - 64 x 12 = 768
+     - 80 x 8 = 640
+     - 8 x 16 = 128
+     - 1,536
+     - 512
+     - 192
+
+The requirements estimated the checkpoint at about 1,830 bits, which set the
+memory at eight 256-bit macros. The layout above needs 1,536 bits at most, so
+the word is interleaved over all eight macros (bit ``i`` in macro ``i % 8``):
+each macro then holds an equal share of live state, and the checkpoint nets
+spread evenly over the eight macros' pins instead of crowding six of them. An earlier layout, which did not pack the chain
+table, reached 2,070 bits at C = 20 and did not fit.
+
+Chain count
+-----------
+
+The chain budget under *Pipeline* counts each use of a chain as five busy
+cycles (t+1 to t+5) and adds the 16 chains that the pick register and the
+picks being made can hold, two sets of 4 x 2. Solving it for each C gives
+the queue wait r that the unit can absorb when every slot starts a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - chains
+     - largest r at full rate
+   * - 12
+     - 48
+     - none (0.86 groups a cycle at r = 0)
+   * - 14
+     - 56
+     - 0
+   * - 16
+     - 64
+     - 1
+   * - 20
+     - 80
+     - 3
+
+At C = 12 the all-new case needs 8 x 7 = 56 chains and has 48, so it runs at
+48 / 56 = 0.86 groups a cycle. A transport register between ``cl_empty`` and
+the free list would add a cycle to every use, 8 more chains, so C = 14 would
+no longer be enough. This is why ``cl_empty`` goes straight into the
+free-list register and why C starts at 14.
+
+Send hold-off
+-------------
+
+Take the last micro-op of a chain, loaded into the output register at edge e.
+It is on ``cl_uop`` in the cycle after e, and the cluster lowers the queue's
+``cl_empty`` bit in the cycle after that, so the unit first samples the low
+level at edge e+2. At edge e+1 the bit can still be high for a queue that
+already holds the micro-op, so a free at e+1 must be blocked. A hold-off of
+``H`` lets the chain free at e+H+1 at the earliest, so H = 1 is the least
+that is safe, which is why a ``HOLDOFF`` of 0 acts as 1.
+
+The reset value of 2 costs nothing. A cluster that issues at once takes the
+micro-op into the queue at e+1 and issues it in the next cycle, so the queue
+reads empty again at e+3 at the earliest, the same edge that H = 2 allows.
+It gives a cycle of tolerance for a cluster whose empty bit lags. Every step
+above 2 delays each free by a cycle and adds one to r in the chain budget, so
+at C = 16 a ``HOLDOFF`` of 3 uses up the whole budget.
+
+Credits
+-------
+
+Credits count a pool that a cluster shares among its queues, and any one
+queue can hold the whole pool. Counting per queue instead (16 queues of 8
+entries) would let a single chain overflow its queue. A run such as
+``r1 = r1 + x`` sends up to four micro-ops a cycle into one queue that issues
+one, so it gains three a cycle and fills 8 entries in three cycles while the
+cluster still shows credits.
+
+Take a credit consumed at the output-register load at edge e. The micro-op
+is on the port in the cycle after e and in the queue from e+1. A cluster that
+issues it at once frees the entry in the next cycle and returns the credit in
+that cycle, and the unit can use it for the load at e+3. A credit is
+therefore out for three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool
+     - lanes per cycle
+     - in flight at full rate (3 cycles)
+     - pool size
+     - left for entries that wait
+   * - micro-ops
+     - 4
+     - 12
+     - 32
+     - 20 (five cycles at full rate)
+   * - copies
+     - 2
+     - 6
+     - 8
+     - 2 (one cycle at full rate)
+
+With 20 spare entries, credits only throttle a cluster whose queues back up
+by more than five cycles at the full port rate, and by more than ten cycles at
+the average of two micro-ops a cluster for a full group. The chain budget
+limits r to 1 at C = 16 long before that, so chains and not credits bind
+first. The counters are 6 and 4 bits, which hold 0 to 32 and 0 to 8. The
+return fields carry up to 7 and 3 a cycle, so a cluster can always return in
+one cycle what it received in one cycle.
+
+Ring frames and the handshake
+-----------------------------
+
+The node raises its request toggle at the ``ring_clk`` edge that takes the
+last byte of a frame for itself. The core half sees the toggle after the two
+synchronizer stages plus up to one cycle of phase, makes the access at its
+next edge and toggles the acknowledge. The ring half then sees the
+acknowledge through its own two stages and starts the response.
+
+.. list-table:: Access to this node, from the last byte of the frame
+   :header-rows: 1
+
+   * - step
+     - ``core_clk`` cycles
+     - ``ring_clk`` cycles
+   * - request seen in the core domain
+     - 2 to 3
+     -
+   * - register access, acknowledge toggled
+     - 1
+     -
+   * - core half in all (5 ns at most)
+     - 3 to 4
+     - within the request's cycle
+   * - acknowledge seen in the ring domain
+     -
+     - 2 to 3 more
+   * - response starts after the last byte
+     -
+     - 3 to 4
+
+Because the core half takes at most 5 ns, it always fits inside the ring
+cycle of the request, and the whole handshake costs 3 or 4 ring cycles. A
+frame sent back to back then occupies the node for at most 5 + 4 + 5 = 14
+ring cycles, from its first byte in to the last byte of the response. The
+master's gap of 16 cycles puts the first byte of the next frame at least 21
+cycles after the first byte of this one, so a forwarded frame never meets a
+response still leaving the node.
+
+Reset length
+------------
+
+A reset pulse shorter than a clock period can fall between two edges of that
+clock and be missed. A 3.75 ns ring reset, for example, is never seen by a
+10 ns ``ring_clk`` edge at all. A ring reset that is seen in only one domain
+is the other hazard. It clears the ring's request toggle while the core's
+acknowledge is still 1, and the core then takes the difference as a new
+request and writes 0 to address 0. A core reset alone clears the acknowledge
+and replays the last ring write in the same way. Both halves are therefore
+held in reset while either reset is active, and the pulse must be long enough
+for a cleared toggle to cross to the other half while that half is still in
+reset.
+
+In the source domain the reset takes up to three cycles to act (one cycle of
+phase and two synchronizer stages). The cleared toggle then takes up to three
+cycles of the other domain to cross. The other half leaves reset no earlier
+than two of its own cycles after the release, so we need at least three
+source cycles plus one destination cycle, in both directions. We ask for five
+``ring_clk`` plus five ``core_clk`` cycles, which leaves two cycles of each
+domain for a metastable first stage and for the edge at which the handshake
+registers take the reset.
+
+.. math::
+
+   5 \times 10\ \mathrm{ns} + 5 \times 1.25\ \mathrm{ns} = 56.25\ \mathrm{ns}
+
+The 80 ns minimum rounds this up to whole ``ring_clk`` cycles with about
+24 ns to spare. It applies to each reset alone and to both together, in any
+order.
+
+Recovery timeline
+-----------------
+
+Edges are named by the cycle that they end (X1 ends R1). ``recovery_cycles``
+counts from X1 to the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens at it
+   * - X1
+     - Nothing is loaded into the output registers, so their valids are low
+       in R2, and the group that was on them in R1 counts as delivered.
+       ``rn_ready`` goes low. The I, D, A and P registers, the cut
+       buffer and any group accepted at X1 are emptied. A checkpoint write
+       captured at X1 is dropped. The tag and slot are registered.
+   * - X2
+     - The macros read the word at the tag (launched on the falling edge in
+       R2).
+   * - X3
+     - The read word loads the strand and chain tables.
+   * - X4
+     - Slot records 0 to the branch slot are replayed into the tables.
+       ``rn_ready`` goes high and the picks are valid.
+   * - X5
+     - The first group after the recovery can be accepted (4 edges after
+       X1, against the limit of 5).
+
+The macro output is valid 218 ps after X2, or 240 ps with the 10% macro
+derate. That leaves about 1,250 - 35 - 240 = 975 ps to route the word to the
+tables and through the restore selection before X3.
+
+A request at 625 ps cannot reach the cluster outputs in the same cycle,
+because 625 + 680 + 35 = 1,340 ps is more than the 1,250 ps period. This is
+why the group already on the output registers in R1 counts as delivered and
+the request only stops the load at X1.
+
+Port budgets
+------------
+
+Each budget is the time that the outside takes from the mean clock arrival.
+What is left inside the block is the period less the setup uncertainty and the
+budget. The 5% late derate on cells and nets then brings it down to the
+nominal delay that the internal path may have, including clock-to-output at
+the launching register or setup at the capturing one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget (ps)
+     - left inside (ps)
+     - at nominal delay (ps)
+   * - rename
+     - ``rn_*``
+     - 500
+     - 715
+     - 681
+   * - clusters
+     - ``cl_*``, including ``cl_empty``
+     - 680
+     - 535
+     - 510
+   * - reorder buffer
+     - ``rob_*``
+     - 625
+     - 590
+     - 562
+   * - pass-through
+     - ``pt_in``, ``pt_out``
+     - 560
+     - 655
+     - 624
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - 4,000 of 10,000
+     - 5,965
+     - 5,681
+
+The cluster inputs are the tightest. ``cl_empty`` has 510 ps to reach the
+free-list register through the free test, and the credit returns have the
+same to reach the credit counters. The pass-through has one flop stage, so
+each of its two halves has 624 ps for the wire across the block.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.6 times as wide as it is high, sized for 47%
+utilization of standard cells and macros together. It is fixed at RTL freeze.
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.47}, \qquad
+   H = \sqrt{A_\mathrm{core} / 1.6}, \qquad W = 1.6\,H
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - estimate
+     - after first synthesis
+   * - standard-cell area with scan
+     - about 7,000 um\ :sup:`2` (estimate)
+     - not yet measured
+   * - macro area, 8 x 33.25 x 46.8 um
+     - 12,449 um\ :sup:`2`
+     - 12,449 um\ :sup:`2`
+   * - core area
+     - 41,381 um\ :sup:`2`
+     - not yet measured
+   * - height, rounded up to whole 0.27 um rows
+     - 160.92 um (596 rows)
+     - not yet measured
+   * - width, 1.6 x height on the 0.054 um site grid
+     - 257.47 um
+     - not yet measured
+   * - utilization at that outline
+     - 46.9%
+     - not yet measured
+
+The estimate gives a core of about 257 x 161 um. The standard cells then have
+28,990 um\ :sup:`2` between the macros, and their own density is about 24%.
+The spare room is for routing, which the pass-through, the cluster lanes and
+the checkpoint word need more than area.
+
+Macros
+------
+
+The pipeline runs north to south through the centre. The input registers sit
+under the ``rn`` pins, the tables and allocation form a tall column in the
+middle, and packing and the output registers sit over the ``cl`` pins. Four
+macros stand on each side of that column.
+
+.. list-table:: Macro placement (C = 16 outline)
+   :header-rows: 1
+
+   * - macro (``g_ram[i]``)
+     - place
+     - orientation
+     - pins face
+     - lower left (um)
+   * - 0
+     - west inner, lower
+     - MY
+     - east, centre column
+     - 38.25, 33.66
+   * - 2
+     - west inner, upper
+     - MY
+     - east, centre column
+     - 38.25, 80.46
+   * - 4
+     - west outer, south corner
+     - MY
+     - east, with the data toward the strip below the inner column
+     - 0, 0
+   * - 6
+     - west outer, north corner
+     - R180
+     - east, with the data toward the strip above the inner column
+     - 0, 114.12
+   * - 1
+     - east inner, lower
+     - R0
+     - west, centre column
+     - 185.97, 33.66
+   * - 3
+     - east inner, upper
+     - R0
+     - west, centre column
+     - 185.97, 80.46
+   * - 5
+     - east outer, south corner
+     - R0
+     - west, with the data toward the strip below the inner column
+     - 224.22, 0
+   * - 7
+     - east outer, north corner
+     - MX
+     - west, with the data toward the strip above the inner column
+     - 224.22, 114.12
+
+The inner columns stand at mid-height, two macros tall (93.6 um), which
+leaves strips of (160.92 - 93.6) / 2 = 33.66 um above and below them. Every
+pin of the macro lies on one 46.8 um edge on M4, with the read data at one
+end (0 to 12.3 um), the write data next (19.5 to 31.8 um), then the address
+(39.0 um) and the enables and clock at the far end (46.5 to 46.6 um). The
+corner macros are oriented so that their read and write data pins lie in the
+33.66 um of the edge that borders a strip. Their address, enables and clock
+then face the inner macro, whose M1 to M4 obstruction would leave them no
+access. A channel of at least 5 um between the outer and inner columns holds
+those pins' launch registers and the corner macros' clock buffers. The 5 um
+are placement rows, so a placement halo around the macros comes on top of
+them. The positions in the table assume no halo.
+
+Because the word is interleaved, every macro carries the same share of it and
+each face of the centre column serves four macros. At C = 20 each face carries
+4 x 192 bits of write data and as many of read data, 1,536 nets, against
+160.92 / 0.048 + 160.92 / 0.064 = 5,866 tracks on M4 and M6, about 26%. A
+compact table block of 65 um square would have carried about 3,660 nets
+through one face, 82% of its tracks, which is why the tables form a tall
+column. No checkpoint net crosses a macro.
+
+The gap between the west corner macros (46.8 to 114.12 um, 67.3 um tall)
+holds the ring node, the reset synchronizers and the scan chain ends, next to
+their pins. The gap between the east corner macros takes the ``rob`` inputs
+into the centre column.
+
+Pins
+----
+
+M5 and M7 run vertically, so they carry the north and south pins. M4 runs
+horizontally and carries the east and west pins.
+
+.. list-table:: Pin plan
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - placement
+   * - north
+     - M5
+     - ``rn_valid``, ``rn_ready``, ``rn_uop``
+     - centre, over the input registers, 3 tracks (0.144 um) apart
+   * - north
+     - M7
+     - ``pt_in``
+     - whole width, 5 tracks (0.32 um) apart, bit 0 at the west end
+   * - south
+     - M5
+     - ``cl_*``
+     - centre, clusters 0 to 3 from west to east, each cluster's credit
+       returns and empty bits beside its own lanes, 2 tracks (0.096 um) apart
+   * - south
+     - M7
+     - ``pt_out``
+     - bit ``i`` at the same x as ``pt_in[i]``
+   * - east
+     - M4
+     - ``rob_*``
+     - mid-height, between the east corner macros
+   * - west
+     - M4
+     - clocks, resets, ``ring_*``, ``scan_*``
+     - mid-height, between the west corner macros
+
+.. list-table:: Pin counts against tracks (C = 16)
+   :header-rows: 1
+
+   * - edge (length)
+     - layer (pitch)
+     - tracks
+     - pins
+     - share
+   * - north (257.47 um)
+     - M5 (0.048 um)
+     - 5,364
+     - 322
+     - 6.0%
+   * - north
+     - M7 (0.064 um)
+     - 4,023
+     - 768
+     - 19.1%
+   * - south (257.47 um)
+     - M5
+     - 5,364
+     - 900 (932 at C = 20)
+     - 16.8%
+   * - south
+     - M7
+     - 4,023
+     - 768
+     - 19.1%
+   * - east (160.92 um)
+     - M4 (0.048 um)
+     - 3,352
+     - 10
+     - 0.3%
+   * - west (160.92 um)
+     - M4
+     - 3,352
+     - 55
+     - 1.6%
+
+Each cluster has 225 pins (four lanes of 44 bits and their valids, two copy
+lanes and their valids, 5 credit bits and 16 empty bits). At two tracks each
+the ``cl`` pins take 86.4 um, and about 100 um where the M5 power straps take
+their tracks, which still fits inside the 114.5 um centre column. The
+``rn`` pins take 46.4 um. The pass-through takes 245.8 um, and its straight
+M7 tracks leave room between them for the M7 straps.
+
+Power grid and bumps
+====================
+
+The block has one supply pair, VDD and VSS, fed from bumps above it.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - width and pitch
+   * - M1, M2
+     - horizontal
+     - rails along every row
+     - 0.018 um
+   * - M5
+     - vertical
+     - straps
+     - 0.12 um, a VDD and VSS pair every 2.16 um
+   * - M6
+     - horizontal
+     - straps
+     - 0.288 um, a pair every 4.32 um
+   * - M7
+     - vertical
+     - straps, midway between two pass-through tracks
+     - 0.16 um, a pair every 5.12 um
+   * - M8
+     - horizontal
+     - mesh
+     - 1.0 um, a pair every 8 um
+   * - M9
+     - vertical
+     - mesh and bump landing
+     - 1.0 um, a pair every 8 um
+
+The macros have their supply pins as M4 straps across their full width. The
+M5 straps pass over them and connect to those pins, and the M5 to M7 straps
+run over the macros unbroken. No signal uses M8 or M9.
+
+Bumps stand on a 50 um grid with VDD and VSS alternating in a checkerboard.
+We take a 16 um square pad. A pad fits on the die when its centre is at least
+8 um inside the edge, which leaves (257.47 - 16) / 50 = 4.8 pitches across
+and (160.92 - 16) / 50 = 2.9 down. With the grid centred on the block that is
+5 columns and 3 rows, 15 bumps (8 VDD, 7 VSS), at x = 28.7, 78.7, 128.7,
+178.7 and 228.7 um and y = 30.5, 80.5 and 130.5 um. A grid placed off
+centre can lose a column and a row, which leaves 8. Each bump feeds the M9
+straps of its own net under its footprint. With a pair every 8 um, every
+footprint covers at least one full strap of its net and usually two, and
+those strap pieces are the block's supply pins.
+
+The IR limit is 3% per rail at 1.25 times the power of the peak workload,
+which is 2.4% at the workload's own power, because a static drop scales with
+current. The peak workload sends a full group every cycle, writes a
+checkpoint every cycle and keeps all four cluster ports busy. We split the
+2.4% as follows.
+
+.. list-table:: Drop budget per rail at the workload's power
+   :header-rows: 1
+
+   * - part of the grid
+     - share
+   * - M8 and M9 mesh, from the pads
+     - 0.4%
+   * - M5 to M7 straps and their vias
+     - 0.8%
+   * - M1 and M2 rails and the via stacks down to them
+     - 1.2%
+   * - total
+     - 2.4%
+
+Each macro is taken as 2.0 mW when accessed every cycle, so the eight
+macros draw 16 mW in the peak workload, about 23 mA at 0.7 V, or 2.9 mA for
+each of the 8 VDD bumps. This figure is an estimate, because the macro model
+carries no real power. The kit's view of the macro does carry about 2.3 mW of
+placeholder power, and counting both would add each macro twice. Power is
+therefore analysed with a copy of that view, made at run time, that has its
+power groups removed, and the 2.0 mW stands alone.
+
+Clocking
+========
+
+``core_clk`` enters on the west edge between the corner macros. Its tree is
+rooted at the centre of the pipeline column and reaches the pipeline, the
+tables, the pass-through flops spread across the width, the launch registers
+beside the macros and the eight macro clock pins. Port budgets count from
+the mean clock arrival, so the registers on port paths must sit close to it.
+``ring_clk`` drives only the ring node, its synchronizers and the ring half of
+the handshakes, all in the west gap, and needs only a small local tree. In
+shift mode both clocks run at 10 ns and ``scan_en`` opens every clock gate.
+
+Every macro has its clock pin at the control end of its pin edge. For the
+inner macros it faces the centre column, and for the corner macros it faces
+the channel, where the channel's clock buffers drive it.
+
+The checkpoint is captured at a rising edge into the checkpoint register, in
+the centre column, which is clocked through a gate on branch groups. The
+address, enables and the word are then launched to the macros from
+falling-edge registers placed beside the macro pins, and the macros write or
+read at the next rising edge. The address and enables launch on every
+falling edge. The word's launch registers fall with the gated checkpoint
+clock, so they load only in the cycle after a capture. The long wire from the
+centre to the launch
+registers gets half a period, about 590 ps after the setup uncertainty. The
+short wire from the launch registers to the pins gets the other half, about
+535 ps after the uncertainty and the macro's 50 ps setup with its 10% derate.
+
+The macros have a 50 ps hold requirement, 55 ps with the derate, and only a
+typical view. A register launching on the same rising edge right beside the
+pin would need hold buffers on every bit and would depend on the macro's
+clock arriving no later than the register's. The half period between the
+falling-edge launch and the capturing rising edge gives more than 500 ps of
+hold margin, which covers any skew between the macro pins and the launch
+registers. On the read side the output changes at least 196 ps (218 ps less
+10%) after the edge, so the table registers need no hold fix either.
+
+Clock gates are ``ICGx*_ASAP7_75t_L`` cells behind ``ssu_clock_gate``, one for
+each pipeline register bank, for the checkpoint register and for the
+counters. Each ORs the synchronized reset into its enable, so that a counter
+whose event is idle still receives the clock that its synchronous reset
+needs. Other registers, the pass-through register among them, are clocked
+directly.
+
+Verification plan
+=================
+
+Testbench runs
+--------------
+
+The testbench drives the unit at 1.25 ns and 10 ns clocks and checks every
+port against the reference model (``ssu_model``), which has a cluster model
+on the output side. The cluster model keeps per-cluster pool occupancy,
+returns credits, drives ``cl_empty`` with the required timing and asserts that
+a new chain's queue is empty. Every run checks credit conservation, so credits
+held plus credits in flight equal the pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+     - what it shows
+   * - ``workload``
+     - a full group every cycle with a realistic dependence mix, a phase in
+       which every slot starts a chain, and clusters that issue at once
+     - throughput, latency, the chain budget at C = 16
+   * - ``stalls``
+     - gaps on ``rn_valid``, credits held back, pick waits, and groups with
+       readers of a chain that starts across a cut
+     - the skid register, stage D re-reading the tables while it waits,
+       whole-group commit in A
+   * - ``chains``
+     - long single chains, frees in the cycle a slot extends the chain, and
+       ``cl_empty`` at its latest legal timing
+     - shared pools, the free blocked by an extension, the send hold-off
+   * - ``branches``
+     - branch-dense code, several branches in a group
+     - one checkpoint per group with per-slot records, replay up to the
+       named slot
+   * - ``recovery``
+     - requests in every cycle of the pipeline, during R2 to R4, with a
+       write pending, in the cycle of a cut, and with ``rn_ready`` low and a
+       group held
+     - the R1 to R5 timeline, withdrawal, credit conservation
+   * - ``reset_core``
+     - ``rst_core_n`` at 80 ns in each phase of a ring access
+     - no lost or repeated ring access, status 2 while the core is in reset
+   * - ``reset_ring``
+     - ``rst_ring_n`` at 80 ns in each handshake phase
+     - no ring access repeated or started by the reset
+   * - ``reset_both``
+     - both resets, overlapping and in both orders
+     - the same, and ordering freedom
+   * - ``ring``
+     - every register, counter snapshots, RW1C, ``CLEAR`` and frames for
+       other nodes
+     - the register map and the collision rules
+   * - ``passthru``
+     - random ``pt_in`` every cycle
+     - ``pt_out`` equals ``pt_in`` one cycle later
+   * - ``balance``
+     - slot 0 new and slots 1 to 3 following with slots 4 to 7 new, and
+       four extensions in the cluster that holds the first pick
+     - no cut where the balance rule leaves room
+   * - ``random``
+     - everything mixed, seed 7
+     - agreement with the model
+
+.. list-table:: Figures from the testbench
+   :header-rows: 1
+
+   * - printed as
+     - sign-off figure
+     - from
+     - bound
+     - expected
+   * - ``FIGURE groups_per_cycle``
+     - ``bench_groups_per_cycle``
+     - ``workload``
+     - at least 1.0
+     - 1.0
+   * - ``FIGURE port_latency_cycles``
+     - ``bench_max_port_latency_cycles``
+     - every run that measures it, for groups that meet no stall
+     - at most 6
+     - 4
+   * - ``FIGURE recovery_cycles``
+     - ``bench_max_recovery_cycles``
+     - ``recovery`` and ``random``
+     - at most 5
+     - 4
+
+Mutants, coverage and gate simulation
+-------------------------------------
+
+The twelve runs together must catch 26 of 30 mutants drawn over all modules
+and 14 of 20 drawn from control logic. Most control mutants (enables, state
+bits, credit counters, the hold-off and the handshake toggles) should fail the
+model comparison within a few cycles, and reset mutants should fail the three
+reset runs. The same runs must reach 90% of lines and branches. Modules
+without a procedure (the top, the clock gate and the macro wrapper) are held
+to toggle coverage instead.
+
+Every run is repeated on the synthesized and on the final netlist from random
+and all-ones starts.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - figure and bound
+   * - scan shift
+     - simulates the final netlist in shift mode and passes a pattern
+       through each of the 16 chains
+     - chains that pass, 16 of 16
+   * - four-state reset
+     - an Icarus run of the RTL with unknown starting state, then a
+       counter read after a reset taken while the counters are idle
+     - unknown bits at the outputs and counters after reset, 0
+   * - SLVT share
+     - counts SLVT cells in the final netlist
+     - SLVT instances over all instances, at most 25%
+   * - utilization
+     - reads the floorplan
+     - cells and macros over the core, 47% at the start
+
+Further checks are tied to rows of the design review: elaboration at
+C = 14 and C = 20 with an assertion that ``CKPT_USED_W`` is at most
+``CKPT_W``, the placed slow-corner timing of stage A, the global-route
+congestion map of the first placement, and the floorplan check of the
+macro channel.

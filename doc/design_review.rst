@@ -1,0 +1,213 @@
+================================
+Dupnitsa-SSU design review table
+================================
+
+Each row is a case in which an earlier form of the strand steering unit
+failed, with its severity, the fix that the specification now carries and the
+run or check that covers it. Rows R1 to R14 come from the review in the
+architecture plan. Rows S1 to S5 come from a later review of the same plan.
+A case is high when it loses, repeats or corrupts work or misses a goal, and
+medium when it costs area, routing or analysis accuracy.
+
+Keeping the table
+=================
+
+A fault found while the unit is built or verified goes into this table as a
+new row, numbered on from the last row of its group, with the same columns.
+A row is never removed. When a fix changes, the row is updated to the fix as
+now specified. The covering run must fail on the faulty design, so a new row
+names the run before the fix is made and the result is filled in once the run
+passes on the fixed design.
+
+Rows from the architecture plan
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - The cut is made in stage A at cycle t. A registered ``rn_ready`` still
+       lets a group in at t+1 while stages I and D are full, and that group
+       overwrites one not yet taken.
+     - high
+     - A one-group skid register in stage I, with ``rn_ready`` taken from the
+       occupancy of I and its skid. Stage D reads the tables again in every
+       cycle the group waits.
+     - ``stalls``
+     -
+   * - R2
+     - A ring reset alone clears the ring's request toggle while the core's
+       acknowledge is 1, so the core sees a new request and writes 0 to
+       address 0. A core reset alone replays the last ring write.
+     - high
+     - Each reset is synchronized into both domains and holds both handshake
+       halves in reset while either is active. The node answers *not ready*
+       while the core is in reset. Each reset has a minimum length of 80 ns.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+     -
+   * - R3
+     - Counters behind a clock gate enabled by their event get no clock
+       during a synchronous reset while their event is idle, so they keep
+       their old value.
+     - high
+     - Every clock gate ORs the reset into its enable.
+     - four-state Icarus reset check, with a counter read after a reset taken
+       while idle
+     -
+   * - R4
+     - A request arriving at 625 ps cannot stop the output register in the
+       same cycle (625 + 680 + 35 > 1,250 ps). Credits given back for the
+       flushed group are counted twice, and a group accepted at the end of R1
+       slips past the flush.
+     - high
+     - The group on the output registers in the request cycle counts as
+       delivered. The request stops the output-register load and
+       ``rn_ready`` at the end of R1, and a group accepted at that edge is
+       discarded. Credits are consumed only at the output-register load.
+     - ``recovery``, with the credit-conservation check
+     -
+   * - R5
+     - When every slot starts a new chain, seven cycles from pick to pick need
+       56 chains. At 12 chains a cluster the unit runs at 0.86 groups a
+       cycle, and a transport register on ``cl_empty`` adds 8 more chains to
+       the need.
+     - high
+     - ``cl_empty`` goes straight into the free-list register. C is at least
+       14 and meets the chain budget.
+     - ``workload`` all-new phase, throughput goal
+     -
+   * - R6
+     - Four extensions land in cluster X, which also holds the first pick.
+       Slot 4 becomes X's fifth micro-op and the group is cut, although other
+       clusters are idle.
+     - high
+     - New-chain placement only uses a cluster with room left after the
+       extensions and followers that the group already sends there.
+     - ``balance``
+     -
+   * - R7
+     - Cutting the group at its second branch runs branch-dense code at 0.57
+       groups a cycle, and four branches reach the ports at E7.
+     - high
+     - One checkpoint per group with a record per slot. The reorder buffer
+       names the slot, and recovery replays the records up to it.
+     - ``branches``
+     -
+   * - R8
+     - A group is cut and written over two cycles. The next group is corrected
+       only against the second part, misses a chain started in the first
+       part, and its reader gets no copy.
+     - high
+     - Stage D reads the tables again in every cycle the group waits, stage A
+       commits the whole group at once, and the cut is made in stage P.
+     - ``stalls``, with readers across the cut
+     -
+   * - R9
+     - A chain frees at the D-to-A edge while stage A extends it, the picks
+       hand it out again, and one queue holds two chains.
+     - medium
+     - The tail test uses the busy bit, and an extension blocks the free.
+     - ``chains``, with the cluster-model assertion that a new chain's queue
+       is empty
+     -
+   * - R10
+     - Stage A with port limits, credits and the cut is about 47 gate levels,
+       1,220 ps in LVT against 1,049 ps available. Closing it with SLVT would
+       exceed the 25% share.
+     - high
+     - Port limits, credits and the cut move to stage P.
+     - placed slow-corner timing of stage A paths, SLVT share check
+     -
+   * - R11
+     - At 20 chains a cluster the first checkpoint layout reached 2,070 bits
+       against 2,048.
+     - medium
+     - The layout of the specification fits at C = 20 in 1,536 bits.
+     - elaboration at C = 14 and 20 with a checkpoint-width assertion
+     -
+   * - R12
+     - A compact 65 um square for the tables carries about 3,660 checkpoint
+       nets through one face, 82% of its tracks.
+     - medium
+     - The tables form a tall central column, and the checkpoint nets leave
+       through both long faces.
+     - global-route congestion map of the first placement
+     -
+   * - R13
+     - With 33.2 um strips above and below the inner macro column, the corner
+       macros' address and control pins face the inner macro's obstruction.
+     - medium
+     - A channel of at least 5 um between the outer and inner columns.
+     - floorplan check, detailed routing
+     -
+   * - R14
+     - The kit's macro view carries about 2.3 mW of placeholder power and
+       sign-off adds the 2.0 mW estimate on top, counting each macro twice.
+     - medium
+     - Power is analysed with a run-time copy of the view without power
+       groups. Each bump feeds the grid over its pad footprint.
+     - sign-off power and IR
+     -
+
+Rows from the later review
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - Per-cluster credits that total per-queue entries (16 queues of 8)
+       cannot stop one FIFO queue from overflowing. A run of
+       ``r1 = r1 + x`` fills one queue in three cycles.
+     - high
+     - Credits count a pool that the cluster shares, and any one queue can
+       hold the whole pool.
+     - ``chains``, with the cluster model checking pool occupancy
+     -
+   * - S2
+     - The tail test depends on ``cl_empty`` at 680 ps through the whole
+       allocation loop, and the extension depends on the free, which depends
+       on the extension.
+     - high
+     - The tail test uses the registered busy bit alone, and an extension
+       blocks the free at the free-list register.
+     - ``chains``
+     -
+   * - S3
+     - Pick balancing that ignores the followers of new chains halves the
+       throughput for a group with slot 0 new, slots 1 to 3 following and
+       slots 4 to 7 new.
+     - high
+     - Follower counts from stage D are charged to the leader's cluster.
+     - ``balance``, ``workload``
+     -
+   * - S4
+     - A ring reset of 3.75 ns can be missed by the 10 ns ring clock, and an
+       access is then repeated.
+     - high
+     - The minimum reset is 80 ns, at least five ring cycles plus five core
+       cycles.
+     - ``reset_ring`` at the minimum length in each handshake phase
+     -
+   * - S5
+     - A wrong-path group held on ``rn_uop`` while ``rn_ready`` is low would
+       be accepted after the restore.
+     - high
+     - A recovery request cancels any group not yet accepted, and rename
+       withdraws it.
+     - ``recovery`` with ``rn_ready`` low
+     -

@@ -1,0 +1,40 @@
+# Synthesis of ssu_checkpoint against ASAP7 LVT SS: yosys -c tests/unit/checkpoint_synth.tcl from the repository root
+yosys -import
+
+set build build/ckring
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $build
+
+# Liberty, gunzipped into the build folder
+set libs {}
+foreach group {SIMPLE AO OA INVBUF} {
+  set packed [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]
+  set lib $build/asap7sc7p5t_${group}_LVT_SS.lib
+  if {![file exists $lib]} {
+    exec zcat [lindex $packed 0] > $lib
+  }
+  lappend libs $lib
+}
+set seq_lib $build/asap7sc7p5t_SEQ_LVT_SS.lib
+file copy -force $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $seq_lib
+
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*}
+
+# Read and elaborate
+read_liberty -lib $seq_lib
+read_liberty -lib $lib_dir/fakeram7_64x256.lib
+read_slang rtl/ssu_pkg.sv rtl/ssu_clock_gate.sv rtl/ssu_ram_64x256.sv rtl/ssu_checkpoint.sv --top ssu_checkpoint
+hierarchy -top ssu_checkpoint
+
+# Generic synthesis and mapping
+synth -top ssu_checkpoint -flatten
+tee -o $build/ssu_checkpoint_generic.txt stat
+dfflibmap -liberty $seq_lib {*}$dont_use
+abc -D 1250 {*}$lib_args {*}$dont_use
+opt_clean -purge
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+tee -o $build/ssu_checkpoint_cells.txt stat -liberty $seq_lib {*}$lib_args
