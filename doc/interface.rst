@@ -261,7 +261,7 @@ Registers
      - 0
      - checkpoints written
 
-Counters are 32 bits, little endian, and wrap. Reading the lowest byte of a
+Counters are 32 bits, little endian, and wrap. An event is counted at the edge after the cycle in which it happens. Reading the lowest byte of a
 counter copies the whole counter into a snapshot, and the other three bytes
 read from that snapshot. Any other address reads 0 with status 3, and a write
 to it or to a read-only register is ignored with status 3.
@@ -296,7 +296,7 @@ Meeting requests
      - answered with status 2 (not ready); nothing changes
    * - ring write to ``STATUS`` in the cycle the core sets a bit
      - the set wins; the bit stays 1
-   * - ring write to ``CLEAR`` in the cycle a counter counts
-     - the clear wins; that count is lost
+   * - ring write to ``CLEAR`` at the edge where a counter counts
+     - the clear wins; that count is lost (a count lands one edge after its event)
    * - cluster of a new chain, and which free chain it gets
      - the order is free, within the rules of the specification

@@ -330,15 +330,26 @@ module ssu_ring
   end
 
   // Event counters
+  // Events are registered first: some arrive late from the recovery port and
+  // the packing stage, and a 32-bit increment must not follow them in the
+  // same cycle. A count therefore lands one cycle after its event.
+  logic [COUNTERS-1:0][4:0] event_counts;
   logic [COUNTERS-1:0][4:0] increments;
 
-  assign increments[0] = {4'd0, event_group};
-  assign increments[1] = event_uops;
-  assign increments[2] = {1'b0, event_copies};
-  assign increments[3] = {4'd0, event_cut};
-  assign increments[4] = {4'd0, event_pick_wait};
-  assign increments[5] = {4'd0, event_recovery};
-  assign increments[6] = {4'd0, event_checkpoint};
+  assign event_counts[0] = {4'd0, event_group};
+  assign event_counts[1] = event_uops;
+  assign event_counts[2] = {1'b0, event_copies};
+  assign event_counts[3] = {4'd0, event_cut};
+  assign event_counts[4] = {4'd0, event_pick_wait};
+  assign event_counts[5] = {4'd0, event_recovery};
+  assign event_counts[6] = {4'd0, event_checkpoint};
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      increments <= '0;
+    else
+      increments <= event_counts;
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clock;

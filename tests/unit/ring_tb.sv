@@ -151,8 +151,12 @@ module ring_tb;
   int status_races = 0;
   int clear_races = 0;
 
+  // Events reach the counters one cycle late
+  logic [4:0] delayed_increment [7];
+
   always @(posedge core_clk) begin : core_model
     logic [4:0]  increment [7];
+    logic [4:0]  event_now [7];
     logic        clear;
     logic [1:0]  status_clear;
     logic [1:0]  status_set;
@@ -166,13 +170,17 @@ module ring_tb;
         fail($sformatf("holdoff %0d expected %0d", holdoff, model_holdoff));
     end
 
-    increment[0] = {4'd0, event_group};
-    increment[1] = event_uops;
-    increment[2] = {1'b0, event_copies};
-    increment[3] = {4'd0, event_cut};
-    increment[4] = {4'd0, event_pick_wait};
-    increment[5] = {4'd0, event_recovery};
-    increment[6] = {4'd0, event_checkpoint};
+    event_now[0] = {4'd0, event_group};
+    event_now[1] = event_uops;
+    event_now[2] = {1'b0, event_copies};
+    event_now[3] = {4'd0, event_cut};
+    event_now[4] = {4'd0, event_pick_wait};
+    event_now[5] = {4'd0, event_recovery};
+    event_now[6] = {4'd0, event_checkpoint};
+    for (int i = 0; i < 7; i++) begin
+      increment[i] = delayed_increment[i];
+      delayed_increment[i] = core_reset_n_core ? event_now[i] : 5'd0;
+    end
 
     if (!core_reset_n_core || !ring_reset_n_core)
       outstanding = 0;
