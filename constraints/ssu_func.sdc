@@ -1,0 +1,64 @@
+# ssu functional mode (ps, fF)
+
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Sign-off holds scan_en low in this mode. The flow reads this file without
+# SIGNOFF_MODE, so scan_en stays free there and shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Board side, clocks and resets too
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Paths are from the project root, where both the flow and sign-off run
+source constraints/ssu_common.sdc
+
+set outside [at_mean_arrival core_clk]
+
+# Rename
+set_input_delay {*}$outside -max 500 [get_ports {rn_valid rn_uop[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rn_valid rn_uop[*]}]
+set_output_delay {*}$outside -max 500 [get_ports rn_ready]
+set_output_delay {*}$outside -min 0 [get_ports rn_ready]
+
+# Clusters
+set cluster_inputs [get_ports {cl_uop_credit[*] cl_copy_credit[*] cl_empty[*]}]
+set cluster_outputs [get_ports {cl_uop_valid[*] cl_uop[*] cl_copy_valid[*] cl_copy[*]}]
+set_input_delay {*}$outside -max 680 $cluster_inputs
+set_input_delay {*}$outside -min 0 $cluster_inputs
+set_output_delay {*}$outside -max 680 $cluster_outputs
+set_output_delay {*}$outside -min 0 $cluster_outputs
+
+# Reorder buffer
+set_input_delay {*}$outside -max 625 [get_ports rob_*]
+set_input_delay {*}$outside -min 0 [get_ports rob_*]
+
+# Pass-through
+set_input_delay {*}$outside -max 560 [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
+set_output_delay {*}$outside -max 560 [get_ports {pt_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
+
+# Scan ports, timed here only in the flow. The chains are not stitched yet,
+# so every one is taken against core_clk.
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en only changes while the clocks stand, before and after a shift. The
+# flow leaves it free, so there its paths get the shift period of 10 ns.
+if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
+# Register ring
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$outside -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]

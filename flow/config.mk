@@ -1,0 +1,63 @@
+# ssu on asap7, read by the ORFS Makefile through DESIGN_CONFIG
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = ssu
+export DESIGN_NICKNAME = ssu
+export PLATFORM        = asap7
+
+# Sources and constraints
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/ssu_pkg.sv \
+                        $(filter-out %/ssu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/ssu_func.sdc
+
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export POST_SYNTH_TCL         = $(FLOW_DIR)/check_constraints.tcl
+
+# Analysis corners: SS for setup, FF for hold. The macro has one view, so it goes in both.
+export CORNERS      = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 47
+export FLOORPLAN_WIDTH_RATIO = 1.6
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export MACRO_CHANNEL        = 20
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# Placement
+export PLACE_DENSITY        = 0.62
+export HOLD_SLACK_MARGIN    = 10
+export SKIP_REPORT_METRICS  = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Pass-through flops are pulled straight across the corner macros, between
+# pt_in and pt_out, and global placement can leave one on a macro more than
+# the default 27 um from a free row. Let legalization move them up to 60 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
+# Routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,55 @@
+# ORFS flow targets for ssu, included from the top Makefile
+
+SSU_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_WORK   ?= $(SSU_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES   ?= $(or $(CORES),8)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = cd $(SSU_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SSU_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ssu/$(FLOW_VARIANT)
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-ci early check-floorplan
+.PHONY: check-floorplan-faults flow-faults flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Synthesis to detailed placement. The hooks stop it before global placement
+# on an SDC warning, an unconstrained endpoint, an illegal macro or an open supply.
+flow-ci:
+	$(ORFS) place
+
+early:
+	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --early $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	cd $(SSU_ROOT) && CHECK_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# check_floorplan against single faults made from the flow's own results
+check-floorplan-faults:
+	cd $(SSU_ROOT) && tests/cases/floorplan_fault/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/tests
+
+# Each guarded fault must stop the flow
+flow-faults:
+	cd $(SSU_ROOT) && tests/cases/flow_faults/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/tests
+
+# Any single ORFS target, such as orfs-do-2_4_floorplan_pdn
+orfs-%:
+	$(ORFS) $*
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
