@@ -1,0 +1,782 @@
+// Allocation loop: stage D (ssu_depend) works out what follows from the group alone and
+// registers it with the table reads. Stage A corrects those reads for the group committed one
+// edge earlier, settles outside targets and claims, and gives every leader its planned pick.
+// At the commit edge the group is written into the strand and chain tables and loaded into the
+// steer register. The free list, the picks, the send hold-off and the replay after a restore
+// are kept here too.
+module ssu_alloc
+  import ssu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          test_enable,
+
+  input  logic                          group_valid,
+  output logic                          group_ready,
+  input  uop_t      [SLOTS-1:0]         group_uops,
+
+  input  logic                          flush,
+  input  logic                          recovering,
+
+  output logic                          steer_valid,
+  input  logic                          steer_ready,
+  output steered_t  [SLOTS-1:0]         steer_slots,
+
+  input  logic      [CHAINS-1:0]        cl_empty,
+  input  logic      [CHAINS-1:0]        inflight_chains,
+  input  logic      [CHAINS-1:0]        sent_chains,
+  input  logic      [2:0]               holdoff,
+
+  output logic                          ckpt_write,
+  output logic      [5:0]               ckpt_tag,
+  output logic      [CKPT_USED_W-1:0]   ckpt_word,
+
+  input  logic                          restore_load,
+  input  logic      [CKPT_USED_W-1:0]   restore_word,
+  input  logic      [2:0]               restore_slot,
+  input  logic                          replay,
+
+  output logic                          event_pick_wait
+);
+
+  localparam int PICKS = CLUSTERS * PICKS_PER_CLUSTER;
+
+  // Tables
+  strand_entry_t [ARCH_REGS-1:0] strand;
+  logic          [CHAINS-1:0]    busy;
+  logic          [CHAINS-1:0]    tail_valid;
+  logic          [CHAINS-1:0][5:0] tail_register;
+
+  // Picks, one register of two per cluster
+  logic [PICKS-1:0]              pick_valid;
+  logic [PICKS-1:0][QUEUE_W-1:0] pick_queue;
+  logic [PICKS-1:0][CHAIN_W-1:0] pick_chain;
+
+  for (genvar k = 0; k < PICKS; k++) begin : g_pick_chain
+    assign pick_chain[k] = {2'(k / PICKS_PER_CLUSTER), pick_queue[k]};
+  end
+
+  logic commit;
+
+  // ---------------------------------------------------------------------------
+  // Stage D
+
+  logic                                      a_valid;
+  uop_t          [SLOTS-1:0]                 a_uops;
+  logic          [SLOTS-1:0]                 a_last_writer;
+  logic          [SLOTS-1:0][5:0]            a_dest;
+
+  logic          [SLOTS-1:0]                 d_ingroup_extend;
+  logic          [SLOTS-1:0][1:0]            d_outside_target;
+  logic          [SLOTS-1:0][1:0]            d_outside_read;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0] d_producer_root;
+  logic          [SLOTS-1:0][SLOTS-1:0]      d_root;
+  logic          [SLOTS-1:0]                 d_last_in_chain;
+  logic          [SLOTS-1:0]                 d_last_writer;
+  logic          [SLOTS-1:0]                 d_chain_tail_valid;
+  logic          [SLOTS-1:0][5:0]            d_chain_tail_register;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0][1:0] d_same_register;
+  strand_entry_t [SLOTS-1:0][1:0]            d_source_entries;
+  logic          [SLOTS-1:0][1:0]            d_source_live;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0] d_ahead_hit;
+  logic          [SLOTS-1:0]                 d_leader_estimate;
+  logic          [CLUSTERS-1:0]              d_extended_cluster;
+  logic          [CLUSTERS-1:0][CLUSTERS-1:0] d_cluster_order;
+  logic          [SLOTS-1:0][PICKS-1:0]      d_plan;
+  logic                                      d_has_branch;
+  logic          [5:0]                       d_branch_tag;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++)
+      a_dest[j] = a_uops[j].dest;
+  end
+
+  ssu_depend u_depend (
+    .group_uops          (group_uops),
+    .strand_entries      (strand),
+    .busy                (busy),
+    .ahead_dest          (a_dest),
+    .ahead_last_writer   (a_last_writer),
+    .ingroup_extend      (d_ingroup_extend),
+    .outside_target      (d_outside_target),
+    .outside_read        (d_outside_read),
+    .producer_root       (d_producer_root),
+    .root                (d_root),
+    .last_in_chain       (d_last_in_chain),
+    .last_writer         (d_last_writer),
+    .chain_tail_valid    (d_chain_tail_valid),
+    .chain_tail_register (d_chain_tail_register),
+    .same_register       (d_same_register),
+    .source_entries      (d_source_entries),
+    .source_live         (d_source_live),
+    .ahead_hit           (d_ahead_hit),
+    .leader_estimate     (d_leader_estimate),
+    .extended_cluster    (d_extended_cluster),
+    .cluster_order       (d_cluster_order),
+    .has_branch          (d_has_branch),
+    .branch_tag          (d_branch_tag)
+  );
+
+  // ---------------------------------------------------------------------------
+  // D-to-A register
+
+  logic load_a;
+  logic a_gated_clk;
+
+  assign group_ready = ~a_valid | commit;
+  assign load_a = group_valid & group_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset | flush)
+      a_valid <= 1'b0;
+    else if (load_a)
+      a_valid <= 1'b1;
+    else if (commit)
+      a_valid <= 1'b0;
+  end
+
+  // A load while the register is full means its group commits at this edge, so the
+  // new group has to be corrected by that group's write record (a_hit).
+  ssu_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (load_a),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (a_gated_clk)
+  );
+
+  logic          [SLOTS-1:0][1:0]            a_hit;
+  logic          [SLOTS-1:0]                 a_ingroup_extend;
+  logic          [SLOTS-1:0][1:0]            a_outside_target;
+  logic          [SLOTS-1:0][1:0]            a_outside_read;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0] a_producer_root;
+  logic          [SLOTS-1:0][SLOTS-1:0]      a_root;
+  logic          [SLOTS-1:0]                 a_last_in_chain;
+  logic          [SLOTS-1:0]                 a_chain_tail_valid;
+  logic          [SLOTS-1:0][5:0]            a_chain_tail_register;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0][1:0] a_same_register;
+  strand_entry_t [SLOTS-1:0][1:0]            a_source_entries;
+  logic          [SLOTS-1:0][1:0][SLOTS-1:0] a_ahead_hit;
+  logic          [CLUSTERS-1:0][CLUSTERS-1:0] a_cluster_order;
+  logic          [SLOTS-1:0]                 a_leader_estimate;
+  logic          [CLUSTERS-1:0]              a_extended_cluster;
+  logic          [SLOTS-1:0][PICKS-1:0]      a_first_plan;
+  logic                                      a_has_branch;
+  logic          [5:0]                       a_branch_tag;
+
+  always_ff @(posedge a_gated_clk) begin
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++)
+        a_hit[j][a] <= a_valid & (|d_ahead_hit[j][a]);
+    a_uops <= group_uops;
+    a_ingroup_extend <= d_ingroup_extend;
+    a_outside_target <= d_outside_target;
+    a_outside_read <= d_outside_read;
+    a_producer_root <= d_producer_root;
+    a_root <= d_root;
+    a_last_in_chain <= d_last_in_chain;
+    a_last_writer <= d_last_writer;
+    a_chain_tail_valid <= d_chain_tail_valid;
+    a_chain_tail_register <= d_chain_tail_register;
+    a_same_register <= d_same_register;
+    a_source_entries <= d_source_entries;
+    a_ahead_hit <= d_ahead_hit;
+    a_cluster_order <= d_cluster_order;
+    a_leader_estimate <= d_leader_estimate;
+    a_extended_cluster <= d_extended_cluster;
+    a_first_plan <= d_plan;
+    a_has_branch <= d_has_branch;
+    a_branch_tag <= d_branch_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage A: correction and outside targets
+
+  logic [SLOTS-1:0][1:0]         target_select;
+  logic [SLOTS-1:0]              outside_extend;
+  logic [SLOTS-1:0][CHAIN_W-1:0] target_chain;
+  logic [SLOTS-1:0]              leader;
+  logic [SLOTS-1:0][CHAIN_W-1:0] record_chain;
+  logic [SLOTS-1:0]              record_live;
+  logic [SLOTS-1:0][1:0]         source_live;
+  logic [CHAINS-1:0]             chain_free;
+  logic [ARCH_REGS-1:0]          tail_clear;
+
+  // Live tails are tracked across the D-to-A edge and while a group waits, so that stage
+  // A needs no table read. A source loses its tail when its chain frees, or when the group
+  // committing at the load edge extends its chain (a busy chain is never restarted). A
+  // load into a full register means that its group commits, so a_valid stands in for the
+  // late commit there.
+  logic [SLOTS-1:0][1:0][SLOTS-1:0] extended_by;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++)
+        for (int k = 0; k < SLOTS; k++)
+          extended_by[j][a][k] = outside_extend[k] & (d_source_entries[j][a].chain == target_chain[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++) begin
+        logic [CHAIN_W-1:0] chain;
+        chain = load_a ? d_source_entries[j][a].chain : a_source_entries[j][a].chain;
+        if (load_a)
+          source_live[j][a] <= d_source_live[j][a] & ~(a_valid & (|extended_by[j][a]))
+                               & ~(|(chain_free & (CHAINS'(1) << chain)));
+        else
+          source_live[j][a] <= source_live[j][a] & ~(|(chain_free & (CHAINS'(1) << chain)));
+      end
+    for (int p = 0; p < SLOTS; p++)
+      if (commit)
+        record_live[p] <= a_last_in_chain[p];
+      else
+        record_live[p] <= record_live[p] & ~(|(chain_free & (CHAINS'(1) << record_chain[p])));
+  end
+
+  logic [SLOTS-1:0][1:0][5:0]           source_register;
+  logic [SLOTS-1:0][1:0][ARCH_REGS-1:0] source_select;
+  logic [SLOTS-1:0][1:0][CHAIN_W-1:0]   source_chain;
+  logic [SLOTS-1:0][1:0][CLUSTERS-1:0]  source_held;
+  logic [SLOTS-1:0][1:0]                candidate;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++) begin
+        logic               hit;
+        logic [CHAIN_W-1:0] hit_chain;
+        logic               hit_live;
+        source_register[j][a] = (a == 0) ? a_uops[j].src0 : a_uops[j].src1;
+        source_select[j][a] = ARCH_REGS'(1) << source_register[j][a];
+        hit = a_hit[j][a];
+        hit_chain = '0;
+        hit_live = 1'b0;
+        for (int p = 0; p < SLOTS; p++) begin
+          hit_chain |= {CHAIN_W{a_ahead_hit[j][a][p]}} & record_chain[p];
+          hit_live |= a_ahead_hit[j][a][p] & record_live[p];
+        end
+        source_chain[j][a] = hit ? hit_chain : a_source_entries[j][a].chain;
+        source_held[j][a] = hit ? CLUSTERS'(1 << chain_cluster(hit_chain)) : a_source_entries[j][a].held;
+        candidate[j][a] = a_outside_target[j][a] & (hit ? hit_live : source_live[j][a]);
+      end
+  end
+
+  // Claims between outside targets. The tail of a chain is a single register, so two
+  // slots aim at the same chain exactly when they name the same register. Both sources
+  // of such a pair see the same entry and candidate bit, so the older slot's source 0 is
+  // all the claim needs to look at.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [1:0] blocked;
+      target_select[j][0] = candidate[j][0];
+      target_select[j][1] = ~candidate[j][0] & candidate[j][1];
+      target_chain[j] = candidate[j][0] ? source_chain[j][0] : source_chain[j][1];
+      blocked = '0;
+      for (int k = 0; k < j; k++)
+        for (int a = 0; a < 2; a++)
+          for (int b = 0; b < 2; b++)
+            blocked[b] |= a_same_register[j][b][k][a] & ((a == 0) | ~candidate[k][0]);
+      outside_extend[j] = candidate[j][0] ? ~blocked[0] : candidate[j][1] & ~blocked[1];
+      leader[j] = a_uops[j].valid & ~a_ingroup_extend[j] & ~outside_extend[j];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // New-chain placement
+  //
+  // Every slot carries a planned pick, so stage A only checks that each leader's pick is
+  // valid. Stage D plans from its expected leaders as if every pick were valid. A group
+  // that stays in stage A is planned again from the leaders it actually had and the valid
+  // picks, which stay valid while it waits, so it gets through as soon as the picks allow.
+  // Picks are handed out in a fixed sequence: first picks of the clusters without expected
+  // extensions, then their second picks in reverse, then the same for the other clusters.
+  // Leaders take it from the front in slot order and the other slots from the back, so no
+  // two slots share a pick and a leader with followers mostly has its cluster to itself.
+  function automatic logic [SLOTS-1:0][PICKS-1:0] plan_picks(
+    input logic [SLOTS-1:0]                  leaders,
+    input logic [CLUSTERS-1:0][CLUSTERS-1:0] order,
+    input logic [CLUSTERS-1:0]               extended,
+    input logic [PICKS-1:0]                  valid
+  );
+    logic [2:0]            quiet;
+    logic [PICKS-1:0][2:0] place;
+    logic [PICKS-1:0][2:0] compact;
+    logic [SLOTS-1:0][2:0] slot_rank;
+
+    // Place of each pick in the sequence
+    quiet = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      quiet += {2'b0, ~extended[c]};
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [2:0] position;
+      position = '0;
+      for (int i = 0; i < CLUSTERS; i++)
+        if (order[i][c])
+          position = 3'(i);
+      if (!extended[c]) begin
+        place[2 * c] = position;
+        place[2 * c + 1] = 3'(2 * quiet - 1) - position;
+      end else begin
+        place[2 * c] = quiet + position;
+        place[2 * c + 1] = 3'd7 - position + quiet;
+      end
+    end
+
+    // Valid picks close up
+    for (int k = 0; k < PICKS; k++) begin
+      compact[k] = '0;
+      for (int m = 0; m < PICKS; m++)
+        compact[k] += {2'b0, valid[m] & (place[m] < place[k])};
+    end
+
+    // Leaders take the sequence from the front in slot order, the other slots from the back
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [2:0] ahead;
+      ahead = '0;
+      for (int k = 0; k < j; k++)
+        ahead += {2'b0, leaders[k]};
+      slot_rank[j] = leaders[j] ? ahead : 3'(7 - j) + ahead;
+    end
+
+    for (int j = 0; j < SLOTS; j++)
+      for (int k = 0; k < PICKS; k++)
+        plan_picks[j][k] = valid[k] & (compact[k] == slot_rank[j]);
+  endfunction
+
+  logic [SLOTS-1:0][PICKS-1:0] a_plan;
+  logic [SLOTS-1:0][PICKS-1:0] a_replan;
+  logic [SLOTS-1:0]            a_leader_seen;
+  logic                        a_first;
+
+  assign d_plan = plan_picks(d_leader_estimate, d_cluster_order, d_extended_cluster, '1);
+  assign a_replan = plan_picks(a_first ? a_leader_estimate : a_leader_seen, a_cluster_order,
+                               a_extended_cluster, pick_valid);
+
+  // The stage D plan rides in the D-to-A bank; the replan is registered every cycle and
+  // used from the second cycle on, which keeps the late load out of the plan registers.
+  logic [SLOTS-1:0][PICKS-1:0] a_later_plan;
+
+  always_ff @(posedge clk) begin
+    a_later_plan <= a_replan;
+    a_first <= load_a;
+    a_leader_seen <= leader;
+  end
+
+  assign a_plan = a_first ? a_first_plan : a_later_plan;
+
+  logic [SLOTS-1:0][CHAIN_W-1:0] new_chain;
+  logic [PICKS-1:0]              pick_taken;
+  logic                          picks_fit;
+
+  always_comb begin
+    picks_fit = 1'b1;
+    pick_taken = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      new_chain[j] = '0;
+      for (int k = 0; k < PICKS; k++)
+        new_chain[j] |= {CHAIN_W{a_plan[j][k]}} & pick_chain[k];
+      picks_fit &= ~leader[j] | (|(a_plan[j] & pick_valid));
+      pick_taken |= {PICKS{leader[j]}} & a_plan[j];
+    end
+  end
+
+  assign event_pick_wait = a_valid & ~picks_fit;
+
+  logic steer_free;
+  assign steer_free = ~steer_valid | steer_ready;
+  assign commit = a_valid & picks_fit & steer_free;
+
+  // ---------------------------------------------------------------------------
+  // Stage A: chains, clusters and copies
+
+  logic [SLOTS-1:0][CHAIN_W-1:0]  own_chain;
+  logic [SLOTS-1:0][CHAIN_W-1:0]  slot_chain;
+  logic [SLOTS-1:0][CLUSTERS-1:0] slot_cluster;
+  logic [SLOTS-1:0][1:0]          copy_needed;
+  logic [SLOTS-1:0][1:0][1:0]     copy_from;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++)
+      own_chain[j] = outside_extend[j] ? target_chain[j] : new_chain[j];
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_chain[j] = '0;
+      for (int k = 0; k <= j; k++)
+        slot_chain[j] |= {CHAIN_W{a_root[j][k]}} & own_chain[k];
+      slot_cluster[j] = CLUSTERS'(1 << chain_cluster(slot_chain[j]));
+    end
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++) begin
+        logic [CHAIN_W-1:0]  producer_chain;
+        logic [CLUSTERS-1:0] held;
+        producer_chain = '0;
+        for (int k = 0; k < j; k++)
+          producer_chain |= {CHAIN_W{a_producer_root[j][a][k]}} & own_chain[k];
+        held = a_outside_read[j][a] ? source_held[j][a] : CLUSTERS'(1 << chain_cluster(producer_chain));
+        copy_needed[j][a] = (a_outside_read[j][a] | (|a_producer_root[j][a])) & ~(|(held & slot_cluster[j]));
+        copy_from[j][a] = a_outside_read[j][a] ? chain_cluster(source_chain[j][a]) : chain_cluster(producer_chain);
+      end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table writes, shared by a commit and a replay (which never meet)
+  //
+  // Source k is slot k of the committing group or replay record k. Only the last writer
+  // of a register and the last slot of a chain write, so every register and chain has
+  // at most one source and the selects can simply be ORed.
+
+  record_t [SLOTS-1:0] replay_records;
+  logic    [2:0]       replay_slot;
+  logic    [SLOTS-1:0] replay_apply;
+  logic    [SLOTS-1:0] replay_last_writer;
+  logic    [SLOTS-1:0] replay_last_of_chain;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++)
+      replay_apply[i] = replay_records[i].valid & (3'(i) <= replay_slot);
+    for (int i = 0; i < SLOTS; i++) begin
+      replay_last_writer[i] = replay_apply[i] & replay_records[i].dest_valid;
+      replay_last_of_chain[i] = replay_apply[i];
+      for (int n = i + 1; n < SLOTS; n++) begin
+        if (replay_apply[n] && replay_records[n].dest_valid && replay_records[n].dest == replay_records[i].dest)
+          replay_last_writer[i] = 1'b0;
+        if (replay_apply[n] && replay_records[n].chain == replay_records[i].chain)
+          replay_last_of_chain[i] = 1'b0;
+      end
+    end
+  end
+
+  logic                          table_update;
+  logic [SLOTS-1:0]              touch_valid;
+  logic [SLOTS-1:0][CHAIN_W-1:0] touch_chain;
+  logic [SLOTS-1:0]              touch_tail_valid;
+  logic [SLOTS-1:0][5:0]         touch_tail_register;
+  logic [SLOTS-1:0]              restart_valid;
+  logic [SLOTS-1:0][CHAIN_W-1:0] restart_chain;
+
+  assign table_update = commit | replay;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (replay) begin
+        touch_valid[k] = replay_last_of_chain[k];
+        touch_chain[k] = replay_records[k].chain;
+        touch_tail_valid[k] = replay_records[k].dest_valid;
+        touch_tail_register[k] = replay_records[k].dest;
+        restart_valid[k] = replay_apply[k];
+        restart_chain[k] = replay_records[k].chain;
+      end else begin
+        touch_valid[k] = outside_extend[k] | leader[k];
+        touch_chain[k] = own_chain[k];
+        touch_tail_valid[k] = a_chain_tail_valid[k];
+        touch_tail_register[k] = a_chain_tail_register[k];
+        restart_valid[k] = pick_taken[k];
+        restart_chain[k] = pick_chain[k];
+      end
+    end
+  end
+
+  // A restarted chain loses the tail bit of every register that still names it; a freed
+  // chain keeps its last tail register marked until then. A register extended from
+  // outside loses its tail bit too.
+  logic          [ARCH_REGS-1:0]               strand_write;
+  strand_entry_t [ARCH_REGS-1:0]               strand_write_entry;
+  logic          [ARCH_REGS-1:0][CLUSTERS-1:0] held_add;
+
+  for (genvar r = 0; r < ARCH_REGS; r++) begin : g_register
+    logic [SLOTS-1:0]    commit_select;
+    logic [SLOTS-1:0]    root_select;
+    logic [SLOTS-1:0]    replay_select;
+    logic [CHAIN_W-1:0]  chain;
+    logic                tail;
+    logic                clear;
+    logic [CLUSTERS-1:0] add;
+
+    // The chain of a written register is taken straight from its writer's root, which
+    // saves a select level on the loop.
+    always_comb begin
+      root_select = '0;
+      chain = '0;
+      tail = 1'b0;
+      clear = 1'b0;
+      add = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        commit_select[k] = a_last_writer[k] & (a_uops[k].dest == 6'(r));
+        replay_select[k] = replay_last_writer[k] & (replay_records[k].dest == 6'(r));
+        root_select |= {SLOTS{commit_select[k]}} & a_root[k];
+        clear |= restart_valid[k] & (strand[r].chain == restart_chain[k]);
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (replay) begin
+          chain |= {CHAIN_W{replay_select[k]}} & replay_records[k].chain;
+          tail |= replay_select[k] & replay_last_of_chain[k];
+        end else begin
+          chain |= {CHAIN_W{root_select[k]}} & own_chain[k];
+          tail |= commit_select[k] & a_last_in_chain[k];
+        end
+      end
+      for (int j = 0; j < SLOTS; j++)
+        for (int a = 0; a < 2; a++) begin
+          clear |= ~replay & source_select[j][a][r] & target_select[j][a] & outside_extend[j];
+          add |= {CLUSTERS{~replay & source_select[j][a][r] & a_outside_read[j][a]}} & slot_cluster[j];
+        end
+    end
+
+    assign strand_write[r] = replay ? (|replay_select) : commit & (|commit_select);
+    assign strand_write_entry[r] = {chain, tail, CLUSTERS'(1 << chain_cluster(chain))};
+    assign tail_clear[r] = table_update & clear;
+    assign held_add[r] = {CLUSTERS{table_update}} & add;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Strand table
+
+  strand_entry_t [ARCH_REGS-1:0] restore_strand;
+
+  always_comb begin
+    for (int r = 0; r < ARCH_REGS; r++)
+      restore_strand[r] = restore_word[CKPT_STRAND_LSB + r * STRAND_ENTRY_W +: STRAND_ENTRY_W];
+  end
+
+  ssu_strand_table u_strand_table (
+    .clk           (clk),
+    .reset         (reset),
+    .load          (restore_load),
+    .load_entries  (restore_strand),
+    .write         (strand_write),
+    .write_entries (strand_write_entry),
+    .tail_clear    (tail_clear),
+    .held_add      (held_add),
+    .entries       (strand)
+  );
+
+  // Slot records of the restored checkpoint, held for the replay
+  logic replay_gated_clk;
+
+  ssu_clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (restore_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (replay_gated_clk)
+  );
+
+  always_ff @(posedge replay_gated_clk) begin
+    replay_slot <= restore_slot;
+    for (int i = 0; i < SLOTS; i++)
+      replay_records[i] <= restore_word[CKPT_RECORD_LSB + i * RECORD_W +: RECORD_W];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chain table, free list and send hold-off
+
+  logic [CHAINS-1:0]      steer_chains;
+  logic [CHAINS-1:0]      holdoff_done;
+  logic [CHAINS-1:0]      chain_touch;
+  logic [CHAINS-1:0][2:0] holdoff_count;
+
+  assign chain_free = busy & ~inflight_chains & ~steer_chains & cl_empty & holdoff_done;
+
+  for (genvar x = 0; x < CHAINS; x++) begin : g_chain
+    chain_entry_t restored;
+    logic [SLOTS-1:0] select;
+    logic       touch_tail_valid_x;
+    logic [5:0] touch_tail_register_x;
+
+    assign restored = restore_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W];
+    assign holdoff_done[x] = (holdoff_count[x] == 3'd0);
+
+    always_comb begin
+      touch_tail_valid_x = 1'b0;
+      touch_tail_register_x = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        select[k] = touch_valid[k] & (touch_chain[k] == CHAIN_W'(x));
+        touch_tail_valid_x |= select[k] & touch_tail_valid[k];
+        touch_tail_register_x |= {6{select[k]}} & touch_tail_register[k];
+      end
+    end
+
+    assign chain_touch[x] = table_update & (|select);
+
+    // The extension wins over a free at the same edge
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        busy[x] <= 1'b0;
+        tail_valid[x] <= 1'b0;
+        tail_register[x] <= '0;
+      end else if (restore_load) begin
+        busy[x] <= restored.busy;
+        tail_valid[x] <= restored.tail_valid;
+        tail_register[x] <= restored.tail_register;
+      end else if (chain_touch[x]) begin
+        busy[x] <= 1'b1;
+        tail_valid[x] <= touch_tail_valid_x;
+        tail_register[x] <= touch_tail_register_x;
+      end else if (chain_free[x]) begin
+        busy[x] <= 1'b0;
+      end
+    end
+  end
+
+  // Hold-off counters; a setting of 0 acts as 1
+  logic       holdoff_gated_clk;
+  logic [2:0] holdoff_load;
+
+  assign holdoff_load = (holdoff == 3'd0) ? 3'd1 : holdoff;
+
+  ssu_clock_gate u_holdoff_gate (
+    .clk         (clk),
+    .enable      ((|sent_chains) | ~(&holdoff_done)),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (holdoff_gated_clk)
+  );
+
+  always_ff @(posedge holdoff_gated_clk) begin
+    for (int x = 0; x < CHAINS; x++) begin
+      if (reset)
+        holdoff_count[x] <= '0;
+      else if (sent_chains[x])
+        holdoff_count[x] <= holdoff_load;
+      else if (!holdoff_done[x])
+        holdoff_count[x] <= holdoff_count[x] - 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Picks: a pick stays until a leader takes it, and an empty or taken pick is refilled
+  // with the lowest free queue of its cluster that is not picked already. Chains that the
+  // replay is about to mark busy are kept out as well.
+
+  logic [CHAINS-1:0] pick_exclude;
+
+  always_comb begin
+    pick_exclude = busy;
+    for (int i = 0; i < SLOTS; i++)
+      if (replay && replay_apply[i])
+        pick_exclude[replay_records[i].chain] = 1'b1;
+    for (int k = 0; k < PICKS; k++)
+      if (pick_valid[k])
+        pick_exclude[pick_chain[k]] = 1'b1;
+  end
+
+  logic [PICKS-1:0]              refill_found;
+  logic [PICKS-1:0][QUEUE_W-1:0] refill_queue;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [CHAINS_PER_CLUSTER-1:0] open;
+      open = ~pick_exclude[c * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER];
+      for (int n = 0; n < PICKS_PER_CLUSTER; n++) begin
+        logic [CHAINS_PER_CLUSTER-1:0] lowest;
+        logic                          seen;
+        seen = 1'b0;
+        for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
+          lowest[q] = open[q] & ~seen;
+          seen |= open[q];
+        end
+        refill_found[c * PICKS_PER_CLUSTER + n] = |open;
+        refill_queue[c * PICKS_PER_CLUSTER + n] = '0;
+        for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+          refill_queue[c * PICKS_PER_CLUSTER + n] |= {QUEUE_W{lowest[q]}} & QUEUE_W'(q);
+        open &= ~lowest;
+      end
+    end
+  end
+
+  logic [PICKS-1:0] pick_keep;
+
+  assign pick_keep = pick_valid & ~({PICKS{commit}} & pick_taken);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic first_kept;
+      first_kept = pick_keep[c * PICKS_PER_CLUSTER];
+      if (reset | flush | recovering | restore_load) begin
+        pick_valid[c * PICKS_PER_CLUSTER] <= 1'b0;
+        pick_valid[c * PICKS_PER_CLUSTER + 1] <= 1'b0;
+      end else begin
+        pick_valid[c * PICKS_PER_CLUSTER] <= first_kept | refill_found[c * PICKS_PER_CLUSTER];
+        pick_valid[c * PICKS_PER_CLUSTER + 1] <= pick_keep[c * PICKS_PER_CLUSTER + 1]
+          | (first_kept ? refill_found[c * PICKS_PER_CLUSTER] : refill_found[c * PICKS_PER_CLUSTER + 1]);
+      end
+      if (!first_kept)
+        pick_queue[c * PICKS_PER_CLUSTER] <= refill_queue[c * PICKS_PER_CLUSTER];
+      if (!pick_keep[c * PICKS_PER_CLUSTER + 1])
+        pick_queue[c * PICKS_PER_CLUSTER + 1] <= first_kept ? refill_queue[c * PICKS_PER_CLUSTER]
+                                                            : refill_queue[c * PICKS_PER_CLUSTER + 1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write record for the next group's correction
+
+  logic record_gated_clk;
+
+  ssu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (commit),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (record_gated_clk)
+  );
+
+  always_ff @(posedge record_gated_clk) begin
+    record_chain <= slot_chain;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Steer register
+
+  logic steer_gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset | flush)
+      steer_valid <= 1'b0;
+    else if (commit)
+      steer_valid <= 1'b1;
+    else if (steer_ready)
+      steer_valid <= 1'b0;
+  end
+
+  ssu_clock_gate u_steer_gate (
+    .clk         (clk),
+    .enable      (commit),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (steer_gated_clk)
+  );
+
+  always_ff @(posedge steer_gated_clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      steer_slots[j].uop <= a_uops[j];
+      steer_slots[j].chain <= slot_chain[j];
+      steer_slots[j].copy_valid <= copy_needed[j];
+      steer_slots[j].copy0_from <= copy_from[j][0];
+      steer_slots[j].copy1_from <= copy_from[j][1];
+    end
+  end
+
+  always_comb begin
+    steer_chains = '0;
+    for (int j = 0; j < SLOTS; j++)
+      steer_chains |= {CHAINS{steer_valid & steer_slots[j].uop.valid}} & (CHAINS'(1) << steer_slots[j].chain);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checkpoint
+
+  assign ckpt_write = commit & a_has_branch;
+  assign ckpt_tag = a_branch_tag;
+
+  always_comb begin
+    ckpt_word = '0;
+    for (int r = 0; r < ARCH_REGS; r++)
+      ckpt_word[CKPT_STRAND_LSB + r * STRAND_ENTRY_W +: STRAND_ENTRY_W] = strand[r];
+    for (int x = 0; x < CHAINS; x++)
+      ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W] = {busy[x], tail_valid[x], tail_register[x]};
+    for (int j = 0; j < SLOTS; j++)
+      ckpt_word[CKPT_RECORD_LSB + j * RECORD_W +: RECORD_W] =
+        {a_uops[j].valid, a_uops[j].dest_valid, leader[j], a_uops[j].dest, slot_chain[j]};
+  end
+
+endmodule
