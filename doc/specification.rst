@@ -26,12 +26,12 @@ Sizes
    * - clusters
      - 4
    * - chains per cluster, ``CHAINS_PER_CLUSTER`` (C)
-     - 16, accepted range 14 to 20
+     - 14 (planned 16, accepted 14 to 20), set from the first synthesis
    * - chains, 4 x C
-     - 64
+     - 56
    * - queue index width, ceil(log2 C)
      - 4 (5 above 16)
-   * - chain number width: cluster (2 bits, high) and queue index
+   * - chain number width, ceil(log2 4C), chain ``C*k + q`` for queue q of cluster k
      - 6 (7 above 16)
    * - architectural registers
      - 64
@@ -48,7 +48,8 @@ Sizes
    * - checkpoints (one per tag)
      - 64
 
-A chain is named by its cluster and queue index, ``{cluster, queue}``.
+Chains are numbered densely, ``C*k + q`` for queue ``q`` of cluster ``k``, the
+same numbering as ``cl_empty``.
 ``CHAINS_PER_CLUSTER`` is a constant of the package ``ssu_pkg`` and moves the
 area most. The chain budget below bounds it from below and the checkpoint width
 from above.

@@ -53,7 +53,7 @@ module ssu_alloc
   logic [PICKS-1:0][CHAIN_W-1:0] pick_chain;
 
   for (genvar k = 0; k < PICKS; k++) begin : g_pick_chain
-    assign pick_chain[k] = {2'(k / PICKS_PER_CLUSTER), pick_queue[k]};
+    assign pick_chain[k] = make_chain(2'(k / PICKS_PER_CLUSTER), pick_queue[k]);
   end
 
   logic commit;

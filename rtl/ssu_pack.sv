@@ -340,7 +340,7 @@ module ssu_pack
     buffer_chains = '0;
     for (int n = 0; n < UOP_LANES; n++) begin
       if (packed_uop_valid[n])
-        packed_chains[{2'(n / UOPS_PER_CLUSTER), packed_uop[n][UOP_W +: QUEUE_W]}] = 1'b1;
+        packed_chains[make_chain(2'(n / UOPS_PER_CLUSTER), packed_uop[n][UOP_W +: QUEUE_W])] = 1'b1;
     end
     for (int s = 0; s < SLOTS; s++) begin
       if (buffer_valid && buffer_slots[s].uop.valid)

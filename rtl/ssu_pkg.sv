@@ -2,14 +2,14 @@
 package ssu_pkg;
 
   // Chain count per cluster: the main area knob (14 to 20)
-  localparam int CHAINS_PER_CLUSTER = 16;
+  localparam int CHAINS_PER_CLUSTER = 14;
 
   localparam int CLUSTERS = 4;
   localparam int SLOTS = 8;
   localparam int ARCH_REGS = 64;
   localparam int CHAINS = CLUSTERS * CHAINS_PER_CLUSTER;
   localparam int QUEUE_W = $clog2(CHAINS_PER_CLUSTER);
-  localparam int CHAIN_W = 2 + QUEUE_W;
+  localparam int CHAIN_W = $clog2(CHAINS);
 
   // Port shapes
   localparam int UOP_W = 40;
@@ -102,12 +102,23 @@ package ssu_pkg;
     logic [1:0]         copy1_from;
   } steered_t;
 
+  // Chains are numbered densely, C * cluster + queue, as on cl_empty
   function automatic logic [1:0] chain_cluster(input logic [CHAIN_W-1:0] chain);
-    return chain[CHAIN_W-1 -: 2];
+    if (chain >= CHAIN_W'(3 * CHAINS_PER_CLUSTER))
+      return 2'd3;
+    if (chain >= CHAIN_W'(2 * CHAINS_PER_CLUSTER))
+      return 2'd2;
+    if (chain >= CHAIN_W'(CHAINS_PER_CLUSTER))
+      return 2'd1;
+    return 2'd0;
   endfunction
 
   function automatic logic [QUEUE_W-1:0] chain_queue(input logic [CHAIN_W-1:0] chain);
-    return chain[QUEUE_W-1:0];
+    return QUEUE_W'(chain - CHAIN_W'(chain_cluster(chain)) * CHAIN_W'(CHAINS_PER_CLUSTER));
+  endfunction
+
+  function automatic logic [CHAIN_W-1:0] make_chain(input logic [1:0] cluster, input logic [QUEUE_W-1:0] queue);
+    return CHAIN_W'(cluster) * CHAIN_W'(CHAINS_PER_CLUSTER) + CHAIN_W'(queue);
   endfunction
 
 endpackage

@@ -137,7 +137,7 @@ module pack_tb;
     item.uop = uop_t'({$urandom(), $urandom()});
     item.uop.valid = 1'b1;
     item.uop.payload = {group_id[7:0], slot[2:0]};
-    item.chain = {cluster[1:0], QUEUE_W'($urandom_range(0, CHAINS_PER_CLUSTER - 1))};
+    item.chain = make_chain(cluster[1:0], QUEUE_W'($urandom_range(0, CHAINS_PER_CLUSTER - 1)));
     item.copy_valid = {copy1 >= 0, copy0 >= 0};
     item.copy0_from = (copy0 >= 0) ? copy0[1:0] : 2'($urandom());
     item.copy1_from = (copy1 >= 0) ? copy1[1:0] : 2'($urandom());
@@ -213,7 +213,7 @@ module pack_tb;
       if (stopped)
         continue;
 
-      cluster = int'(work[s].chain[CHAIN_W-1 -: 2]);
+      cluster = int'(chain_cluster(work[s].chain));
       for (int k = 0; k < CLUSTERS; k++)
         need[k] = 0;
       if (work[s].copy_valid[0])
@@ -233,7 +233,7 @@ module pack_tb;
 
       decide_remainder[s].uop.valid = 1'b0;
       decide_uop_valid[4*cluster + uops[cluster]] = 1'b1;
-      decide_uop[4*cluster + uops[cluster]] = {work[s].chain[QUEUE_W-1:0], work[s].uop};
+      decide_uop[4*cluster + uops[cluster]] = {chain_queue(work[s].chain), work[s].uop};
       uops[cluster]++;
       for (int j = 0; j < 2; j++) begin
         if (work[s].copy_valid[j]) begin
@@ -262,7 +262,7 @@ module pack_tb;
     chains = '0;
     for (int n = 0; n < UOP_LANES; n++)
       if (valid[n])
-        chains[{2'(n / 4), lanes[n][UOP_W +: QUEUE_W]}] = 1'b1;
+        chains[make_chain(2'(n / 4), lanes[n][UOP_W +: QUEUE_W])] = 1'b1;
     return chains;
   endfunction
 
