@@ -26,9 +26,9 @@ Sizes
    * - clusters
      - 4
    * - chains per cluster, ``CHAINS_PER_CLUSTER`` (C)
-     - 14 (planned 16, accepted 14 to 20), set from the first synthesis
+     - 16 (accepted 14 to 20), set from the first synthesis
    * - chains, 4 x C
-     - 56
+     - 64
    * - queue index width, ceil(log2 C)
      - 4 (5 above 16)
    * - chain number width, ceil(log2 4C), chain ``C*k + q`` for queue q of cluster k

@@ -2,7 +2,7 @@
 package ssu_pkg;
 
   // Chain count per cluster: the main area knob (14 to 20)
-  localparam int CHAINS_PER_CLUSTER = 14;
+  localparam int CHAINS_PER_CLUSTER = 16;
 
   localparam int CLUSTERS = 4;
   localparam int SLOTS = 8;
