@@ -70,6 +70,11 @@ module ssu_ring
   logic       out_valid;
   logic [7:0] out_data;
   logic [7:0] response_byte;
+  logic       pending_valid;
+  logic [7:0] pending_data;
+  logic [7:0] held_command;
+  logic       release_command;
+  logic [7:0] forward_byte;
 
   logic first_byte;
   logic hop_byte;
@@ -79,7 +84,6 @@ module ssu_ring
   logic frame_end;
   logic acknowledged;
   logic answer;
-  logic release_command;
 
   assign first_byte = ring_in_valid & (byte_index == 3'd0);
   assign hop_byte = ring_in_valid & (byte_index == 3'd1);
@@ -129,7 +133,7 @@ module ssu_ring
   // Frame fields, held as the request while the core side reads them
   always_ff @(posedge ring_clk) begin
     if (hop_byte && command_held && hop_zero)
-      frame_write <= out_data[1];
+      frame_write <= held_command[1];
     if (ring_in_valid && targeted && byte_index == 3'd2)
       frame_address <= ring_in_data;
     if (ring_in_valid && targeted && byte_index == 3'd3)
@@ -182,19 +186,41 @@ module ssu_ring
       response_index <= response_index + 3'd1;
   end
 
-  // Output byte. A read or write command is held until its hop count shows
-  // whether the frame is ours. When it is not, the command leaves in the cycle
-  // the hop count arrives, a combinational path from ring_in to ring_out_valid,
-  // so that back-to-back bytes keep exactly one cycle of delay each.
+  // Output byte, always from a register. A read or write command is held
+  // until its hop count shows whether the frame is ours. When it is not, the
+  // command leaves at the edge that takes the hop count, and the hop count
+  // and any byte behind it pass through a one-byte buffer, so the rest of
+  // that frame leaves two cycles after it arrives, or one cycle after a gap.
+
+  assign release_command = hop_byte & command_held & ~hop_zero;
+  assign forward_byte = ring_in_data - {7'd0, hop_byte & command_held};
+
+  always_ff @(posedge ring_clk) begin
+    if (first_byte && read_or_write)
+      held_command <= ring_in_data;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      pending_valid <= 1'b0;
+    else if (release_command)
+      pending_valid <= 1'b1;
+    else if (pending_valid)
+      pending_valid <= ring_in_valid & passing;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (release_command || pending_valid)
+      pending_data <= forward_byte;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       out_valid <= 1'b0;
-    else if (answer || responding)
+    else if (answer || responding || release_command || pending_valid)
       out_valid <= 1'b1;
     else if (first_byte)
       out_valid <= ~read_or_write;
-    else if (hop_byte && command_held)
-      out_valid <= ~hop_zero;
     else
       out_valid <= ring_in_valid & passing;
   end
@@ -204,12 +230,15 @@ module ssu_ring
       out_data <= COMMAND_RESPONSE;
     else if (responding)
       out_data <= response_byte;
+    else if (release_command)
+      out_data <= held_command;
+    else if (pending_valid)
+      out_data <= pending_data;
     else if (ring_in_valid)
-      out_data <= ring_in_data - {7'd0, command_held};
+      out_data <= ring_in_data;
   end
 
-  assign release_command = command_held & ring_in_valid & ~hop_zero;
-  assign ring_out_valid = out_valid | release_command;
+  assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
   // Core domain

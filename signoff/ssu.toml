@@ -26,3 +26,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Clocks and resets come from the same port driver as the data ports
+# (architecture plan, Interfaces: every port is driven by BUFx4_ASAP7_75t_L).
+# Their timing is the clock definitions and the reset bounds of the SDC.
+[[timing.port]]
+name = ["core_clk", "ring_clk", "rst_core_n", "rst_ring_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -407,9 +407,17 @@ module ring_tb;
       if (accesses != access_start)
         fail("a frame for another node reached the registers");
       if (!ring_touched) begin
+        int when;
+        when = 0;
         for (int k = 0; k < 5; k++) begin
-          int when;
-          when = (k == 0 && read_or_write) ? in_times[1] + 1 : in_times[k] + 2;
+          // A read or write command waits for its hop count; the bytes after
+          // it leave two cycles after they arrive, or at the next free cycle
+          if (k == 0 && read_or_write)
+            when = in_times[1] + 2;
+          else if (k > 0 && read_or_write && when + 1 > in_times[k] + 2)
+            when = when + 1;
+          else
+            when = in_times[k] + 2;
           if (got_times[k] != when)
             fail($sformatf("forwarded byte %0d out at cycle %0d, expected %0d", k, got_times[k], when));
         end

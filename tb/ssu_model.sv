@@ -1,0 +1,742 @@
+// Reference model for the ssu testbench: steering state, clusters and scoreboard
+package ssu_model;
+  import ssu_pkg::*;
+
+  localparam int NEVER = 32'h3fff_ffff;
+  localparam int MAX_STATES = 256;
+
+  // Error reporting
+  int error_count = 0;
+  bit trace = 0;
+  longint now = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("[%0d] ERROR %s", now, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // Steering state as the unit sees it between groups
+  typedef struct packed {
+    logic [ARCH_REGS-1:0][CHAIN_W-1:0]  chain;
+    logic [ARCH_REGS-1:0][CLUSTERS-1:0] held;
+    logic [CHAINS-1:0]                  tail_valid;
+    logic [CHAINS-1:0][5:0]             tail_register;
+  } steer_state_t;
+
+  // One way the unit could have seen the busy bits of doubtful chains
+  typedef struct packed {
+    logic [CHAINS-1:0] known;
+    logic [CHAINS-1:0] busy;
+    logic [CHAINS-1:0] chain_claims;
+    logic [SLOTS-1:0]  slot_claims;
+  } view_t;
+
+  function automatic steer_state_t reset_state();
+    steer_state_t state;
+    state = '0;
+    for (int r = 0; r < ARCH_REGS; r++)
+      state.held[r] = '1;
+    return state;
+  endfunction
+
+  function automatic int chain_of(int cluster, int queue);
+    return cluster * (1 << QUEUE_W) + queue;
+  endfunction
+
+  function automatic int cluster_of(int chain);
+    return chain >> QUEUE_W;
+  endfunction
+
+  function automatic int flat_chain(int chain);
+    return cluster_of(chain) * CHAINS_PER_CLUSTER + (chain & ((1 << QUEUE_W) - 1));
+  endfunction
+
+  function automatic bit is_tail(steer_state_t state, int register);
+    int chain;
+    chain = int'(state.chain[register]);
+    return state.tail_valid[flat_chain(chain)] && state.tail_register[flat_chain(chain)] == 6'(register);
+  endfunction
+
+  // Join a chain: shared by normal delivery and replay
+  function automatic void join_chain(ref steer_state_t state, input uop_t uop, input int chain);
+    int flat;
+    flat = flat_chain(chain);
+    state.tail_valid[flat] = uop.dest_valid;
+    state.tail_register[flat] = uop.dest;
+    if (uop.dest_valid) begin
+      state.chain[uop.dest] = CHAIN_W'(chain);
+      state.held[uop.dest] = CLUSTERS'(1) << cluster_of(chain);
+    end
+  endfunction
+
+  // Group as rename offered it and as it came out
+  class group_record;
+    int id;
+    uop_t uops[SLOTS];
+    longint accept_step;
+    longint first_step;
+    bit has_branch;
+    int tag;
+    int chains[SLOTS];
+    bit delivered[SLOTS];
+    bit started;
+    bit split;
+    steer_state_t prior;
+    view_t views[$];
+    logic [CHAINS-1:0] used;
+    logic [CHAINS-1:0] free_at_start;
+
+    function int valid_count();
+      int count = 0;
+      foreach (uops[s])
+        if (uops[s].valid)
+          count++;
+      return count;
+    endfunction
+  endclass
+
+  // Micro-op or copy entry held by a cluster
+  typedef struct {
+    int group;
+    int slot;
+    int queue;
+    longint ready;
+  } entry_t;
+
+  // Cluster: one FIFO per queue over a shared entry pool
+  class cluster_model;
+    int index;
+    int issue_delay = 0;
+    int issue_width = 7;
+    bit frozen = 0;
+    entry_t queues[CHAINS_PER_CLUSTER][$];
+    entry_t copies[$];
+    int uop_backlog = 0;
+    int copy_backlog = 0;
+    longint uops_taken = 0;
+    longint uops_returned = 0;
+    longint copies_taken = 0;
+    longint copies_returned = 0;
+    int round_robin = 0;
+
+    function new(int index);
+      this.index = index;
+    endfunction
+
+    function void reset();
+      foreach (queues[q])
+        queues[q].delete();
+      copies.delete();
+      uop_backlog = 0;
+      copy_backlog = 0;
+      uops_taken = 0;
+      uops_returned = 0;
+      copies_taken = 0;
+      copies_returned = 0;
+    endfunction
+
+    function int uops_outstanding();
+      return int'(uops_taken - uops_returned);
+    endfunction
+
+    function int copies_outstanding();
+      return int'(copies_taken - copies_returned);
+    endfunction
+
+    function void take_uop(int group, int slot, int queue, longint step);
+      entry_t entry;
+      entry.group = group;
+      entry.slot = slot;
+      entry.queue = queue;
+      entry.ready = step + issue_delay;
+      queues[queue].push_back(entry);
+    endfunction
+
+    function void take_copy(int group, int slot, longint step);
+      entry_t entry;
+      entry.group = group;
+      entry.slot = slot;
+      entry.queue = 0;
+      entry.ready = step + issue_delay;
+      copies.push_back(entry);
+    endfunction
+
+    function logic [CHAINS_PER_CLUSTER-1:0] empty_bits();
+      logic [CHAINS_PER_CLUSTER-1:0] bits;
+      foreach (queues[q])
+        bits[q] = queues[q].size() == 0;
+      return bits;
+    endfunction
+
+    // Issue for this cycle and return the credit counts to drive
+    function void issue(longint step, output int uop_credits, output int copy_credits);
+      int budget;
+      int issued;
+      bit progress;
+
+      uop_credits = (uop_backlog > 7) ? 7 : uop_backlog;
+      uop_backlog -= uop_credits;
+      copy_credits = (copy_backlog > 3) ? 3 : copy_backlog;
+      copy_backlog -= copy_credits;
+
+      if (!frozen) begin
+        budget = 7 - uop_credits;
+        if (budget > issue_width)
+          budget = issue_width;
+        issued = 0;
+        do begin
+          progress = 0;
+          for (int n = 0; n < CHAINS_PER_CLUSTER && issued < budget; n++) begin
+            int q;
+            q = (round_robin + n) % CHAINS_PER_CLUSTER;
+            if (queues[q].size() > 0 && queues[q][0].ready <= step) begin
+              void'(queues[q].pop_front());
+              issued++;
+              progress = 1;
+            end
+          end
+        end while (progress && issued < budget);
+        round_robin = (round_robin + 1) % CHAINS_PER_CLUSTER;
+        uop_credits += issued;
+
+        while (copy_credits < 3 && copies.size() > 0 && copies[0].ready <= step) begin
+          void'(copies.pop_front());
+          copy_credits++;
+        end
+      end
+
+      uops_returned += uop_credits;
+      copies_returned += copy_credits;
+    endfunction
+
+    // Recovery: drop what is younger than the branch and give its credits back
+    function void flush(int group, int slot);
+      foreach (queues[q]) begin
+        entry_t kept[$];
+        foreach (queues[q][n]) begin
+          if (queues[q][n].group > group || (queues[q][n].group == group && queues[q][n].slot > slot))
+            uop_backlog++;
+          else
+            kept.push_back(queues[q][n]);
+        end
+        queues[q] = kept;
+      end
+      begin
+        entry_t kept[$];
+        foreach (copies[n]) begin
+          if (copies[n].group > group || (copies[n].group == group && copies[n].slot > slot))
+            copy_backlog++;
+          else
+            kept.push_back(copies[n]);
+        end
+        copies = kept;
+      end
+    endfunction
+  endclass
+
+  // Lane contents of one cycle
+  typedef struct {
+    int lane;
+    int cluster;
+    int queue;
+    uop_t uop;
+  } uop_lane_t;
+
+  typedef struct {
+    int lane;
+    int cluster;
+    copy_t copy;
+    bit used;
+    int group;
+    int slot;
+  } copy_lane_t;
+
+  // Expected micro-op in program order
+  typedef struct {
+    int group;
+    int slot;
+  } expected_t;
+
+  // Port contents on their way into a cluster
+  typedef struct {
+    int cluster;
+    int group;
+    int slot;
+    int queue;
+    bit is_copy;
+  } arrival_t;
+
+  // Scoreboard: order, lanes, steering rule, copies and recovery
+  class scoreboard;
+    steer_state_t state;
+    group_record groups[int];
+    expected_t expected[$];
+    cluster_model clusters[CLUSTERS];
+    arrival_t arrivals[$];
+    int holdoff = HOLDOFF_RESET;
+    longint last_disturbance = -100;
+    bit quiet = 0;
+    int max_latency = -1;
+
+    // Per chain: last delivery and first cycle after it that the unit may have freed it
+    longint last_delivery[CHAINS];
+    longint free_from[CHAINS];
+
+    // Figures and coverage
+    longint uops_delivered = 0;
+    longint copies_delivered = 0;
+    longint split_cycles = 0;
+    longint groups_completed = 0;
+    longint branch_groups_delivered = 0;
+    longint new_chains = 0;
+    longint extensions = 0;
+    longint maybe_free_seen = 0;
+    longint claimed_new = 0;
+    longint copies_needed = 0;
+    longint copies_extra = 0;
+    int max_states = 0;
+
+    function new();
+      foreach (clusters[k])
+        clusters[k] = new(k);
+      reset();
+    endfunction
+
+    function void reset();
+      state = reset_state();
+      groups.delete();
+      expected.delete();
+      arrivals.delete();
+      foreach (clusters[k])
+        clusters[k].reset();
+      foreach (last_delivery[c]) begin
+        last_delivery[c] = -100;
+        free_from[c] = -100;
+      end
+      holdoff = HOLDOFF_RESET;
+    endfunction
+
+    function void add_group(group_record group);
+      groups[group.id] = group;
+      foreach (group.uops[s])
+        if (group.uops[s].valid) begin
+          expected_t item;
+          item.group = group.id;
+          item.slot = s;
+          expected.push_back(item);
+        end
+    endfunction
+
+    function bit pending(int group_id);
+      foreach (expected[n])
+        if (expected[n].group == group_id)
+          return 1;
+      return 0;
+    endfunction
+
+    // Called once a cycle with the cl_empty bits the clusters drive in it
+    function void track_free(longint step, logic [CHAINS-1:0] empty);
+      int window;
+      window = (holdoff < 2 ? 1 : holdoff) - 1;
+      if (window < 1)
+        window = 1;
+      for (int k = 0; k < CLUSTERS; k++)
+        for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
+          int c;
+          c = chain_of(k, q);
+          if (free_from[flat_chain(c)] == NEVER && empty[k * CHAINS_PER_CLUSTER + q] &&
+              step >= last_delivery[flat_chain(c)] + window)
+            free_from[flat_chain(c)] = step;
+        end
+    endfunction
+
+    function bit may_be_free(int chain, longint group_step);
+      return free_from[flat_chain(chain)] != NEVER && free_from[flat_chain(chain)] <= group_step - 3;
+    endfunction
+
+    function bit new_chain_legal(group_record group, int chain, longint group_step);
+      if (group.used[flat_chain(chain)])
+        return 0;
+      if (!group.free_at_start[flat_chain(chain)])
+        return 0;
+      if (clusters[cluster_of(chain)].queues[chain & ((1 << QUEUE_W) - 1)].size() != 0)
+        return 0;
+      return 1;
+    endfunction
+
+    function int producer(group_record group, int slot, int register);
+      for (int i = slot - 1; i >= 0; i--)
+        if (group.uops[i].valid && group.uops[i].dest_valid && group.uops[i].dest == 6'(register))
+          return i;
+      return -1;
+    endfunction
+
+    // Check one outcome of the steering rule in one view and extend the view
+    function bit outcome_fits(group_record group, ref view_t view, input int target_slot,
+                              input int target_chain, input int observed);
+      if (target_slot >= 0) begin
+        if (view.slot_claims[target_slot])
+          return new_chain_legal(group, observed, group.first_step);
+        view.slot_claims[target_slot] = 1;
+        return observed == group.chains[target_slot];
+      end
+      if (target_chain >= 0) begin
+        if (view.chain_claims[flat_chain(target_chain)])
+          return new_chain_legal(group, observed, group.first_step);
+        view.chain_claims[flat_chain(target_chain)] = 1;
+        return observed == target_chain;
+      end
+      return new_chain_legal(group, observed, group.first_step);
+    endfunction
+
+    function void check_steering(group_record group, int slot, int observed);
+      uop_t uop;
+      view_t next[$];
+      int candidates[2];
+      int in_group;
+
+      uop = group.uops[slot];
+      in_group = -1;
+      if (uop.src0_valid)
+        in_group = producer(group, slot, uop.src0);
+      if (in_group < 0 && uop.src1_valid)
+        in_group = producer(group, slot, uop.src1);
+
+      candidates[0] = -1;
+      candidates[1] = -1;
+      if (in_group < 0) begin
+        if (uop.src0_valid && is_tail(group.prior, uop.src0))
+          candidates[0] = int'(group.prior.chain[uop.src0]);
+        if (uop.src1_valid && is_tail(group.prior, uop.src1))
+          candidates[1] = int'(group.prior.chain[uop.src1]);
+      end
+
+      foreach (group.views[v]) begin
+        if (in_group >= 0) begin
+          view_t view;
+          view = group.views[v];
+          if (outcome_fits(group, view, in_group, -1, observed))
+            next.push_back(view);
+        end else begin
+          view_t walk;
+          bit stopped;
+          walk = group.views[v];
+          stopped = 0;
+          for (int n = 0; n < 2 && !stopped; n++) begin
+            int c;
+            int f;
+            c = candidates[n];
+            if (c < 0)
+              continue;
+            f = flat_chain(c);
+            if (!group.free_at_start[f] || (walk.known[f] && walk.busy[f])) begin
+              view_t view;
+              view = walk;
+              if (outcome_fits(group, view, -1, c, observed))
+                next.push_back(view);
+              stopped = 1;
+            end else if (!walk.known[f]) begin
+              view_t view;
+              view = walk;
+              view.known[f] = 1;
+              view.busy[f] = 1;
+              if (outcome_fits(group, view, -1, c, observed))
+                next.push_back(view);
+              walk.known[f] = 1;
+              walk.busy[f] = 0;
+              maybe_free_seen++;
+            end
+          end
+          if (!stopped) begin
+            view_t view;
+            view = walk;
+            if (outcome_fits(group, view, -1, -1, observed))
+              next.push_back(view);
+          end
+        end
+      end
+
+      // Drop repeated views
+      group.views.delete();
+      foreach (next[n]) begin
+        bit seen;
+        seen = 0;
+        foreach (group.views[m])
+          if (group.views[m] == next[n])
+            seen = 1;
+        if (!seen && group.views.size() < MAX_STATES)
+          group.views.push_back(next[n]);
+      end
+      if (group.views.size() > max_states)
+        max_states = group.views.size();
+
+      if (group.views.size() == 0) begin
+        int queued;
+        queued = clusters[cluster_of(observed)].queues[observed & ((1 << QUEUE_W) - 1)].size();
+        fail($sformatf("steering: group %0d slot %0d went to chain %0d (cluster %0d queue %0d), not allowed by the steering rule (src0 %0d/%0b src1 %0d/%0b in-group %0d tails %0d %0d)",
+                       group.id, slot, observed, cluster_of(observed), observed & ((1 << QUEUE_W) - 1),
+                       uop.src0, uop.src0_valid, uop.src1, uop.src1_valid, in_group, candidates[0], candidates[1]));
+        if (queued > 0 && !group.used[flat_chain(observed)] && observed != candidates[0] && observed != candidates[1])
+          fail($sformatf("clusters: new chain %0d still holds %0d entries of another strand", observed, queued));
+      end
+
+      if (in_group < 0 && candidates[0] < 0 && candidates[1] < 0)
+        new_chains++;
+      else if (observed == candidates[0] || observed == candidates[1] || (in_group >= 0 && observed == group.chains[in_group]))
+        extensions++;
+      else
+        claimed_new++;
+    endfunction
+
+    // Match the copies one slot needs, and any extra ones it may have
+    function void check_copies(group_record group, int slot, int cluster, ref copy_lane_t copy_lanes[$]);
+      uop_t uop;
+      int sources[2];
+      bit source_valid[2];
+      uop = group.uops[slot];
+      sources[0] = uop.src0;
+      sources[1] = uop.src1;
+      source_valid[0] = uop.src0_valid;
+      source_valid[1] = uop.src1_valid;
+
+      for (int n = 0; n < 2; n++) begin
+        int register;
+        if (!source_valid[n])
+          continue;
+        register = sources[n];
+        if (!state.held[register][cluster]) begin
+          bit found;
+          found = 0;
+          copies_needed++;
+          foreach (copy_lanes[m]) begin
+            if (!found && !copy_lanes[m].used && copy_lanes[m].copy.register == 6'(register) &&
+                copy_lanes[m].copy.dest_cluster == 2'(cluster) && copy_lanes[m].copy.slot == 3'(slot) &&
+                state.held[register][copy_lanes[m].cluster]) begin
+              copy_lanes[m].used = 1;
+              copy_lanes[m].group = group.id;
+              copy_lanes[m].slot = slot;
+              found = 1;
+            end
+          end
+          if (!found)
+            fail($sformatf("copies: group %0d slot %0d in cluster %0d reads r%0d held in %4b, but no copy came with it",
+                           group.id, slot, cluster, register, state.held[register]));
+          state.held[register][cluster] = 1'b1;
+        end
+      end
+
+      // Extra copies: allowed from a cluster that holds the value
+      foreach (copy_lanes[m]) begin
+        if (copy_lanes[m].used || copy_lanes[m].copy.slot != 3'(slot) || copy_lanes[m].copy.dest_cluster != 2'(cluster))
+          continue;
+        for (int n = 0; n < 2; n++)
+          if (!copy_lanes[m].used && source_valid[n] && copy_lanes[m].copy.register == 6'(sources[n]) &&
+              state.held[sources[n]][copy_lanes[m].cluster]) begin
+            copy_lanes[m].used = 1;
+            copy_lanes[m].group = group.id;
+            copy_lanes[m].slot = slot;
+            copies_extra++;
+          end
+      end
+    endfunction
+
+    // One cycle of cluster ports
+    // Clusters take what was on the ports in the previous cycle
+    function void absorb(longint step);
+      foreach (arrivals[n])
+        if (arrivals[n].is_copy)
+          clusters[arrivals[n].cluster].take_copy(arrivals[n].group, arrivals[n].slot, step);
+        else
+          clusters[arrivals[n].cluster].take_uop(arrivals[n].group, arrivals[n].slot, arrivals[n].queue, step);
+      arrivals.delete();
+    endfunction
+
+    function void deliver(longint step, uop_lane_t uop_lanes[$], copy_lane_t copy_lanes[$]);
+      int order[$];
+      expected_t items[$];
+      int last_group;
+      int last_slot;
+
+      if (uop_lanes.size() == 0) begin
+        foreach (copy_lanes[m])
+          fail($sformatf("copies: lane %0d valid with no micro-op in the cycle", copy_lanes[m].lane));
+        return;
+      end
+
+      // The cycle must carry the next micro-ops in program order
+      if (uop_lanes.size() > expected.size()) begin
+        fail($sformatf("order: %0d micro-ops on the ports, only %0d expected", uop_lanes.size(), expected.size()));
+        return;
+      end
+      foreach (uop_lanes[n]) begin
+        int found;
+        found = -1;
+        for (int e = 0; e < uop_lanes.size(); e++) begin
+          group_record group;
+          group = groups[expected[e].group];
+          if (group.uops[expected[e].slot] == uop_lanes[n].uop)
+            found = e;
+        end
+        if (found < 0) begin
+          fail($sformatf("order: lane %0d carries %h, not among the next %0d expected micro-ops (payload %0d)",
+                         uop_lanes[n].lane, uop_lanes[n].uop, uop_lanes.size(), uop_lanes[n].uop.payload));
+          return;
+        end
+        order.push_back(found);
+      end
+      for (int n = 1; n < uop_lanes.size(); n++)
+        if (uop_lanes[n].cluster == uop_lanes[n - 1].cluster && order[n] <= order[n - 1])
+          fail($sformatf("lanes: cluster %0d lane %0d is out of program order", uop_lanes[n].cluster, uop_lanes[n].lane));
+
+      for (int e = 0; e < uop_lanes.size(); e++)
+        items.push_back(expected.pop_front());
+
+      // Steering, copies and state in program order
+      last_group = -1;
+      for (int e = 0; e < items.size(); e++) begin
+        group_record group;
+        int lane;
+        int chain;
+        lane = -1;
+        foreach (order[n])
+          if (order[n] == e)
+            lane = n;
+        if (lane < 0) begin
+          fail("order: repeated micro-op in one cycle");
+          continue;
+        end
+        group = groups[items[e].group];
+        chain = chain_of(uop_lanes[lane].cluster, uop_lanes[lane].queue);
+
+        if (!group.started) begin
+          view_t view;
+          group.started = 1;
+          group.first_step = step;
+          group.prior = state;
+          group.used = '0;
+          for (int k = 0; k < CLUSTERS; k++)
+            for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+              group.free_at_start[k * CHAINS_PER_CLUSTER + q] = may_be_free(chain_of(k, q), step);
+          view = '0;
+          group.views.push_back(view);
+          if (group.has_branch)
+            branch_groups_delivered++;
+        end else if (group.first_step != step)
+          group.split = 1;
+
+        group.chains[items[e].slot] = chain;
+        if (trace)
+          $display("[%0d] deliver g%0d s%0d %h -> chain %0d", step, group.id, items[e].slot, group.uops[items[e].slot], chain);
+        check_steering(group, items[e].slot, chain);
+        check_copies(group, items[e].slot, uop_lanes[lane].cluster, copy_lanes);
+
+        join_chain(state, group.uops[items[e].slot], chain);
+        group.used[flat_chain(chain)] = 1;
+        group.delivered[items[e].slot] = 1;
+        last_delivery[flat_chain(chain)] = step;
+        free_from[flat_chain(chain)] = NEVER;
+        uops_delivered++;
+        clusters[uop_lanes[lane].cluster].uops_taken++;
+        begin
+          arrival_t arrival;
+          arrival.cluster = uop_lanes[lane].cluster;
+          arrival.group = items[e].group;
+          arrival.slot = items[e].slot;
+          arrival.queue = uop_lanes[lane].queue;
+          arrival.is_copy = 0;
+          arrivals.push_back(arrival);
+        end
+        last_group = items[e].group;
+        last_slot = items[e].slot;
+      end
+
+      // A group left unfinished at the end of the cycle was cut
+      if (expected.size() > 0 && expected[0].group == last_group) begin
+        split_cycles++;
+        groups[last_group].split = 1;
+        last_disturbance = step;
+      end
+
+      foreach (copy_lanes[m]) begin
+        if (!copy_lanes[m].used)
+          fail($sformatf("copies: lane %0d (reg r%0d to cluster %0d slot %0d) matches no reader that needs it",
+                         copy_lanes[m].lane, copy_lanes[m].copy.register, copy_lanes[m].copy.dest_cluster,
+                         copy_lanes[m].copy.slot));
+        copies_delivered++;
+        clusters[copy_lanes[m].cluster].copies_taken++;
+        begin
+          arrival_t arrival;
+          arrival.cluster = copy_lanes[m].cluster;
+          arrival.group = copy_lanes[m].used ? copy_lanes[m].group : NEVER;
+          arrival.slot = copy_lanes[m].slot;
+          arrival.queue = 0;
+          arrival.is_copy = 1;
+          arrivals.push_back(arrival);
+        end
+      end
+      for (int m = 1; m < copy_lanes.size(); m++)
+        if (copy_lanes[m].cluster == copy_lanes[m - 1].cluster && copy_lanes[m].used && copy_lanes[m - 1].used &&
+            (copy_lanes[m].group < copy_lanes[m - 1].group ||
+             (copy_lanes[m].group == copy_lanes[m - 1].group && copy_lanes[m].slot < copy_lanes[m - 1].slot)))
+          fail($sformatf("copies: cluster %0d copy lanes out of slot order", copy_lanes[m].cluster));
+
+      foreach (items[e])
+        if (!pending(items[e].group) && groups[items[e].group].views.size() > 0) begin
+          group_record group;
+          group = groups[items[e].group];
+          group.views.delete();
+          groups_completed++;
+          if (quiet && !group.split && group.accept_step - 4 > last_disturbance &&
+              int'(group.first_step - group.accept_step - 1) > max_latency)
+            max_latency = int'(group.first_step - group.accept_step - 1);
+        end
+    endfunction
+
+    // Recovery to slot `slot` of group `group_id`: checkpoint plus replay, then flush
+    function void recover(int group_id, int slot);
+      group_record group;
+      group = groups[group_id];
+      if (trace)
+        $display("[%0d] recover to g%0d s%0d", now, group_id, slot);
+      state = group.prior;
+      for (int s = 0; s <= slot; s++)
+        if (group.uops[s].valid)
+          join_chain(state, group.uops[s], group.chains[s]);
+      expected.delete();
+      foreach (clusters[k])
+        clusters[k].flush(group_id, slot);
+
+      // Ports in R1: younger entries never reach a queue but still give their credits back
+      begin
+        arrival_t kept[$];
+        logic [CHAINS-1:0] arriving;
+        arriving = '0;
+        foreach (arrivals[n]) begin
+          if (arrivals[n].group > group_id || (arrivals[n].group == group_id && arrivals[n].slot > slot)) begin
+            if (arrivals[n].is_copy)
+              clusters[arrivals[n].cluster].copy_backlog++;
+            else
+              clusters[arrivals[n].cluster].uop_backlog++;
+          end else begin
+            kept.push_back(arrivals[n]);
+            if (!arrivals[n].is_copy)
+              arriving[arrivals[n].cluster * CHAINS_PER_CLUSTER + arrivals[n].queue] = 1'b1;
+          end
+        end
+        arrivals = kept;
+
+        // Restored busy bits follow the checkpoint, so any drained chain may be free now
+        for (int k = 0; k < CLUSTERS; k++)
+          for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+            if (clusters[k].queues[q].size() == 0 && !arriving[k * CHAINS_PER_CLUSTER + q])
+              free_from[flat_chain(chain_of(k, q))] = -100;
+      end
+      last_disturbance = now;
+    endfunction
+  endclass
+
+endpackage

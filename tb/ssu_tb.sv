@@ -1,0 +1,1593 @@
+// Self-checking top-level testbench of the strand steering unit
+module ssu_tb;
+  import ssu_pkg::*;
+  import ssu_model::*;
+
+  // Traffic kinds
+  localparam int GEN_IDLE = 0;
+  localparam int GEN_RANDOM = 1;
+  localparam int GEN_STRANDS = 2;
+  localparam int GEN_ALL_NEW = 3;
+  localparam int GEN_ONE_CHAIN = 4;
+  localparam int GEN_LEADER = 5;
+  localparam int GEN_R6 = 6;
+  localparam int GEN_SIXTEEN = 7;
+  localparam int GEN_BRANCHY = 8;
+  localparam int GEN_CUT_READERS = 9;
+  localparam int GEN_SCRIPT = 10;
+
+  // Recovery phases
+  localparam int RECOVER_OFF = 0;
+  localparam int RECOVER_ANY = 1;
+  localparam int RECOVER_ACCEPT = 2;
+  localparam int RECOVER_CUT = 3;
+  localparam int RECOVER_OUTPUT = 4;
+  localparam int RECOVER_PENDING = 5;
+  localparam int RECOVER_RESTORE = 6;
+  localparam int RECOVER_HELD = 7;
+  localparam int RECOVER_SLOTS = 8;
+  localparam int RECOVER_BACK = 9;
+
+  // Run setup
+  string test_name = "workload";
+  real core_period = 1.25;
+  real ring_period = 10.0;
+  real ring_phase;
+  int seed = 1;
+  longint unsigned random_state;
+
+  // Ports
+  logic                         core_clk = 1'b0;
+  logic                         ring_clk = 1'b0;
+  logic                         rst_core_n = 1'b0;
+  logic                         rst_ring_n = 1'b0;
+  logic                         rn_valid = 1'b0;
+  logic                         rn_ready;
+  logic [SLOTS*UOP_W-1:0]       rn_uop = '0;
+  logic [PT_W-1:0]              pt_in = '0;
+  logic [PT_W-1:0]              pt_out;
+  logic [UOP_LANES-1:0]         cl_uop_valid;
+  logic [UOP_LANES*LANE_W-1:0]  cl_uop;
+  logic [COPY_LANES-1:0]        cl_copy_valid;
+  logic [COPY_LANES*COPY_W-1:0] cl_copy;
+  logic [CLUSTERS*3-1:0]        cl_uop_credit = '0;
+  logic [CLUSTERS*2-1:0]        cl_copy_credit = '0;
+  logic [CHAINS-1:0]            cl_empty = '1;
+  logic                         rob_recover_valid = 1'b0;
+  logic [5:0]                   rob_recover_tag = '0;
+  logic [2:0]                   rob_recover_slot = '0;
+  logic                         ring_in_valid = 1'b0;
+  logic [7:0]                   ring_in_data = '0;
+  logic                         ring_out_valid;
+  logic [7:0]                   ring_out_data;
+  logic                         scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]       scan_in = '0;
+  logic [SCAN_CHAINS-1:0]       scan_out;
+
+  ssu dut (
+    .core_clk          (core_clk),
+    .ring_clk          (ring_clk),
+    .rst_core_n        (rst_core_n),
+    .rst_ring_n        (rst_ring_n),
+    .rn_valid          (rn_valid),
+    .rn_ready          (rn_ready),
+    .rn_uop            (rn_uop),
+    .pt_in             (pt_in),
+    .pt_out            (pt_out),
+    .cl_uop_valid      (cl_uop_valid),
+    .cl_uop            (cl_uop),
+    .cl_copy_valid     (cl_copy_valid),
+    .cl_copy           (cl_copy),
+    .cl_uop_credit     (cl_uop_credit),
+    .cl_copy_credit    (cl_copy_credit),
+    .cl_empty          (cl_empty),
+    .rob_recover_valid (rob_recover_valid),
+    .rob_recover_tag   (rob_recover_tag),
+    .rob_recover_slot  (rob_recover_slot),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Random numbers (xorshift, so runs repeat on any simulator)
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // Bench state
+  scoreboard board;
+  longint step = 0;
+  bit core_in_reset = 1'b1;
+  longint reset_fall_step = 0;
+  int group_id = 0;
+  int payload_counter = 0;
+  int tag_counter = 0;
+  int tag_owner[64];
+  group_record offered;
+  group_record offered_next;
+
+  int generator = GEN_IDLE;
+  int offer_percent = 100;
+  int hole_percent = 10;
+  int branch_percent = 20;
+  int register_span = 16;
+  int group_counter = 0;
+  int parity[16];
+  int chosen_strands[4];
+  logic [SLOTS*UOP_W-1:0] script[$];
+
+  // Recovery scheduling
+  int recover_phase = RECOVER_OFF;
+  int recover_percent = 0;
+  int restore_offset = 1;
+  int next_slot_target = 0;
+  int slot_hits[SLOTS];
+  longint follow_up_step = -1;
+  int first_target_group = -1;
+  int first_target_slot = 0;
+  longint recoveries_taken = 0;
+  longint last_request_step = -1;
+  bit awaiting_first_accept = 1'b0;
+  bit offered_throughout = 1'b0;
+  int max_recovery_cycles = -1;
+  int phase_hits[RECOVER_BACK + 1];
+  longint last_branch_accept = -100;
+  int follow_ups = 0;
+
+  // Counters as the bench sees them, since the last core reset or clear
+  bit counters_on = 1'b1;
+  longint count_groups = 0;
+  longint uops_mark = 0;
+  longint copies_mark = 0;
+  longint splits_mark = 0;
+  longint branches_mark = 0;
+
+  // Throughput window
+  bit window_open = 1'b0;
+  longint window_cycles = 0;
+  longint window_groups = 0;
+  longint accepted_total = 0;
+  longint stall_cycles = 0;
+  longint idle_deliveries = 0;
+  longint last_delivery_step = 0;
+  int full_pool_seen = 0;
+  int full_copy_pool_seen = 0;
+  int single_queue_pool = 0;
+
+  // Pass-through
+  logic [PT_W-1:0] pt_previous;
+  bit pt_armed = 1'b0;
+  longint pt_checked = 0;
+
+  // Credits from outside the bench model, for the STATUS overflow bit
+  int rogue_credit = 0;
+
+  // Group construction
+  function automatic uop_t make_uop(bit dest_valid, int dest, bit src0_valid, int src0,
+                                    bit src1_valid, int src1, bit branch);
+    uop_t uop;
+    uop = '0;
+    uop.valid = 1'b1;
+    uop.dest_valid = dest_valid;
+    uop.dest = 6'(dest);
+    uop.src0_valid = src0_valid;
+    uop.src0 = 6'(src0);
+    uop.src1_valid = src1_valid;
+    uop.src1 = 6'(src1);
+    uop.branch = branch;
+    return uop;
+  endfunction
+
+  function automatic int sink_register();
+    return 32 + below(32);
+  endfunction
+
+  function automatic int constant_register();
+    return below(8);
+  endfunction
+
+  function automatic group_record make_group();
+    group_record group;
+    uop_t uops[SLOTS];
+    bit branch_seen;
+
+    foreach (uops[s])
+      uops[s] = '0;
+
+    case (generator)
+      GEN_RANDOM: begin
+        foreach (uops[s]) begin
+          int dest;
+          int sources[2];
+          if (chance(hole_percent))
+            continue;
+          dest = 8 + below(register_span);
+          foreach (sources[n])
+            sources[n] = chance(75) ? 8 + below(register_span) : constant_register();
+          uops[s] = make_uop(chance(85), dest, chance(80), sources[0], chance(60), sources[1], chance(branch_percent));
+        end
+      end
+
+      // Four long strands, two readers of their previous values, a leader and a branch
+      GEN_STRANDS: begin
+        int now_parity;
+        now_parity = group_counter % 2;
+        for (int i = 0; i < 4; i++)
+          uops[i] = make_uop(1, 8 + 2 * i + now_parity, 1, 8 + 2 * i + 1 - now_parity, 1, constant_register(), 0);
+        uops[4] = make_uop(1, sink_register(), 1, 8 + 2 * (group_counter % 4) + 1 - now_parity, 1, constant_register(), 0);
+        uops[5] = make_uop(1, sink_register(), 1, 8 + 2 * ((group_counter + 1) % 4) + 1 - now_parity, 0, 0, 0);
+        uops[6] = make_uop(1, sink_register(), 1, constant_register(), 1, constant_register(), 0);
+        uops[7] = make_uop(0, 0, 1, constant_register(), 0, 0, 1);
+      end
+
+      GEN_ALL_NEW: begin
+        for (int s = 0; s < SLOTS - 1; s++)
+          uops[s] = make_uop(1, sink_register(), 1, constant_register(), chance(50), constant_register(), 0);
+        uops[SLOTS - 1] = make_uop(0, 0, 1, constant_register(), 0, 0, chance(branch_percent));
+      end
+
+      // r30 = r30 + r0 in every slot
+      GEN_ONE_CHAIN: begin
+        foreach (uops[s])
+          uops[s] = make_uop(1, 30, 1, 30, 1, 0, 0);
+      end
+
+      // Leader with three followers, then four independent slots
+      GEN_LEADER: begin
+        int first;
+        first = 40 + 4 * (group_counter % 4);
+        uops[0] = make_uop(1, first, 1, constant_register(), 0, 0, 0);
+        for (int s = 1; s < 4; s++)
+          uops[s] = make_uop(1, first + s, 1, first + s - 1, 1, constant_register(), 0);
+        for (int s = 4; s < SLOTS; s++)
+          uops[s] = make_uop(1, 56 + s, 1, constant_register(), 0, 0, 0);
+      end
+
+      // Four extensions in one cluster and four new chains
+      GEN_R6: begin
+        for (int i = 0; i < 4; i++)
+          uops[i] = make_uop(1, chosen_strands[i], 1, chosen_strands[i], 1, constant_register(), 0);
+        for (int s = 4; s < SLOTS; s++)
+          uops[s] = make_uop(1, sink_register(), 1, constant_register(), 0, 0, 0);
+      end
+
+      // Sixteen strands r8..r23, half of them extended each cycle
+      GEN_SIXTEEN: begin
+        int base;
+        base = 8 + 8 * (group_counter % 2);
+        foreach (uops[s])
+          uops[s] = make_uop(1, base + s, 1, base + s, 1, constant_register(), 0);
+      end
+
+      // Eight strands on register pairs, with several branches per group
+      GEN_BRANCHY: begin
+        bit all_branches;
+        all_branches = chance(50);
+        foreach (uops[s]) begin
+          int pair;
+          pair = 8 + 2 * s;
+          uops[s] = make_uop(1, pair + 1 - parity[s], 1, pair + parity[s], 1, constant_register(),
+                             all_branches || chance(30));
+          parity[s] = 1 - parity[s];
+        end
+      end
+
+      // Groups that are cut, then groups that read what they wrote
+      GEN_CUT_READERS: begin
+        if (group_counter % 2 == 0) begin
+          uops[0] = make_uop(1, 20, 1, constant_register(), 1, constant_register(), chance(branch_percent));
+          if (chance(50)) begin
+            for (int s = 1; s < SLOTS; s++)
+              uops[s] = make_uop(1, 20 + s, 1, 20 + s - 1, 1, constant_register(), 0);
+          end else begin
+            for (int s = 1; s < SLOTS; s++)
+              uops[s] = make_uop(1, 20 + s, 1, 20, 1, constant_register(), 0);
+          end
+        end else begin
+          foreach (uops[s])
+            uops[s] = make_uop(1, 40 + s, 1, 20 + below(8), chance(50), 20 + below(8), chance(branch_percent / 2));
+        end
+      end
+
+      GEN_SCRIPT: begin
+        if (script.size() > 0) begin
+          logic [SLOTS*UOP_W-1:0] bits;
+          bits = script.pop_front();
+          foreach (uops[s])
+            uops[s] = uop_t'(bits[UOP_W * s +: UOP_W]);
+        end
+      end
+
+      default: ;
+    endcase
+
+    group_counter++;
+    group = new();
+    group.id = group_id++;
+    group.started = 0;
+    group.split = 0;
+    branch_seen = 0;
+    foreach (uops[s]) begin
+      if (uops[s].valid) begin
+        uops[s].payload = 11'(payload_counter);
+        payload_counter++;
+      end
+      if (uops[s].valid && uops[s].branch)
+        branch_seen = 1;
+    end
+    group.has_branch = branch_seen;
+    group.tag = tag_counter;
+    if (branch_seen) begin
+      foreach (uops[s])
+        if (uops[s].valid && uops[s].branch)
+          uops[s].tag = 6'(tag_counter);
+      tag_counter = (tag_counter + 1) % 64;
+    end
+    foreach (uops[s]) begin
+      group.uops[s] = uops[s];
+      group.chains[s] = -1;
+      group.delivered[s] = 0;
+    end
+    return group;
+  endfunction
+
+  function automatic logic [SLOTS*UOP_W-1:0] pack_group(group_record group);
+    logic [SLOTS*UOP_W-1:0] bits;
+    foreach (group.uops[s])
+      bits[UOP_W*s +: UOP_W] = group.uops[s];
+    return bits;
+  endfunction
+
+  // Branches that can still be recovered to, youngest first
+  function automatic bit pick_target(input int oldest_group, input int youngest_group, input int youngest_slot,
+                                     input int wanted_slot, output int target_group, output int target_slot);
+    int choices_group[$];
+    int choices_slot[$];
+    for (int g = youngest_group; g >= oldest_group && g >= 0; g--) begin
+      group_record group;
+      if (!board.groups.exists(g))
+        continue;
+      group = board.groups[g];
+      if (!group.started || !group.has_branch || tag_owner[group.tag] != g)
+        continue;
+      foreach (group.uops[s])
+        if (group.uops[s].valid && group.uops[s].branch && group.delivered[s] &&
+            (g < youngest_group || s <= youngest_slot) && (wanted_slot < 0 || s == wanted_slot)) begin
+          choices_group.push_back(g);
+          choices_slot.push_back(s);
+        end
+    end
+    if (choices_group.size() == 0)
+      return 0;
+    begin
+      int n;
+      n = below(choices_group.size() < 6 ? choices_group.size() : 6);
+      target_group = choices_group[n];
+      target_slot = choices_slot[n];
+    end
+    return 1;
+  endfunction
+
+  // Recovery: model, tags and rename side
+  function automatic void take_recovery(int target_group, int target_slot);
+    group_record group;
+    group = board.groups[target_group];
+    board.recover(target_group, target_slot);
+    for (int g = target_group + 1; g < group_id; g++)
+      if (board.groups.exists(g)) begin
+        if (board.groups[g].has_branch && tag_owner[board.groups[g].tag] == g)
+          tag_owner[board.groups[g].tag] = -1;
+        board.groups.delete(g);
+      end
+    tag_counter = (group.tag + 1) % 64;
+    rob_recover_valid = 1'b1;
+    rob_recover_tag = 6'(group.tag);
+    rob_recover_slot = 3'(target_slot);
+    recoveries_taken++;
+    last_request_step = step;
+    awaiting_first_accept = 1'b1;
+    offered_throughout = 1'b1;
+    if (group.uops[target_slot].branch == 1'b0)
+      fail("bench: recovery target is not a branch");
+
+    // Strand pairs follow the restored tails
+    for (int s = 0; s < SLOTS; s++)
+      parity[s] = is_tail(board.state, 8 + 2 * s + 1) ? 1 : 0;
+  endfunction
+
+  function automatic bit phase_matches(bit accepting, bit delivering, bit cut_now, bit offering, bit ready);
+    case (recover_phase)
+      RECOVER_ANY: return 1;
+      RECOVER_ACCEPT: return accepting;
+      RECOVER_CUT: return cut_now;
+      RECOVER_OUTPUT: return delivering;
+      RECOVER_PENDING: return step >= last_branch_accept + 2 && step <= last_branch_accept + 4;
+      RECOVER_BACK: return delivering;
+      RECOVER_RESTORE: return delivering;
+      RECOVER_HELD: return offering && !ready;
+      RECOVER_SLOTS: return delivering;
+      default: return 0;
+    endcase
+  endfunction
+
+  // One core cycle: sample, check, drive
+  function automatic void core_step();
+    uop_lane_t uop_lanes[$];
+    copy_lane_t copy_lanes[$];
+    int uop_credits[CLUSTERS];
+    int copy_credits[CLUSTERS];
+    logic [CHAINS-1:0] empty;
+    longint returned_before[CLUSTERS];
+    longint copies_returned_before[CLUSTERS];
+    bit accepting;
+    bit fire;
+    bit delivering;
+    bit cut_now;
+    bit offering;
+    longint splits_before;
+    logic ready;
+
+    step++;
+    now = step;
+    ready = rn_ready;
+
+    // Pass-through
+    if (pt_armed && pt_out !== pt_previous)
+      fail("passthru: pt_out differs from pt_in of the previous cycle");
+    if (pt_armed)
+      pt_checked++;
+    for (int w = 0; w < PT_W / 32; w++)
+      pt_previous[32 * w +: 32] = random32();
+    pt_in = pt_previous;
+    pt_armed = 1'b1;
+
+    rob_recover_valid = 1'b0;
+
+    // Core reset: outputs must go quiet once the synchronizer has passed it on
+    if (!rst_core_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        reset_fall_step = step;
+      end
+      if (step >= reset_fall_step + 4) begin
+        if (ready !== 1'b0)
+          fail("reset: rn_ready high during core reset");
+        if (cl_uop_valid !== '0 || cl_copy_valid !== '0)
+          fail("reset: cluster valids high during core reset");
+      end
+      board.reset();
+      offered = null;
+      rn_valid = 1'b0;
+      cl_empty = '1;
+      cl_uop_credit = '0;
+      cl_copy_credit = '0;
+      count_groups = 0;
+      uops_mark = 0;
+      copies_mark = 0;
+      splits_mark = 0;
+      branches_mark = 0;
+      counters_on = 1'b1;
+      tag_counter = 0;
+      foreach (tag_owner[t])
+        tag_owner[t] = -1;
+      awaiting_first_accept = 1'b0;
+      follow_up_step = -1;
+      foreach (parity[s])
+        parity[s] = 0;
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      board.last_disturbance = step + 4;
+      board.holdoff = HOLDOFF_RESET;
+    end
+
+    // Clusters take the previous cycle, issue and give credits back
+    board.absorb(step);
+    for (int k = 0; k < CLUSTERS; k++) begin
+      empty[k * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER] = board.clusters[k].empty_bits();
+      returned_before[k] = board.clusters[k].uops_returned;
+      copies_returned_before[k] = board.clusters[k].copies_returned;
+      board.clusters[k].issue(step, uop_credits[k], copy_credits[k]);
+    end
+    board.track_free(step, empty);
+
+    // With most chains busy a group may wait for picks unseen, so its latency is not counted
+    begin
+      int busy_chains;
+      int free_in_cluster[CLUSTERS];
+      busy_chains = 0;
+      foreach (free_in_cluster[k])
+        free_in_cluster[k] = 0;
+      foreach (board.free_from[c])
+        if (board.free_from[c] == NEVER || board.free_from[c] > step - 3)
+          busy_chains++;
+        else
+          free_in_cluster[c / CHAINS_PER_CLUSTER]++;
+      if (busy_chains > CHAINS - 3 * SLOTS)
+        board.last_disturbance = step;
+      foreach (free_in_cluster[k])
+        if (free_in_cluster[k] < 2 * PICKS_PER_CLUSTER)
+          board.last_disturbance = step;
+    end
+
+    // Lanes: fill from the lowest, no gaps
+    for (int k = 0; k < CLUSTERS; k++) begin
+      bit gap;
+      gap = 0;
+      for (int i = 0; i < UOPS_PER_CLUSTER; i++) begin
+        int lane;
+        lane = UOPS_PER_CLUSTER * k + i;
+        if (cl_uop_valid[lane] === 1'b1) begin
+          uop_lane_t item;
+          if (gap)
+            fail($sformatf("lanes: cluster %0d micro-op lane %0d valid above an idle lane", k, lane));
+          item.lane = lane;
+          item.cluster = k;
+          item.uop = uop_t'(cl_uop[LANE_W * lane +: UOP_W]);
+          item.queue = int'(cl_uop[LANE_W * lane + UOP_W +: QUEUE_W]);
+          if (item.queue >= CHAINS_PER_CLUSTER)
+            fail($sformatf("lanes: lane %0d queue index %0d out of range", lane, item.queue));
+          uop_lanes.push_back(item);
+        end else begin
+          if (cl_uop_valid[lane] !== 1'b0)
+            fail($sformatf("lanes: cl_uop_valid[%0d] unknown", lane));
+          gap = 1;
+        end
+      end
+      gap = 0;
+      for (int i = 0; i < COPIES_PER_CLUSTER; i++) begin
+        int lane;
+        lane = COPIES_PER_CLUSTER * k + i;
+        if (cl_copy_valid[lane] === 1'b1) begin
+          copy_lane_t item;
+          if (gap)
+            fail($sformatf("lanes: cluster %0d copy lane %0d valid above an idle lane", k, lane));
+          item.lane = lane;
+          item.cluster = k;
+          item.copy = copy_t'(cl_copy[COPY_W * lane +: COPY_W]);
+          item.used = 0;
+          item.group = -1;
+          item.slot = -1;
+          copy_lanes.push_back(item);
+        end else begin
+          if (cl_copy_valid[lane] !== 1'b0)
+            fail($sformatf("lanes: cl_copy_valid[%0d] unknown", lane));
+          gap = 1;
+        end
+      end
+    end
+
+    splits_before = board.split_cycles;
+    delivering = uop_lanes.size() > 0;
+    board.deliver(step, uop_lanes, copy_lanes);
+    cut_now = board.split_cycles != splits_before;
+    if (delivering)
+      last_delivery_step = step;
+
+    // Credits by the clusters' own count
+    for (int k = 0; k < CLUSTERS; k++) begin
+      longint held_uops;
+      longint held_copies;
+      held_uops = board.clusters[k].uops_taken - returned_before[k];
+      held_copies = board.clusters[k].copies_taken - copies_returned_before[k];
+      if (held_uops > UOP_CREDITS)
+        fail($sformatf("credits: cluster %0d holds %0d micro-ops, pool is %0d", k, held_uops, UOP_CREDITS));
+      if (held_copies > COPY_CREDITS)
+        fail($sformatf("credits: cluster %0d holds %0d copies, pool is %0d", k, held_copies, COPY_CREDITS));
+      if (held_uops == UOP_CREDITS)
+        full_pool_seen++;
+      if (held_copies == COPY_CREDITS)
+        full_copy_pool_seen++;
+      if (held_uops > UOP_CREDITS - 8 || held_copies > COPY_CREDITS - 3)
+        board.last_disturbance = step;
+      foreach (board.clusters[k].queues[q])
+        if (board.clusters[k].queues[q].size() == UOP_CREDITS)
+          single_queue_pool++;
+    end
+
+    // Rename side
+    if (offered == null && generator != GEN_IDLE && (generator != GEN_SCRIPT || script.size() > 0))
+      offered = make_group();
+    offering = offered != null && (chance(offer_percent) || awaiting_first_accept);
+    rn_valid = offering;
+    if (offering)
+      rn_uop = pack_group(offered);
+    else begin
+      for (int w = 0; w < SLOTS * UOP_W / 32; w++)
+        rn_uop[32 * w +: 32] = random32();
+      if (awaiting_first_accept)
+        offered_throughout = 1'b0;
+    end
+    accepting = offering && ready === 1'b1;
+    if (offering && !accepting) begin
+      stall_cycles++;
+      board.last_disturbance = step;
+    end
+
+    // Recovery request
+    fire = 0;
+    if (follow_up_step == step) begin
+      int target_group;
+      int target_slot;
+      follow_up_step = -1;
+      if (pick_target(0, first_target_group, first_target_slot, -1, target_group, target_slot)) begin
+        take_recovery(target_group, target_slot);
+        fire = 1;
+        follow_ups++;
+      end
+    end else if (recover_phase != RECOVER_OFF && follow_up_step < 0 && chance(recover_percent) &&
+                 phase_matches(accepting, delivering, cut_now, offering, ready === 1'b1)) begin
+      int target_group;
+      int target_slot;
+      int wanted;
+      wanted = recover_phase == RECOVER_SLOTS ? next_slot_target : -1;
+      if (pick_target(group_id - 12, group_id - 1, SLOTS - 1, wanted, target_group, target_slot)) begin
+        take_recovery(target_group, target_slot);
+        fire = 1;
+        phase_hits[recover_phase]++;
+        if (recover_phase == RECOVER_SLOTS) begin
+          slot_hits[target_slot]++;
+          next_slot_target = (next_slot_target + 1) % SLOTS;
+        end
+        if (recover_phase == RECOVER_RESTORE) begin
+          follow_up_step = step + restore_offset;
+          first_target_group = target_group;
+          first_target_slot = target_slot;
+          restore_offset = restore_offset % 3 + 1;
+        end
+        if (recover_phase == RECOVER_BACK) begin
+          follow_up_step = step + 1;
+          first_target_group = target_group;
+          first_target_slot = target_slot;
+        end
+      end
+    end
+
+    // Acceptance
+    if (accepting && counters_on)
+      count_groups++;
+    if (accepting && !fire) begin
+      offered.accept_step = step;
+      board.add_group(offered);
+      if (offered.has_branch) begin
+        tag_owner[offered.tag] = offered.id;
+        last_branch_accept = step;
+      end
+      accepted_total++;
+      if (window_open)
+        window_groups++;
+      if (awaiting_first_accept) begin
+        awaiting_first_accept = 1'b0;
+        if (offered_throughout && int'(step - last_request_step) > max_recovery_cycles)
+          max_recovery_cycles = int'(step - last_request_step);
+      end
+    end
+    if (accepting || fire)
+      offered = null;
+    if (window_open)
+      window_cycles++;
+
+    // Cluster inputs for this cycle
+    for (int k = 0; k < CLUSTERS; k++) begin
+      int credit;
+      credit = uop_credits[k];
+      if (rogue_credit > 0 && k == 0 && credit < 7) begin
+        credit++;
+        rogue_credit--;
+      end
+      cl_uop_credit[3 * k +: 3] = 3'(credit);
+      cl_copy_credit[2 * k +: 2] = 2'(copy_credits[k]);
+    end
+    cl_empty = empty;
+  endfunction
+
+
+  always @(posedge core_clk) begin
+    #(core_period * 0.2);
+    core_step();
+  end
+
+  // Ring side: bytes to send, forwarded bytes due back, responses collected
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+    bit forward;
+    bit late_allowed;
+    bit open_ended;
+    logic [7:0] forward_data;
+  } ring_item_t;
+
+  typedef struct {
+    longint earliest;
+    longint latest;
+    logic [7:0] data;
+  } ring_due_t;
+
+  ring_item_t ring_send_queue[$];
+  ring_due_t ring_due[$];
+  logic [7:0] ring_bytes[$];
+  logic [39:0] ring_frames[$];
+  longint ring_cycle = 0;
+  bit ring_in_reset = 1'b1;
+  longint ring_fall_cycle = 0;
+  longint ring_release_cycle = 0;
+  int ring_resets = 0;
+  longint ring_last_byte = -100;
+  longint ring_forwarded = 0;
+  bit ring_trace = 1'b0;
+
+  function automatic void ring_step();
+    ring_cycle++;
+
+    if (!rst_ring_n) begin
+      if (!ring_in_reset) begin
+        ring_in_reset = 1'b1;
+        ring_fall_cycle = ring_cycle;
+        ring_resets++;
+      end
+      if (ring_cycle >= ring_fall_cycle + 3 && ring_out_valid !== 1'b0)
+        fail("ring: ring_out_valid high during ring reset");
+      ring_bytes.delete();
+      ring_due.delete();
+      ring_send_queue.delete();
+      ring_in_valid = 1'b0;
+      return;
+    end
+    if (ring_in_reset) begin
+      ring_in_reset = 1'b0;
+      ring_release_cycle = ring_cycle;
+    end
+
+    if (ring_trace && (ring_out_valid === 1'b1 || ring_in_valid))
+      $display("[ring %0d] in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+
+    // Output
+    if (ring_out_valid === 1'b1) begin
+      if (ring_due.size() > 0 && ring_due[0].earliest <= ring_cycle) begin
+        if (ring_out_data !== ring_due[0].data)
+          fail($sformatf("ring: forwarded byte %h, expected %h", ring_out_data, ring_due[0].data));
+        void'(ring_due.pop_front());
+        ring_forwarded++;
+      end else if (ring_due.size() > 0)
+        fail($sformatf("ring: byte %h out before the byte it forwards came in", ring_out_data));
+      else if (ring_bytes.size() == 0 && ring_out_data !== 8'd3)
+        fail($sformatf("ring: byte %h came out ahead of a response", ring_out_data));
+      else begin
+        ring_bytes.push_back(ring_out_data);
+        if (ring_bytes.size() == 5) begin
+          ring_frames.push_back({ring_bytes[4], ring_bytes[3], ring_bytes[2], ring_bytes[1], ring_bytes[0]});
+          ring_bytes.delete();
+        end
+      end
+    end else if (ring_out_valid !== 1'b0 && ring_cycle > ring_release_cycle + 3)
+      fail("ring: ring_out_valid unknown");
+    if (ring_due.size() > 0 && ring_due[0].latest < ring_cycle) begin
+      fail($sformatf("ring: forwarded byte %h late", ring_due[0].data));
+      void'(ring_due.pop_front());
+    end
+
+    // Input
+    if (ring_send_queue.size() > 0) begin
+      ring_item_t item;
+      item = ring_send_queue.pop_front();
+      ring_in_valid = item.valid;
+      ring_in_data = item.valid ? item.data : 8'(random32());
+      if (item.valid) begin
+        ring_last_byte = ring_cycle;
+        if (item.forward) begin
+          ring_due_t due;
+          // The hop count decides whether a read or write is for us, so its command byte may wait for it
+          if (ring_due.size() > 0 && ring_due[ring_due.size() - 1].latest == NEVER)
+            ring_due[ring_due.size() - 1].latest = ring_cycle + 2;
+          due.earliest = ring_cycle + 1;
+          due.latest = item.open_ended ? NEVER : item.late_allowed ? ring_cycle + 2 : ring_cycle + 1;
+          due.data = item.forward_data;
+          ring_due.push_back(due);
+        end
+      end
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random32());
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    #(1.0);
+    ring_step();
+  end
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // One frame; got is clear when no response came (a ring reset may eat it)
+  task automatic ring_frame(input logic [7:0] command, input logic [7:0] hop, input logic [7:0] address,
+                            input logic [7:0] data, output logic [39:0] response, output bit got);
+    logic [7:0] bytes[5];
+    bit forward;
+    int resets_before;
+
+    bytes[0] = command;
+    bytes[1] = hop;
+    bytes[2] = address;
+    bytes[3] = data;
+    bytes[4] = 8'd0;
+    forward = !((command == 8'd1 || command == 8'd2) && hop == 8'd0);
+    got = 0;
+    response = '0;
+
+    while (ring_cycle < ring_last_byte + 17 || ring_in_reset || ring_cycle < ring_release_cycle + 1)
+      @(posedge ring_clk);
+    resets_before = ring_resets;
+    if (ring_bytes.size() > 0 || ring_frames.size() > 0)
+      fail($sformatf("ring: %0d stray bytes and %0d stray frames came out", ring_bytes.size(), ring_frames.size()));
+    ring_bytes.delete();
+    ring_frames.delete();
+    foreach (bytes[b]) begin
+      ring_item_t item;
+      int gap;
+      gap = chance(30) ? below(3) : 0;
+      repeat (gap) begin
+        item.valid = 1'b0;
+        item.data = 8'd0;
+        item.forward = 1'b0;
+        item.late_allowed = 1'b0;
+        item.open_ended = 1'b0;
+        item.forward_data = 8'd0;
+        ring_send_queue.push_back(item);
+      end
+      item.valid = 1'b1;
+      item.data = bytes[b];
+      item.forward = forward;
+      item.late_allowed = command == 8'd1 || command == 8'd2;
+      item.open_ended = item.late_allowed && b == 0;
+      item.forward_data = (b == 1 && (command == 8'd1 || command == 8'd2)) ? bytes[b] - 8'd1 : bytes[b];
+      ring_send_queue.push_back(item);
+    end
+    while (ring_send_queue.size() > 0 && ring_resets == resets_before)
+      @(posedge ring_clk);
+
+    if (forward) begin
+      while (ring_due.size() > 0 && ring_resets == resets_before)
+        @(posedge ring_clk);
+      ring_cycles(2);
+      got = ring_resets == resets_before;
+      return;
+    end
+
+    for (int n = 0; n < 600; n++) begin
+      if (ring_frames.size() > 0) begin
+        response = ring_frames.pop_front();
+        got = 1;
+        break;
+      end
+      if (ring_resets != resets_before)
+        break;
+      @(posedge ring_clk);
+    end
+    if (!got && ring_resets == resets_before)
+      fail($sformatf("ring: no response to command %0d address %h", command, address));
+    if (got && (response[7:0] !== 8'd3 || response[15:8] !== hop || response[23:16] !== address))
+      fail($sformatf("ring: response header %h for command %0d address %h", response, command, address));
+  endtask
+
+  task automatic ring_read(input int address, output int data, output int status);
+    logic [39:0] response;
+    logic [7:0] sent;
+    bit got;
+    sent = 8'(random32());
+    ring_frame(8'd1, 8'd0, 8'(address), sent, response, got);
+    data = got ? int'(response[31:24]) : -1;
+    status = got ? int'(response[39:32]) : -1;
+    if (status == 2 && data != int'(sent))
+      fail($sformatf("ring: not-ready read of %h changed the data to %h", address, data));
+  endtask
+
+  task automatic ring_write(input int address, input int data, output int status);
+    logic [39:0] response;
+    bit got;
+    ring_frame(8'd2, 8'd0, 8'(address), 8'(data), response, got);
+    status = got ? int'(response[39:32]) : -1;
+  endtask
+
+  task automatic expect_read(input int address, input int value, input int mask, input int status_wanted);
+    int data;
+    int status;
+    ring_read(address, data, status);
+    if (status != status_wanted || ((data ^ value) & mask) != 0)
+      fail($sformatf("ring: read %h gave %h status %0d, expected %h status %0d", address, data, status, value, status_wanted));
+  endtask
+
+  task automatic expect_write(input int address, input int value, input int status_wanted);
+    int status;
+    ring_write(address, value, status);
+    if (status != status_wanted)
+      fail($sformatf("ring: write %h to %h gave status %0d, expected %0d", value, address, status, status_wanted));
+  endtask
+
+  // Counters: the lowest byte takes the snapshot
+  task automatic read_counter(input int base, output longint value, output bit good);
+    int data;
+    int status;
+    value = 0;
+    good = 1;
+    for (int b = 0; b < 4; b++) begin
+      ring_read(base + b, data, status);
+      if (status != 1)
+        good = 0;
+      value |= longint'(data & 255) << (8 * b);
+    end
+  endtask
+
+  task automatic expect_counter(input int base, input longint wanted, input string name);
+    longint value;
+    bit good;
+    read_counter(base, value, good);
+    if (!good || value != wanted)
+      fail($sformatf("ring: %s reads %0d, expected %0d", name, value, wanted));
+  endtask
+
+  // Cluster behaviour
+  function automatic void set_clusters(int delay, int width, bit frozen);
+    foreach (board.clusters[k]) begin
+      board.clusters[k].issue_delay = delay;
+      board.clusters[k].issue_width = width;
+      board.clusters[k].frozen = frozen;
+    end
+  endfunction
+
+  // Stop offering and wait for everything accepted to come out
+  task automatic drain();
+    int waited;
+    generator = GEN_IDLE;
+    recover_phase = RECOVER_OFF;
+    foreach (board.clusters[k])
+      board.clusters[k].frozen = 0;
+    waited = 0;
+    while ((offered != null || board.expected.size() > 0) && waited < 600) begin
+      if (offered != null && board.expected.size() == 0 && waited > 20)
+        offered = null;
+      cycles(1);
+      waited++;
+    end
+    if (board.expected.size() > 0)
+      fail($sformatf("drain: %0d accepted micro-ops never came out", board.expected.size()));
+    cycles(40);
+    foreach (board.clusters[k])
+      if (board.clusters[k].uops_outstanding() != 0 || board.clusters[k].copies_outstanding() != 0)
+        fail($sformatf("drain: cluster %0d still holds %0d micro-ops and %0d copies", k,
+                       board.clusters[k].uops_outstanding(), board.clusters[k].copies_outstanding()));
+    if (trace)
+      foreach (board.clusters[k])
+        foreach (board.clusters[k].queues[q])
+          if (board.clusters[k].queues[q].size() > 0)
+            $display("  cluster %0d queue %0d holds %0d, head ready %0d", k, q, board.clusters[k].queues[q].size(), board.clusters[k].queues[q][0].ready);
+  endtask
+
+  // Credit conservation: one chain into frozen clusters must fill its pool exactly
+  task automatic credit_conservation();
+    int cluster;
+    longint start_count;
+    drain();
+    foreach (board.clusters[k])
+      board.clusters[k].frozen = 1;
+    generator = GEN_ONE_CHAIN;
+    start_count = board.uops_delivered;
+    for (int n = 0; n < 200 && board.uops_delivered - start_count < 8; n++)
+      cycles(1);
+    cycles(120);
+    cluster = cluster_of(int'(board.state.chain[30]));
+    if (board.clusters[cluster].uops_outstanding() != UOP_CREDITS)
+      fail($sformatf("credits: frozen cluster %0d took %0d micro-ops until the unit stopped, pool is %0d",
+                     cluster, board.clusters[cluster].uops_outstanding(), UOP_CREDITS));
+    else
+      $display("[%0d] credit conservation: cluster %0d filled to %0d", step, cluster, UOP_CREDITS);
+    drain();
+  endtask
+
+  // Reset pulse of exactly the minimum length from a random point
+  task automatic pulse_reset(bit core, bit ring);
+    #(real'(below(10000)) / 1000.0);
+    if (core)
+      rst_core_n = 1'b0;
+    if (ring)
+      rst_ring_n = 1'b0;
+    #(80.0);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    set_clusters(0, 7, 0);
+    generator = GEN_STRANDS;
+    cycles(40);
+    window_open = 1;
+    board.quiet = 1;
+    cycles(1600);
+    generator = GEN_ALL_NEW;
+    branch_percent = 100;
+    cycles(1200);
+    window_open = 0;
+    board.quiet = 0;
+    if (board.split_cycles != 0)
+      fail($sformatf("workload: %0d cycles with a cut group", board.split_cycles));
+    if (board.copies_delivered < 200)
+      fail($sformatf("workload: only %0d copies", board.copies_delivered));
+    $display("FIGURE groups_per_cycle %0.2f", real'(window_groups) / real'(window_cycles));
+  endtask
+
+  task automatic test_stalls();
+    set_clusters(0, 7, 0);
+    generator = GEN_CUT_READERS;
+    branch_percent = 20;
+    cycles(1500);
+    set_clusters(2, 1, 0);
+    cycles(1500);
+    set_clusters(0, 2, 0);
+    generator = GEN_RANDOM;
+    register_span = 8;
+    hole_percent = 5;
+    cycles(1200);
+    set_clusters(1, 1, 0);
+    generator = GEN_ONE_CHAIN;
+    cycles(600);
+    generator = GEN_CUT_READERS;
+    set_clusters(0, 3, 0);
+    cycles(1000);
+    credit_conservation();
+    if (board.split_cycles < 100)
+      fail($sformatf("stalls: only %0d cut cycles", board.split_cycles));
+    if (full_pool_seen == 0)
+      fail("stalls: no cluster ever ran out of credits");
+    if (board.copies_delivered < 200)
+      fail($sformatf("stalls: only %0d copies", board.copies_delivered));
+  endtask
+
+  task automatic script_group(input uop_t uops[SLOTS]);
+    logic [SLOTS*UOP_W-1:0] bits;
+    foreach (uops[s])
+      bits[UOP_W * s +: UOP_W] = uops[s];
+    script.push_back(bits);
+  endtask
+
+  task automatic test_chains();
+    longint start_count;
+    uop_t uops[SLOTS];
+
+    // Exhaustion: nothing drains, so chains run out and groups wait for picks
+    set_clusters(0, 7, 1);
+    generator = GEN_ALL_NEW;
+    branch_percent = 10;
+    cycles(200);
+    start_count = accepted_total;
+    cycles(60);
+    if (accepted_total != start_count)
+      fail("chains: groups still accepted with every chain busy");
+    set_clusters(0, 7, 0);
+    cycles(300);
+
+    // Few chains free
+    set_clusters(9, 7, 0);
+    cycles(400);
+    drain();
+
+    // A reader arrives as its chain drains, at every distance
+    set_clusters(2, 7, 0);
+    generator = GEN_SCRIPT;
+    for (int distance = 0; distance < 14; distance++)
+      for (int round = 0; round < 6; round++) begin
+        foreach (uops[s])
+          uops[s] = '0;
+        uops[0] = make_uop(1, 28, 1, 0, 1, 1, 0);
+        script_group(uops);
+        for (int n = 0; n < distance; n++) begin
+          foreach (uops[s])
+            uops[s] = make_uop(1, 32 + below(24), 1, constant_register(), 0, 0, 0);
+          script_group(uops);
+        end
+        foreach (uops[s])
+          uops[s] = make_uop(1, 32 + below(24), 1, constant_register(), 0, 0, 0);
+        uops[0] = make_uop(1, 29, 1, 28, 1, 2, 0);
+        script_group(uops);
+      end
+    while (script.size() > 0)
+      cycles(10);
+    drain();
+
+    // One long chain against a shared pool
+    set_clusters(0, 1, 0);
+    generator = GEN_ONE_CHAIN;
+    cycles(400);
+    credit_conservation();
+    if (single_queue_pool == 0)
+      fail("chains: no queue ever held the whole pool");
+  endtask
+
+  task automatic test_branches();
+    set_clusters(6, 7, 0);
+    generator = GEN_BRANCHY;
+    recover_phase = RECOVER_SLOTS;
+    recover_percent = 10;
+    for (int n = 0; n < 60; n++) begin
+      bit done;
+      cycles(50);
+      done = 1;
+      foreach (slot_hits[s])
+        if (slot_hits[s] < 4)
+          done = 0;
+      if (done)
+        break;
+    end
+    foreach (slot_hits[s])
+      if (slot_hits[s] < 4)
+        fail($sformatf("branches: recovery to slot %0d taken %0d times", s, slot_hits[s]));
+    drain();
+  endtask
+
+  task automatic test_recovery();
+    int phases[8];
+    phases = '{RECOVER_ANY, RECOVER_ACCEPT, RECOVER_CUT, RECOVER_OUTPUT, RECOVER_PENDING,
+               RECOVER_RESTORE, RECOVER_HELD, RECOVER_BACK};
+    branch_percent = 30;
+    register_span = 16;
+    foreach (phases[n]) begin
+      recover_phase = phases[n];
+      recover_percent = phases[n] == RECOVER_PENDING ? 40 : 12;
+      generator = phases[n] == RECOVER_CUT ? GEN_CUT_READERS : GEN_RANDOM;
+      if (phases[n] == RECOVER_HELD)
+        set_clusters(3, 1, 0);
+      else
+        set_clusters(below(3), 7, 0);
+      cycles(600);
+    end
+    drain();
+    credit_conservation();
+    for (int p = RECOVER_ANY; p <= RECOVER_BACK; p++)
+      if (p != RECOVER_SLOTS && phase_hits[p] < 3)
+        fail($sformatf("recovery: phase %0d hit %0d times", p, phase_hits[p]));
+    if (follow_ups < 3)
+      fail("recovery: too few second requests");
+  endtask
+
+  task automatic test_balance();
+    int per_cluster[CLUSTERS][$];
+    int patterns[3];
+    patterns = '{GEN_LEADER, GEN_ALL_NEW, GEN_R6};
+    set_clusters(0, 7, 0);
+    branch_percent = 0;
+    foreach (patterns[n]) begin
+      longint splits;
+      longint groups;
+      longint start;
+      if (patterns[n] == GEN_R6) begin
+        // Find four strands in one cluster first
+        generator = GEN_SIXTEEN;
+        cycles(30);
+        foreach (per_cluster[k])
+          per_cluster[k].delete();
+        for (int r = 8; r < 24; r++)
+          if (is_tail(board.state, r))
+            per_cluster[cluster_of(int'(board.state.chain[r]))].push_back(r);
+        chosen_strands[0] = -1;
+        foreach (per_cluster[k])
+          if (per_cluster[k].size() >= 4)
+            for (int i = 0; i < 4; i++)
+              chosen_strands[i] = per_cluster[k][i];
+        if (chosen_strands[0] < 0)
+          fail("balance: sixteen strands but no cluster holds four");
+      end
+      generator = patterns[n];
+      cycles(30);
+      splits = board.split_cycles;
+      groups = accepted_total;
+      start = step;
+      board.quiet = 1;
+      cycles(300);
+      board.quiet = 0;
+      if (board.split_cycles != splits || accepted_total - groups != step - start)
+        fail($sformatf("balance: pattern %0d took %0d groups in %0d cycles with %0d cuts", patterns[n],
+                       accepted_total - groups, step - start, board.split_cycles - splits));
+      drain();
+    end
+  endtask
+
+  task automatic test_passthru();
+    set_clusters(1, 2, 0);
+    generator = GEN_RANDOM;
+    branch_percent = 30;
+    recover_phase = RECOVER_ANY;
+    recover_percent = 5;
+    cycles(2000);
+    fork
+      pulse_reset(1, 0);
+      cycles(200);
+    join
+    cycles(200);
+    fork
+      pulse_reset(0, 1);
+      cycles(200);
+    join
+    drain();
+    if (pt_checked < 1000)
+      fail("passthru: too few cycles checked");
+  endtask
+
+  task automatic test_random();
+    int kinds[6];
+    kinds = '{GEN_RANDOM, GEN_STRANDS, GEN_CUT_READERS, GEN_BRANCHY, GEN_ALL_NEW, GEN_LEADER};
+    for (int n = 0; n < 60; n++) begin
+      generator = kinds[below(6)];
+      register_span = 6 + below(40);
+      hole_percent = below(40);
+      branch_percent = below(50);
+      offer_percent = 50 + below(51);
+      set_clusters(below(8), 1 + below(7), 0);
+      recover_phase = chance(60) ? RECOVER_ANY + below(RECOVER_BACK) : RECOVER_OFF;
+      if (recover_phase == RECOVER_SLOTS)
+        recover_phase = RECOVER_ANY;
+      recover_percent = 2 + below(10);
+      cycles(300);
+    end
+    offer_percent = 100;
+    drain();
+  endtask
+
+  task automatic read_all_counters(input longint recoveries_wanted);
+    expect_counter(8'h10, count_groups, "GROUPS");
+    expect_counter(8'h14, board.uops_delivered - uops_mark, "UOPS");
+    expect_counter(8'h18, board.copies_delivered - copies_mark, "COPIES");
+    expect_counter(8'h24, recoveries_wanted, "RECOVERIES");
+  endtask
+
+  function automatic void mark_counters();
+    count_groups = 0;
+    uops_mark = board.uops_delivered;
+    copies_mark = board.copies_delivered;
+    splits_mark = board.split_cycles;
+    branches_mark = board.branch_groups_delivered;
+  endfunction
+
+  task automatic test_ring();
+    int data;
+    int status;
+    longint value;
+    longint low;
+    longint high;
+    bit good;
+    logic [39:0] response;
+    bit got;
+    int unknown[6];
+    int commands[6];
+
+    // Plain registers
+    expect_read(8'h00, 8'hD5, 8'hFF, 1);
+    expect_write(8'h00, 8'h12, 3);
+    expect_read(8'h00, 8'hD5, 8'hFF, 1);
+    expect_read(8'h01, 8'h01, 8'h01, 1);
+    expect_read(8'h02, 8'h02, 8'h07, 1);
+    expect_write(8'h02, 8'h00, 1);
+    expect_read(8'h02, 8'h01, 8'h07, 1);
+    expect_write(8'h02, 8'hFD, 1);
+    expect_read(8'h02, 8'h05, 8'h07, 1);
+    expect_read(8'h03, 8'h00, 8'hFF, 1);
+    expect_read(8'h04, 8'h00, 8'h03, 1);
+
+    // Counters after traffic with cuts, copies and branches, hold-off 5
+    board.holdoff = 5;
+    mark_counters();
+    set_clusters(0, 7, 0);
+    generator = GEN_CUT_READERS;
+    branch_percent = 40;
+    cycles(400);
+    drain();
+    read_all_counters(0);
+    expect_counter(8'h1C, board.split_cycles - splits_mark, "CUTS");
+    expect_counter(8'h28, board.branch_groups_delivered - branches_mark, "CHECKPOINTS");
+    expect_counter(8'h20, 0, "PICK_WAITS");
+
+    // Snapshot: upper bytes hold still while the counter runs
+    generator = GEN_RANDOM;
+    cycles(50);
+    low = count_groups;
+    ring_read(8'h10, data, status);
+    high = count_groups;
+    value = data;
+    cycles(400);
+    for (int b = 1; b < 4; b++) begin
+      ring_read(8'h10 + b, data, status);
+      value |= longint'(data & 255) << (8 * b);
+    end
+    if (value < low || value > high)
+      fail($sformatf("ring: GROUPS snapshot %0d outside %0d..%0d", value, low, high));
+    drain();
+
+    // Recoveries counted
+    expect_write(8'h03, 8'h01, 1);
+    mark_counters();
+    generator = GEN_RANDOM;
+    recover_phase = RECOVER_ANY;
+    recover_percent = 10;
+    begin
+      longint start_count;
+      start_count = recoveries_taken;
+      cycles(300);
+      drain();
+      read_all_counters(recoveries_taken - start_count);
+    end
+
+    // Counting off, then clear
+    expect_write(8'h01, 8'h00, 1);
+    counters_on = 0;
+    expect_read(8'h01, 8'h00, 8'h01, 1);
+    begin
+      longint groups_before;
+      groups_before = count_groups;
+      generator = GEN_RANDOM;
+      cycles(200);
+      drain();
+      expect_counter(8'h10, groups_before, "GROUPS while counting is off");
+    end
+    expect_write(8'h01, 8'h01, 1);
+    counters_on = 1;
+    expect_write(8'h03, 8'h01, 1);
+    mark_counters();
+    for (int base = 8'h10; base <= 8'h28; base += 4)
+      expect_counter(base, 0, "counter after CLEAR");
+
+    // Chain exhaustion sets STATUS bit 1 and counts pick waits
+    set_clusters(0, 7, 1);
+    generator = GEN_ALL_NEW;
+    cycles(150);
+    expect_read(8'h04, 8'h02, 8'h02, 1);
+    // Waits go on, so a clear must not stick
+    expect_write(8'h04, 8'h02, 1);
+    expect_read(8'h04, 8'h02, 8'h02, 1);
+    read_counter(8'h20, value, good);
+    if (!good || value == 0)
+      fail("ring: PICK_WAITS did not count");
+    drain();
+    expect_write(8'h04, 8'h02, 1);
+    expect_read(8'h04, 8'h00, 8'h03, 1);
+
+    // Unknown addresses and writes to read-only registers
+    unknown = '{8'h05, 8'h0F, 8'h2C, 8'h40, 8'h80, 8'hFF};
+    foreach (unknown[n]) begin
+      expect_read(unknown[n], 8'h00, 8'hFF, 3);
+      expect_write(unknown[n], 8'h5A, 3);
+    end
+    expect_write(8'h10, 8'hFF, 3);
+    expect_counter(8'h10, count_groups, "GROUPS after a write to it");
+
+    // Frames for other nodes and other commands
+    for (int hop = 1; hop < 5; hop++) begin
+      ring_frame(8'd1, 8'(hop), 8'h00, 8'h33, response, got);
+      ring_frame(8'd2, 8'(hop * 50), 8'h01, 8'h00, response, got);
+    end
+    commands = '{0, 3, 4, 7, 85, 255};
+    foreach (commands[n])
+      ring_frame(8'(commands[n]), 8'(below(3)), 8'h01, 8'h00, response, got);
+    if (ring_forwarded < 70)
+      fail($sformatf("ring: only %0d bytes forwarded", ring_forwarded));
+    expect_read(8'h01, 8'h01, 8'h01, 1);
+    expect_read(8'h02, 8'h05, 8'h07, 1);
+
+    // A credit return above the pool sets STATUS bit 0; the core reset after puts credits right
+    rogue_credit = 1;
+    cycles(10);
+    expect_read(8'h04, 8'h01, 8'h01, 1);
+    expect_write(8'h04, 8'h01, 1);
+    expect_read(8'h04, 8'h00, 8'h01, 1);
+    pulse_reset(1, 0);
+    cycles(10);
+    expect_read(8'h02, 8'h02, 8'h07, 1);
+    generator = GEN_RANDOM;
+    cycles(100);
+    drain();
+  endtask
+
+  // Resets in mid-traffic and mid-access
+  task automatic test_reset(bit core, bit ring);
+    int data;
+    int status;
+    longint value;
+    bit good;
+
+    // Idle core reset: counters and their snapshots read 0
+    generator = GEN_RANDOM;
+    set_clusters(0, 7, 0);
+    cycles(400);
+    drain();
+    ring_read(8'h10, data, status);
+    expect_write(8'h02, 8'h06, 1);
+    pulse_reset(1, 0);
+    cycles(70);
+    for (int base = 8'h10; base <= 8'h28; base += 4)
+      for (int b = 3; b >= 0; b--)
+        expect_read(base + b, 8'h00, 8'hFF, 1);
+    expect_read(8'h02, 8'h02, 8'h07, 1);
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      int interrupted_status;
+      int kind;
+      int offset;
+      longint groups_before;
+      kind = iteration % 3;
+      offset = 3 * iteration + below(4);
+
+      // Known configuration
+      expect_write(8'h02, 8'h04 + (iteration % 3), 1);
+      board.holdoff = 4;
+      expect_write(8'h01, 8'h01, 1);
+
+      // Kind 2 clears the counters from an idle core, so a repeated clear shows
+      if (kind == 2)
+        drain();
+      groups_before = count_groups;
+      if (kind != 2) begin
+        generator = GEN_RANDOM;
+        branch_percent = 20;
+        recover_phase = chance(50) ? RECOVER_ANY : RECOVER_OFF;
+        recover_percent = 5;
+      end
+
+      fork
+        begin
+          if (kind == 0)
+            ring_write(8'h02, 8'h07, interrupted_status);
+          else if (kind == 1)
+            ring_read(8'h10, data, interrupted_status);
+          else
+            ring_write(8'h03, 8'h01, interrupted_status);
+        end
+        begin
+          ring_cycles(offset);
+          pulse_reset(core, ring);
+        end
+      join
+
+      // Traffic and a frame right after the reset
+      generator = GEN_RANDOM;
+      recover_phase = RECOVER_OFF;
+      ring_read(8'h00, data, status);
+      if (!(status == 1 && data == 8'hD5) && !(status == 2))
+        fail($sformatf("reset: first read after reset gave %h status %0d", data, status));
+      cycles(300);
+      drain();
+
+      if (core) begin
+        // A write the node answered as done may have landed after the reset
+        expect_read(8'h01, 8'h01, 8'h01, 1);
+        ring_read(8'h02, data, status);
+        if (status != 1 || !((data & 7) == 2 || (kind == 0 && interrupted_status == 1 && (data & 7) == 7)))
+          fail($sformatf("reset: HOLDOFF reads %h status %0d after a core reset", data, status));
+        board.holdoff = 2;
+        expect_counter(8'h10, count_groups, "GROUPS after core reset");
+      end else begin
+        expect_read(8'h01, 8'h01, 8'h01, 1);
+        if (kind == 0) begin
+          ring_read(8'h02, data, status);
+          if (status != 1 || !((data & 7) == 4 + (iteration % 3) || (data & 7) == 7))
+            fail($sformatf("reset: HOLDOFF reads %h after a ring reset", data));
+        end else
+          expect_read(8'h02, 8'h04 + (iteration % 3), 8'h07, 1);
+        read_counter(8'h10, value, good);
+        if (kind == 2) begin
+          // Cleared once or not at all, never again after the reset
+          if (!good || (value != count_groups && value != count_groups - groups_before))
+            fail($sformatf("reset: GROUPS %0d after a clear cut by a ring reset (%0d or %0d)",
+                           value, count_groups, count_groups - groups_before));
+          count_groups = value;
+        end else if (!good || value != count_groups)
+          fail($sformatf("reset: GROUPS %0d after a ring reset, expected %0d", value, count_groups));
+      end
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #(400000.0);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Main
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    ring_trace = $test$plusargs("ring_trace");
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17);
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = random_state * 31 + longint'(test_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+    void'(random32());
+    ring_phase = real'(below(10000)) / 1000.0;
+    board = new();
+    foreach (tag_owner[t])
+      tag_owner[t] = -1;
+    $display("ssu_tb: test %s seed %0d core period %0.3f ns ring phase %0.3f ns", test_name, seed, core_period, ring_phase);
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    // Both resets from time 0, longer than the minimum
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(100.0);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    cycles(8);
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "chains": test_chains();
+      "branches": test_branches();
+      "recovery": test_recovery();
+      "reset_core": test_reset(1, 0);
+      "reset_ring": test_reset(0, 1);
+      "reset_both": test_reset(1, 1);
+      "ring": test_ring();
+      "passthru": test_passthru();
+      "balance": test_balance();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // A quiet stretch, so every run measures the latency of unstalled groups
+    drain();
+    set_clusters(0, 7, 0);
+    offer_percent = 100;
+    generator = GEN_STRANDS;
+    cycles(20);
+    board.quiet = 1;
+    cycles(40);
+    drain();
+    if (board.max_latency < 0)
+      fail("no group went through without a stall, so the latency was never measured");
+    $display("FIGURE port_latency_cycles %0d", board.max_latency);
+    if (recoveries_taken > 0) begin
+      if (max_recovery_cycles < 0)
+        fail("recoveries taken but no recovery time measured");
+      $display("FIGURE recovery_cycles %0d", max_recovery_cycles);
+    end
+    $display("ssu_tb: %0d groups, %0d micro-ops, %0d copies, %0d cut cycles, %0d recoveries, %0d new chains, %0d extensions, %0d doubtful chains, views up to %0d",
+             accepted_total, board.uops_delivered, board.copies_delivered, board.split_cycles, recoveries_taken,
+             board.new_chains, board.extensions, board.maybe_free_seen, board.max_states);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
