@@ -90,8 +90,9 @@ Register ring
 
 The block is one node of the chip's register ring. ``ring_in_*`` and
 ``ring_out_*`` sit on the west edge and connect to the previous and next
-nodes. The node forwards frames for other nodes with one cycle of delay a
-byte. For a frame addressed to it, the response starts 3 or 4 ``ring_clk``
+nodes. The node forwards frames for other nodes from its output register,
+one or two ``ring_clk`` cycles a byte (see the interface description), so a
+ring of N nodes adds at most 2N cycles to a frame. For a frame addressed to it, the response starts 3 or 4 ``ring_clk``
 cycles after the last byte arrives. The master must leave at least 16
 ``ring_clk`` cycles between the last byte of one frame and the first byte of
 the next, which keeps every frame clear of a response still leaving a node.

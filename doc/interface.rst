@@ -184,7 +184,12 @@ last byte of a frame and the first byte of the next.
 The target node holds the frame until the access is done and then forwards it
 as a response (command 3) with the data and status filled in. Frames that are
 not for the node (command 1 or 2 with a hop count above 0, or any other
-command) are forwarded with one cycle of delay a byte. A frame for the node
+command) are forwarded from the node's output register. A frame of any other
+command leaves one cycle after each byte arrives. The command byte of a read
+or write waits for its hop count and leaves at the edge that takes it; the
+hop count, less one, and the bytes behind it leave two cycles after they
+arrive, or one cycle after a gap in the input. No path runs from
+``ring_in_valid`` or ``ring_in_data`` to the ring outputs without a register. A frame for the node
 while the core is in reset, or while the ring half of the handshake is still
 in reset, is answered with status 2 and its data unchanged. A frame cut short
 by a ring reset is lost.

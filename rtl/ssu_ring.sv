@@ -1,6 +1,6 @@
 // Register ring node with the unit's configuration and event counters. The
 // node parses five-byte frames on ring_clk, forwards frames for other nodes
-// with one cycle of delay a byte, and passes an access for itself to the core
+// from its output register, one or two cycles a byte, and passes an access for itself to the core
 // domain over a toggle handshake. Registers and counters live on core_clk and
 // answer each request toggle exactly once, then the node sends the response.
 module ssu_ring
