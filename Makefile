@@ -1,9 +1,10 @@
 # Dupnitsa-SSU build and checks
 SHELL := /bin/bash
 CORES ?= 8
+SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: all bench check-function flow-ci early check-floorplan ci signoff clean
+.PHONY: all bench check-function flow-checks ci clean
 
 all: flow-ci
 
@@ -12,11 +13,17 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
 
 include flow/flow.mk
 
-ci: check-function flow-ci early check-floorplan
+# The bench and mutants run beside the flow (make -j2 ci): neither reads the other's results
+ci: check-function flow-checks
+
+flow-checks:
+	$(MAKE) flow-ci
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf build/*

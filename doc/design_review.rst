@@ -211,3 +211,38 @@ Rows from the later review
        withdraws it.
      - ``recovery`` with ``rn_ready`` low
      -
+
+Faults found while building
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - B1
+     - The ``rob_recover_valid`` port (625 ps) fed the recovery event
+       straight into a 32-bit counter increment, 267 ps short at SS after
+       placement.
+     - high
+     - Counter events are registered, so a count lands one cycle after its
+       event.
+     - placement runs r01 and r03
+     - r03: worst setup -3.5 ps, no port-to-counter path
+   * - B2
+     - The ring node released a held read or write command in the cycle
+       its hop count arrived, a combinational path from ``ring_in`` to
+       ``ring_out_valid``. The command byte left with no delay and the
+       node added port-to-port delay to the ring.
+     - medium
+     - Every ring output comes from a register. The command leaves at the
+       edge that takes the hop count and the rest of the frame passes a
+       one-byte buffer.
+     - ``ring`` and the three reset runs (forwarding timing), ring unit
+       bench
+     - the bench runs failed before the fix and pass after it

@@ -54,6 +54,15 @@ same numbering as ``cl_empty``.
 area most. The chain budget below bounds it from below and the checkpoint width
 from above.
 
+The first synthesis (Yosys through the flow, LVT and SLVT at SS) gave 85,845
+cells at C = 16 and 85,907 at C = 14, against a planned size of about 50,000
+instances. C hardly moves the count because the allocation loop, which scales
+with the 64 registers and 8 slots rather than with the chains, is about two
+thirds of it. No C from 14 to 20 comes near 50,000, so we keep C = 16. It is as
+near the plan as 14, and it leaves r = 1 in the chain budget, a cycle of
+margin for a cluster whose empty bit lags. The size against the plan stays an
+open item.
+
 Micro-op and copy layouts
 =========================
 

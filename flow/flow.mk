@@ -34,7 +34,7 @@ flow-ci:
 	$(ORFS) place
 
 early:
-	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --early $(FLOW_RESULTS)/3_place.odb
+	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan:
 	cd $(SSU_ROOT) && CHECK_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -53,3 +53,16 @@ orfs-%:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Run record: layout picture and timing excerpt of a saved stage, into runs/RUN
+RECORD_STAGE ?= 3_place
+.PHONY: record
+record:
+	@test -n "$(RUN)" || { echo "record: give RUN=<name>"; exit 1; }
+	mkdir -p $(SSU_ROOT)/runs/$(RUN) $(FLOW_WORK)/records/$(RUN)
+	cd $(SSU_ROOT) && LAYOUT_DB=$(FLOW_RESULTS)/$(RECORD_STAGE).odb LAYOUT_DUMP=$(FLOW_WORK)/records/$(RUN)/layout.txt \
+	  openroad -exit -no_init -no_splash scripts/dump_layout.tcl
+	cd $(SSU_ROOT) && python3 scripts/layout_picture.py $(FLOW_WORK)/records/$(RUN)/layout.txt runs/$(RUN)/layout.png 900
+	$(ORFS) run RUN_SCRIPT=$(SSU_ROOT)/scripts/report_stage.tcl REPORT_DB=$(RECORD_STAGE).odb REPORT_SDC=$(RECORD_STAGE).sdc \
+	  REPORT_OUT=$(SSU_ROOT)/runs/$(RUN)/timing.txt LOG_DIR=$(FLOW_WORK)/records/$(RUN) RUN_LOG_NAME_STEM=report > /dev/null
+	cp $(FLOW_WORK)/reports/asap7/ssu/$(FLOW_VARIANT)/3_place_figures.rpt $(SSU_ROOT)/runs/$(RUN)/figures.txt
