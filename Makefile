@@ -24,6 +24,8 @@ flow-checks:
 	$(MAKE) flow-ci
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-faults
+	$(MAKE) flow-faults
 
 clean:
 	rm -rf build/*

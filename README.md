@@ -1,0 +1,97 @@
+# Dupnitsa-SSU
+
+Dupnitsa-SSU is the strand steering unit of a clustered out-of-order core.
+Every cycle it takes a rename group of eight micro-ops, decides for each one
+which dependence chain it joins, and sends it to the FIFO issue queue of that
+chain in one of four execution clusters, with register copies where a source
+lives in another cluster. Branches checkpoint the steering state in eight
+64 x 256 SRAM macros, and a recovery restores it within five cycles. The unit
+is one flat block, `ssu`, built for ASAP7 at 800 MHz (1.25 ns) at the SS
+corner.
+
+![placed layout of run r04](runs/r04-place-ring/layout.png)
+
+Placed layout (run r04): checkpoint macros in grey, registers coloured by
+unit, other logic by threshold voltage.
+
+## Status
+
+The design is at the trial-netlist stage: the full RTL passes its bench and is
+placed with timing repair. Clock tree, routing, GDS and full sign-off are not
+done yet. Figures below come from commit `COMMIT_OF_FIGURES` unless a run names
+another.
+
+| target | measured | from | state |
+|---|---|---|---|
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | bench run `test=workload` | met |
+| port latency at most 6 cycles | 4 cycles (every run) | bench | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | bench runs that recover | met |
+| placed setup at SS within 5% of the period (WNS no worse than -62 ps) | WNS_R04 ps, TNS TNS_R04 ps | run r04 | met |
+| SLVT share at most 25% of instances | SLVT_R04% | run r04 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 286.848 x 179.280 um core, 46.7% | run r04, floorplan check | met |
+| about 50,000 instances | CELLS_R04 placed cells | run r04 | open: 1.8 times the plan (see below) |
+| mutants: 26 of 30 caught, and 14 of 20 in control logic | MUTANTS_ALL, MUTANTS_CONTROL | `make check-function` | MUTANTS_STATE |
+| 800 MHz signed off at SS and FF, both modes | not run | | open (needs routing) |
+| static IR drop at most 2.4% | not run | | open |
+| line and branch coverage 90% | not run | | open |
+
+Closed: specification, interface, review table, model, all RTL units, the
+self-checking bench with twelve runs, constraints for both modes, the flow
+through detailed placement with its guard hooks, the floorplan and scan check,
+and the early sign-off of the placed database (`signoff run --early`, which
+passes its lock, placement taps, constraints, exceptions and SDC checks).
+
+Open:
+
+- Size. Synthesis gives about 86,000 cells against the planned 50,000, and
+  `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop sizes
+  with registers and slots (run r02). We keep C = 16.
+- Scan stitching, clock tree, routing, GDS, power and IR, full sign-off in both
+  modes, coverage and gate-level simulation.
+- Register crossings are not yet listed for the sign-off crossings check,
+  which needs the final netlist.
+
+## Running the checks
+
+The test command, which `.ci/run` calls on a clean checkout:
+
+    make -j2 ci CORES=8 SIGNOFF_CORES=6
+
+It runs, side by side:
+
+- `signoff run signoff/ssu.toml --only lock,design,bench,mutants`: the locked
+  limits, the design description, the twelve bench runs and the mutants.
+- The flow from synthesis to detailed placement (`make flow-ci`). Hooks stop
+  it on an SDC warning, an unconstrained endpoint, an illegal macro or an
+  unconnected supply. Then `signoff run --early` on the placed database and
+  `make check-floorplan`, which holds the placement and flow settings to the
+  floorplan and scan targets.
+
+Other targets: `make bench` (bench alone), `make check-floorplan-faults` and
+`make flow-faults` (each check and guard fails on a single fault made from the
+flow's own results), `make record RUN=name` (layout picture and timing excerpt
+of the placed database into `runs/name`).
+
+## Tools
+
+- `signoff`, the sign-off command installed on the build machine. Only its
+  SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) with OpenROAD and
+  Yosys (`read_slang` built in).
+- Verilator 5 for the bench, Python 3 with NumPy for the layout picture,
+  GNU make.
+
+## Layout of the repository
+
+| path | content |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review table |
+| `rtl/` | RTL, one module per file |
+| `tb/` | top-level bench, behavioural model, simulation models of the ICG and the macro |
+| `tests/unit/` | unit benches and their scripts |
+| `tests/cases/` | fault cases for the floorplan check and the flow guards |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | flow settings and hooks |
+| `scripts/` | floorplan check, run-record scripts |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and run records |
