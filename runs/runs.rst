@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Every flow run that decided something, newest last. Setup figures are at SS
+with ideal clocks and placement parasitics, hold at FF. Routing figures
+(overflow, DRC) are blank until a run reaches global or detailed routing.
+Area is standard cells and macros together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - r01-place-first
+     - before ``f70fdbf``
+     - detailed placement
+     - 93,398
+     - -267
+     - -60,000
+     - not kept
+     -
+     -
+     - not kept
+     - ``r01-place-first.rst``
+   * - r02-synth-size
+     - ``6660cb0`` and before
+     - synthesis
+     - 85,907 (C = 14), 85,845 (C = 16)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r02-synth-size.rst``
+   * - r03-place-c16
+     - ``df4ce1d``
+     - detailed placement
+     - 92,082
+     - -3.5
+     - -20.1
+     - +1.0
+     -
+     -
+     - 24,911
+     - ``r03-place-c16.rst``
+   * - r04-place-ring
+     - ``69e4350``
+     - detailed placement
+     - 90,260
+     - -3.9
+     - -12.0
+     - +1.3
+     -
+     -
+     - 24,769
+     - ``r04-place-ring.rst``

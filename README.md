@@ -18,18 +18,19 @@ unit, other logic by threshold voltage.
 
 The design is at the trial-netlist stage: the full RTL passes its bench and is
 placed with timing repair. Clock tree, routing, GDS and full sign-off are not
-done yet. Figures below come from commit `COMMIT_OF_FIGURES` unless a run names
-another.
+done yet. Placement figures come from commit `69e4350` (run r04) and bench figures
+from commit `9a8f8c4`, whose RTL is the same. The run table is in
+`runs/runs.rst`.
 
 | target | measured | from | state |
 |---|---|---|---|
 | throughput, 1 group a cycle on the workload | 1.00 groups a cycle | bench run `test=workload` | met |
 | port latency at most 6 cycles | 4 cycles (every run) | bench | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | bench runs that recover | met |
-| placed setup at SS within 5% of the period (WNS no worse than -62 ps) | WNS_R04 ps, TNS TNS_R04 ps | run r04 | met |
-| SLVT share at most 25% of instances | SLVT_R04% | run r04 | met |
-| core 1.6 times as wide as high, 47% utilization at the start | 286.848 x 179.280 um core, 46.7% | run r04, floorplan check | met |
-| about 50,000 instances | CELLS_R04 placed cells | run r04 | open: 1.8 times the plan (see below) |
+| placed setup at SS within 5% of the period (WNS no worse than -62 ps) | -3.9 ps, TNS -12.0 ps | run r04 | met |
+| SLVT share at most 25% of instances | 11.0% | run r04 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 286.848 x 179.280 um core, 46.5% | run r04, floorplan check | met |
+| about 50,000 instances | 90,260 placed cells | run r04 | open: 1.8 times the plan (see below) |
 | mutants: 26 of 30 caught, and 14 of 20 in control logic | MUTANTS_ALL, MUTANTS_CONTROL | `make check-function` | MUTANTS_STATE |
 | 800 MHz signed off at SS and FF, both modes | not run | | open (needs routing) |
 | static IR drop at most 2.4% | not run | | open |
