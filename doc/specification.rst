@@ -749,28 +749,31 @@ utilization of standard cells and macros together. It is fixed at RTL freeze.
 
    * - quantity
      - estimate
-     - after first synthesis
+     - run r04 floorplan
    * - standard-cell area with scan
      - about 7,000 um\ :sup:`2` (estimate)
-     - not yet measured
+     - 11,416 um\ :sup:`2`
    * - macro area, 8 x 33.25 x 46.8 um
      - 12,449 um\ :sup:`2`
      - 12,449 um\ :sup:`2`
    * - core area
      - 41,381 um\ :sup:`2`
-     - not yet measured
-   * - height, rounded up to whole 0.27 um rows
+     - 51,426 um\ :sup:`2`
+   * - height, rounded up to whole rows (the flow steps by 8 rows)
      - 160.92 um (596 rows)
-     - not yet measured
-   * - width, 1.6 x height on the 0.054 um site grid
+     - 179.28 um (664 rows)
+   * - width, 1.6 x height on the site grid (the flow steps by 8 sites)
      - 257.47 um
-     - not yet measured
+     - 286.848 um
    * - utilization at that outline
      - 46.9%
-     - not yet measured
+     - 46.4%
 
-The estimate gives a core of about 257 x 161 um. The standard cells then have
-28,990 um\ :sup:`2` between the macros, and their own density is about 24%.
+The estimate gave a core of about 257 x 161 um. The first full synthesis
+came out larger (see Sizes), and run r04 sized the core at 286.848 x
+179.280 um with a 2.16 um margin to the die (291.168 x 183.600 um). The
+standard cells then have 38,977 um\ :sup:`2` between the macros, and their
+own density is about 29%.
 The spare room is for routing, which the pass-through, the cluster lanes and
 the checkpoint word need more than area.
 
