@@ -23,6 +23,7 @@ package ssu_model;
   typedef struct packed {
     logic [ARCH_REGS-1:0][CHAIN_W-1:0]  chain;
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] held;
+    logic [ARCH_REGS-1:0][CLUSTERS-1:0] loose;
     logic [CHAINS-1:0]                  tail_valid;
     logic [CHAINS-1:0][5:0]             tail_register;
   } steer_state_t;
@@ -70,6 +71,7 @@ package ssu_model;
     if (uop.dest_valid) begin
       state.chain[uop.dest] = CHAIN_W'(chain);
       state.held[uop.dest] = CLUSTERS'(1) << cluster_of(chain);
+      state.loose[uop.dest] = '0;
     end
   endfunction
 
@@ -89,6 +91,9 @@ package ssu_model;
     view_t views[$];
     logic [CHAINS-1:0] used;
     logic [CHAINS-1:0] free_at_start;
+    int previous;
+    logic [ARCH_REGS-1:0][CLUSTERS-1:0] copied;
+    logic [ARCH_REGS-1:0][CLUSTERS-1:0] lag;
 
     function int valid_count();
       int count = 0;
@@ -300,6 +305,11 @@ package ssu_model;
     longint copies_extra = 0;
     int max_states = 0;
 
+    // Held bits that the group before adds, which the next group's table read misses
+    logic [ARCH_REGS-1:0][CLUSTERS-1:0] last_adds;
+    int last_adds_group = -1;
+    int last_accepted = -1;
+
     function new();
       foreach (clusters[k])
         clusters[k] = new(k);
@@ -318,9 +328,14 @@ package ssu_model;
         free_from[c] = -100;
       end
       holdoff = HOLDOFF_RESET;
+      last_adds = '0;
+      last_adds_group = -1;
+      last_accepted = -1;
     endfunction
 
     function void add_group(group_record group);
+      group.previous = last_accepted;
+      last_accepted = group.id;
       groups[group.id] = group;
       foreach (group.uops[s])
         if (group.uops[s].valid) begin
@@ -493,54 +508,87 @@ package ssu_model;
     endfunction
 
     // Match the copies one slot needs, and any extra ones it may have
+    // A copy comes from the cluster of the register's chain. It is required where the
+    // unit's held bits surely lack the reader's cluster, and allowed beyond that only for
+    // a second reader in the group, for a held bit that the group just before added
+    // (its table write lands after this group's read), and for a value copied from an
+    // in-group producer, whose held bits the specification leaves open.
     function void check_copies(group_record group, int slot, int cluster, ref copy_lane_t copy_lanes[$]);
       uop_t uop;
       int sources[2];
       bit source_valid[2];
+      bit copy_seen[2];
       uop = group.uops[slot];
       sources[0] = uop.src0;
       sources[1] = uop.src1;
       source_valid[0] = uop.src0_valid;
       source_valid[1] = uop.src1_valid;
+      copy_seen = '{0, 0};
 
       for (int n = 0; n < 2; n++) begin
         int register;
+        int from;
         if (!source_valid[n])
           continue;
         register = sources[n];
-        if (!state.held[register][cluster]) begin
+        from = cluster_of(int'(state.chain[register]));
+        if (!state.held[register][cluster] && !state.loose[register][cluster]) begin
           bit found;
           found = 0;
           copies_needed++;
           foreach (copy_lanes[m]) begin
             if (!found && !copy_lanes[m].used && copy_lanes[m].copy.register == 6'(register) &&
                 copy_lanes[m].copy.dest_cluster == 2'(cluster) && copy_lanes[m].copy.slot == 3'(slot) &&
-                state.held[register][copy_lanes[m].cluster]) begin
+                copy_lanes[m].cluster == from) begin
               copy_lanes[m].used = 1;
               copy_lanes[m].group = group.id;
               copy_lanes[m].slot = slot;
               found = 1;
+              copy_seen[n] = 1;
             end
           end
           if (!found)
-            fail($sformatf("copies: group %0d slot %0d in cluster %0d reads r%0d held in %4b, but no copy came with it",
-                           group.id, slot, cluster, register, state.held[register]));
-          state.held[register][cluster] = 1'b1;
+            fail($sformatf("copies: group %0d slot %0d in cluster %0d reads r%0d of chain %0d, held in %4b, but no copy came from cluster %0d",
+                           group.id, slot, cluster, register, state.chain[register], state.held[register], from));
         end
       end
 
-      // Extra copies: allowed from a cluster that holds the value
+      // Copies the unit may send
       foreach (copy_lanes[m]) begin
         if (copy_lanes[m].used || copy_lanes[m].copy.slot != 3'(slot) || copy_lanes[m].copy.dest_cluster != 2'(cluster))
           continue;
-        for (int n = 0; n < 2; n++)
-          if (!copy_lanes[m].used && source_valid[n] && copy_lanes[m].copy.register == 6'(sources[n]) &&
-              state.held[sources[n]][copy_lanes[m].cluster]) begin
+        for (int n = 0; n < 2; n++) begin
+          int register;
+          register = sources[n];
+          if (!copy_lanes[m].used && source_valid[n] && copy_lanes[m].copy.register == 6'(register) &&
+              copy_lanes[m].cluster == cluster_of(int'(state.chain[register])) &&
+              (state.loose[register][cluster] || group.copied[register][cluster] || group.lag[register][cluster])) begin
             copy_lanes[m].used = 1;
             copy_lanes[m].group = group.id;
             copy_lanes[m].slot = slot;
+            copy_seen[n] = 1;
             copies_extra++;
           end
+        end
+      end
+
+      // Held bits for the groups after this one
+      for (int n = 0; n < 2; n++) begin
+        int register;
+        if (!source_valid[n])
+          continue;
+        register = sources[n];
+        if (copy_seen[n])
+          group.copied[register][cluster] = 1'b1;
+        if (state.held[register][cluster])
+          continue;
+        if (producer(group, slot, register) >= 0)
+          state.loose[register][cluster] = 1'b1;
+        else begin
+          state.held[register][cluster] = 1'b1;
+          state.loose[register][cluster] = 1'b0;
+          last_adds[register][cluster] = 1'b1;
+        end
       end
     endfunction
 
@@ -623,6 +671,10 @@ package ssu_model;
               group.free_at_start[k * CHAINS_PER_CLUSTER + q] = may_be_free(chain_of(k, q), step);
           view = '0;
           group.views.push_back(view);
+          group.copied = '0;
+          group.lag = (last_adds_group == group.previous && group.previous >= 0) ? last_adds : '0;
+          last_adds = '0;
+          last_adds_group = group.id;
           if (group.has_branch)
             branch_groups_delivered++;
         end else if (group.first_step != step)
@@ -635,6 +687,10 @@ package ssu_model;
         check_copies(group, items[e].slot, uop_lanes[lane].cluster, copy_lanes);
 
         join_chain(state, group.uops[items[e].slot], chain);
+        if (group.uops[items[e].slot].dest_valid) begin
+          group.copied[group.uops[items[e].slot].dest] = '0;
+          last_adds[group.uops[items[e].slot].dest] = '0;
+        end
         group.used[flat_chain(chain)] = 1;
         group.delivered[items[e].slot] = 1;
         last_delivery[flat_chain(chain)] = step;
@@ -703,6 +759,8 @@ package ssu_model;
       if (trace)
         $display("[%0d] recover to g%0d s%0d", now, group_id, slot);
       state = group.prior;
+      last_adds = '0;
+      last_adds_group = -1;
       for (int s = 0; s <= slot; s++)
         if (group.uops[s].valid)
           join_chain(state, group.uops[s], group.chains[s]);

@@ -15,6 +15,7 @@ module ssu_tb;
   localparam int GEN_BRANCHY = 8;
   localparam int GEN_CUT_READERS = 9;
   localparam int GEN_SCRIPT = 10;
+  localparam int GEN_SWEEP = 11;
 
   // Recovery phases
   localparam int RECOVER_OFF = 0;
@@ -201,6 +202,16 @@ module ssu_tb;
     return below(8);
   endfunction
 
+  // Rename hands tags out as 0, 32, 1, 33 and so on, so that neighbouring checkpoints
+  // differ in the top address bit only
+  function automatic int tag_at(int position);
+    return (position >> 1) | ((position & 1) << 5);
+  endfunction
+
+  function automatic int tag_position(int tag);
+    return ((tag & 31) << 1) | (tag >> 5);
+  endfunction
+
   function automatic group_record make_group();
     group_record group;
     uop_t uops[SLOTS];
@@ -304,6 +315,19 @@ module ssu_tb;
         end
       end
 
+      // Window moving over all 64 registers: writes at its front, reads also behind it
+      GEN_SWEEP: begin
+        int front;
+        front = 2 * (group_counter / 6);
+        foreach (uops[s]) begin
+          if (chance(hole_percent))
+            continue;
+          uops[s] = make_uop(chance(75), (front + below(8)) % 64,
+                             chance(90), (front + 56 + below(16)) % 64,
+                             chance(40), (front + 56 + below(16)) % 64, chance(branch_percent));
+        end
+      end
+
       GEN_SCRIPT: begin
         if (script.size() > 0) begin
           logic [SLOTS*UOP_W-1:0] bits;
@@ -331,11 +355,11 @@ module ssu_tb;
         branch_seen = 1;
     end
     group.has_branch = branch_seen;
-    group.tag = tag_counter;
+    group.tag = tag_at(tag_counter);
     if (branch_seen) begin
       foreach (uops[s])
         if (uops[s].valid && uops[s].branch)
-          uops[s].tag = 6'(tag_counter);
+          uops[s].tag = 6'(group.tag);
       tag_counter = (tag_counter + 1) % 64;
     end
     foreach (uops[s]) begin
@@ -394,7 +418,7 @@ module ssu_tb;
           tag_owner[board.groups[g].tag] = -1;
         board.groups.delete(g);
       end
-    tag_counter = (group.tag + 1) % 64;
+    tag_counter = (tag_position(group.tag) + 1) % 64;
     rob_recover_valid = 1'b1;
     rob_recover_tag = 6'(group.tag);
     rob_recover_slot = 3'(target_slot);
@@ -1116,6 +1140,17 @@ module ssu_tb;
       cycles(10);
     drain();
 
+    // Every chain frees once drained, so frozen clusters take exactly one new chain per chain
+    set_clusters(0, 7, 1);
+    generator = GEN_ALL_NEW;
+    branch_percent = 0;
+    start_count = board.uops_delivered;
+    cycles(150);
+    if (board.uops_delivered - start_count != CHAINS)
+      fail($sformatf("chains: frozen clusters took %0d new chains after a drain, expected %0d",
+                     board.uops_delivered - start_count, CHAINS));
+    drain();
+
     // One long chain against a shared pool
     set_clusters(0, 1, 0);
     generator = GEN_ONE_CHAIN;
@@ -1123,6 +1158,20 @@ module ssu_tb;
     credit_conservation();
     if (single_queue_pool == 0)
       fail("chains: no queue ever held the whole pool");
+
+    branch_percent = 0;
+    sweep_registers(10);
+    drain();
+  endtask
+
+  // Every register written and read from every slot, behind clusters slow enough to keep chains busy
+  task automatic sweep_registers(input int rounds);
+    generator = GEN_SWEEP;
+    hole_percent = 5;
+    for (int n = 0; n < rounds; n++) begin
+      set_clusters(2 + below(9), 1 + below(7), 0);
+      cycles(200);
+    end
   endtask
 
   task automatic test_branches();
@@ -1269,12 +1318,93 @@ module ssu_tb;
     branches_mark = board.branch_groups_delivered;
   endfunction
 
+  longint recoveries_mark = 0;
+
+  // Counter value the bench expects, -1 where it cannot know it
+  function automatic longint counter_expected(int base);
+    case (base)
+      8'h10: return count_groups;
+      8'h14: return board.uops_delivered - uops_mark;
+      8'h18: return board.copies_delivered - copies_mark;
+      8'h1C: return board.split_cycles - splits_mark;
+      8'h24: return recoveries_taken - recoveries_mark;
+      8'h28: return board.branch_groups_delivered - branches_mark;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Read one counter low byte first while it runs, and let it pass another 256 before the upper bytes
+  task automatic check_snapshot(input int base, input string name);
+    int data;
+    int status;
+    longint earliest;
+    longint latest;
+    longint value;
+    bit good;
+
+    earliest = counter_expected(base);
+    ring_read(base, data, status);
+    latest = counter_expected(base);
+    good = status == 1;
+    value = longint'(data & 255);
+    for (int n = 0; n < 4000 && counter_expected(base) < latest + 300; n++)
+      cycles(1);
+    if (counter_expected(base) < latest + 256)
+      fail($sformatf("ring: %s moved only from %0d to %0d, too little for a snapshot check", name, latest,
+                     counter_expected(base)));
+    for (int b = 1; b < 4; b++) begin
+      ring_read(base + b, data, status);
+      if (status != 1)
+        good = 0;
+      value |= longint'(data & 255) << (8 * b);
+    end
+    if (!good || value < earliest || value > latest)
+      fail($sformatf("ring: %s read as %0d, the low-byte read saw %0d..%0d", name, value, earliest, latest));
+  endtask
+
+  // Every chain frees once drained; with frozen clusters, one new chain a group must reach each of them
+  task automatic use_every_chain(input int setting);
+    uop_t uops[SLOTS];
+    longint start_count;
+    int effective;
+
+    effective = setting == 0 ? 1 : setting;
+    drain();
+    expect_write(8'h02, setting, 1);
+    expect_read(8'h02, effective, 8'h07, 1);
+    board.holdoff = effective;
+    cycles(20);
+
+    // A frozen queue lowers cl_empty at the latest legal cycle and never empties
+    set_clusters(0, 7, 1);
+    generator = GEN_SCRIPT;
+    for (int n = 0; n < CHAINS + 8; n++) begin
+      foreach (uops[s])
+        uops[s] = '0;
+      uops[0] = make_uop(1, sink_register(), 0, 0, 0, 0, 0);
+      script_group(uops);
+    end
+    start_count = board.uops_delivered;
+    cycles(CHAINS + 150);
+    if (board.uops_delivered - start_count != CHAINS)
+      fail($sformatf("holdoff %0d: %0d new chains into frozen clusters, expected one per chain (%0d)", setting,
+                     board.uops_delivered - start_count, CHAINS));
+    script.delete();
+    drain();
+
+    // Quick reuse behind a short queue wait
+    set_clusters(1 + below(3), 7, 0);
+    generator = GEN_ALL_NEW;
+    branch_percent = 0;
+    cycles(200);
+    drain();
+  endtask
+
   task automatic test_ring();
     int data;
     int status;
     longint value;
-    longint low;
-    longint high;
+    longint clear_step;
     bit good;
     logic [39:0] response;
     bit got;
@@ -1294,48 +1424,55 @@ module ssu_tb;
     expect_read(8'h03, 8'h00, 8'hFF, 1);
     expect_read(8'h04, 8'h00, 8'h03, 1);
 
-    // Counters after traffic with cuts, copies and branches, hold-off 5
+    // Counters past 255 after traffic with cuts, copies and branches, hold-off 5
     board.holdoff = 5;
     mark_counters();
     set_clusters(0, 7, 0);
     generator = GEN_CUT_READERS;
-    branch_percent = 40;
-    cycles(400);
+    branch_percent = 60;
+    for (int n = 0; n < 60; n++) begin
+      bit unfinished;
+      unfinished = 0;
+      for (int base = 8'h10; base <= 8'h28; base += 4)
+        if (base != 8'h20 && base != 8'h24 && counter_expected(base) < 300)
+          unfinished = 1;
+      if (!unfinished)
+        break;
+      cycles(50);
+    end
     drain();
+    for (int base = 8'h10; base <= 8'h28; base += 4)
+      if (base != 8'h20 && base != 8'h24 && counter_expected(base) < 256)
+        fail($sformatf("ring: counter %h reached only %0d", base, counter_expected(base)));
     read_all_counters(0);
     expect_counter(8'h1C, board.split_cycles - splits_mark, "CUTS");
     expect_counter(8'h28, board.branch_groups_delivered - branches_mark, "CHECKPOINTS");
     expect_counter(8'h20, 0, "PICK_WAITS");
 
-    // Snapshot: upper bytes hold still while the counter runs
-    generator = GEN_RANDOM;
-    cycles(50);
-    low = count_groups;
-    ring_read(8'h10, data, status);
-    high = count_groups;
-    value = data;
-    cycles(400);
-    for (int b = 1; b < 4; b++) begin
-      ring_read(8'h10 + b, data, status);
-      value |= longint'(data & 255) << (8 * b);
-    end
-    if (value < low || value > high)
-      fail($sformatf("ring: GROUPS snapshot %0d outside %0d..%0d", value, low, high));
+    // Snapshots while the counters run
+    generator = GEN_CUT_READERS;
+    cycles(20);
+    check_snapshot(8'h10, "GROUPS");
+    check_snapshot(8'h14, "UOPS");
+    check_snapshot(8'h18, "COPIES");
+    check_snapshot(8'h1C, "CUTS");
+    check_snapshot(8'h28, "CHECKPOINTS");
     drain();
 
-    // Recoveries counted
+    // Recoveries counted past 255
     expect_write(8'h03, 8'h01, 1);
     mark_counters();
-    generator = GEN_RANDOM;
+    recoveries_mark = recoveries_taken;
+    generator = GEN_BRANCHY;
     recover_phase = RECOVER_ANY;
-    recover_percent = 10;
-    begin
-      longint start_count;
-      start_count = recoveries_taken;
-      cycles(300);
-      drain();
-      read_all_counters(recoveries_taken - start_count);
-    end
+    recover_percent = 40;
+    for (int n = 0; n < 80 && counter_expected(8'h24) < 300; n++)
+      cycles(50);
+    drain();
+    if (counter_expected(8'h24) < 256)
+      fail($sformatf("ring: only %0d recoveries", counter_expected(8'h24)));
+    read_all_counters(counter_expected(8'h24));
+    expect_counter(8'h28, counter_expected(8'h28), "CHECKPOINTS after recoveries");
 
     // Counting off, then clear
     expect_write(8'h01, 8'h00, 1);
@@ -1353,10 +1490,11 @@ module ssu_tb;
     counters_on = 1;
     expect_write(8'h03, 8'h01, 1);
     mark_counters();
+    clear_step = step;
     for (int base = 8'h10; base <= 8'h28; base += 4)
       expect_counter(base, 0, "counter after CLEAR");
 
-    // Chain exhaustion sets STATUS bit 1 and counts pick waits
+    // Chain exhaustion sets STATUS bit 1 and counts pick waits past 255
     set_clusters(0, 7, 1);
     generator = GEN_ALL_NEW;
     cycles(150);
@@ -1368,6 +1506,13 @@ module ssu_tb;
     if (!good || value == 0)
       fail("ring: PICK_WAITS did not count");
     drain();
+    begin
+      longint settled;
+      read_counter(8'h20, settled, good);
+      if (!good || settled < 256 || settled < value || settled > step - clear_step)
+        fail($sformatf("ring: PICK_WAITS reads %0d after %0d cycles, %0d while waiting", settled,
+                       step - clear_step, value));
+    end
     expect_write(8'h04, 8'h02, 1);
     expect_read(8'h04, 8'h00, 8'h03, 1);
 
@@ -1392,6 +1537,12 @@ module ssu_tb;
       fail($sformatf("ring: only %0d bytes forwarded", ring_forwarded));
     expect_read(8'h01, 8'h01, 8'h01, 1);
     expect_read(8'h02, 8'h05, 8'h07, 1);
+
+    // Chains free only after the hold-off, at the least safe setting and above
+    use_every_chain(1);
+    use_every_chain(0);
+    use_every_chain(3);
+    use_every_chain(7);
 
     // A credit return above the pool sets STATUS bit 0; the core reset after puts credits right
     rogue_credit = 1;
@@ -1427,6 +1578,52 @@ module ssu_tb;
       for (int b = 3; b >= 0; b--)
         expect_read(base + b, 8'h00, 8'hFF, 1);
     expect_read(8'h02, 8'h02, 8'h07, 1);
+
+    // Accesses while the core is held in reset: not ready, nothing changes
+    if (core) begin
+      rst_core_n = 1'b0;
+      ring_cycles(4);
+      expect_read(8'h00, 8'h00, 8'h00, 2);
+      expect_write(8'h02, 8'h07, 2);
+      #(real'(below(10000)) / 1000.0);
+      rst_core_n = 1'b1;
+      cycles(70);
+      expect_read(8'h02, 8'h02, 8'h07, 1);
+    end
+
+    // Core reset swept across the last byte of a read of ID; the read before leaves other data behind
+    if (core) begin
+      int not_ready;
+      not_ready = 0;
+      for (int delay = 0; delay < 10; delay++) begin
+        expect_read(8'h02, 8'h02, 8'h07, 1);
+        fork
+          ring_read(8'h00, data, status);
+          begin
+            do begin
+              @(posedge ring_clk);
+              #(1.5);
+            end while (ring_send_queue.size() == 0);
+            do begin
+              @(posedge ring_clk);
+              #(1.5);
+            end while (ring_send_queue.size() > 0);
+            #(real'(delay));
+            rst_core_n = 1'b0;
+            #(80.0);
+            rst_core_n = 1'b1;
+          end
+        join
+        if (status == 2)
+          not_ready++;
+        else if (status != 1 || data != 8'hD5)
+          fail($sformatf("reset: read of ID with the core reset at sweep step %0d gave %h status %0d",
+                         delay, data, status));
+        cycles(70);
+      end
+      if (not_ready == 0)
+        fail("reset: no read in the sweep met the core reset");
+    end
 
     for (int iteration = 0; iteration < 8; iteration++) begin
       int interrupted_status;
