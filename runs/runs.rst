@@ -65,3 +65,14 @@ Area is standard cells and macros together.
      -
      - 24,769
      - ``r04-place-ring.rst``
+   * - r05-grt-probe
+     - ``69e4350``
+     - global route (probe of r04, no clock tree)
+     - 90,260
+     - -173
+     - -9,887
+     - +1.7
+     - 0 (after 12 extra iterations)
+     -
+     - 24,769
+     - ``r05-grt-probe.rst``
