@@ -4,7 +4,7 @@ CORES ?= 8
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: all bench check-function flow-checks ci clean
+.PHONY: all bench check-function flow-checks ci review-faults clean
 
 all: flow-ci
 
@@ -26,6 +26,10 @@ flow-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-faults
 	$(MAKE) flow-faults
+
+# Each review fix taken back out of the RTL must fail its bench runs (about 15 minutes)
+review-faults:
+	tests/cases/review_faults/run.sh
 
 clean:
 	rm -rf build/*
