@@ -264,7 +264,8 @@ Registers
      - ``CHECKPOINTS``
      - RO
      - 0
-     - checkpoints written
+     - checkpoint words written, including those of groups that a later
+       recovery flushes before they reach the ports
 
 Counters are 32 bits, little endian, and wrap. An event is counted at the edge after the cycle in which it happens. Reading the lowest byte of a
 counter copies the whole counter into a snapshot, and the other three bytes

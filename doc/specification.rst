@@ -188,9 +188,15 @@ producer's cluster. The copy is sent on a copy lane of the cluster of the
 register's chain (for an in-group producer, the producer's cluster), with
 ``dest_cluster`` set to slot ``j``'s cluster and the ordering slot ``j``. Each
 source that needs a copy gets its own. The unit may send a copy that is not
-needed, which happens after a recovery (copy bits of replayed slots stay
-clear) and for a second reader of one value in one group. The held bits are
-updated for the next group.
+needed. This happens after a recovery (copy bits of replayed slots stay
+clear), for a second reader of one value in one group, and for a reader in
+the group right after the one that made the copy. Stage D reads the held
+bits before that group commits, and it corrects only the registers the group
+wrote, so the new held bit is seen one group late. The held bits of a value
+produced inside the group record only the producer's cluster, even when the
+group also copies it. An unneeded copy costs a copy lane and a credit and
+nothing else, because the cluster takes it as a second write of the same
+value.
 
 Port limits, credits and the cut
 --------------------------------

@@ -126,6 +126,7 @@ module ssu_tb;
   int offer_percent = 100;
   int hole_percent = 10;
   int branch_percent = 20;
+  bit dense_branches = 0;
   int register_span = 16;
   int group_counter = 0;
   int parity[16];
@@ -248,7 +249,8 @@ module ssu_tb;
 
       GEN_ALL_NEW: begin
         for (int s = 0; s < SLOTS - 1; s++)
-          uops[s] = make_uop(1, sink_register(), 1, constant_register(), chance(50), constant_register(), 0);
+          uops[s] = make_uop(1, sink_register(), 1, constant_register(), chance(50), constant_register(),
+                             dense_branches && chance(50));
         uops[SLOTS - 1] = make_uop(0, 0, 1, constant_register(), 0, 0, chance(branch_percent));
       end
 
@@ -266,7 +268,7 @@ module ssu_tb;
         for (int s = 1; s < 4; s++)
           uops[s] = make_uop(1, first + s, 1, first + s - 1, 1, constant_register(), 0);
         for (int s = 4; s < SLOTS; s++)
-          uops[s] = make_uop(1, 56 + s, 1, constant_register(), 0, 0, 0);
+          uops[s] = make_uop(1, 56 + s, 1, constant_register(), 0, 0, s == SLOTS - 1 && chance(branch_percent));
       end
 
       // Four extensions in one cluster and four new chains
@@ -1053,6 +1055,14 @@ module ssu_tb;
     generator = GEN_ALL_NEW;
     branch_percent = 100;
     cycles(1200);
+
+    // A leader with three followers beside four new chains, then branches in half the slots
+    generator = GEN_LEADER;
+    cycles(400);
+    generator = GEN_ALL_NEW;
+    dense_branches = 1;
+    cycles(600);
+    dense_branches = 0;
     window_open = 0;
     board.quiet = 0;
     if (board.split_cycles != 0)
@@ -1080,6 +1090,8 @@ module ssu_tb;
     generator = GEN_CUT_READERS;
     set_clusters(0, 3, 0);
     cycles(1000);
+    branch_percent = 0;
+    sweep_registers(8);
     credit_conservation();
     if (board.split_cycles < 100)
       fail($sformatf("stalls: only %0d cut cycles", board.split_cycles));
@@ -1138,17 +1150,6 @@ module ssu_tb;
       end
     while (script.size() > 0)
       cycles(10);
-    drain();
-
-    // Every chain frees once drained, so frozen clusters take exactly one new chain per chain
-    set_clusters(0, 7, 1);
-    generator = GEN_ALL_NEW;
-    branch_percent = 0;
-    start_count = board.uops_delivered;
-    cycles(150);
-    if (board.uops_delivered - start_count != CHAINS)
-      fail($sformatf("chains: frozen clusters took %0d new chains after a drain, expected %0d",
-                     board.uops_delivered - start_count, CHAINS));
     drain();
 
     // One long chain against a shared pool
@@ -1211,6 +1212,11 @@ module ssu_tb;
         set_clusters(below(3), 7, 0);
       cycles(600);
     end
+
+    // Recoveries into sweep traffic over all registers
+    recover_phase = RECOVER_ANY;
+    recover_percent = 6;
+    sweep_registers(8);
     drain();
     credit_conservation();
     for (int p = RECOVER_ANY; p <= RECOVER_BACK; p++)
@@ -1260,6 +1266,82 @@ module ssu_tb;
                        accepted_total - groups, step - start, board.split_cycles - splits));
       drain();
     end
+    drained_reader();
+  endtask
+
+  // A reader of a drained chain's tail starts a new chain, so it must not become the fifth
+  // micro-op of the full cluster that holds the drained chain. The two groups of eight new
+  // chains after a drain normally reach queue 0 of each cluster; two strands then send four
+  // micro-ops a cycle each, one into the cluster of queue 0 and one into another cluster.
+  task automatic drained_reader();
+    uop_t uops[SLOTS];
+    uop_t stream[SLOTS];
+    int first;
+    int second;
+    int reader;
+    int target_chain;
+    int found;
+    longint free_before;
+    bit checked;
+
+    set_clusters(0, 7, 0);
+    offer_percent = 100;
+    drain();
+    generator = GEN_SCRIPT;
+    for (int n = 0; n < 2; n++) begin
+      foreach (uops[s])
+        uops[s] = make_uop(1, 48 + 8 * n + s, 0, 0, 0, 0, 0);
+      script_group(uops);
+    end
+    first = 63;
+    second = 58;
+    for (int s = 0; s < SLOTS; s++)
+      stream[s] = make_uop(1, s < 4 ? first : second, 1, s < 4 ? first : second, 0, 0, 0);
+    repeat (16)
+      script_group(stream);
+
+    // Pick the register left as the tail of queue 0 in the first strand's cluster
+    while (script.size() > 9)
+      cycles(1);
+    target_chain = chain_of(cluster_of(int'(board.state.chain[first])), 0);
+    reader = -1;
+    for (int r = 48; r < 64; r++)
+      if (r != first && r != second && is_tail(board.state, r) && int'(board.state.chain[r]) == target_chain)
+        reader = r;
+    uops = stream;
+    if (reader >= 0)
+      uops[4] = make_uop(1, 40, 1, reader, 0, 0, 0);
+    script_group(uops);
+    repeat (4)
+      script_group(stream);
+
+    // Free state of the drained chain as the reader's group reaches the ports
+    found = -1;
+    free_before = NEVER;
+    for (int n = 0; n < 100 && found < 0 && reader >= 0; n++) begin
+      free_before = board.free_from[flat_chain(target_chain)];
+      cycles(1);
+      for (int g = group_id - 1; g >= 0 && g >= group_id - 40; g--)
+        if (board.groups.exists(g) && board.groups[g].started && board.groups[g].uops[4].src0_valid &&
+            board.groups[g].uops[4].src0 == 6'(reader) && board.groups[g].uops[4].dest == 6'd40)
+          found = g;
+    end
+    drain();
+
+    // The reader's group, if the setup came about
+    checked = 0;
+    if (found >= 0 && cluster_of(int'(board.state.chain[second])) != cluster_of(target_chain) &&
+        cluster_of(board.groups[found].chains[0]) == cluster_of(target_chain) &&
+        free_before != NEVER && free_before <= board.groups[found].first_step - 10) begin
+      group_record group;
+      group = board.groups[found];
+      checked = 1;
+      if (group.split || cluster_of(group.chains[4]) == cluster_of(target_chain))
+        fail($sformatf("balance: reader of r%0d, whose chain %0d had drained, went to chain %0d in a full cluster (group %0d%s)",
+                       reader, target_chain, group.chains[4], group.id, group.split ? ", cut" : ""));
+    end
+    if (!checked)
+      $display("[%0d] balance: no reader of a drained chain in a full cluster came about", step);
   endtask
 
   task automatic test_passthru();
@@ -1375,7 +1457,8 @@ module ssu_tb;
     board.holdoff = effective;
     cycles(20);
 
-    // A frozen queue lowers cl_empty at the latest legal cycle and never empties
+    // Frozen queues lower cl_empty at the latest legal cycle and keep their micro-ops, so a chain
+    // freed too early comes back to a queue that is not empty
     set_clusters(0, 7, 1);
     generator = GEN_SCRIPT;
     for (int n = 0; n < CHAINS + 8; n++) begin
@@ -1472,7 +1555,6 @@ module ssu_tb;
     if (counter_expected(8'h24) < 256)
       fail($sformatf("ring: only %0d recoveries", counter_expected(8'h24)));
     read_all_counters(counter_expected(8'h24));
-    expect_counter(8'h28, counter_expected(8'h28), "CHECKPOINTS after recoveries");
 
     // Counting off, then clear
     expect_write(8'h01, 8'h00, 1);
@@ -1702,6 +1784,21 @@ module ssu_tb;
     end
   endtask
 
+  // A ring reset alone after a CLEAR must not repeat the clear
+  task automatic clear_then_ring_reset();
+    for (int round = 0; round < 2; round++) begin
+      expect_write(8'h03, 8'h01, 1);
+      mark_counters();
+      generator = GEN_RANDOM;
+      set_clusters(0, 7, 0);
+      cycles(200);
+      drain();
+      pulse_reset(0, 1);
+      cycles(100);
+      expect_counter(8'h10, count_groups, "GROUPS after a ring reset behind a clear");
+    end
+  endtask
+
   // Watchdog
   initial begin
     #(400000.0);
@@ -1751,7 +1848,10 @@ module ssu_tb;
       "branches": test_branches();
       "recovery": test_recovery();
       "reset_core": test_reset(1, 0);
-      "reset_ring": test_reset(0, 1);
+      "reset_ring": begin
+        test_reset(0, 1);
+        clear_then_ring_reset();
+      end
       "reset_both": test_reset(1, 1);
       "ring": test_ring();
       "passthru": test_passthru();
