@@ -19,6 +19,12 @@ now specified. The covering run must fail on the faulty design, so a new row
 names the run before the fix is made and the result is filled in once the run
 passes on the fixed design.
 
+A review-fault case is a patch in ``tests/cases/review_faults`` that takes
+the row's fix back out of a copy of the RTL. ``make review-faults`` builds
+the bench on each patched copy and requires the runs the patch names to
+fail, and the same runs to pass on the unpatched design. The results in the
+table are from the run recorded in ``runs/review-faults-2``.
+
 Rows from the architecture plan
 ===============================
 
@@ -41,7 +47,7 @@ Rows from the architecture plan
        occupancy of I and its skid. Stage D reads the tables again in every
        cycle the group waits.
      - ``stalls``
-     -
+     - passes; the review-fault case fails ``stalls``
    * - R2
      - A ring reset alone clears the ring's request toggle while the core's
        acknowledge is 1, so the core sees a new request and writes 0 to
@@ -50,17 +56,19 @@ Rows from the architecture plan
      - Each reset is synchronized into both domains and holds both handshake
        halves in reset while either is active. The node answers *not ready*
        while the core is in reset. Each reset has a minimum length of 80 ns.
-     - ``reset_core``, ``reset_ring``, ``reset_both``
-     -
+     - ``reset_core``, ``reset_ring``, ``reset_both``, with a
+       CLEAR followed by a ring reset alone in ``reset_ring``
+     - passes; three review-fault cases (both halves, ring
+       reset alone, core reset alone) each fail a reset run
    * - R3
      - Counters behind a clock gate enabled by their event get no clock
        during a synchronous reset while their event is idle, so they keep
        their old value.
      - high
      - Every clock gate ORs the reset into its enable.
-     - four-state Icarus reset check, with a counter read after a reset taken
-       while idle
-     -
+     - ``reset_core``, with a counter read after a reset taken while
+       idle; the four-state Icarus reset check is not written yet
+     - passes; the review-fault case fails ``reset_core``
    * - R4
      - A request arriving at 625 ps cannot stop the output register in the
        same cycle (625 + 680 + 35 > 1,250 ps). Credits given back for the
@@ -72,7 +80,8 @@ Rows from the architecture plan
        ``rn_ready`` at the end of R1, and a group accepted at that edge is
        discarded. Credits are consumed only at the output-register load.
      - ``recovery``, with the credit-conservation check
-     -
+     - passes; three review-fault cases (output load, group
+       accepted at R1, credits) each fail ``recovery``
    * - R5
      - When every slot starts a new chain, seven cycles from pick to pick need
        56 chains. At 12 chains a cluster the unit runs at 0.86 groups a
@@ -81,8 +90,11 @@ Rows from the architecture plan
      - high
      - ``cl_empty`` goes straight into the free-list register. C is at least
        14 and meets the chain budget.
-     - ``workload`` all-new phase, throughput goal
-     -
+     - ``workload`` (all-new phase, throughput goal) and ``ring``
+       (chain reuse at ``HOLDOFF`` 1)
+     - passes; a transport register on ``cl_empty`` fails
+       ``ring`` (``workload`` still reaches 1.00 at C = 16), and C = 12
+       fails ``workload`` with 446 cycles of cut groups
    * - R6
      - Four extensions land in cluster X, which also holds the first pick.
        Slot 4 becomes X's fifth micro-op and the group is cut, although other
@@ -91,15 +103,17 @@ Rows from the architecture plan
      - New-chain placement only uses a cluster with room left after the
        extensions and followers that the group already sends there.
      - ``balance``
-     -
+     - passes; the review-fault case fails ``balance``
    * - R7
      - Cutting the group at its second branch runs branch-dense code at 0.57
        groups a cycle, and four branches reach the ports at E7.
      - high
      - One checkpoint per group with a record per slot. The reorder buffer
        names the slot, and recovery replays the records up to it.
-     - ``branches``
-     -
+     - ``workload`` (phase with branches in half the slots) and
+       ``branches`` (recovery to every slot)
+     - passes; a cut at the second branch fails
+       ``workload``, a replay that ignores the slot fails ``branches``
    * - R8
      - A group is cut and written over two cycles. The next group is corrected
        only against the second part, misses a chain started in the first
@@ -108,7 +122,7 @@ Rows from the architecture plan
      - Stage D reads the tables again in every cycle the group waits, stage A
        commits the whole group at once, and the cut is made in stage P.
      - ``stalls``, with readers across the cut
-     -
+     - passes; the review-fault case fails ``stalls``
    * - R9
      - A chain frees at the D-to-A edge while stage A extends it, the picks
        hand it out again, and one queue holds two chains.
@@ -116,7 +130,7 @@ Rows from the architecture plan
      - The tail test uses the busy bit, and an extension blocks the free.
      - ``chains``, with the cluster-model assertion that a new chain's queue
        is empty
-     -
+     - passes; the review-fault case fails ``chains``
    * - R10
      - Stage A with port limits, credits and the cut is about 47 gate levels,
        1,220 ps in LVT against 1,049 ps available. Closing it with SLVT would
@@ -139,7 +153,8 @@ Rows from the architecture plan
      - The tables form a tall central column, and the checkpoint nets leave
        through both long faces.
      - global-route congestion map of the first placement
-     -
+     - run r05: no overflow after the router's extra
+       iterations, 45.6% peak layer usage
    * - R13
      - With 33.2 um strips above and below the inner macro column, the corner
        macros' address and control pins face the inner macro's obstruction.
@@ -177,7 +192,8 @@ Rows from the later review
      - Credits count a pool that the cluster shares, and any one queue can
        hold the whole pool.
      - ``chains``, with the cluster model checking pool occupancy
-     -
+     - passes; the pool is a rule for the clusters, which
+       the bench's cluster model checks
    * - S2
      - The tail test depends on ``cl_empty`` at 680 ps through the whole
        allocation loop, and the extension depends on the free, which depends
@@ -185,8 +201,11 @@ Rows from the later review
      - high
      - The tail test uses the registered busy bit alone, and an extension
        blocks the free at the free-list register.
-     - ``chains``
-     -
+     - placement timing of the ``cl_empty`` paths; ``chains``
+     - still open in the bench: a tail test through
+       ``cl_empty`` passes ``chains``, because the model accepts either
+       outcome for a chain that may be freeing. r04 shows the ``cl_empty``
+       path ending at the registered live bits (507 ps after the port)
    * - S3
      - Pick balancing that ignores the followers of new chains halves the
        throughput for a group with slot 0 new, slots 1 to 3 following and
@@ -194,7 +213,8 @@ Rows from the later review
      - high
      - Follower counts from stage D are charged to the leader's cluster.
      - ``balance``, ``workload``
-     -
+     - passes; pick balancing without followers fails
+       ``balance``
    * - S4
      - A ring reset of 3.75 ns can be missed by the 10 ns ring clock, and an
        access is then repeated.
@@ -202,7 +222,8 @@ Rows from the later review
      - The minimum reset is 80 ns, at least five ring cycles plus five core
        cycles.
      - ``reset_ring`` at the minimum length in each handshake phase
-     -
+     - passes; 80 ns pulses from random starts in every
+       reset run
    * - S5
      - A wrong-path group held on ``rn_uop`` while ``rn_ready`` is low would
        be accepted after the restore.
@@ -210,7 +231,8 @@ Rows from the later review
      - A recovery request cancels any group not yet accepted, and rename
        withdraws it.
      - ``recovery`` with ``rn_ready`` low
-     -
+     - passes; the bench withdraws the group at a request.
+       The unit's part is the R4 discard, whose case fails ``recovery``
 
 Faults found while building
 ===========================

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../../.."
 root=$PWD
 cases=tests/cases/review_faults
 work=build/review_faults
-parallel=3
+parallel=${REVIEW_PARALLEL:-3}
 
 # Run time limit per bench run (seconds); the slowest run takes under 2 s
 run_limit=120

@@ -18,8 +18,9 @@ unit, other logic by threshold voltage.
 
 The design is at the trial-netlist stage: the full RTL passes its bench and is
 placed with timing repair. Clock tree, routing, GDS and full sign-off are not
-done yet. Placement figures come from commit `69e4350` (run r04) and bench figures
-from commit `9a8f8c4`, whose RTL is the same. The run table is in
+done yet. Placement figures come from commit `69e4350` (run r04), and bench and
+mutant figures from commit `41570db` (run function-1), whose RTL is the
+same. The run table is in
 `runs/runs.rst`.
 
 | target | measured | from | state |
@@ -31,10 +32,11 @@ from commit `9a8f8c4`, whose RTL is the same. The run table is in
 | SLVT share at most 25% of instances | 11.0% | run r04 | met |
 | core 1.6 times as wide as high, 47% utilization at the start | 286.848 x 179.280 um core, 46.5% | run r04, floorplan check | met |
 | about 50,000 instances | 90,260 placed cells | run r04 | open: 1.8 times the plan (see below) |
-| mutants: 26 of 30 caught, and 14 of 20 in control logic | MUTANTS_ALL, MUTANTS_CONTROL | `make check-function` | MUTANTS_STATE |
+| mutants: 26 of 30 caught, and 14 of 20 in control logic | 26 of 30, 19 of 20 | run function-1 | met |
 | 800 MHz signed off at SS and FF, both modes | not run | | open (needs routing) |
 | static IR drop at most 2.4% | not run | | open |
-| line and branch coverage 90% | not run | | open |
+| line and branch coverage 90% | 100% lines, 100% branches | run function-1 (coverage check, commit `41570db`) | met, not yet in CI |
+| each review fix R1 to R9 caught by a bench run when taken out | 17 of 18 cases caught | run review-faults-2 | S2 open (see below) |
 
 Closed: specification, interface, review table, model, all RTL units, the
 self-checking bench with twelve runs, constraints for both modes, the flow
@@ -51,6 +53,18 @@ Open:
   modes, coverage and gate-level simulation.
 - Register crossings are not yet listed for the sign-off crossings check,
   which needs the final netlist.
+- Review row S2 (tail test through `cl_empty`): taking the fix out still
+  passes the bench, because the model accepts a chain freeing late or
+  early by a cycle. The fix holds by timing (run r04), and a cycle-exact
+  free model would test it. Mutant 30 survives for the same reason.
+- The chain table's tail fields appear to be read only into the checkpoint
+  word (surviving mutants 21, 25 and 31); a proof should settle whether they
+  are dead state before they are removed.
+- Global routing of r04 (probe r05) has no overflow but misses setup by
+  173 ps with route parasitics, all in the allocation loop. The clock-tree
+  and routing stage has to recover it.
+- Gate-level simulation: every bench run passes on the synthesized netlist
+  of r04; the final netlist does not exist yet.
 
 ## Running the checks
 
@@ -70,7 +84,8 @@ It runs, side by side:
 
 Other targets: `make bench` (bench alone), `make check-floorplan-faults` and
 `make flow-faults` (each check and guard fails on a single fault made from the
-flow's own results), `make record RUN=name` (layout picture and timing excerpt
+flow's own results; both also run in CI), `make review-faults` (each review
+fix taken back out of the RTL must fail its bench runs, about 15 minutes), `make record RUN=name` (layout picture and timing excerpt
 of the placed database into `runs/name`).
 
 ## Tools
