@@ -6,11 +6,12 @@ FLOW_WORK   ?= $(SSU_ROOT)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES   ?= $(or $(CORES),8)
 
+# The flow runs serially even under make -j: its stage rules are not safe in parallel.
 # The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
 # DFFHQx4 and DFFLQx4 have no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = cd $(SSU_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = cd $(SSU_ROOT) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SSU_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
