@@ -20,8 +20,7 @@ The design is at the trial-netlist stage: the full RTL passes its bench and is
 placed with timing repair. Clock tree, routing, GDS and full sign-off are not
 done yet. Placement figures come from commit `69e4350` (run r04), and bench and
 mutant figures from commit `41570db` (run function-1), whose RTL is the
-same. The run table is in
-`runs/runs.rst`.
+same. The run table is in `runs/runs.rst`.
 
 | target | measured | from | state |
 |---|---|---|---|
@@ -50,7 +49,8 @@ Open:
   `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop sizes
   with registers and slots (run r02). We keep C = 16.
 - Scan stitching, clock tree, routing, GDS, power and IR, full sign-off in both
-  modes, coverage and gate-level simulation.
+  modes, gate-level simulation of the final netlist, and the own sign-off
+  scripts (scan shift, four-state reset check).
 - Register crossings are not yet listed for the sign-off crossings check,
   which needs the final netlist.
 - Review row S2 (tail test through `cl_empty`): taking the fix out still
