@@ -64,7 +64,9 @@ Open:
   173 ps with route parasitics, all in the allocation loop. The clock-tree
   and routing stage has to recover it.
 - Gate-level simulation: every bench run passes on the synthesized netlist
-  of r04; the final netlist does not exist yet.
+  of r04 from three random starts and from all ones
+  (`runs/function-1/gatesim.txt`); the final netlist does not exist yet, so
+  the check as a whole fails for now.
 
 ## Running the checks
 
