@@ -4,7 +4,7 @@ CORES ?= 8
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: all bench check-function flow-checks ci review-faults clean
+.PHONY: all bench check-function elaborate-sizes flow-checks ci review-faults clean
 
 all: flow-ci
 
@@ -18,7 +18,11 @@ check-function:
 include flow/flow.mk
 
 # The bench and mutants run beside the flow (make -j2 ci): neither reads the other's results
-ci: check-function flow-checks
+ci: check-function elaborate-sizes flow-checks
+
+# The RTL elaborates at 14 to 20 chains per cluster and refuses a checkpoint word over 2,048 bits
+elaborate-sizes:
+	tests/unit/elaborate_sizes.sh
 
 flow-checks:
 	$(MAKE) flow-ci

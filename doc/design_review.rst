@@ -144,8 +144,9 @@ Rows from the architecture plan
        against 2,048.
      - medium
      - The layout of the specification fits at C = 20 in 1,536 bits.
-     - elaboration at C = 14 and 20 with a checkpoint-width assertion
-     -
+     - ``tests/unit/elaborate_sizes.sh``: the RTL elaborates at
+       C = 14, 16 and 20, and C = 40 is refused at the checkpoint padding
+     - passes in CI (``make elaborate-sizes``)
    * - R12
      - A compact 65 um square for the tables carries about 3,660 checkpoint
        nets through one face, 82% of its tracks.

@@ -1096,16 +1096,20 @@ held plus credits in flight equal the pool.
      - what it shows
    * - ``workload``
      - a full group every cycle with a realistic dependence mix, a phase in
-       which every slot starts a chain, and clusters that issue at once
-     - throughput, latency, the chain budget at C = 16
+       which every slot starts a chain, a leader with three followers beside
+       four new chains, branches in half the slots, and clusters that issue
+       at once
+     - throughput, latency, the chain budget at C = 16, no cut at a second
+       branch
    * - ``stalls``
      - gaps on ``rn_valid``, credits held back, pick waits, and groups with
        readers of a chain that starts across a cut
      - the skid register, stage D re-reading the tables while it waits,
        whole-group commit in A
    * - ``chains``
-     - long single chains, frees in the cycle a slot extends the chain, and
-       ``cl_empty`` at its latest legal timing
+     - long single chains, frees in the cycle a slot extends the chain,
+       ``cl_empty`` at its latest legal timing, and traffic that writes and
+       reads every register from every slot
      - shared pools, the free blocked by an extension, the send hold-off
    * - ``branches``
      - branch-dense code, several branches in a group
@@ -1117,18 +1121,21 @@ held plus credits in flight equal the pool.
        group held
      - the R1 to R5 timeline, withdrawal, credit conservation
    * - ``reset_core``
-     - ``rst_core_n`` at 80 ns in each phase of a ring access
+     - ``rst_core_n`` at 80 ns in each phase of a ring access, and swept
+       over the last byte of a read
      - no lost or repeated ring access, status 2 while the core is in reset
    * - ``reset_ring``
-     - ``rst_ring_n`` at 80 ns in each handshake phase
+     - ``rst_ring_n`` at 80 ns in each handshake phase, and after a
+       ``CLEAR``
      - no ring access repeated or started by the reset
    * - ``reset_both``
      - both resets, overlapping and in both orders
      - the same, and ordering freedom
    * - ``ring``
-     - every register, counter snapshots, RW1C, ``CLEAR`` and frames for
-       other nodes
-     - the register map and the collision rules
+     - every register, every counter read in full above 255 with its
+       snapshot, RW1C, ``CLEAR``, frames for other nodes, and every chain
+       used once at ``HOLDOFF`` 0, 1, 3 and 7
+     - the register map, the collision rules and the send hold-off
    * - ``passthru``
      - random ``pt_in`` every cycle
      - ``pt_out`` equals ``pt_in`` one cycle later
@@ -1203,7 +1210,7 @@ Own checks
      - cells and macros over the core, 47% at the start
 
 Further checks are tied to rows of the design review: elaboration at
-C = 14 and C = 20 with an assertion that ``CKPT_USED_W`` is at most
-``CKPT_W``, the placed slow-corner timing of stage A, the global-route
+C = 14, 16 and 20, and a refusal at C = 40, whose checkpoint word is over
+``CKPT_W`` (``tests/unit/elaborate_sizes.sh``), the placed slow-corner timing of stage A, the global-route
 congestion map of the first placement, and the floorplan check of the
 macro channel.
