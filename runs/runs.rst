@@ -76,3 +76,24 @@ Area is standard cells and macros together.
      -
      - 24,769
      - ``r05-grt-probe.rst``
+
+Other records
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - what it holds
+   * - ``function-1.rst``
+     - ``41570db``
+     - bench, mutants (26 of 30, 19 of 20), coverage (100% lines and
+       branches) and gate-level runs on the r04 synthesized netlist
+   * - ``review-faults-1``
+     - ``7880927``
+     - first run of the review-fault cases: 15 of 18 caught
+   * - ``review-faults-2``
+     - ``41570db``
+     - review-fault cases after the bench additions: 17 of 18 caught, S2
+       passes the bench
