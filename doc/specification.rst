@@ -160,7 +160,10 @@ A slot that starts a new chain takes a chain from the picks. Picks are made
 one cycle ahead from the registered free list, less the chains already in the
 pick register, two per cluster (``PICKS_PER_CLUSTER``). A new chain is always
 empty and not busy. If the group needs more new chains than there are valid
-picks, it waits whole in stage A and tries again in the next cycle.
+picks, it waits whole in stage A and tries again in the next cycle. The plan
+of a waiting group is made again in a registered step, so it costs one cycle
+more than the first plan: after the free edge that gives the group its last
+pick, the group reaches the ports at the fifth edge.
 
 Which cluster a new chain goes to is chosen for balance. A slot that starts a
 new chain (a leader) is charged with its in-group followers, the younger

@@ -81,6 +81,7 @@ package ssu_model;
     uop_t uops[SLOTS];
     longint accept_step;
     longint first_step;
+    longint last_step;
     bit has_branch;
     int tag;
     int chains[SLOTS];
@@ -91,6 +92,9 @@ package ssu_model;
     view_t views[$];
     logic [CHAINS-1:0] used;
     logic [CHAINS-1:0] free_at_start;
+    logic [CHAINS-1:0] surely_busy;
+    logic [CHAINS-1:0] surely_free;
+    longint commit_earliest;
     int previous;
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] copied;
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] lag;
@@ -118,6 +122,7 @@ package ssu_model;
     int issue_delay = 0;
     int issue_width = 7;
     bit frozen = 0;
+    logic [CHAINS_PER_CLUSTER-1:0] parked = '0;
     entry_t queues[CHAINS_PER_CLUSTER][$];
     entry_t copies[$];
     int uop_backlog = 0;
@@ -198,7 +203,7 @@ package ssu_model;
           for (int n = 0; n < CHAINS_PER_CLUSTER && issued < budget; n++) begin
             int q;
             q = (round_robin + n) % CHAINS_PER_CLUSTER;
-            if (queues[q].size() > 0 && queues[q][0].ready <= step) begin
+            if (!parked[q] && queues[q].size() > 0 && queues[q][0].ready <= step) begin
               void'(queues[q].pop_front());
               issued++;
               progress = 1;
@@ -283,6 +288,7 @@ package ssu_model;
     cluster_model clusters[CLUSTERS];
     arrival_t arrivals[$];
     int holdoff = HOLDOFF_RESET;
+    int holdoff_high = HOLDOFF_RESET;
     longint last_disturbance = -100;
     bit quiet = 0;
     int max_latency = -1;
@@ -290,6 +296,18 @@ package ssu_model;
     // Per chain: last delivery and first cycle after it that the unit may have freed it
     longint last_delivery[CHAINS];
     longint free_from[CHAINS];
+
+    // Per chain: first cycle whose cl_empty may free it and the edge it frees at, each for the
+    // lowest and the highest HOLDOFF the unit may hold, and whether a recovery has left its
+    // busy bit unknown
+    longint holdoff_end[CHAINS];
+    longint holdoff_end_late[CHAINS];
+    longint free_edge[CHAINS];
+    longint free_edge_late[CHAINS];
+    bit restored[CHAINS];
+    longint restore_floor = -100;
+    int last_started = -1;
+    int second_started = -1;
 
     // Figures and coverage
     longint uops_delivered = 0;
@@ -326,11 +344,24 @@ package ssu_model;
       foreach (last_delivery[c]) begin
         last_delivery[c] = -100;
         free_from[c] = -100;
+        holdoff_end[c] = -100;
+        holdoff_end_late[c] = -100;
+        free_edge[c] = -100;
+        free_edge_late[c] = -100;
+        restored[c] = 0;
       end
+      restore_floor = -100;
+      last_started = -1;
+      second_started = -1;
       holdoff = HOLDOFF_RESET;
       last_adds = '0;
       last_adds_group = -1;
       last_accepted = -1;
+    endfunction
+
+    function void set_holdoff(int value);
+      holdoff = value;
+      holdoff_high = value;
     endfunction
 
     function void add_group(group_record group);
@@ -366,11 +397,44 @@ package ssu_model;
           if (free_from[flat_chain(c)] == NEVER && empty[k * CHAINS_PER_CLUSTER + q] &&
               step >= last_delivery[flat_chain(c)] + window)
             free_from[flat_chain(c)] = step;
+          if (empty[k * CHAINS_PER_CLUSTER + q] && (!restored[flat_chain(c)] || step + 1 >= restore_floor)) begin
+            if (free_edge[flat_chain(c)] == NEVER && step >= holdoff_end[flat_chain(c)])
+              free_edge[flat_chain(c)] = step + 1;
+            if (free_edge_late[flat_chain(c)] == NEVER && step >= holdoff_end_late[flat_chain(c)])
+              free_edge_late[flat_chain(c)] = step + 1;
+          end
         end
+    endfunction
+
+    // Busy state of every chain at the tail test of a group first seen at `step`
+    // The group commits at an edge between `earliest` and step - 2. Its accept edge plus two
+    // bounds it from below. So does the group two ahead of it: the group between cannot leave
+    // stage P's input register before the cut buffer has sent the last of that group, and this
+    // one cannot commit before then. A chain that frees at the commit edge itself is still
+    // busy for the tail test.
+    function void classify_chains(group_record group, longint step);
+      longint earliest;
+      earliest = group.accept_step + 3;
+      if (second_started >= 0 && groups.exists(second_started) && groups[second_started].last_step - 1 > earliest)
+        earliest = groups[second_started].last_step - 1;
+      group.commit_earliest = earliest;
+      foreach (free_edge[f]) begin
+        group.surely_free[f] = free_edge_late[f] != NEVER && free_edge_late[f] < earliest;
+        group.surely_busy[f] = !restored[f] && (free_edge[f] == NEVER || free_edge[f] >= step - 2);
+      end
     endfunction
 
     function bit may_be_free(int chain, longint group_step);
       return free_from[flat_chain(chain)] != NEVER && free_from[flat_chain(chain)] <= group_step - 3;
+    endfunction
+
+    // A new chain comes from a pick, which is made a cycle after the free and used a cycle later
+    function bit free_for_pick(int chain, longint group_step);
+      int f;
+      f = flat_chain(chain);
+      if (restored[f])
+        return may_be_free(chain, group_step);
+      return free_edge[f] != NEVER && free_edge[f] <= group_step - 4;
     endfunction
 
     function bit new_chain_legal(group_record group, int chain, longint group_step);
@@ -448,7 +512,7 @@ package ssu_model;
             if (c < 0)
               continue;
             f = flat_chain(c);
-            if (!group.free_at_start[f] || (walk.known[f] && walk.busy[f])) begin
+            if (walk.known[f] && walk.busy[f]) begin
               view_t view;
               view = walk;
               if (outcome_fits(group, view, -1, c, observed))
@@ -495,6 +559,12 @@ package ssu_model;
         fail($sformatf("steering: group %0d slot %0d went to chain %0d (cluster %0d queue %0d), not allowed by the steering rule (src0 %0d/%0b src1 %0d/%0b in-group %0d tails %0d %0d)",
                        group.id, slot, observed, cluster_of(observed), observed & ((1 << QUEUE_W) - 1),
                        uop.src0, uop.src0_valid, uop.src1, uop.src1_valid, in_group, candidates[0], candidates[1]));
+        foreach (candidates[n])
+          if (candidates[n] >= 0)
+            $display("[%0d] steering: chain %0d frees at edge %0d to %0d%s, last sent at %0d, group commits at an edge from %0d to %0d",
+                     now, candidates[n], free_edge[flat_chain(candidates[n])], free_edge_late[flat_chain(candidates[n])],
+                     restored[flat_chain(candidates[n])] ? string'(" after a recovery") : string'(""),
+                     last_delivery[flat_chain(candidates[n])], group.commit_earliest, group.first_step - 2);
         if (queued > 0 && !group.used[flat_chain(observed)] && observed != candidates[0] && observed != candidates[1])
           fail($sformatf("clusters: new chain %0d still holds %0d entries of another strand", observed, queued));
       end
@@ -668,8 +738,13 @@ package ssu_model;
           group.used = '0;
           for (int k = 0; k < CLUSTERS; k++)
             for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
-              group.free_at_start[k * CHAINS_PER_CLUSTER + q] = may_be_free(chain_of(k, q), step);
+              group.free_at_start[k * CHAINS_PER_CLUSTER + q] = free_for_pick(chain_of(k, q), step);
+          classify_chains(group, step);
+          second_started = last_started;
+          last_started = group.id;
           view = '0;
+          view.known = group.surely_busy | group.surely_free;
+          view.busy = group.surely_busy;
           group.views.push_back(view);
           group.copied = '0;
           group.lag = (last_adds_group == group.previous && group.previous >= 0) ? last_adds : '0;
@@ -695,6 +770,12 @@ package ssu_model;
         group.delivered[items[e].slot] = 1;
         last_delivery[flat_chain(chain)] = step;
         free_from[flat_chain(chain)] = NEVER;
+        holdoff_end[flat_chain(chain)] = step + (holdoff < 1 ? 1 : holdoff);
+        holdoff_end_late[flat_chain(chain)] = step + (holdoff_high < 1 ? 1 : holdoff_high);
+        free_edge[flat_chain(chain)] = NEVER;
+        free_edge_late[flat_chain(chain)] = NEVER;
+        group.last_step = step;
+        restored[flat_chain(chain)] = 0;
         uops_delivered++;
         clusters[uop_lanes[lane].cluster].uops_taken++;
         begin
@@ -787,11 +868,21 @@ package ssu_model;
         end
         arrivals = kept;
 
-        // Restored busy bits follow the checkpoint, so any drained chain may be free now
+        // Restored busy bits follow the checkpoint, so any drained chain may be free now. It is
+        // surely free once the replay is over and its cl_empty frees it; a chain still holding
+        // entries was busy in the checkpoint and frees as usual.
         for (int k = 0; k < CLUSTERS; k++)
-          for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
-            if (clusters[k].queues[q].size() == 0 && !arriving[k * CHAINS_PER_CLUSTER + q])
-              free_from[flat_chain(chain_of(k, q))] = -100;
+          for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
+            int f;
+            f = flat_chain(chain_of(k, q));
+            free_edge[f] = NEVER;
+            free_edge_late[f] = NEVER;
+            if (clusters[k].queues[q].size() == 0 && !arriving[k * CHAINS_PER_CLUSTER + q]) begin
+              free_from[f] = -100;
+              restored[f] = 1;
+            end
+          end
+        restore_floor = now + 6;
       end
       last_disturbance = now;
     endfunction

@@ -179,6 +179,9 @@ module ssu_tb;
   // Credits from outside the bench model, for the STATUS overflow bit
   int rogue_credit = 0;
 
+  // A HOLDOFF write may land on either side of a reset
+  bit holdoff_racing = 1'b0;
+
   // Group construction
   function automatic uop_t make_uop(bit dest_valid, int dest, bit src0_valid, int src0,
                                     bit src1_valid, int src1, bit branch);
@@ -521,6 +524,7 @@ module ssu_tb;
       core_in_reset = 1'b0;
       board.last_disturbance = step + 4;
       board.holdoff = HOLDOFF_RESET;
+      board.holdoff_high = holdoff_racing ? 7 : HOLDOFF_RESET;
     end
 
     // Clusters take the previous cycle, issue and give credits back
@@ -979,6 +983,7 @@ module ssu_tb;
       board.clusters[k].issue_delay = delay;
       board.clusters[k].issue_width = width;
       board.clusters[k].frozen = frozen;
+      board.clusters[k].parked = '0;
     end
   endfunction
 
@@ -987,8 +992,10 @@ module ssu_tb;
     int waited;
     generator = GEN_IDLE;
     recover_phase = RECOVER_OFF;
-    foreach (board.clusters[k])
+    foreach (board.clusters[k]) begin
       board.clusters[k].frozen = 0;
+      board.clusters[k].parked = '0;
+    end
     waited = 0;
     while ((offered != null || board.expected.size() > 0) && waited < 600) begin
       if (offered != null && board.expected.size() == 0 && waited > 20)
@@ -1151,6 +1158,7 @@ module ssu_tb;
     while (script.size() > 0)
       cycles(10);
     drain();
+    picks_after_free();
 
     // One long chain against a shared pool
     set_clusters(0, 1, 0);
@@ -1162,6 +1170,92 @@ module ssu_tb;
 
     branch_percent = 0;
     sweep_registers(10);
+    drain();
+  endtask
+
+  // Picks trail a free by one edge. Every chain holds one micro-op in a parked queue, and a
+  // group waits in stage A for a pick with slot 0 on the tail of one chain. That chain and the
+  // same queue of the next cluster drain in one cycle, so the group needs both picks.
+  task automatic picks_after_free();
+    uop_t uops[SLOTS];
+    int checked;
+    bit stop;
+
+    set_clusters(0, 7, 0);
+    foreach (board.clusters[k])
+      board.clusters[k].parked = '1;
+    generator = GEN_SCRIPT;
+    for (int n = 0; n < CHAINS; n++) begin
+      foreach (uops[s])
+        uops[s] = '0;
+      uops[0] = make_uop(1, n, 0, 0, 0, 0, 0);
+      script_group(uops);
+    end
+    for (int n = 0; n < CHAINS + 100 && (script.size() > 0 || board.expected.size() > 0); n++)
+      cycles(1);
+    cycles(10);
+
+    checked = 0;
+    stop = 0;
+    for (int k = 0; k < CLUSTERS && !stop; k++)
+      for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
+        int chains[2];
+        int registers[2];
+        longint edges[2];
+        longint release_step;
+        int id;
+
+        chains[0] = chain_of(k, q);
+        chains[1] = chain_of((k + 1) % CLUSTERS, q);
+        registers = '{-1, -1};
+        for (int r = 0; r < ARCH_REGS; r++)
+          foreach (chains[n])
+            if (is_tail(board.state, r) && int'(board.state.chain[r]) == chains[n])
+              registers[n] = r;
+        if (registers[0] < 0 || registers[1] < 0)
+          continue;
+
+        foreach (uops[s])
+          uops[s] = '0;
+        uops[0] = make_uop(1, registers[0], 1, registers[0], 0, 0, 0);
+        uops[1] = make_uop(1, registers[1], 0, 0, 0, 0, 0);
+        script_group(uops);
+        cycles(8);
+        id = board.last_accepted;
+        if (!board.groups.exists(id) || board.groups[id].started || board.expected.size() != 2) begin
+          fail($sformatf("chains: group on chain %0d did not wait for picks with every chain busy", chains[0]));
+          stop = 1;
+        end
+        if (stop)
+          break;
+
+        // Both queues drain in one cycle
+        release_step = step + 1;
+        foreach (chains[n])
+          board.clusters[cluster_of(chains[n])].parked[chains[n] & ((1 << QUEUE_W) - 1)] = 1'b0;
+        cycles(1);
+        foreach (board.clusters[c])
+          board.clusters[c].parked = '1;
+        cycles(2);
+        foreach (chains[n])
+          edges[n] = board.free_edge[flat_chain(chains[n])];
+        if (edges[0] != release_step + 2 || edges[1] != release_step + 2)
+          fail($sformatf("bench: chains %0d and %0d free at edges %0d and %0d, expected %0d", chains[0], chains[1],
+                         edges[0], edges[1], release_step + 2));
+
+        // The picks made from the free allow the commit two edges after it. A group whose
+        // leaders and picks change while it waits may take one more cycle to place them.
+        for (int n = 0; n < 20 && !board.groups[id].started; n++)
+          cycles(1);
+        if (board.groups[id].first_step < edges[0] + 4 || board.groups[id].first_step > edges[0] + 5 ||
+            board.groups[id].split)
+          fail($sformatf("chains: group %0d waiting for picks came out at %0d%s; chains %0d and %0d freed at edge %0d, so it is due at %0d or %0d",
+                         id, board.groups[id].first_step, board.groups[id].split ? string'(" cut") : string'(""), chains[0], chains[1],
+                         edges[0], edges[0] + 4, edges[0] + 5));
+        checked++;
+      end
+    if (checked < CHAINS / 2)
+      fail($sformatf("chains: only %0d of %0d rounds of picks after a free came about", checked, CHAINS));
     drain();
   endtask
 
@@ -1454,7 +1548,7 @@ module ssu_tb;
     drain();
     expect_write(8'h02, setting, 1);
     expect_read(8'h02, effective, 8'h07, 1);
-    board.holdoff = effective;
+    board.set_holdoff(effective);
     cycles(20);
 
     // Frozen queues lower cl_empty at the latest legal cycle and keep their micro-ops, so a chain
@@ -1508,7 +1602,7 @@ module ssu_tb;
     expect_read(8'h04, 8'h00, 8'h03, 1);
 
     // Counters past 255 after traffic with cuts, copies and branches, hold-off 5
-    board.holdoff = 5;
+    board.set_holdoff(5);
     mark_counters();
     set_clusters(0, 7, 0);
     generator = GEN_CUT_READERS;
@@ -1717,7 +1811,7 @@ module ssu_tb;
 
       // Known configuration
       expect_write(8'h02, 8'h04 + (iteration % 3), 1);
-      board.holdoff = 4;
+      board.set_holdoff(4 + iteration % 3);
       expect_write(8'h01, 8'h01, 1);
 
       // Kind 2 clears the counters from an idle core, so a repeated clear shows
@@ -1731,6 +1825,10 @@ module ssu_tb;
         recover_percent = 5;
       end
 
+      if (kind == 0) begin
+        holdoff_racing = 1'b1;
+        board.holdoff_high = 7;
+      end
       fork
         begin
           if (kind == 0)
@@ -1761,7 +1859,8 @@ module ssu_tb;
         ring_read(8'h02, data, status);
         if (status != 1 || !((data & 7) == 2 || (kind == 0 && interrupted_status == 1 && (data & 7) == 7)))
           fail($sformatf("reset: HOLDOFF reads %h status %0d after a core reset", data, status));
-        board.holdoff = 2;
+        board.set_holdoff(data & 7);
+        holdoff_racing = 1'b0;
         expect_counter(8'h10, count_groups, "GROUPS after core reset");
       end else begin
         expect_read(8'h01, 8'h01, 8'h01, 1);
@@ -1769,6 +1868,8 @@ module ssu_tb;
           ring_read(8'h02, data, status);
           if (status != 1 || !((data & 7) == 4 + (iteration % 3) || (data & 7) == 7))
             fail($sformatf("reset: HOLDOFF reads %h after a ring reset", data));
+          board.set_holdoff(data & 7);
+          holdoff_racing = 1'b0;
         end else
           expect_read(8'h02, 8'h04 + (iteration % 3), 8'h07, 1);
         read_counter(8'h10, value, good);
