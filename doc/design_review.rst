@@ -23,7 +23,7 @@ A review-fault case is a patch in ``tests/cases/review_faults`` that takes
 the row's fix back out of a copy of the RTL. ``make review-faults`` builds
 the bench on each patched copy and requires the runs the patch names to
 fail, and the same runs to pass on the unpatched design. The results in the
-table are from the run recorded in ``runs/review-faults-2``.
+table are from the run recorded in ``runs/review-faults-3``.
 
 Rows from the architecture plan
 ===============================
@@ -202,11 +202,11 @@ Rows from the later review
      - high
      - The tail test uses the registered busy bit alone, and an extension
        blocks the free at the free-list register.
-     - placement timing of the ``cl_empty`` paths; ``chains``
-     - still open in the bench: a tail test through
-       ``cl_empty`` passes ``chains``, because the model accepts either
-       outcome for a chain that may be freeing. r04 shows the ``cl_empty``
-       path ending at the registered live bits (507 ps after the port)
+     - ``chains``, with the exact free edge of every chain in the
+       model; placement timing of the ``cl_empty`` paths
+     - passes; a tail test through ``cl_empty`` fails
+       ``chains``. r04 shows the ``cl_empty`` path ending at the registered
+       live bits, 507 ps after the port
    * - S3
      - Pick balancing that ignores the followers of new chains halves the
        throughput for a group with slot 0 new, slots 1 to 3 following and

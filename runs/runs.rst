@@ -97,3 +97,10 @@ Other records
      - ``41570db``
      - review-fault cases after the bench additions: 17 of 18 caught, S2
        passes the bench
+   * - ``function-2.rst``
+     - ``d7f6020``
+     - bench with the exact free model and mutants (27 of 30, 19 of 20),
+       run by ``.ci/run`` on a clean clone
+   * - ``review-faults-3``
+     - ``d7f6020``
+     - review-fault cases with the exact free model

@@ -19,7 +19,7 @@ unit, other logic by threshold voltage.
 The design is at the trial-netlist stage: the full RTL passes its bench and is
 placed with timing repair. Clock tree, routing, GDS and full sign-off are not
 done yet. Placement figures come from commit `69e4350` (run r04), and bench and
-mutant figures from commit `41570db` (run function-1), whose RTL is the
+mutant figures from commit `d7f6020` (run function-2), whose RTL is the
 same. The run table is in `runs/runs.rst`.
 
 | target | measured | from | state |
@@ -31,11 +31,11 @@ same. The run table is in `runs/runs.rst`.
 | SLVT share at most 25% of instances | 11.0% | run r04 | met |
 | core 1.6 times as wide as high, 47% utilization at the start | 286.848 x 179.280 um core, 46.5% | run r04, floorplan check | met |
 | about 50,000 instances | 90,260 placed cells | run r04 | open: 1.8 times the plan (see below) |
-| mutants: 26 of 30 caught, and 14 of 20 in control logic | 26 of 30, 19 of 20 | run function-1 | met |
+| mutants: 26 of 30 caught, and 14 of 20 in control logic | 27 of 30, 19 of 20 | run function-2 | met |
 | 800 MHz signed off at SS and FF, both modes | not run | | open (needs routing) |
 | static IR drop at most 2.4% | not run | | open |
 | line and branch coverage 90% | 100% lines, 100% branches | run function-1 (coverage check, commit `41570db`) | met, not yet in CI |
-| each review fix R1 to R9 caught by a bench run when taken out | 17 of 18 cases caught | run review-faults-2 | S2 open (see below) |
+| each review fix R1 to R9 caught by a bench run when taken out | 18 of 18 cases caught | run review-faults-3 | met |
 
 Closed: specification, interface, review table, model, all RTL units, the
 self-checking bench with twelve runs, constraints for both modes, the flow
@@ -53,12 +53,8 @@ Open:
   scripts (scan shift, four-state reset check).
 - Register crossings are not yet listed for the sign-off crossings check,
   which needs the final netlist.
-- Review row S2 (tail test through `cl_empty`): taking the fix out still
-  passes the bench, because the model accepts a chain freeing late or
-  early by a cycle. The fix holds by timing (run r04), and a cycle-exact
-  free model would test it. Mutant 30 survives for the same reason.
 - The chain table's tail fields appear to be read only into the checkpoint
-  word (surviving mutants 21, 25 and 31); a proof should settle whether they
+  word (surviving mutants 21 and 25); a proof should settle whether they
   are dead state before they are removed.
 - Global routing of r04 (probe r05) has no overflow but misses setup by
   173 ps with route parasitics, all in the allocation loop. The clock-tree
