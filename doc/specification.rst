@@ -1249,9 +1249,13 @@ the stitch replaces the RTL's ties on ``scan_out``.
      - every ``ring_clk`` flop
 
 Inside a band the falling-edge flops come first, and the rising-edge flops
-then take their bits half a cycle later, without a lockup latch. Each of the
-two groups runs east along the lower half of the band and back west along
-its upper half, since both ends of a chain are on the west edge. A
+then take their bits half a cycle later, without a lockup latch. Inside
+each edge the flops are grouped by the net on their clock pin (``core_clk``
+itself or one clock gate's output), so that a chain passes from one branch
+of the clock tree to another only a few times: a gated branch's clock
+arrives later than the free one, and every shift path across branches needs
+hold buffers. Each group runs east along the lower half of the band and back
+west along its upper half, since both ends of a chain are on the west edge. A
 synchronizer's second stage follows its first stage directly, so no chain
 ends on a first stage and a first stage feeds only its second stage.
 

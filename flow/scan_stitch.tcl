@@ -4,6 +4,11 @@
 # core_clk flops are cut into horizontal bands of equal count, one chain each.
 # Inside a band the falling-edge flops go first, so that the rising-edge part
 # of the chain takes their bits half a cycle later without a lockup latch.
+# Inside each edge, the flops are grouped by the net on their clock pin (the
+# port itself or one clock gate's output), so that a chain crosses from one
+# branch of the tree to another only a few times: run r08, stitched by place
+# alone, had a third of its links cross branches, and its shift paths took
+# over 7,000 hold buffers against the gated branches' later clock.
 # Each group runs east along the lower half of its band and back west along the
 # upper half, since both chain ends sit on the west edge.
 
@@ -59,6 +64,19 @@ proc serpentine {flops} {
   return [lmap flop [concat $lower $upper] {lindex $flop 0}]
 }
 
+# Serpentine order of each clock branch in turn (branches by net name)
+proc by_branch {flops} {
+  set branches [dict create]
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 4] $flop
+  }
+  set order {}
+  foreach branch [lsort [dict keys $branches]] {
+    lappend order {*}[serpentine [dict get $branches $branch]]
+  }
+  return $order
+}
+
 # Scan flops by domain and edge
 set core_flops {}
 set ring_flops {}
@@ -77,10 +95,12 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
-  set root [clock_root [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root $clock_pin]
+  set branch [[$clock_pin getNet] getName]
   switch $root {
-    core_clk { lappend core_flops [list $inst $x $y $edge] }
-    ring_clk { lappend ring_flops [list $inst $x $y $edge] }
+    core_clk { lappend core_flops [list $inst $x $y $edge $branch] }
+    ring_clk { lappend ring_flops [list $inst $x $y $edge $branch] }
     default  { utl::error FLW 962 "$name has no clock from a clock port" }
   }
 }
@@ -109,11 +129,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set band [lrange $by_y $first $last]
   set falling [lsearch -all -inline -exact -index 3 $band L]
   set rising [lsearch -all -inline -exact -index 3 $band H]
-  lappend chains [concat [serpentine $falling] [serpentine $rising]]
+  lappend chains [concat [by_branch $falling] [by_branch $rising]]
 }
 set falling [lsearch -all -inline -exact -index 3 $ring_flops L]
 set rising [lsearch -all -inline -exact -index 3 $ring_flops H]
-lappend chains [concat [serpentine $falling] [serpentine $rising]]
+lappend chains [concat [by_branch $falling] [by_branch $rising]]
 
 # Second stages back in behind their first stages
 set ordered {}
