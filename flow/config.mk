@@ -47,7 +47,12 @@ export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
 # Placement
-export PLACE_DENSITY        = 0.62
+# At 0.62 (run r08) the placer packed the allocation and table logic into the
+# column between the inner macros, up to 90% cell area in 10 um bins, and
+# detailed routing did not converge there. At 0.50 with one site of padding on
+# each side in detailed placement (run r09, variant pC), no bin is over 61%.
+export PLACE_DENSITY        = 0.50
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 10
 export SKIP_REPORT_METRICS  = 1

@@ -37,7 +37,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$moves -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
+# Only new and resized cells may move: the rest are locked while legalizing
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Nets of new, resized or moved cells lose their wires and are routed again
