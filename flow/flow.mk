@@ -39,17 +39,23 @@ flow-final:
 	$(ORFS) finish
 
 # Timing ECO on the routed database of ECO_FROM, as the flow variant eco:
-# repair with extracted parasitics, incremental route, then the final report
-# and GDS again
+# sign-off's parasitics of that database first, then repair with them and
+# the functional SDC as sign-off reads it, incremental route, and the final
+# report and GDS again
 ECO_FROM    ?= base
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
+ECO_SPEF_DIR = $(SSU_ROOT)/build/signoff/eco-parasitics
 .PHONY: flow-eco
 flow-eco:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ssu/eco
-	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb 6_1_fill.sdc $(ECO_RESULTS)/
+	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --only parasitics -D variant=$(ECO_FROM) --out $(ECO_SPEF_DIR)
+	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef
+	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb $(ECO_RESULTS)/
+	printf '%s\n' '# Written by make flow-eco: the functional SDC as sign-off reads it' \
+	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
-	  LOG_DIR=$(FLOW_WORK)/logs/asap7/ssu/eco RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics LOG_DIR=$(FLOW_WORK)/logs/asap7/ssu/eco RUN_LOG_NAME_STEM=6_0_eco
 	grep -q "^ECO after" $(FLOW_WORK)/logs/asap7/ssu/eco/6_0_eco.log
 	$(MAKE) --no-print-directory orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
 

@@ -111,6 +111,28 @@ Area is standard cells and macros together.
      - 3,726
      -
      - ``r08-route-frozen.rst``
+   * - r09-spread
+     - ``53112af``
+     - global route (three placements; ``pC`` went on)
+     - 96,703 (``pC``, global route)
+     - -67.7 (``pC``, global route)
+     - -67.7
+     - +10.0
+     - 0
+     -
+     -
+     - ``r09-spread.rst``
+   * - r10-route-base
+     - ``cd032ee``
+     - GDS and the whole sign-off run (SIGNOFF FAIL: slack, clocks, electrical)
+     - 91,471 placed (sign-off)
+     - -98.9 (sign-off, SS, extracted)
+     - -29,490
+     - -9.8 (sign-off, SS)
+     - 0
+     - 0
+     - 24,229
+     - ``r10-route-base.rst``
 
 Other records
 =============

@@ -1,7 +1,8 @@
-# Timing ECO on the routed database: repair with extracted parasitics, then
+# Timing ECO on the routed database: repair with sign-off's parasitics, then
 # legalize and reroute only what changed. Run through the flow on the ECO
-# variant, whose 6_1_fill.odb is a copy of the routed variant's:
-#   make orfs-run FLOW_VARIANT=eco RUN_SCRIPT=scripts/eco_timing.tcl
+# variant (make flow-eco), whose 6_1_fill.odb is a copy of the routed
+# variant's and whose 6_1_fill.sdc reads the functional SDC as sign-off does.
+# ECO_SPEF_DIR holds sign-off's SS.spef and FF.spef of that database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -15,10 +16,19 @@ proc report_slack {label} {
   }
 }
 
-# Routed parasitics
+# Sign-off's extraction, one corner each: the flow's own extraction leaves
+# out the cut resistances and read r10's setup 200 ps better than sign-off
+proc read_corner_spef {corner file} {
+  if {![file readable $file]} {
+    utl::error FLW 970 "ECO: no parasitics $file; run sign-off's parasitics check first"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  read_spef -corner $corner $file
+  sta::set_path_divider /
+}
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_corner_spef WC $::env(ECO_SPEF_DIR)/SS.spef
+read_corner_spef BC $::env(ECO_SPEF_DIR)/FF.spef
 report_slack before
 
 # Where every cell stands, to find what repair touches
@@ -35,6 +45,10 @@ global_route -start_incremental
 # the wire clean-up below cannot see, so repair only resizes and adds buffers.
 set_dont_use $::env(DONT_USE_CELLS)
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+# Slew and capacitance first: r10 had 544 pins over Liberty's 320 ps at SS
+# with sign-off's parasitics
+repair_design -verbose
+report_slack after_repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$moves -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
 # Only new and resized cells may move: the rest are locked while legalizing
@@ -79,7 +93,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Timing after the ECO, on extracted parasitics again
+# Timing after the ECO with the flow's own extraction, which reads
+# optimistic (see above): sign-off judges the result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack after
 

@@ -9,14 +9,17 @@ lives in another cluster. Branches checkpoint the steering state in eight
 is one flat block, `ssu`, built for ASAP7 at 800 MHz (1.25 ns) at the SS
 corner.
 
-![layout of run r08 after global route](runs/r08-route-frozen/layout_grt.png)
+![layout of run r09 after global route](runs/r09-spread/layout_grt.png)
 
-Layout of the frozen design after global route (run r08): checkpoint macros
-in grey, registers coloured by unit, other logic by threshold voltage.
+Layout of the frozen design after global route (run r09, variant `pC`, which
+run r10 routed): checkpoint macros in grey, registers coloured by unit, other
+logic by threshold voltage.
 
 ## Status
 
-**Not signed off.** The design has no SIGNOFF PASS yet.
+**Not signed off.** The first whole `signoff run` of both modes (run r10)
+ends in SIGNOFF FAIL: 25 checks pass, `slack`, `clocks` and `electrical`
+fail. Each miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit `d01618e`. The outline is fixed
 with it: die 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times
@@ -24,60 +27,74 @@ height), 46.7% utilization of the frozen netlist's cells and macros at the
 floorplan. Coverage runs in CI from the freeze on. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The frozen RTL was laid out as flow variant `frozen` (run r08, commit
-`79ff868`) through global route. Its detailed routing had not converged after
-eight passes (3,726 violations) and was stopped for this hand-in, so there is
-no GDS and no whole `signoff run` yet. Run r07 took the same RTL through
-global route on an outline one site step too wide. Figures below name their
-run; the run table is `runs/runs.rst`.
+The frozen RTL was placed at density 0.50 with one site of padding in
+detailed placement and routed to GDS with no router violation (runs r09 and
+r10, commit `cd032ee` settings, flow variant `base`). Sign-off figures below
+come from run r10 unless they name another run; the run table is
+`runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | bench, frozen RTL (CI) | met |
-| port latency at most 6 cycles | 4 cycles (every run) | bench | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | bench runs that recover | met |
-| 800 MHz at SS, setup and hold, func and shift | -22.0 ps setup at SS after global route (one clock-gate enable), hold met with 10 ps margin | r08 flow repair | open: not routed |
-| SLVT share at most 25% of instances | 10.2% placed | r08 | met at placement |
-| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | r08 floorplan, `check_targets.tcl` | met |
-| about 50,000 instances | 83,882 placed cells before the tree, 98,528 after global route | r08 | open: 1.7 times the plan (see below) |
-| detailed routing without violations | 3,726 router violations after eight passes, all in the central column | r08 | open |
-| signals on M1 to M7, M8 and M9 power only | routing layers M2 to M7, no signal above M7 | flow settings, floorplan check | met in the flow, sign-off pending |
-| static IR drop at most 2.4% per rail | not run on a routed database | | open |
-| mutants: 26 of 30 caught, and 14 of 20 in control logic | 30 of 30, 19 of 20 on the frozen RTL | CI (`make check-function`) | met |
-| line and branch coverage 90% | 100% lines, 100% branches | coverage check on the frozen RTL | met, in CI |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r10 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r10 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r10 | met |
+| 800 MHz at SS, setup and hold, func and shift | setup -98.9 ps at SS on 718 endpoints (allocation loop); -25.3 ps at TT on one scan input; hold -9.8 ps at most on three scan paths | sign-off `slack`, r10 | open |
+| clock-pin slew at most 60 ps at TT | 204.5 ps, 202 of 8,445 register clock pins over | sign-off `clocks`, r10 | open |
+| port registers within 62.5 ps of the mean arrival | 90.8 ps at SS, 16 of 2,630 over | sign-off `clocks`, r10 | open |
+| slew and capacitance within Liberty's limits | 544 pins over 320 ps at SS, one pin over capacitance | sign-off `electrical`, r10 | open |
+| SLVT share at most 25% of instances | 11.1% of 91,471 cells | own check, r10 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | own check, r10 | met |
+| about 50,000 instances | 78,058 synthesized cells (68,818 without buffers and ties, which sign-off's `size` passes against its ceiling of 150,000), 91,471 placed after repair | sign-off `size`, r10 | open: 1.6 times the plan (see below) |
+| detailed routing without violations | 0 after 16 passes; DRC and LVS pass | r10 | met |
+| signals on M1 to M7, M8 and M9 power only | no net above M7 | sign-off `routing`, r10 | met |
+| static IR drop at most 2.4% per rail | 1.34% VDD, 1.06% VSS at 43.9 mW | sign-off `ir`, r10 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 100% and 95% | sign-off `mutants`, r10 | met |
+| line and branch coverage 90% | 100% lines, 100% branches | sign-off `coverage`, r10 | met, in CI |
 | each review fix caught by a bench run when taken out | 17 of 17 cases caught on the frozen RTL | review-fault run | met |
-| equivalence, crossings, gate-level bench on the laid-out netlist | pass | `signoff run --only ...` on the r08 global-route database | met there, final database pending |
-| own scripts: scan shift through every chain, four-state reset check | pass on the frozen placement, each fails on its bad inputs | own-checks-1 | met there, final database pending |
+| equivalence, RTL match, crossings, gate-level bench on the final netlist | pass | sign-off, r10 | met |
+| own scripts: scan shift through every chain, four-state reset check | pass | `make own-checks`, r10 | met |
 
 Closed: specification, interface, review table, model, all RTL units, the
 self-checking bench, constraints for both modes, scan chains stitched by
-placement, the clock tree plan and its repair, global route without
-overflow, the register crossings, the bump map, the hand-off view targets,
-`make signoff` and the project's own sign-off scripts with their fault
-cases (run own-checks-1).
+placement and grouped by clock branch, the clock tree plan and its repair,
+placement, global and detailed routing, GDS with DRC and LVS clean, the bump
+map and IR drop, the hand-off views (`make views` built them from r10), the
+register crossings, `make signoff` and the project's own sign-off scripts
+with their fault cases (run own-checks-1).
 
-Open:
+Open, by class (rows of `signoff/pending`):
 
-- Detailed routing. In run r08 the router's violations fell from 83,710 to
-  4,964 in six passes and then only slowly, to 3,726 after eight. Every
-  marker lies in the column between the inner macros, where the placer
-  packs the allocation and table logic at 60 to 76% cell area while the core
-  as a whole is at 46.7%. The column has to be spread before routing (run
-  r08 lists the next steps). GDS, the hand-off views, the IR map and the
-  whole `signoff run` of both modes follow from the routed database; none
-  of them has run.
-- Timing: after global route one clock-gate enable misses setup by 22 ps
-  (`u_pack.u_buffer_gate`), from `rob_recover_valid` at 625 ps. The ECO
-  stage (`make flow-eco`) repairs with extracted parasitics on the routed
-  database; it is written but has not run, so it is untested.
-- The sign-off pending list (`signoff/pending`) does not exist yet, because
-  no whole `signoff run` has been made; the misses above are listed here
-  instead.
-- Size. Synthesis gives about 78,000 cells against the planned 50,000, and
-  `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop sizes
-  with registers and slots (run r02). We keep C = 16. Hold repair after the
-  clock tree and after global route adds 8,720 buffers (run r08), most of
-  them on the scan inputs.
+- Timing at SS: the allocation loop into the strand table misses setup by up
+  to 98.9 ps on 718 endpoints. Its launching registers sit behind a clock
+  gate and are clocked 50 ps late, and its wires grew in the spread
+  placement. The flow repaired with its own extraction, which read this
+  database 200 ps better than sign-off. The timing ECO (`make flow-eco`)
+  now runs sign-off's parasitics check on the routed database first and
+  repairs with its parasitics and the functional SDC as sign-off reads it.
+  Its repair took the SS setup misses from 727 endpoints (-98.9 ps) to 56
+  (-62.0 ps, the clock-gate enable below) in its own report; its rerouting
+  had not finished at this commit, so no sign-off figure of it exists yet.
+- One clock-gate enable, `u_alloc.u_holdoff_gate`, comes from
+  `rob_recover_valid` at 625 ps and misses by about 62 ps after repair. The
+  registers behind the gate keep their value whenever no chain is sent and
+  every count is done, so an enable widened to every chain in flight keeps
+  their function; it is an RTL change after the freeze, with this report as
+  its reason, and has not been made.
+- `scan_in[9]` to its falling-edge chain head misses setup at TT and FF: the
+  functional SDC gives `scan_in` 500 ps against `core_clk`, which leaves
+  125 ps to a falling-edge head. Shift mode times the same path at 10 ns and
+  passes.
+- Clock tree: leaf nets up to 50 um across give register clock pins up to
+  205 ps of slew at TT (limit 60), and 16 port registers lie more than
+  62.5 ps from the mean arrival. The tree's leaf clusters have to shrink.
+- Electrical: 544 data pins over Liberty's 320 ps slew at SS, on long nets
+  that the flow's extraction read faster; the ECO's `repair_design` with
+  sign-off's parasitics addresses them.
+- Size. Synthesis gives 78,058 cells against the planned 50,000, and
+  `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop
+  sizes with registers and slots (run r02). We keep C = 16. Hold repair adds
+  about 4,300 buffers (run r09), half of r08's since the chains follow the
+  clock branches.
 
 ## Running the checks
 
