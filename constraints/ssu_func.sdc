@@ -67,6 +67,14 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 8 -setup -from [get_ports {scan_en scan_in[*]}]
   set_multicycle_path 7 -hold -from [get_ports {scan_en scan_in[*]}]
+} else {
+  # Sign-off, functional: no setup check from scan_in[0] to scan_in[14].
+  # Proof: scan_in[c] drives only the SI pin of chain c's head (the floorplan
+  # check traces every chain from port to port), SDFH and SDFL take SI only
+  # while SE is 1, and scan_en is held at 0 in this mode, so no register
+  # samples scan_in here. The hold check stays, and shift mode times the same
+  # paths at 10 ns.
+  set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 }
 
 # Register ring

@@ -1277,7 +1277,8 @@ The stitch lists each chain's length, falling-edge count and end flops in
      - held at 1
    * - ``scan_in[0]`` to ``scan_in[14]``
      - 500 ps against ``core_clk``, 8 cycles for setup
-     - 500 ps against ``core_clk``
+     - 500 ps against ``core_clk`` for hold; no setup check, since ``SI`` is
+       not selected while ``scan_en`` is 0
      - 4,000 ps against the 10 ns ``core_clk``
    * - ``scan_out[0]`` to ``scan_out[14]``
      - 500 ps against ``core_clk``

@@ -22,7 +22,7 @@ line (``make orfs-grt FLOW_VARIANT=pX CORES=5 ...``):
      - ``PLACE_DENSITY=0.50``, one site of padding on each side in detailed
        placement
 
-``pC`` went on to detailed routing (see *Detailed routing* below); ``pA``
+``pC`` went on to detailed routing and GDS as run r10; ``pA``
 and ``pB`` were stopped during their repair after global route, to give the
 router the cores.
 

@@ -312,6 +312,16 @@ while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set net [$input getNet]
   set flops {}
   set ended 0
+  # A scan input reaches nothing but its chain head's SI pin: the functional
+  # SDC's setup false path from scan_in rests on this
+  if {$net ne "NULL"} {
+    foreach load [loads_through_buffers $net] {
+      if {[string match *dbBTerm* $load] || [$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "SI"} {
+        set what [expr {[string match *dbBTerm* $load] ? "port [$load getName]" : "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+        fail scan_chains "scan_in\[$chain\] reaches $what, not only its chain head's SI"
+      }
+    }
+  }
   while {$net ne "NULL" && [llength $flops] <= $scan_flops} {
     set loads [loads_through_buffers $net]
     set next {}

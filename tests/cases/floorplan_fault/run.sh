@@ -42,6 +42,14 @@ expect cross_chains 1 "FAIL scan_chains" "$work/cross_chains.log" \
   env CHECK_PLACED="$work/cross_chains.odb" CHECK_RESULTS="$results" \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Database fault: a scan input also drives a functional pin
+FAULT_INPUT=$results/3_place.odb FAULT_OUTPUT=$work/scan_in_functional.odb \
+  openroad -exit -no_init -no_splash tests/cases/floorplan_fault/scan_in_functional.tcl >"$work/scan_in_functional_make.log" 2>&1 \
+  || { echo "FAIL fault generator (see $work/scan_in_functional_make.log)"; exit 1; }
+expect scan_in_functional 1 "reaches .*/D, not only its chain head's SI" "$work/scan_in_functional.log" \
+  env CHECK_PLACED="$work/scan_in_functional.odb" CHECK_RESULTS="$results" \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
 # Settings fault: signals allowed onto M8
 sed 's/^\(export MAX_ROUTING_LAYER *=\).*/\1 M8/' flow/config.mk >"$work/config_m8.mk"
 expect routing_layer 1 "FAIL max_routing_layer" "$work/routing_layer.log" \
