@@ -61,6 +61,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The flow's padding, so that new cells leave the neighbours' pins reachable
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -87,7 +90,41 @@ puts "ECO: $touched cells new, resized or moved"
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that repair did not touch (run r11's first try). Its cell's nets
+# then lose their wires too, and the route runs again, at most four times.
+proc destroy_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+for {set attempt 1} {1} {incr attempt} {
+  # The router's messages go to a log of their own, where the error's text is
+  set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
+  puts "ECO: route attempt $attempt, messages in $route_log"
+  utl::redirectFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  utl::redirectFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    utl::error FLW 971 "ECO: detailed route failed ($message), see $route_log"
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "ECO: no instance $inst_name after DRT-1231"
+  }
+  puts "ECO: route attempt $attempt stopped at $inst_name/$pin_name; its nets are routed again"
+  destroy_wires $inst
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -72,18 +72,24 @@ Open, by class (rows of `signoff/pending`):
   now runs sign-off's parasitics check on the routed database first and
   repairs with its parasitics and the functional SDC as sign-off reads it.
   Its repair took the SS setup misses from 727 endpoints (-98.9 ps) to 56
-  (-62.0 ps, the clock-gate enable below) in its own report; its rerouting
-  had not finished at this commit, so no sign-off figure of it exists yet.
+  (-62.0 ps, the clock-gate enable below) in its own report, but its
+  incremental route stopped on DRT-1231 (a pin without access point, run
+  r11), so no routed ECO database and no sign-off figure of it exists. The
+  stage now legalizes with the flow's padding and reroutes the cell's nets
+  after such a stop.
 - One clock-gate enable, `u_alloc.u_holdoff_gate`, comes from
   `rob_recover_valid` at 625 ps and misses by about 62 ps after repair. The
   registers behind the gate keep their value whenever no chain is sent and
   every count is done, so an enable widened to every chain in flight keeps
   their function; it is an RTL change after the freeze, with this report as
   its reason, and has not been made.
-- `scan_in[9]` to its falling-edge chain head misses setup at TT and FF: the
-  functional SDC gives `scan_in` 500 ps against `core_clk`, which leaves
-  125 ps to a falling-edge head. Shift mode times the same path at 10 ns and
-  passes.
+- `scan_in[9]` to its falling-edge chain head missed setup at TT and FF in
+  r10: the functional SDC gave `scan_in` 500 ps against `core_clk`, which
+  leaves 125 ps to a falling-edge head in a mode where `SI` is not selected.
+  Functional sign-off now has no setup check from `scan_in[0]` to
+  `scan_in[14]`, with its proof in the SDC; the floorplan check fails a
+  scan input that reaches anything but its chain head's `SI`. Shift mode
+  times these paths at 10 ns (+0.82 ns in r10).
 - Clock tree: leaf nets up to 50 um across give register clock pins up to
   205 ps of slew at TT (limit 60), and 16 port registers lie more than
   62.5 ps from the mean arrival. The tree's leaf clusters have to shrink.
@@ -118,12 +124,16 @@ It runs, side by side:
   at 14, 16, 20 and 240 chains per cluster.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
-(`make flow-final`), the timing ECO on the routed database (`make flow-eco`),
-the hand-off views (`make views`: GDS, LEF abstract, Liberty at SS and at FF,
-final netlist, SPEF and both SDC files in `build/views`), the whole
-`signoff run` and the project's own scripts (`make own-checks`: scan shift
-simulation through all 16 chains, four-state reset check in Icarus, SLVT
-share and outline). It takes hours.
+(`make flow-final`), the hand-off views (`make views`: GDS, LEF abstract,
+Liberty at SS and at FF, final netlist, SPEF and both SDC files in
+`build/views`), the whole `signoff run` on the routed variant `base` and the
+project's own scripts (`make own-checks`: scan shift simulation through all
+16 chains, four-state reset check in Icarus, SLVT share and outline). It
+takes hours. The timing ECO, `make flow-eco` (sign-off's parasitics of the
+routed database, repair with them, incremental route, final report and GDS
+again as variant `eco`), is a step of its own until it completes: its
+route stopped on DRT-1231 in run r11. `make signoff SIGNOFF_VARIANT=eco`
+judges its result.
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
