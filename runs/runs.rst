@@ -133,6 +133,28 @@ Area is standard cells and macros together.
      - 0
      - 24,229
      - ``r10-route-base.rst``
+   * - r11-eco-first
+     - ``8ee58e3``
+     - timing ECO on r10: repair done, incremental route stopped (DRT-1231)
+     - 
+     - -62.0 (own report with sign-off's parasitics, before routing)
+     - -1,468
+     - +10.0
+     -
+     - 4,333 after pass 1
+     -
+     - ``r11-eco-first.rst``
+   * - r12-signoff-sdc
+     - ``2b759bf``
+     - whole sign-off of r10's database again (SIGNOFF FAIL: electrical; open: slack, clocks)
+     - 91,471 placed (sign-off)
+     - -98.9 (sign-off, SS)
+     - -29,430
+     - -9.8 (sign-off, SS)
+     - 0
+     - 0
+     - 24,229
+     - ``r12-signoff-sdc.rst``
 
 Other records
 =============

@@ -18,8 +18,12 @@ logic by threshold voltage.
 ## Status
 
 **Not signed off.** The first whole `signoff run` of both modes (run r10)
-ends in SIGNOFF FAIL: 25 checks pass, `slack`, `clocks` and `electrical`
-fail. Each miss stands in `signoff/pending` with its figure and cause.
+ended in SIGNOFF FAIL: 25 checks pass, `slack`, `clocks` and `electrical`
+fail. The second (run r12, same database, with the pending list) also ends
+in SIGNOFF FAIL: `slack` and `clocks` are open, every failing item on the
+pending list, and `electrical` failed on one item that had no row then
+(19 unbuffered scan ports), which has one now. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit `d01618e`. The outline is fixed
 with it: die 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times
@@ -30,7 +34,7 @@ reason from a report, a review or a failing test.
 The frozen RTL was placed at density 0.50 with one site of padding in
 detailed placement and routed to GDS with no router violation (runs r09 and
 r10, commit `cd032ee` settings, flow variant `base`). Sign-off figures below
-come from run r10 unless they name another run; the run table is
+come from runs r10 and r12 as named; the run table is
 `runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
@@ -38,10 +42,10 @@ come from run r10 unless they name another run; the run table is
 | throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r10 | met |
 | port latency at most 6 cycles | 4 cycles | sign-off `bench`, r10 | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r10 | met |
-| 800 MHz at SS, setup and hold, func and shift | setup -98.9 ps at SS on 718 endpoints (allocation loop); -25.3 ps at TT on one scan input; hold -9.8 ps at most on three scan paths | sign-off `slack`, r10 | open |
-| clock-pin slew at most 60 ps at TT | 204.5 ps, 202 of 8,445 register clock pins over | sign-off `clocks`, r10 | open |
-| port registers within 62.5 ps of the mean arrival | 90.8 ps at SS, 16 of 2,630 over | sign-off `clocks`, r10 | open |
-| slew and capacitance within Liberty's limits | 544 pins over 320 ps at SS, one pin over capacitance | sign-off `electrical`, r10 | open |
+| 800 MHz at SS, setup and hold, func and shift | setup -98.9 ps at SS on 715 endpoints (allocation loop), met at TT and FF; hold -9.8 ps at most on three scan paths | sign-off `slack`, r12 | open |
+| clock-pin slew at most 60 ps at TT | 204.5 ps, 202 of 8,445 register clock pins over | sign-off `clocks`, r12 | open |
+| port registers within 62.5 ps of the mean arrival | 80.9 ps at SS, 15 of 2,619 over | sign-off `clocks`, r12 | open |
+| slew and capacitance within Liberty's limits, a buffer at each port | 544 pins over 320 ps at SS, one pin over capacitance, 19 scan ports without a buffer | sign-off `electrical`, r12 | open |
 | SLVT share at most 25% of instances | 11.1% of 91,471 cells | own check, r10 | met |
 | core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | own check, r10 | met |
 | about 50,000 instances | 78,058 synthesized cells (68,818 without buffers and ties, which sign-off's `size` passes against its ceiling of 150,000), 91,471 placed after repair | sign-off `size`, r10 | open: 1.6 times the plan (see below) |
@@ -95,7 +99,9 @@ Open, by class (rows of `signoff/pending`):
   62.5 ps from the mean arrival. The tree's leaf clusters have to shrink.
 - Electrical: 544 data pins over Liberty's 320 ps slew at SS, on long nets
   that the flow's extraction read faster; the ECO's `repair_design` with
-  sign-off's parasitics addresses them.
+  sign-off's parasitics addresses them. 19 scan ports reach a scan flop with
+  no buffer, since the stitch connects them after the flow's port
+  buffering; the stitch has to insert one.
 - Size. Synthesis gives 78,058 cells against the planned 50,000, and
   `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop
   sizes with registers and slots (run r02). We keep C = 16. Hold repair adds
