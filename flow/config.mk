@@ -55,6 +55,14 @@ export PLACE_DENSITY        = 0.50
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 10
+
+# Repair margins. Run r10's routed paths in the allocation loop were about
+# 100 ps slower in sign-off's extraction than the flow's global-route estimate
+# had them, and 544 long nets went over the 320 ps slew limit there, so
+# repair aims above zero slack and below the slew and load limits.
+export SETUP_SLACK_MARGIN   = 40
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 10
 export SKIP_REPORT_METRICS  = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
@@ -68,8 +76,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 # is read again with the tree built, so that port budgets follow the clock
 # arrival. An LVT tree at clusters of 24 within 40 um reached 491 ps of
 # insertion at SS; SLVT at 30 within 50 um reached 413 ps with 550 buffers.
+# Leaves of 30 within 50 um (run r10) left 202 clock pins over sign-off's
+# 60 ps at TT, all on the widest leaves, so leaves are now 20 within 25 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -buf_list BUFx12_ASAP7_75t_SL
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 -buf_list BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

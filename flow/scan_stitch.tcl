@@ -149,6 +149,28 @@ foreach chain $chains {
   lappend ordered $full
 }
 
+# A buffer at each scan port, where the flow's port buffering (before this
+# hook) could not put one: run r12's sign-off found 19 scan ports meeting a
+# flop directly. It starts at the port's pin; detailed placement legalizes it.
+set ::ssu_port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$::ssu_port_buffer_master eq "NULL"} {
+  utl::error FLW 968 "No BUFx2_ASAP7_75t_L for the scan port buffers"
+}
+proc port_buffer {bterm input_net output_name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::ssu_port_buffer_master "[string map {[ _ ] _} [$bterm getName]]buffer"]
+  set output_net [odb::dbNet_create $block $output_name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
 # Stitch: scan_in[c], QN to SI along the chain, last QN to scan_out[c]
 set tie_net [$block findNet scan_in_tie]
 utl::teeFileBegin $::env(REPORTS_DIR)/scan_chains.rpt
@@ -164,11 +186,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 965 "Chain $chain has no flops"
   }
 
-  set source_net [$input getNet]
-  if {$source_net eq "NULL"} {
-    set source_net [odb::dbNet_create $block "scan_in_$chain"]
-    $input connect $source_net
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $port_net
   }
+  set source_net [port_buffer $input $port_net "scan_in_${chain}_buffered"]
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
@@ -200,7 +223,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$source_net getBTerms]]} {
     utl::error FLW 966 "Chain $chain ends on a net that already drives a port"
   }
-  $output connect $source_net
+  $output connect [port_buffer $output $source_net "scan_out_${chain}_buffered"]
 
   set domain [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
   set falling_count 0

@@ -593,9 +593,12 @@ module ssu_alloc
 
   assign holdoff_load = (holdoff == 3'd0) ? 3'd1 : holdoff;
 
+  // The gate opens for every chain in flight, a superset of the chains sent
+  // this cycle. The sent vector is cut by the recovery request straight from
+  // its port, too late for the gate's enable.
   ssu_clock_gate u_holdoff_gate (
     .clk         (clk),
-    .enable      ((|sent_chains) | ~(&holdoff_done)),
+    .enable      ((|inflight_chains) | ~(&holdoff_done)),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (holdoff_gated_clk)
