@@ -9,6 +9,13 @@ set flops {}
 foreach chain {0 15} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set head ""
+  # Through the port buffer
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       set head [$iterm getInst]
