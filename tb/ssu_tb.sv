@@ -1320,18 +1320,24 @@ module ssu_tb;
       fail("recovery: too few second requests");
   endtask
 
+  // The cluster order of new chains depends on which clusters the group extends, so the four
+  // extensions go into each cluster in turn
   task automatic test_balance();
     int per_cluster[CLUSTERS][$];
-    int patterns[3];
-    patterns = '{GEN_LEADER, GEN_ALL_NEW, GEN_R6};
+    int patterns[6];
+    int extended[6];
+    int covered;
+    patterns = '{GEN_LEADER, GEN_ALL_NEW, GEN_R6, GEN_R6, GEN_R6, GEN_R6};
+    extended = '{-1, -1, 0, 1, 2, 3};
     set_clusters(0, 7, 0);
     branch_percent = 0;
+    covered = 0;
     foreach (patterns[n]) begin
       longint splits;
       longint groups;
       longint start;
       if (patterns[n] == GEN_R6) begin
-        // Find four strands in one cluster first
+        // Four strands in this round's cluster
         generator = GEN_SIXTEEN;
         cycles(30);
         foreach (per_cluster[k])
@@ -1339,14 +1345,17 @@ module ssu_tb;
         for (int r = 8; r < 24; r++)
           if (is_tail(board.state, r))
             per_cluster[cluster_of(int'(board.state.chain[r]))].push_back(r);
-        chosen_strands[0] = -1;
-        foreach (per_cluster[k])
-          if (per_cluster[k].size() >= 4)
-            for (int i = 0; i < 4; i++)
-              chosen_strands[i] = per_cluster[k][i];
-        if (chosen_strands[0] < 0)
-          fail("balance: sixteen strands but no cluster holds four");
+        if (per_cluster[extended[n]].size() < 4) begin
+          $display("[%0d] balance: cluster %0d holds %0d of the sixteen strands, too few for four extensions",
+                   step, extended[n], per_cluster[extended[n]].size());
+          drain();
+          continue;
+        end
+        for (int i = 0; i < 4; i++)
+          chosen_strands[i] = per_cluster[extended[n]][i];
+        covered++;
       end
+
       generator = patterns[n];
       cycles(30);
       splits = board.split_cycles;
@@ -1356,10 +1365,17 @@ module ssu_tb;
       cycles(300);
       board.quiet = 0;
       if (board.split_cycles != splits || accepted_total - groups != step - start)
-        fail($sformatf("balance: pattern %0d took %0d groups in %0d cycles with %0d cuts", patterns[n],
+        fail($sformatf("balance: pattern %0d%s took %0d groups in %0d cycles with %0d cuts", patterns[n],
+                       extended[n] < 0 ? "" : $sformatf(" extending cluster %0d", extended[n]),
                        accepted_total - groups, step - start, board.split_cycles - splits));
       drain();
+
+      // A unit that no longer accepts groups would hold the drained reader's script until the watchdog
+      if (accepted_total == groups)
+        return;
     end
+    if (covered == 0)
+      fail("balance: sixteen strands but no cluster holds four");
     drained_reader();
   endtask
 
