@@ -753,7 +753,15 @@ Outline
 
 The core is a rectangle 1.6 times as wide as it is high, sized for 47%
 utilization of standard cells and macros together. The RTL is frozen at
-commit ``d01618e``, and the outline below is fixed with it.
+commit ``d01618e``, and the outline below is fixed with it. One change came
+after the freeze, at commit ``5703cfe``: the hold-off counters' clock gate
+opens for every chain in flight instead of every chain sent, because the
+sent vector carries ``rob_recover_valid`` (625 ps at the port) into the
+gate's enable, the worst path at global route in run r09 and in the pending
+list after run r12. Chains sent are a subset of chains in flight, and with
+no chain sent and every count done the counters keep their value, so the
+registers behave the same. The netlist is about as large, and the outline
+stays.
 
 .. math::
 
@@ -1165,13 +1173,18 @@ Clock tree
    * - buffers
      - ``BUFx12_ASAP7_75t_SL`` only (SLVT)
    * - sink clusters
-     - up to 30 sinks within 50 um
+     - up to 20 sinks within 25 um
+   * - wide leaves
+     - a leaf net over 40 um across, driver included, split into groups of
+       20 um, each with its own buffer
+   * - macro clock pins
+     - on the nearest register leaf, each through a buffer of its own
    * - levels
      - balanced across the clock gates
    * - clock routing layers
      - M4 to M7
    * - repair after the tree
-     - setup at SS and hold at FF together, 10 ps hold margin
+     - setup at SS and hold at FF together, 40 ps setup and 10 ps hold margin
 
 The platform's clock wire estimate lies far above the resistance of the M4 to
 M7 layers that the tree routes on. The trunks run mostly on M5, so the tree
@@ -1183,7 +1196,21 @@ ahead of their staging registers. Once the tree stands, each macro clock pin
 joins the leaf net of the nearest register on the same clock, so that the
 macro is clocked together with the launch registers beside it. The macros'
 inputs launch on the falling edge, so their hold is met by half a cycle,
-which covers any skew left between a macro and its leaf.
+which covers any skew left between a macro and its leaf. Each macro hangs on
+its leaf through a buffer of its own, because the macro's clock pin on the
+leaf itself slowed the leaf's other clock pins to 91 ps of slew at SS.
+
+Sign-off allows 60 ps of slew at every register clock pin at TT. With leaves
+of 30 sinks within 50 um, run r10 had 202 pins over that, and the tree
+builder's leaves of the small gated trees (hold-off counters and replay
+records, about 200 registers each, spread along the table column) spanned up
+to 97 um with their driver whatever the cluster settings. After the tree, we
+therefore split every leaf net that spans more than 40 um, driver included:
+its sinks are halved along the longer side until each group spans 20 um, and
+each group gets a ``BUFx12_ASAP7_75t_SL`` at its centre. On the placement
+of run r13 this took 36 nets and 150 buffers. With the macros' own buffers,
+the worst register clock pin fell from 102 ps to 46 ps at SS with placement
+parasitics, and read 47 ps after global route.
 
 The tree builder's own timing repair is skipped. The flow reads the SDC again
 with the tree built, so that the port delays count from the registers' mean

@@ -19,6 +19,84 @@ proc clock_source_net {net} {
   return $net
 }
 
+# Wide leaves split
+#
+# The tree builder gave the small gated trees (hold-off counters, replay
+# records) leaf nets up to 97 um across with the driver, and their pins
+# reached 102 ps of slew at SS with placement parasitics. A leaf net wider
+# than 40 um, driver included, has its sinks split in halves along the
+# longer side until each group spans 20 um, and each group gets a buffer at
+# its centre.
+proc leaf_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sorted $half end] $limit]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match ICG* $master]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set leaf_nets [$net getName] $net
+    }
+  }
+}
+set split_nets 0
+set split_buffers 0
+dict for {name net} $leaf_nets {
+  set sinks {}
+  set driver {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [pin_centre $iterm]
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend sinks [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}[pin_centre $iterm]]
+  }
+  if {!$leaf || $driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [concat [lmap sink $sinks {lindex $sink 1}] [lindex $driver 0]]
+  set ys [concat [lmap sink $sinks {lindex $sink 2}] [lindex $driver 1]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 40.0} {
+    continue
+  }
+  foreach group [leaf_groups $sinks 20.0] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets $name] \
+      -load_pins [lmap sink $group {lindex $sink 0}] -location [list $x $y] \
+      -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Clock tree: $split_nets wide leaf nets split with $split_buffers buffers"
+
 # Each macro joins the leaf net of the nearest register on its own clock
 set leaves {}
 foreach inst [$block getInsts] {
@@ -30,6 +108,9 @@ foreach inst [$block getInsts] {
   lappend leaves [list [[clock_source_net $net] getName] [$net getName] \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set dbu [$block getDbUnitsPerMicron]
+set macro_count 0
+set ::ssu_clock_buffer BUFx12_ASAP7_75t_SL
 dict for {name source} $::ssu_macro_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -55,7 +136,16 @@ dict for {name source} $::ssu_macro_clocks {
   $pin connect [$block findNet $best]
   puts [format "Clock tree: %s clk on %s, %.1f um from its register" $name $best \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+  # A macro's clock pin on the leaf itself slowed the leaf's other pins to
+  # 91 ps at SS, so the macro gets a buffer of its own at its pin
+  set macro_pin [get_pins "[$inst getName]/clk"]
+  insert_buffer -buffer_cell $::ssu_clock_buffer -net [get_nets -of_objects $macro_pin] \
+    -load_pins $macro_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
+  incr macro_count
 }
+
 
 # Port budgets count from the registers' mean clock arrival now
 set ::clock_tree_built 1
