@@ -42,12 +42,13 @@ review-faults:
 # check on the routed database and the project's own scripts. It takes
 # hours. Both halves run even when the first fails, and either failing fails
 # the target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
-# The timing ECO (make flow-eco, variant eco) is a separate step: its
-# incremental route stopped on DRT-1231 in its only run so far, so sign-off
-# judges the routed variant base until the ECO completes.
+# The timing ECO (make flow-eco, variant eco) has not yet completed a run
+# that sign-off judged, so sign-off judges the routed variant base unless
+# SIGNOFF_VARIANT=eco, which runs the ECO on base first.
 SIGNOFF_VARIANT ?= base
 signoff:
-	$(MAKE) flow-final FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) flow-final FLOW_VARIANT=base
+	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) flow-eco ECO_FROM=base)
 	$(MAKE) power-views views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_RECORD) --out build/signoff/ssu || status=1; \

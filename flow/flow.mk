@@ -47,7 +47,7 @@ ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
 ECO_SPEF_DIR = $(SSU_ROOT)/build/signoff/eco-parasitics
 .PHONY: flow-eco
-flow-eco:
+flow-eco: power-views
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ssu/eco
 	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --only parasitics -D variant=$(ECO_FROM) --out $(ECO_SPEF_DIR)
 	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef

@@ -155,6 +155,17 @@ Area is standard cells and macros together.
      - 0
      - 24,229
      - ``r12-signoff-sdc.rst``
+   * - r13-route-split
+     - ``358cb0b``
+     - GDS and whole sign-off on a new machine (SIGNOFF FAIL on three stale pending rows; open: slack, port skew, slew)
+     - 91,403 after global-route repair
+     - -105.4 (sign-off, SS)
+     - -6,919
+     - -18.7 (sign-off, FF)
+     - 0
+     - 0
+     - 24,319
+     - ``r13-route-split.rst``
 
 Other records
 =============
@@ -190,3 +201,8 @@ Other records
    * - ``own-checks-1.rst``
      - ``3d41627``
      - each own sign-off script fails on its bad inputs
+   * - ``function-4.rst``
+     - ``5703cfe``
+     - bench, coverage and mutants after the hold-off gate change (29 of
+       30, 19 of 20); survivors 23 and 105 shown equivalent, and the
+       balance run extended to every cluster

@@ -9,104 +9,87 @@ lives in another cluster. Branches checkpoint the steering state in eight
 is one flat block, `ssu`, built for ASAP7 at 800 MHz (1.25 ns) at the SS
 corner.
 
-![layout of run r09 after global route](runs/r09-spread/layout_grt.png)
+![routed layout of run r13](runs/r13-route-split/layout.png)
 
-Layout of the frozen design after global route (run r09, variant `pC`, which
-run r10 routed): checkpoint macros in grey, registers coloured by unit, other
-logic by threshold voltage.
+Routed layout of run r13 with filler: checkpoint macros in grey, registers
+coloured by unit, other logic by threshold voltage (filler counts as LVT).
 
 ## Status
 
-**Not signed off.** The first whole `signoff run` of both modes (run r10)
-ended in SIGNOFF FAIL: 25 checks pass, `slack`, `clocks` and `electrical`
-fail. The second (run r12, same database, with the pending list) also ends
-in SIGNOFF FAIL: `slack` and `clocks` are open, every failing item on the
-pending list, and `electrical` failed on one item that had no row then
-(19 unbuffered scan ports), which has one now. Each miss stands in
-`signoff/pending` with its figure and cause.
+**Not signed off.** The latest whole `signoff run` of both modes (run r13,
+commit `358cb0b`, a new routed database built from scratch) ended in
+SIGNOFF FAIL: 25 checks pass, `slack` is open, and `clocks` and
+`electrical` failed only on three pending rows under which nothing failed
+any more (clock-pin slew, capacitance, scan port buffers). Those rows are
+removed. What still misses stands in `signoff/pending` with its figure and
+cause: setup at SS in the allocation loop, hold on pass-through inputs, the
+skew of the pass-through port registers, and slew on 49 long nets.
 
-**RTL freeze.** The RTL is frozen at commit `d01618e`. The outline is fixed
-with it: die 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times
-height), 46.7% utilization of the frozen netlist's cells and macros at the
-floorplan. Coverage runs in CI from the freeze on. A later RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit `d01618e`. The outline is
+fixed with it: die 284.256 x 179.280 um, core 279.936 x 174.960 um (width
+1.6 times height), 46.7% utilization of the frozen netlist's cells and
+macros at the floorplan. One RTL change came after the freeze, with a
+report as its reason (commit `5703cfe`, see the specification's outline
+section): the hold-off counters' clock gate opens for every chain in flight,
+since the sent vector carried `rob_recover_valid` into its enable. The
+outline did not move. Coverage runs in CI.
 
-The frozen RTL was placed at density 0.50 with one site of padding in
-detailed placement and routed to GDS with no router violation (runs r09 and
-r10, commit `cd032ee` settings, flow variant `base`). Sign-off figures below
-come from runs r10 and r12 as named; the run table is
-`runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
+Figures below come from run r13 unless another run is named; the run table
+is `runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r10 | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r10 | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r10 | met |
-| 800 MHz at SS, setup and hold, func and shift | setup -98.9 ps at SS on 715 endpoints (allocation loop), met at TT and FF; hold -9.8 ps at most on three scan paths | sign-off `slack`, r12 | open |
-| clock-pin slew at most 60 ps at TT | 204.5 ps, 202 of 8,445 register clock pins over | sign-off `clocks`, r12 | open |
-| port registers within 62.5 ps of the mean arrival | 80.9 ps at SS, 15 of 2,619 over | sign-off `clocks`, r12 | open |
-| slew and capacitance within Liberty's limits, a buffer at each port | 544 pins over 320 ps at SS, one pin over capacitance, 19 scan ports without a buffer | sign-off `electrical`, r12 | open |
-| SLVT share at most 25% of instances | 11.1% of 91,471 cells | own check, r10 | met |
-| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | own check, r10 | met |
-| about 50,000 instances | 78,058 synthesized cells (68,818 without buffers and ties, which sign-off's `size` passes against its ceiling of 150,000), 91,471 placed after repair | sign-off `size`, r10 | open: 1.6 times the plan (see below) |
-| detailed routing without violations | 0 after 16 passes; DRC and LVS pass | r10 | met |
-| signals on M1 to M7, M8 and M9 power only | no net above M7 | sign-off `routing`, r10 | met |
-| static IR drop at most 2.4% per rail | 1.34% VDD, 1.06% VSS at 43.9 mW | sign-off `ir`, r10 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | 100% and 95% | sign-off `mutants`, r10 | met |
-| line and branch coverage 90% | 100% lines, 100% branches | sign-off `coverage`, r10 | met, in CI |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r13 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r13 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r13 | met |
+| 800 MHz at SS, setup and hold, func and shift | setup -105.4 ps at SS on 348 endpoints (allocation loop), met at TT (+70.6 ps) and FF; hold -18.7 ps at FF on 23 pass-through inputs | sign-off `slack`, r13 | open |
+| clock-pin slew at most 60 ps at TT | 40.2 ps, none over | sign-off `clocks`, r13 | met |
+| port registers within 62.5 ps of the mean arrival | 93.4 ps at SS, 36 of 2,619 over (pass-through registers) | sign-off `clocks`, r13 | open |
+| slew and capacitance within Liberty's limits, a buffer at each port | 49 pins over 320 ps at SS (worst 412.7 ps); capacitance and port buffers pass | sign-off `electrical`, r13 | open |
+| SLVT share at most 25% of instances | 13.95% of 91,403 cells | own check, r13 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | own check, r13 | met |
+| about 50,000 instances | 78,077 synthesized cells (68,797 without buffers and ties, which sign-off's `size` passes), 91,403 after global-route repair | sign-off `size`, r13 | open: 1.6 times the plan (see below) |
+| detailed routing without violations | 0 after 13 passes; DRC and LVS pass | r13 | met |
+| signals on M1 to M7, M8 and M9 power only | no net above M7 | sign-off `routing`, r13 | met |
+| static IR drop at most 2.4% per rail | 1.42% VDD, 1.13% VSS at 46.4 mW | sign-off `ir`, r13 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 96.7% and 95% | sign-off `mutants`, r13 | met |
+| line and branch coverage 90% | 100% lines, 100% branches | sign-off `coverage`, r13 | met, in CI |
 | each review fix caught by a bench run when taken out | 17 of 17 cases caught on the frozen RTL | review-fault run | met |
-| equivalence, RTL match, crossings, gate-level bench on the final netlist | pass | sign-off, r10 | met |
-| own scripts: scan shift through every chain, four-state reset check | pass | `make own-checks`, r10 | met |
+| equivalence, RTL match, crossings, gate-level bench on the final netlist | pass | sign-off, r13 | met |
+| own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r13 | met |
 
 Closed: specification, interface, review table, model, all RTL units, the
 self-checking bench, constraints for both modes, scan chains stitched by
-placement and grouped by clock branch, the clock tree plan and its repair,
-placement, global and detailed routing, GDS with DRC and LVS clean, the bump
-map and IR drop, the hand-off views (`make views` built them from r10), the
-register crossings, `make signoff` and the project's own sign-off scripts
-with their fault cases (run own-checks-1).
+placement and grouped by clock branch with a buffer at each scan port, the
+clock tree plan with its leaf split, placement, global and detailed
+routing, GDS with DRC and LVS clean, the bump map and IR drop, the hand-off
+views (`make views` built them from r13), the register crossings,
+`make signoff` and the project's own sign-off scripts with their fault
+cases (run own-checks-1).
 
 Open, by class (rows of `signoff/pending`):
 
-- Timing at SS: the allocation loop into the strand table misses setup by up
-  to 98.9 ps on 718 endpoints. Its launching registers sit behind a clock
-  gate and are clocked 50 ps late, and its wires grew in the spread
-  placement. The flow repaired with its own extraction, which read this
-  database 200 ps better than sign-off. The timing ECO (`make flow-eco`)
-  now runs sign-off's parasitics check on the routed database first and
-  repairs with its parasitics and the functional SDC as sign-off reads it.
-  Its repair took the SS setup misses from 727 endpoints (-98.9 ps) to 56
-  (-62.0 ps, the clock-gate enable below) in its own report, but its
-  incremental route stopped on DRT-1231 (a pin without access point, run
-  r11), so no routed ECO database and no sign-off figure of it exists. The
-  stage now legalizes with the flow's padding and reroutes the cell's nets
-  after such a stop.
-- One clock-gate enable, `u_alloc.u_holdoff_gate`, comes from
-  `rob_recover_valid` at 625 ps and misses by about 62 ps after repair. The
-  registers behind the gate keep their value whenever no chain is sent and
-  every count is done, so an enable widened to every chain in flight keeps
-  their function; it is an RTL change after the freeze, with this report as
-  its reason, and has not been made.
-- `scan_in[9]` to its falling-edge chain head missed setup at TT and FF in
-  r10: the functional SDC gave `scan_in` 500 ps against `core_clk`, which
-  leaves 125 ps to a falling-edge head in a mode where `SI` is not selected.
-  Functional sign-off now has no setup check from `scan_in[0]` to
-  `scan_in[14]`, with its proof in the SDC; the floorplan check fails a
-  scan input that reaches anything but its chain head's `SI`. Shift mode
-  times these paths at 10 ns (+0.82 ns in r10).
-- Clock tree: leaf nets up to 50 um across give register clock pins up to
-  205 ps of slew at TT (limit 60), and 16 port registers lie more than
-  62.5 ps from the mean arrival. The tree's leaf clusters have to shrink.
-- Electrical: 544 data pins over Liberty's 320 ps slew at SS, on long nets
-  that the flow's extraction read faster; the ECO's `repair_design` with
-  sign-off's parasitics addresses them. 19 scan ports reach a scan flop with
-  no buffer, since the stitch connects them after the flow's port
-  buffering; the stitch has to insert one.
-- Size. Synthesis gives 78,058 cells against the planned 50,000, and
+- Setup at SS: the allocation loop into the strand table misses by up to
+  105.4 ps on 348 endpoints (run r13; 715 endpoints and -29.4 ns in r12,
+  now -6.9 ns). The repair margin of 40 ps halved the failing endpoints,
+  but long nets behind large repair buffers are up to 145 ps slower in
+  sign-off's extraction (OpenRCX with the kit's cut resistances) than in
+  the flow's global-route estimate. The timing ECO (`make flow-eco`, sign-off's
+  parasitics, repair, incremental route) read -104.0 ps after its repair on
+  this database (run r14), so sizing and buffering alone do not close it;
+  the loop's long nets have to shorten.
+- Hold: 23 pass-through inputs at FF, up to -18.7 ps. Their registers sit
+  on a leaf clocked 60 ps after the mean, and the input paths are short.
+  The ECO's hold repair with sign-off's parasitics addresses them.
+- Port-register skew: 36 pass-through registers up to 93.4 ps from the mean
+  arrival (limit 62.5). The wide-leaf split puts one more buffer level in
+  front of registers spread across the width; the split groups have to hang
+  on the leaf buffer's own input net instead.
+- Slew: 49 data pins over Liberty's 320 ps at SS, on long nets (544 in r12
+  before the 20% slew margin). The ECO's `repair_design` addresses them.
+- Size. Synthesis gives 78,077 cells against the planned 50,000, and
   `CHAINS_PER_CLUSTER` cannot bring it near, because the allocation loop
-  sizes with registers and slots (run r02). We keep C = 16. Hold repair adds
-  about 4,300 buffers (run r09), half of r08's since the chains follow the
-  clock branches.
+  sizes with registers and slots (run r02). We keep C = 16.
 
 ## Running the checks
 
