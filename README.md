@@ -120,9 +120,10 @@ project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours. The timing ECO, `make flow-eco` (sign-off's parasitics of the
 routed database, repair with them, incremental route, final report and GDS
-again as variant `eco`), is a step of its own until it completes: its
-route stopped on DRT-1231 in run r11. `make signoff SIGNOFF_VARIANT=eco`
-judges its result.
+again as variant `eco`), has not yet completed a run that sign-off judged
+(runs r11 and r14), so `make signoff` judges `base`, and
+`make signoff SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its
+result.
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
