@@ -97,6 +97,18 @@ Sign-off
 nothing fails any more (clock slew, capacitance, port buffers). Those rows
 are now removed. ``runs/signoff.csv`` holds this run's figures.
 
+With the renewed pending list, ``signoff run signoff/ssu.toml -j 6 --only
+clocks,electrical,slack --out build/signoff/r13-pending`` on the same
+database ended with all three checks open, so a whole run of this database
+would end ``SIGNOFF OPEN``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 430 s
+   OPEN  slack        31 of 36 items passed, 430 s
+   OPEN  clocks       13 of 16 items passed, 1181 s
+   SIGNOFF PARTIAL ssu (not signed off): 0 passed; open: slack, clocks, electrical
+
 .. code-block:: text
 
    FAIL  electrical   7 of 15 items passed, 742 s
