@@ -37,5 +37,22 @@ delays is the best over both corners, while sign-off picks it at FF alone.
 A hold repair in a session of its own with the fast corner only would see
 sign-off's figure.
 
-Incremental route: 18,315 violations after its first pass (r11: 34,216),
-at 8 threads beside the sign-off runs of r13.
+The incremental route found 18,315 violations after its first pass (r11:
+34,216) and 1,545 after its second, at 8 threads beside the sign-off runs
+of r13 (about 40 minutes for the two, 39 GB). Seven minutes into its third
+pass, at 1,238 violations, the router stopped as in r11, on a pin of a cell
+that the repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pack.cl_uop\[114\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0972] ECO: no instance u_pack.cl_uop\[114\]$_DFF_P_ after DRT-1231
+
+The stage's retry, which takes the wires off that cell's nets and routes
+again, did not start: it looked the cell up with the backslashes taken out
+of the name, but the router gives the database's own name, with its
+brackets escaped. A lookup in the routed database found the cell under the
+name as printed and none under the stripped name, so the stage now uses the
+name as printed. The ECO wrote no database and has no sign-off figure. It
+has not been run again since this fix, because the next run takes about an
+hour and a half.

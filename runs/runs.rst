@@ -166,6 +166,17 @@ Area is standard cells and macros together.
      - 0
      - 24,319
      - ``r13-route-split.rst``
+   * - r14-eco-r13
+     - ``358cb0b``
+     - timing ECO on r13: repair done, incremental route stopped in pass 2 (DRT-1231; the retry's name lookup failed, fixed)
+     -
+     - -104.0 (own report with sign-off's parasitics, before routing)
+     - -3,243
+     - +10.0 (own report, FF)
+     -
+     - 1,238 in pass 2
+     -
+     - ``r14-eco-r13.rst``
 
 Other records
 =============

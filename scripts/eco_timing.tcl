@@ -118,7 +118,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
     utl::error FLW 971 "ECO: detailed route failed ($message), see $route_log"
   }
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  # The message gives the database's own name, brackets escaped
+  set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 972 "ECO: no instance $inst_name after DRT-1231"
   }
