@@ -21,7 +21,8 @@ commit `358cb0b`, a new routed database built from scratch) ended in
 SIGNOFF FAIL: 25 checks pass, `slack` is open, and `clocks` and
 `electrical` failed only on three pending rows under which nothing failed
 any more (clock-pin slew, capacitance, scan port buffers). Those rows are
-removed. What still misses stands in `signoff/pending` with its figure and
+removed, and a run of `slack`, `clocks` and `electrical` on the same
+database then ended with all three open. What still misses stands in `signoff/pending` with its figure and
 cause: setup at SS in the allocation loop, hold on pass-through inputs, the
 skew of the pass-through port registers, and slew on 49 long nets.
 
