@@ -107,3 +107,10 @@ max = 6
 [[goal]]
 figure = "bench_max_recovery_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: die 284.256 x 179.280 um (core 279.936 x 174.960 um,
+# width 1.6 times height, 47% starting utilization of the frozen netlist).
+[[goal]]
+figure = "die_area_um2"
+min = 50961.0
+max = 50962.0
