@@ -2,43 +2,486 @@
 Dupnitsa-SSU integration notes
 ==============================
 
-The strand steering unit is one flat block, ``ssu``, placed between rename to
-the north, the four execution clusters to the south and the reorder buffer
-to the east. The register ring, scan and clocks enter from the west. These
-notes list what the surrounding logic and the chip must provide. Port
-meanings and the register map are in *Dupnitsa-SSU interface*, and the
-reasons behind the numbers are in *Dupnitsa-SSU strand steering unit*,
-sections *Derived sizes and margins* and *Floorplan*.
+The strand steering unit is one flat block, ``ssu``, of 284.256 x 179.280 um.
+It sits between rename to the north, the four execution clusters to the
+south and the reorder buffer to the east. The register ring, scan, clocks and
+resets enter from the west, and the supply comes from bumps above the block.
+These notes give what the chip must provide and what it can expect from the
+block. Port meanings and the register map are in *Dupnitsa-SSU interface*,
+and the reasons behind the numbers are in *Dupnitsa-SSU strand steering
+unit*, sections *Derived sizes and margins* and *Floorplan*.
 
-Clocks and resets
-=================
+Figures come from the routed database of run r13 (commit ``358cb0b``,
+``build/flow/results/asap7/ssu/base``), its hand-off views and sign-off's
+whole run on it (``build/signoff/ssu``), and each table names its source.
+The block is not signed off yet (see *Open at release*). Every table that
+depends on the database is printed by ``scripts/integration_figures.py``,
+and its output for r13 is ``runs/integration-figures/figures.txt``. For a
+later database, run it with that run's name (and ``--followup`` only if a
+partial sign-off run was made on the same database) and carry the tables
+over:
 
-``core_clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns. The two clocks need no
-phase or frequency relation, because every crossing between them goes
-through a toggle handshake and two-stage synchronizers inside the block. In
-shift mode both clocks run at 10 ns.
+.. code-block:: text
 
-``rst_core_n`` and ``rst_ring_n`` are active low and may be asserted and
-released at any time, in any order, alone or together, with no relation to
-either clock. Each must stay low for at least 80 ns. The block synchronizes
-both resets into both domains, and all of its flops reset synchronously, so
-a clock must run during reset for the reset to take effect. Both clocks
-should therefore be running while either reset is low.
+   python3 scripts/integration_figures.py --run r13 --followup build/signoff/r13-pending \
+     > runs/integration-figures/figures.txt
+
+It takes about four minutes, most of it in three OpenROAD sessions on the
+routed database (the scan chains, the SS corner and the FF corner).
+
+Pins
+====
+
+Every signal pin is a rectangle 0.192 um deep on the die edge, 0.024 um wide
+on M4 and M5 and 0.032 um wide on M7. M5 and M7 carry the north and south
+pins, and M4 the east and west pins. Positions are pin centres, measured from
+the block's lower left corner along the edge. Pins run west to east on the
+north and south edges and south to north on the east and west edges, and a
+range ``name[a:b]`` runs from bit a to bit b in that direction.
+
+.. list-table:: Pins by edge and layer, run r13 (``ssu.lef``)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - first (um)
+     - last (um)
+     - pitch (um)
+     - order
+   * - north
+     - M5
+     - 322
+     - 126.684
+     - 157.500
+     - 0.096
+     - ``rn_valid``, ``rn_ready``, ``rn_uop[0:319]``
+   * - north
+     - M7
+     - 768
+     - 2.320
+     - 281.936
+     - 0.320 or 0.384, 0.3646 on average
+     - ``pt_in[0:767]``
+   * - south
+     - M5
+     - 900
+     - 98.940
+     - 185.244
+     - 0.096
+     - clusters 0 to 3, see below
+   * - south
+     - M7
+     - 768
+     - 2.320
+     - 281.936
+     - as ``pt_in``
+     - ``pt_out[0:767]``
+   * - east
+     - M4
+     - 10
+     - 88.668
+     - 90.396
+     - 0.192
+     - ``rob_recover_valid``, ``rob_recover_tag[0:5]``,
+       ``rob_recover_slot[0:2]``
+   * - west
+     - M4
+     - 55
+     - 84.348
+     - 94.716
+     - 0.192
+     - ``ring_in_valid``, ``ring_in_data[0:7]``, ``ring_out_valid``,
+       ``ring_out_data[0:7]``, ``rst_ring_n``, ``ring_clk``, ``core_clk``,
+       ``rst_core_n``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+
+The cluster pins form one block of 225 pins per cluster, cluster 0 at the
+west end. Inside a block come the four micro-op lanes, each as its valid bit
+followed by the lane's 44 bits, then the two copy lanes, each as its valid
+bit followed by its 11 bits, then the cluster's 3 micro-op credit bits, its
+2 copy credit bits and its 16 empty bits. Cluster 0 thus starts with
+``cl_uop_valid[0]``, ``cl_uop[0:43]``, ``cl_uop_valid[1]`` and ends with
+``cl_copy_credit[0:1]``, ``cl_empty[0:15]``. The output of the figures
+script lists all 60 groups with their positions.
+
+.. list-table:: Cluster pin blocks on the south edge, M5, run r13
+   :header-rows: 1
+
+   * - cluster
+     - first (um)
+     - last (um)
+   * - 0
+     - 98.940
+     - 120.444
+   * - 1
+     - 120.540
+     - 142.044
+   * - 2
+     - 142.140
+     - 163.644
+   * - 3
+     - 163.740
+     - 185.244
+
+``pt_in[i]`` and ``pt_out[i]`` have the same x for all 768 bits, so the buses
+above and below the block can run straight through. The pins are spread over
+the core width at 0.3646 um on average and sit on M7 tracks, which puts
+neighbours 5 or 6 tracks (0.320 or 0.384 um) apart.
+
+The LEF obstructs every layer from M1 to M9 over the whole outline, so the
+chip routes nothing across the block. The supply pins are the block's M9
+straps (see *Power*).
+
+Clocks
+======
+
+.. list-table:: Clock periods, from the SDC of each mode
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+
+The two clocks need no phase or frequency relation. Every crossing between
+them goes through a toggle handshake and two-stage synchronizers inside the
+block, and the constraints bound those paths to one core period.
+
+The block's own tree adds the insertion delay below between the clock port
+and the register clock pins. Every port budget counts from the mean arrival
+at the block's registers, so the chip's tree must deliver ``core_clk`` to
+the port early enough that this mean lines up with the clock at the
+registers of rename, the clusters and the reorder buffer. The figures are at
+nominal delay, from the routed database with its own SPEF (``ssu.spef``),
+one corner per session. The SDC's on-chip derate of 5% (10% on the macros)
+comes on top.
+
+.. list-table:: Clock insertion delay, port to clock pin, run r13 (routed database and ``ssu.spef``, no derate)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``core_clk``
+     - SS
+     - 8,382 registers
+     - 298.8
+     - 345.3
+     - 440.4
+   * - ``core_clk``
+     - SS
+     - 8 macros
+     - 370.7
+     - 391.3
+     - 411.0
+   * - ``core_clk``
+     - FF
+     - 8,382 registers
+     - 197.0
+     - 228.8
+     - 319.5
+   * - ``core_clk``
+     - FF
+     - 8 macros
+     - 244.0
+     - 262.4
+     - 282.9
+   * - ``ring_clk``
+     - SS
+     - 63 registers
+     - 58.7
+     - 59.3
+     - 60.0
+   * - ``ring_clk``
+     - FF
+     - 63 registers
+     - 36.8
+     - 37.5
+     - 38.1
+
+The earliest ``core_clk`` pins are in the allocation logic
+(``u_alloc.a_root[18]``). The latest are pass-through registers near the
+east end of the width (``u_passthru.pt_out[718]`` at SS, ``pt_out[722]`` at
+FF), and 36 of them lie further from the mean than the port registers may,
+which is open (see *Open at release*). The eight macro clock pins each hang
+on a buffer of their own and sit about 46 ps after the register mean at SS.
+Sign-off's own extraction of the same database puts the register mean at
+342.1 ps at SS and 226.8 ps at FF (its ``clock_arrival`` figures, midway
+between early and late).
+
+``ring_clk`` is asynchronous to ``core_clk`` and drives only the ring node
+in the west gap, 63 registers on a small tree. It needs to be balanced only
+against the ``ring_clk`` of the ring neighbours, and the ring's 4 ns port
+budgets leave ample room for that.
+
+Resets
+======
+
+.. list-table:: Resets (from the specification, confirmed in the RTL)
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``rst_core_n``
+     - 80 ns
+     - the pipeline, the tables (every chain free, every register held in
+       every cluster, no tails), picks, credits (back to their pools),
+       recovery, checkpoint staging, configuration and counters, and the
+       core half of the ring handshake
+     - checkpoint memory, the ring node
+   * - ``rst_ring_n``
+     - 80 ns
+     - the ring node and any frame in it, and both halves of the ring
+       handshake
+     - configuration and counters, the rest of the core domain
+
+Both resets are active low and asynchronous at the port. Each may be
+asserted and released at any time and in any order, alone or together, with
+no relation to either clock. Inside the block each reset enters each clock
+domain through its own two-stage synchronizer (``ssu_sync``), and every
+flop resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. A reset therefore acts, and ends, up to three cycles of
+each domain after the port changes, and both clocks must run while either
+reset is low. The 80 ns minimum is eight ``ring_clk`` cycles. It covers the
+synchronizers of both domains and both handshake halves, which are held in
+reset while either reset is low. The constraints bound each reset port to
+its first synchronizer stages by one core period without clock latency and
+cut hold, so the chip only has to deliver the resets as asynchronous
+signals.
 
 While the core is in reset, ``rn_ready`` and every output valid are low, and
 a ring frame for this node is answered with status 2 (*not ready*) and its
 data unchanged. The ring master should send such a frame again after the
 reset. Checkpoint memory keeps its contents across a core reset, so the
 reorder buffer must not request a recovery to a branch from before the
-reset.
+reset. The pass-through register has no reset, and ``pt_out`` is unknown
+until the first ``core_clk`` edge.
+
+Scan
+====
+
+Scan is full. Every one of the 8,445 flops is a scan flop (``SDFH`` for the
+rising edge, ``SDFL`` for the falling edge) on one of 16 chains, stitched
+after global placement. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``,
+both on the west edge, with a buffer at each port. Chains 0 to 14 hold the
+``core_clk`` flops in 15 horizontal bands of equal count, chain 0 at the
+bottom, and chain 15 holds every ``ring_clk`` flop. Each chain holds flops
+of one clock domain only, and its ports are timed against that clock.
+
+.. list-table:: Scan chains traced in the routed database, run r13
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - falling-edge flops
+     - bit at ``scan_out``
+   * - 0
+     - ``core_clk``
+     - 558
+     - 0
+     - true
+   * - 1
+     - ``core_clk``
+     - 559
+     - 0
+     - inverted
+   * - 2
+     - ``core_clk``
+     - 558
+     - 0
+     - true
+   * - 3
+     - ``core_clk``
+     - 559
+     - 0
+     - inverted
+   * - 4
+     - ``core_clk``
+     - 559
+     - 21
+     - inverted
+   * - 5
+     - ``core_clk``
+     - 558
+     - 61
+     - true
+   * - 6
+     - ``core_clk``
+     - 559
+     - 50
+     - inverted
+   * - 7
+     - ``core_clk``
+     - 558
+     - 119
+     - true
+   * - 8
+     - ``core_clk``
+     - 559
+     - 151
+     - inverted
+   * - 9
+     - ``core_clk``
+     - 559
+     - 45
+     - inverted
+   * - 10
+     - ``core_clk``
+     - 561
+     - 39
+     - inverted
+   * - 11
+     - ``core_clk``
+     - 559
+     - 188
+     - inverted
+   * - 12
+     - ``core_clk``
+     - 558
+     - 146
+     - true
+   * - 13
+     - ``core_clk``
+     - 559
+     - 76
+     - inverted
+   * - 14
+     - ``core_clk``
+     - 559
+     - 0
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 63
+     - 0
+     - inverted
+
+The scan flops have only a ``QN`` output and no inverter sits on a link, so
+a bit leaves a chain inverted once for each flop in it. A chain of odd length
+delivers it inverted and a chain of even length true. The falling-edge flops
+stand at the head of their chains. The longest chain has 561 flops, so a full
+load takes 561 shift cycles, 5.61 us at 100 MHz.
+
+To shift, the tester stops both clocks, raises ``scan_en`` and then runs
+both clocks at 10 ns. The rising-edge flops behind the falling-edge head of a
+chain take their bits half a cycle after the falling edge, with no lockup
+latch. Sign-off timed the shift with clocks of 50% duty cycle, and the
+tester's clocks should keep that shape. ``scan_en`` also opens every clock
+gate, so it must be held low in functional operation. Capture runs with
+``scan_en`` low and is timed by the functional mode.
+
+``scan_en`` is a constant in both sign-off modes (0 in the functional mode, 1
+in the shift mode), so it must change only while the clocks stand. From the
+port it reaches the last of its 8,464 pins (8,445 flops and 19 clock gates)
+after 1,251 ps at SS and 713 ps at FF (at ``u_passthru.pt_out[441]``, run
+r13, at nominal delay). The flow times it as an input 500 ps
+after the mean clock edge with eight core cycles (10 ns) for setup, so one
+shift period between a change of ``scan_en`` and the next clock edge is
+enough.
+
+The scan ports are timed against the clock of their chain, with the budgets
+of *Ports*. Sign-off's shift mode passed setup in r13 with 0.81 ns of slack
+at SS (from ``scan_in[10]`` to the head of chain 10). Its hold misses in
+that mode are the pass-through inputs of *Open at release*, not scan paths.
+
+Ports
+=====
+
+Budgets
+-------
+
+Every budget is the time that the outside takes, counted from the mean
+clock arrival at the block's registers. Minimum input and output delays are
+0. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+
+.. list-table:: Port budgets, functional mode (``constraints/ssu_func.sdc``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, in and out (ps)
+   * - ``rn_valid``, ``rn_uop``, ``rn_ready``
+     - ``core_clk``
+     - 500
+   * - ``cl_uop_valid``, ``cl_uop``, ``cl_copy_valid``, ``cl_copy``,
+       ``cl_uop_credit``, ``cl_copy_credit``, ``cl_empty``
+     - ``core_clk``
+     - 680
+   * - ``rob_recover_valid``, ``rob_recover_tag``, ``rob_recover_slot``
+     - ``core_clk``
+     - 625
+   * - ``pt_in``, ``pt_out``
+     - ``core_clk``
+     - 560
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,000
+   * - ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``core_clk``
+     - 500
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4,000
+   * - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - asynchronous (see *Resets*)
+
+In the shift mode every port, the scan ports included, has 4,000 ps
+against the 10 ns clock of its domain.
+
+Latencies
+---------
+
+.. list-table:: Port to port latencies
+   :header-rows: 1
+
+   * - from
+     - to
+     - latency
+     - source
+   * - a group accepted on ``rn_uop``
+     - its micro-ops and copies on ``cl_*``
+     - 4 ``core_clk`` cycles without stalls (at most 6)
+     - sign-off ``bench``, run r13
+   * - ``rob_recover_valid`` (cycle R1)
+     - the next group accepted
+     - 4 edges, from the one that ends R1 to the accepting one (at most 5)
+     - sign-off ``bench``, run r13
+   * - ``pt_in``
+     - ``pt_out``
+     - exactly 1 ``core_clk`` cycle
+     - *Dupnitsa-SSU interface*, *Ports*, and the RTL
+   * - last byte of a frame for this node
+     - first byte of its response
+     - 3 or 4 ``ring_clk`` cycles
+     - *Dupnitsa-SSU strand steering unit*, *Ring frames and the
+       handshake*
+   * - a byte of a frame for another node
+     - the same byte on ``ring_out_*``
+     - 1 or 2 ``ring_clk`` cycles
+     - *Dupnitsa-SSU interface*, *Register ring*
+
+``rn_ready`` and every output come straight from a register, and no path
+runs from ``ring_in_*`` to ``ring_out_*`` without a register. Sign-off of
+r13 measured 1.00 groups a cycle on the peak workload.
 
 Rename
-======
+------
 
 A group is accepted at a rising edge at which ``rn_valid`` and ``rn_ready``
-are both high. ``rn_ready`` comes straight from a register. Rename must keep
-a group and ``rn_valid`` steady until the group is accepted. A group with no
-valid slot is accepted and sends nothing.
+are both high. Rename must keep a group and ``rn_valid`` steady until the
+group is accepted. A group with no valid slot is accepted and sends nothing.
 
 There is one exception. A recovery request cancels a group that is on
 ``rn_uop`` and not yet accepted. Rename must withdraw it and may lower
@@ -47,7 +490,7 @@ the end of the request cycle (R1) to the end of R4, and whatever is offered in
 R5 is taken as the first group after the recovery.
 
 Clusters
-========
+--------
 
 Each cluster takes up to four micro-ops and two copies a cycle. It keeps a
 pool of 32 micro-op entries and 8 copy entries that all its queues share,
@@ -70,7 +513,7 @@ cluster that returns too much. ``cl_empty`` feeds the free list directly and
 has the same 680 ps budget as the other cluster inputs.
 
 Reorder buffer
-==============
+--------------
 
 ``rob_recover_valid`` is high for one cycle for each request, with the
 checkpoint tag of the branch's group on ``rob_recover_tag`` and the slot of
@@ -86,98 +529,178 @@ younger one has already been flushed. When several branches resolve close
 together, sending only the oldest is enough.
 
 Register ring
-=============
+-------------
 
 The block is one node of the chip's register ring. ``ring_in_*`` and
-``ring_out_*`` sit on the west edge and connect to the previous and next
-nodes. The node forwards frames for other nodes from its output register,
-one or two ``ring_clk`` cycles a byte (see the interface description), so a
-ring of N nodes adds at most 2N cycles to a frame. For a frame addressed to it, the response starts 3 or 4 ``ring_clk``
-cycles after the last byte arrives. The master must leave at least 16
+``ring_out_*`` connect to the previous and next nodes. A ring of N nodes
+adds at most 2N cycles to a frame. The master must leave at least 16
 ``ring_clk`` cycles between the last byte of one frame and the first byte of
 the next, which keeps every frame clear of a response still leaving a node.
 A frame cut short by a ring reset is lost, and the master should send it
 again.
 
-Scan
-====
-
-The block has 16 scan chains, ``scan_in`` and ``scan_out`` on the west edge.
-Shift runs at 100 MHz on both clocks with ``scan_en`` held high for the whole
-shift. ``scan_en`` also opens every clock gate, so it must be held low in
-functional operation. Each chain holds flops of one clock domain only, with
-the falling-edge flops at the head of the chain. Chains 0 to 14 shift on
-``core_clk`` and chain 15 on ``ring_clk``, and their ports are timed against
-those clocks. Every scan stage inverts, so a bit leaves a chain inverted once
-for each flop in it, and the chain lengths in the final netlist decide the
-polarity at ``scan_out``. ``scan_out`` stays low until the chains are
-stitched in the layout.
-
-Port timing
-===========
-
-Every budget counts from the mean clock arrival at the block's registers.
-Minimum input and output delays are 0. Inputs are driven by
-``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - outside delay, in and out (ps)
-   * - ``rn_valid``, ``rn_uop``, ``rn_ready``
-     - ``core_clk``
-     - 500
-   * - ``cl_uop_valid``, ``cl_uop``, ``cl_copy_valid``, ``cl_copy``,
-       ``cl_uop_credit``, ``cl_copy_credit``, ``cl_empty``
-     - ``core_clk``
-     - 680
-   * - ``rob_recover_valid``, ``rob_recover_tag``, ``rob_recover_slot``
-     - ``core_clk``
-     - 625
-   * - ``pt_in``, ``pt_out``
-     - ``core_clk``
-     - 560
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 4,000
-   * - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
-     - ``core_clk``
-     - 500
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - ``ring_clk``
-     - 4,000
-   * - every port in shift mode
-     - 10 ns clocks
-     - 4,000
-
 Pass-through bus
-================
+----------------
 
 ``pt_in`` enters on the north edge and ``pt_out`` leaves on the south edge,
-768 bits each on M7. Bit ``i`` has the same x on both edges, so the buses
-above and below the block can run straight. The bus goes through exactly one
-flop stage, which has no reset and no clock gate, so ``pt_out`` is ``pt_in``
-of the previous cycle and is unknown until the first clock edge.
+768 bits each on M7, bit ``i`` at the same x on both edges. The bus goes
+through exactly one flop stage, which has no reset and no clock gate, so
+``pt_out`` is ``pt_in`` of the previous cycle. With 560 ps outside the block
+on each side, the path from ``pt_in`` to the register and the path from the
+register to ``pt_out`` each have 624 ps at nominal delay inside the block.
 
 Power
 =====
 
-Supply reaches the block only from bumps above it, on M9. With the chip's
-50 um bump grid centred on the block, 15 bumps fall on it, 8 VDD and 7 VSS
-alternating. The chip must place the block so that its bump grid lines up
-with these positions. Each bump is taken as a 16 um square pad that feeds
-the M9 straps of its own net under it. The block's share of the static drop
-is 2.4% per rail at the peak workload's power (3% at 1.25 times that power),
-from the pads down to the cells. The drop in the bumps and package above the
-pads is the chip's.
+Supply reaches the block only through bumps on M9 above it. With the chip's
+50 um bump grid centred on the block, 15 pads of 16 x 16 um fall on it, 8 VDD
+and 7 VSS in a checkerboard with VDD at the lower left. The chip must place
+the block so that its bump grid lines up with these positions. Each pad
+feeds the M9 straps of its own net that lie wholly under it, at points every
+2 um along their centre lines. Sign-off's static IR analysis takes these
+points as ideal sources.
+
+.. list-table:: Bump pads over the block, from the lower left corner (bump map in ``signoff/ssu.toml``, checked against the LEF of run r13)
+   :header-rows: 1
+
+   * - row (pad centre y)
+     - VDD pad centres x (um)
+     - VSS pad centres x (um)
+   * - 39.640
+     - 42.128, 142.128, 242.128
+     - 92.128, 192.128
+   * - 89.640
+     - 92.128, 192.128
+     - 42.128, 142.128, 242.128
+   * - 139.640
+     - 42.128, 142.128, 242.128
+     - 92.128, 192.128
+
+A VDD pad covers one VDD strap (the one 2.768 um left of its centre) and a
+VSS pad two VSS straps (5.968 um left and 4.032 um right of its centre). The
+bump map is generated by ``scripts/bump_map.tcl`` from the floorplan, and
+the figures script checks every feed point against the M9 supply pins of the
+LEF.
+
+.. list-table:: Power grid (``flow/pdn.tcl``)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - horizontal
+     - rails on the cell rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - vertical
+     - straps
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - vertical
+     - straps
+     - 0.544
+     - 0.384
+     - 10.8
+     - 1.5
+   * - M8
+     - horizontal
+     - mesh between the M9 straps
+     - 1.6
+     - 1.6
+     - 10.8
+     - 4.0
+   * - M9
+     - vertical
+     - mesh, bump landing and supply pins
+     - 1.6
+     - 1.6
+     - 10.0
+     - 4.0
+
+Each strap layer carries a VDD and a VSS strap in every pitch. The
+checkpoint macros have their supply on M4 rails, which take vias from every
+M5 strap that crosses them. In the LEF the supply pins are the M9 straps,
+28 of each net, 1.6 um wide and running from y = 2.151 to 177.129 um, VDD
+with left edges at 8.56 + 10k um and VSS at 5.36 + 10k um (k = 0 to 27).
+
+.. list-table:: Power and static IR drop at the peak workload, sign-off of run r13 (``power`` and ``ir``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, ``workload`` bench run, functional mode, TT
+     - 46.36 mW
+   * - of which the eight macros (2.0 mW each, an estimate)
+     - 16.00 mW
+   * - of which standard cells (clock tree 8.14, registers 8.94, other
+       logic 13.28)
+     - 30.36 mW, 0.31 mW of it leakage
+   * - static drop, VDD, at 0.7 V
+     - 9.93 mV (1.42%), worst at ``clkbuf_leaf_102_core_clk_regs``
+       (96.714, 4.59 um)
+   * - static drop, VSS
+     - 7.93 mV (1.13%), worst at ``clkbuf_leaf_24_u_pack.output_clk``
+       (151.956, 6.48 um)
+
+The peak workload sends a full group every cycle, writes a checkpoint every
+cycle and keeps all four cluster ports busy. The block's share of the static
+drop is at most 2.4% per rail at that power (3% at 1.25 times it), from the
+pads down to the cells. The drop in the bumps and the package above the pads
+is the chip's. The drop map of r13 is ``runs/r13-route-split/ir_map.png``.
+
+Checkpoint macros
+=================
+
+The eight checkpoint memories are the kit's ``fakeram7_64x256`` macros,
+33.25 x 46.8 um each, placed as in *Dupnitsa-SSU strand steering unit*,
+section *Macros*. The kit gives them only a typical Liberty view
+(operating conditions ``tt_1.0_25.0``, nominal 0.7 V and 25 C) and no
+layout. Every corner times them with that view and twice the usual derate
+(0.90 early, 1.10 late), and the GDS leaves them as empty cells.
+
+These figures rest on the typical view and are estimates:
+
+- Setup and hold of every path into and out of the macros, at every corner.
+  At TT and FF the block's worst setup path of r13 ends at a macro address
+  pin (``u_checkpoint.launch_address[2]`` to ``g_ram[3]``, +70.6 ps at TT
+  and +130.7 ps at FF).
+- The macros' minimum period, met with 1.093 ns to spare at every corner.
+- The insertion delay to the macro clock pins in *Clocks*, which uses the
+  typical pin capacitance.
+- The macros' power, 2.0 mW each as set in the sign-off limits rather than
+  from the model, and with it 16 of the 46.36 mW and the static drop.
+
+The port arcs of the Liberty views do not rest on it. In the routed database
+of r13, no input port reaches a macro pin and no macro pin reaches an output
+port without a register in between (the figures script searched 9,611 nets
+from the inputs and 4,899 from the outputs, clock ports aside), since the
+address and the word are launched from falling-edge registers beside the
+macros and the read word is captured in the tables.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into
-``build/views``.
+``build/views``. Those of r13 were written by the whole ``make signoff`` run
+from the database above.
 
 .. list-table::
    :header-rows: 1
@@ -188,13 +711,12 @@ Hand-off views
    * - GDS
      - ``ssu.gds``
      - the routed layout merged with the kit's cell layouts, with the
-       checkpoint macros left as empty cells because the kit has no layout
-       for them
+       checkpoint macros left as empty cells
    * - LEF
      - ``ssu.lef``
      - an abstract of the final layout with the outline, every signal pin on
-       its layer and the M9 straps as supply pins; every layer that the
-       block uses is obstructed over the whole block
+       its layer and the M9 straps as supply pins, every layer obstructed
+       over the whole block
    * - Liberty, SS
      - ``ssu_ss.lib``
      - a timing model of the final netlist with its extracted parasitics at
@@ -207,17 +729,70 @@ Hand-off views
      - the final netlist, with scan flops and chains
    * - SPEF
      - ``ssu.spef``
-     - the parasitics extracted from the final layout, one file
+     - the flow's extraction of the final layout, one file
    * - SDC
      - ``ssu_func.sdc``, ``ssu_shift.sdc``
      - the committed constraints for the functional and shift modes
 
-Each Liberty view is written in its own session with only its corner's
-libraries loaded, because with both corners loaded the fast view took the
-slow clock-to-output. The model is written with the clock tree built and
-propagated, so the tree's latency lies inside its arcs, and the macros come
-from their typical view with the 10% derate. The constraints it is written
-from leave out the board-side driving cell, which the model would otherwise
-count into every arc. The level above adds its own drivers.
-``make power-views`` also places the macro's view without power groups,
-``fakeram7_64x256.lib``, in ``build/views``.
+Each Liberty model is written with the clock tree built and propagated, so
+the insertion delay of *Clocks* lies inside its arcs and must not be added
+again at the level above. The macros come from their typical view with the
+10% derate. The model is written without the board-side driving cell, which
+it would otherwise count into every arc, so the level above adds its own
+drivers. ``make power-views`` also places the macro's view without power
+groups, ``fakeram7_64x256.lib``, in ``build/views``.
+
+``ssu.spef`` leaves out the via cut resistances that sign-off's own
+extraction adds (V1 to V3 at 17.2 ohm), so sign-off's timing of the same
+layout is the reference where the two differ.
+
+Open at release
+===============
+
+At the time of writing (run r13) the block is not signed off. Sign-off's
+whole run on the r13 database passed 25 checks and ended SIGNOFF FAIL, with
+``slack`` open and ``clocks`` and ``electrical`` failing only on three
+pending rows under which nothing failed any more. Those rows were removed,
+and a run of ``slack``, ``clocks`` and ``electrical`` on the same database
+(``build/signoff/r13-pending``) ended with all three open. What still misses
+is the list in ``signoff/pending``, summarized below as it stood at the time
+of writing.
+
+.. list-table:: Open rows of ``signoff/pending``, run r13
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause and fix
+     - meaning for the chip
+   * - setup at SS
+     - -105.4 ps on 348 endpoints, -6.9 ns in all
+     - The allocation loop into the strand table. Long nets behind large
+       repair buffers add 60 to 90 ps of wire delay that the flow's
+       global-route estimate read far smaller. The timing ECO with
+       sign-off's parasitics still read -104.0 ps after its repair (run
+       r14), so buffering alone does not close it.
+     - The block does not yet run at 1.25 ns at SS. TT and FF meet it, with
+       +70.6 and +130.7 ps.
+   * - hold at FF and TT
+     - -18.7 ps at FF on 23 pass-through inputs (``pt_in[3]`` the worst),
+       -5.8 ps at TT on one
+     - The pass-through registers are clocked late and their input paths
+       are short. The ECO's hold repair with sign-off's parasitics is to fix
+       them.
+     - Until it does, ``pt_in`` must hold for at least 19 ps after the mean
+       clock edge at FF, instead of 0.
+   * - port-register skew
+     - 93.4 ps at SS against 62.5 ps, 36 of 2,619 port registers
+     - The wide-leaf split puts one more buffer level in front of the
+       pass-through registers spread across the width. The split groups are
+       to hang on the leaf buffer's own input net.
+     - ``pt_out`` launches up to 93 ps late. Its setup at SS still had
+       300 ps of slack against the 560 ps budget in r13.
+   * - slew
+     - 49 data pins over Liberty's 320 ps at SS, worst 412.7 ps, and 18 at
+       TT and FF
+     - Long nets that the flow's estimate read faster. The ECO's
+       ``repair_design`` with sign-off's parasitics is to fix them.
+     - The delays on these nets are extrapolated beyond the Liberty
+       tables, so the timing of their paths is less certain.
