@@ -887,6 +887,52 @@ holds the ring node, the reset synchronizers and the scan chain ends, next to
 their pins. The gap between the east corner macros takes the ``rob`` inputs
 into the centre column.
 
+Placement regions
+-----------------
+
+Left to itself, the placer did not keep the tables in the centre column. In
+run r13 the strand table's registers sat in three groups, in the west and
+east channels beside the macros and in the middle, because each entry's bits
+go to all eight macros through the checkpoint word and the read-back. The
+worst setup path, from ``record_live[2]`` to ``entries[356]``, crossed the
+core five times, about 700 um of wire, and most of the 348 failing endpoints
+at SS were on paths like it. Two placement constraints now hold the
+plan's column and the pass-through bus in place.
+
+.. list-table:: Placement constraints (frozen netlist)
+   :header-rows: 1
+
+   * - constraint
+     - members
+     - area
+     - place
+   * - loop region (inclusive)
+     - every ``u_alloc`` register (tables, stage D and A registers, records,
+       steer register, checkpoint staging) and every logic cell whose fan-out
+       reaches only those registers, 53,276 cells
+     - 6,668 um\ :sup:`2`
+     - between the inner macros (102.7 um wide), centred at mid-height, as
+       tall as the members need at 50% density (130 um)
+   * - pass-through band
+     - the 768 ``u_passthru`` registers, placed and held through global
+       placement, then free to legalize
+     - 280 um\ :sup:`2`
+     - 12 rows (3.24 um) along the south edge between the lower corner
+       macros, bit i at the i-th slot from the west, 3.27 um apart
+
+The loop region leaves about 22 um above it for the rename registers under
+the ``rn`` pins and below it for packing and the output registers over the
+``cl`` pins. Logic cells that also feed registers outside the loop stay free
+(4,511 cells), and so do the tree and repair buffers that come later, which
+may still be placed inside because the region is inclusive.
+
+The pass-through registers were pulled straight across the corner macros in
+r13 and legalized up to 60 um away, into the channels at mid-height, where
+their clock leaves ran up to 93 ps after the port registers' mean. In the
+band they sit next to ``pt_out``, so the long wire from ``pt_in`` is on the
+input side, which gives their hold paths delay as well. A region this thin
+left the global placer oscillating, so the registers are placed directly.
+
 Pins
 ----
 
@@ -903,11 +949,12 @@ horizontally and carries the east and west pins.
    * - north
      - M5
      - ``rn_valid``, ``rn_ready``, ``rn_uop``
-     - centre, over the input registers, 3 tracks (0.144 um) apart
+     - centre, over the input registers, 2 tracks (0.096 um) apart
    * - north
      - M7
      - ``pt_in``
-     - whole width, 5 tracks (0.32 um) apart, bit 0 at the west end
+     - whole width, bit 0 at the west end, at the M7 track nearest to an
+       even spread (0.320 or 0.384 um apart on the frozen outline)
    * - south
      - M5
      - ``cl_*``
@@ -926,7 +973,10 @@ horizontally and carries the east and west pins.
      - clocks, resets, ``ring_*``, ``scan_*``
      - mid-height, between the west corner macros
 
-.. list-table:: Pin counts against tracks (C = 16)
+The counts below were made on the estimated outline. The frozen outline is
+wider and taller (see Outline), so every share is lower there.
+
+.. list-table:: Pin counts against tracks (C = 16, estimated outline)
    :header-rows: 1
 
    * - edge (length)
@@ -1176,7 +1226,8 @@ Clock tree
      - up to 20 sinks within 25 um
    * - wide leaves
      - a leaf net over 40 um across, driver included, split into groups of
-       20 um, each with its own buffer
+       20 um; the leaf buffer keeps one group and each other group gets a
+       buffer of its own on the net above, so no level is added
    * - macro clock pins
      - on the nearest register leaf, each through a buffer of its own
    * - levels
@@ -1211,6 +1262,16 @@ each group gets a ``BUFx12_ASAP7_75t_SL`` at its centre. On the placement
 of run r13 this took 36 nets and 150 buffers. With the macros' own buffers,
 the worst register clock pin fell from 102 ps to 46 ps at SS with placement
 parasitics, and read 47 ps after global route.
+
+In r13 the group buffers hung below the leaf buffer, one level deeper than
+the rest of the tree, and the pass-through registers behind them were
+clocked up to 93 ps after the port registers' mean arrival at SS (the limit
+is 62.5 ps). The leaf buffer now keeps the first group where the tree
+builder put it, and each other group gets a buffer of the same size at its
+centre on the net above, so every register keeps the depth that the tree
+builder gave it. Where the leaf is driven by a clock gate, which cannot be copied this
+way, the group buffers still hang below it. On r13's tree (variant without
+the split) this split 36 nets with 114 new buffers.
 
 The tree builder's own timing repair is skipped. The flow reads the SDC again
 with the tree built, so that the port delays count from the registers' mean

@@ -46,6 +46,10 @@ export MACRO_CHANNEL        = 20
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
+# Wire and via RC for every estimate, fitted to sign-off's extraction (the
+# platform's values read the loop's long nets up to 145 ps fast in run r13)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Placement
 # At 0.62 (run r08) the placer packed the allocation and table logic into the
 # column between the inner macros, up to 90% cell area in 10 um bins, and
@@ -53,7 +57,15 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 # each side in detailed placement (run r09, variant pC), no bin is over 61%.
 export PLACE_DENSITY        = 0.50
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# A region for the allocation loop (centre column), and the pass-through
+# registers in a band along the south edge, as the specification's floorplan
+# section derives them
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
+export LOOP_REGION          ?= 1
+export LOOP_REGION_DENSITY  ?= 0.50
+export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10
 
 # Repair margins. Run r10's routed paths in the allocation loop were about
@@ -91,4 +103,4 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/extract_cuts.tcl

@@ -26,7 +26,10 @@ proc clock_source_net {net} {
 # reached 102 ps of slew at SS with placement parasitics. A leaf net wider
 # than 40 um, driver included, has its sinks split in halves along the
 # longer side until each group spans 20 um, and each group gets a buffer at
-# its centre.
+# its centre. Where the leaf's driver is a tree buffer, the group buffers are
+# its siblings on the net above, so the split adds no level: a level more in
+# front of the pass-through registers put them 93 ps after the port
+# registers' mean arrival at SS in run r13.
 proc leaf_groups {sinks limit} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -48,6 +51,7 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -60,20 +64,23 @@ foreach inst [$block getInsts] {
 }
 set split_nets 0
 set split_buffers 0
+set split_groups {}
 dict for {name net} $leaf_nets {
   set sinks {}
   set driver {}
+  set driver_iterm {}
   set leaf 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [pin_centre $iterm]
+      set driver_iterm $iterm
       continue
     }
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set leaf 0
       break
     }
-    lappend sinks [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}[pin_centre $iterm]]
+    lappend sinks [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}[pin_centre $iterm] $iterm]
   }
   if {!$leaf || $driver eq "" || [llength $sinks] < 2} {
     continue
@@ -85,15 +92,38 @@ dict for {name net} $leaf_nets {
   if {$span <= 40.0} {
     continue
   }
-  foreach group [leaf_groups $sinks 20.0] {
+  set driver_inst [$driver_iterm getInst]
+  set driver_master [$driver_inst getMaster]
+  set parent_net "NULL"
+  if {[string match BUF* [$driver_master getName]]} {
+    set parent_net [[$driver_inst findITerm A] getNet]
+  }
+  set groups [leaf_groups $sinks 20.0]
+  foreach group [lrange $groups [expr {$parent_net eq "NULL" ? 0 : 1}] end] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets $name] \
-      -load_pins [lmap sink $group {lindex $sink 0}] -location [list $x $y] \
-      -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
-    incr split_buffers
+    set pins [lmap sink $group {lindex $sink 0}]
+    set target $name
+    if {$parent_net ne "NULL"} {
+      # The group moves to the net above and gets its buffer there
+      set target [$parent_net getName]
+      foreach pin $pins {
+        disconnect_pin $name $pin
+        connect_pin $target $pin
+      }
+    }
+    lappend split_groups [list $target $pins $x $y]
   }
   incr split_nets
+}
+
+# The pin moves leave the estimate stale, which insert_buffer refuses (EST-0104)
+estimate_parasitics -placement
+foreach group $split_groups {
+  lassign $group target pins x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets $target] -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+  incr split_buffers
 }
 puts "Clock tree: $split_nets wide leaf nets split with $split_buffers buffers"
 

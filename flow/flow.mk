@@ -38,25 +38,27 @@ flow-ci:
 flow-final:
 	$(ORFS) finish
 
-# Timing ECO on the routed database of ECO_FROM, as the flow variant eco:
-# sign-off's parasitics of that database first, then repair with them and
-# the functional SDC as sign-off reads it, incremental route, and the final
-# report and GDS again
+# Timing ECO on the routed database of ECO_FROM, as the flow variant eco: a
+# pass for each entry of ECO_PASSES, with that corner alone loaded (WC: slew
+# and setup, BC: hold), each with its repair, incremental route, and the
+# final report and GDS again at the end
 ECO_FROM    ?= base
+ECO_PASSES  ?= WC BC
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
-ECO_SPEF_DIR = $(SSU_ROOT)/build/signoff/eco-parasitics
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/eco
 .PHONY: flow-eco
 flow-eco: power-views
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/ssu/eco
-	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --only parasitics -D variant=$(ECO_FROM) --out $(ECO_SPEF_DIR)
-	test -s $(ECO_SPEF_DIR)/parasitics/SS.spef && test -s $(ECO_SPEF_DIR)/parasitics/FF.spef
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb $(ECO_RESULTS)/
 	printf '%s\n' '# Written by make flow-eco: the functional SDC as sign-off reads it' \
 	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR)/parasitics LOG_DIR=$(FLOW_WORK)/logs/asap7/ssu/eco RUN_LOG_NAME_STEM=6_0_eco
-	grep -q "^ECO after" $(FLOW_WORK)/logs/asap7/ssu/eco/6_0_eco.log
+	set -e; for pass in $(ECO_PASSES); do \
+	  $(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco CORNERS=$$pass RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
+	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$$pass; \
+	  grep -q "^ECO after" $(ECO_LOGS)/6_0_eco_$$pass.log; \
+	done
 	$(MAKE) --no-print-directory orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
 
 early:
@@ -92,3 +94,17 @@ record:
 	$(ORFS) run RUN_SCRIPT=$(SSU_ROOT)/scripts/report_stage.tcl REPORT_DB=$(RECORD_STAGE).odb REPORT_SDC=$(RECORD_STAGE).sdc \
 	  REPORT_OUT=$(SSU_ROOT)/runs/$(RUN)/timing.txt LOG_DIR=$(FLOW_WORK)/records/$(RUN) RUN_LOG_NAME_STEM=report > /dev/null
 	cp $(FLOW_WORK)/reports/asap7/ssu/$(FLOW_VARIANT)/3_place_figures.rpt $(SSU_ROOT)/runs/$(RUN)/figures.txt
+
+# The allocation loop on the layout: cells of the worst LOOP_PATHS setup
+# paths at SS, the loop's registers by unit and the pass-through registers.
+# LOOP_SPEF is the SS parasitics of a routed stage, empty for the estimate.
+LOOP_PATHS ?= 50
+LOOP_SPEF  ?=
+.PHONY: loop-picture
+loop-picture:
+	@test -n "$(RUN)" || { echo "loop-picture: give RUN=<name>"; exit 1; }
+	mkdir -p $(SSU_ROOT)/runs/$(RUN) $(FLOW_WORK)/records/$(RUN)
+	cd $(SSU_ROOT) && LAYOUT_DB=$(FLOW_RESULTS)/$(RECORD_STAGE).odb LAYOUT_SPEF=$(LOOP_SPEF) \
+	  LAYOUT_DUMP=$(FLOW_WORK)/records/$(RUN)/loop.txt LOOP_PATHS=$(LOOP_PATHS) LOOP_REPORT=runs/$(RUN)/loop_paths.tsv \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/dump_loop.tcl > $(FLOW_WORK)/records/$(RUN)/loop.log
+	cd $(SSU_ROOT) && python3 scripts/layout_picture.py $(FLOW_WORK)/records/$(RUN)/loop.txt runs/$(RUN)/loop.png 1000

@@ -1,5 +1,8 @@
 # Setup repair on the legal placement, at SS and FF together
 
+# The stage has just read the platform's RC again
+source $::env(LAYER_PARASITICS_FILE)
+
 # Bounded effort: with ideal clocks the worst paths are only an estimate, and
 # the full repair comes after the clock tree
 estimate_parasitics -placement

@@ -1,14 +1,18 @@
-# Timing ECO on the routed database: repair with sign-off's parasitics, then
+# Timing ECO on the routed database: repair with the routed parasitics, then
 # legalize and reroute only what changed. Run through the flow on the ECO
 # variant (make flow-eco), whose 6_1_fill.odb is a copy of the routed
 # variant's and whose 6_1_fill.sdc reads the functional SDC as sign-off does.
-# ECO_SPEF_DIR holds sign-off's SS.spef and FF.spef of that database.
+# One pass repairs at the corners that CORNERS loads: the slow corner for
+# slew and setup, the fast one alone for hold, because with both loaded the
+# port budgets took another reference pin than sign-off's fast-corner run
+# and read hold 16 ps better (run r14).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
+set corners [lmap corner [sta::corners] {$corner name}]
 
 proc report_slack {label} {
-  foreach corner {WC BC} {
+  foreach corner $::corners {
     puts [format "ECO %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
       $label $corner \
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
@@ -16,19 +20,15 @@ proc report_slack {label} {
   }
 }
 
-# Sign-off's extraction, one corner each: the flow's own extraction leaves
-# out the cut resistances and read r10's setup 200 ps better than sign-off
-proc read_corner_spef {corner file} {
-  if {![file readable $file]} {
-    utl::error FLW 970 "ECO: no parasitics $file; run sign-off's parasitics check first"
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef -corner $corner $file
-  sta::set_path_divider /
+# The routed extraction with the kit's rules and cut resistances, which
+# equalled sign-off's SPEF on run r13
+proc extract_routed {} {
+  source $::env(SSU_FLOW_DIR)/extract_cuts.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 set_propagated_clock [all_clocks]
-read_corner_spef WC $::env(ECO_SPEF_DIR)/SS.spef
-read_corner_spef BC $::env(ECO_SPEF_DIR)/FF.spef
+extract_routed
 report_slack before
 
 # Where every cell stands, to find what repair touches
@@ -49,8 +49,12 @@ set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # with sign-off's parasitics
 repair_design -verbose
 report_slack after_repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$moves -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
+if {"WC" in $corners} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$moves -verbose
+}
+if {"BC" in $corners} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
+}
 # Only new and resized cells may move: the rest are locked while legalizing
 set locked {}
 foreach inst [$block getInsts] {
@@ -131,10 +135,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Timing after the ECO with the flow's own extraction, which reads
-# optimistic (see above): sign-off judges the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed
 report_slack after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -22,6 +22,11 @@ PALETTE = {
     "logic_lvt": (110, 130, 160),
     "logic_slvt": (240, 60, 60),
     "tap": (90, 90, 90),
+    "path": (255, 255, 255),
+    "strand_table": (230, 60, 200),
+    "depend": (250, 160, 40),
+    "checkpoint_word": (60, 220, 90),
+    "dim": (70, 70, 85),
 }
 OTHER = (200, 80, 130)
 MACRO = (120, 120, 130)
@@ -102,6 +107,11 @@ def main():
     base = image.astype(float)
     blended = base * (1.0 - density) + mean * density
     image = np.where(filled[:, :, None], blended, base).astype(np.uint8)
+    # Cells on the worst paths are a few pixels wide at most: mark them
+    for kind, box in cells:
+        if kind == "path":
+            y0, y1, x0, x1 = pixels(box)
+            image[max(0, y0 - 1):y1 + 1, max(0, x0 - 1):x1 + 1] = PALETTE["path"]
     for _, box in macros:
         y0, y1, x0, x1 = pixels(box)
         image[y0:y1, x0:x1] = MACRO
