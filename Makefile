@@ -53,6 +53,7 @@ signoff:
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_RECORD) --out build/signoff/ssu || status=1; \
 	  $(MAKE) own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	  $(MAKE) try-views FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_TIMING=$(CURDIR)/build/signoff/ssu || status=1; \
 	  exit $$status
 
 clean:

@@ -699,8 +699,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into
-``build/views``. Those of r13 were written by the whole ``make signoff`` run
-from the database above.
+``build/views``, and ``make try-views`` reads them back as the level above
+would (run record *views-1*).
 
 .. list-table::
    :header-rows: 1
@@ -710,41 +710,51 @@ from the database above.
      - built from
    * - GDS
      - ``ssu.gds``
-     - the routed layout merged with the kit's cell layouts, with the
-       checkpoint macros left as empty cells
+     - the routed layout with filler, decap and tap cells, merged with the
+       kit's cell layouts; the kit has no metal fill, and the checkpoint
+       macros are empty cells
    * - LEF
      - ``ssu.lef``
-     - an abstract of the final layout with the outline, every signal pin on
-       its layer and the M9 straps as supply pins, every layer obstructed
-       over the whole block
+     - an abstract with every signal pin on its edge and layer as placed,
+       M1 to M7 and their cuts obstructed over the block, and VDD and VSS as
+       the M8 and M9 straps; ``scripts/check_lef.tcl`` checks it before it
+       is kept
    * - Liberty, SS
-     - ``ssu_ss.lib``
-     - a timing model of the final netlist with its extracted parasitics at
-       the SS corner, in the functional mode
+     - ``ssu_ss.lib`` (late), ``ssu_ss_early.lib`` (early)
+     - a timing model of the final netlist with sign-off's extraction, mode
+       ``func``, written in a session with the SS corner alone; the header
+       names mode, corner and the clock arrival the port budgets count from
    * - Liberty, FF
-     - ``ssu_ff.lib``
+     - ``ssu_ff.lib``, ``ssu_ff_early.lib``
      - the same at the FF corner
    * - netlist
      - ``ssu.v``
-     - the final netlist, with scan flops and chains
+     - the final netlist with the scan chains, without filler, decap and tap
+       cells
    * - SPEF
-     - ``ssu.spef``
-     - the flow's extraction of the final layout, one file
+     - ``ssu_ss.spef``, ``ssu_ff.spef``
+     - sign-off's extraction of the final layout (the kit has one rule set,
+       so both hold the same values)
    * - SDC
      - ``ssu_func.sdc``, ``ssu_shift.sdc``
-     - the committed constraints for the functional and shift modes
+     - each mode written out in full for the level above, in ps and fF
+   * - static drop
+     - ``ssu_ir.png``, ``ssu_ir.txt``, ``ssu_ir_run.txt``
+     - sign-off's IR analysis at the peak workload's power, with the power
+       and the run it assumes
 
 Each Liberty model is written with the clock tree built and propagated, so
 the insertion delay of *Clocks* lies inside its arcs and must not be added
-again at the level above. The macros come from their typical view with the
-10% derate. The model is written without the board-side driving cell, which
-it would otherwise count into every arc, so the level above adds its own
-drivers. ``make power-views`` also places the macro's view without power
-groups, ``fakeram7_64x256.lib``, in ``build/views``.
-
-``ssu.spef`` leaves out the via cut resistances that sign-off's own
-extraction adds (V1 to V3 at 17.2 ohm), so sign-off's timing of the same
-layout is the reference where the two differ.
+again at the level above. The models carry the 5% OCV of the constraints
+(the writer drops derates, so the delays are derated before the model is
+written), and the macros come from their typical view with the 10% derate.
+The tool writes one clock-to-output table per output from the late arrival,
+so the early file is the one to read with ``read_liberty -min`` for hold.
+The models are written without the board-side driving cell, which the
+writer would otherwise count into every arc, so the level above adds its
+own drivers. On r13 the views' worst port slacks agreed with sign-off's
+within 4.3 ps in every row. The reset ports' ``set_max_delay`` bound is not
+in the models.
 
 Open at release
 ===============

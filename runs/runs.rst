@@ -217,3 +217,17 @@ Other records
      - bench, coverage and mutants after the hold-off gate change (29 of
        30, 19 of 20); survivors 23 and 105 shown equivalent, and the
        balance run extended to every cluster
+   * - ``rc-correlation.rst``
+     - ``945bdb7``
+     - wire RC fitted to sign-off's extraction of r13 and the estimate
+       against both extractions on 40 nets: capacitance of the long loop
+       nets within 5% on 13 of 20, wire delay still 12% optimistic
+   * - ``integration-figures/record.rst``
+     - ``a9d8dd1``
+     - the integration notes' figures printed from r13 by
+       ``scripts/integration_figures.py``, and its bad-input cases
+   * - ``views-1.rst``
+     - ``115d57d``
+     - the hand-off views of r13 read back in a register wrapper: worst
+       port slacks within 4.3 ps of sign-off's at SS and FF, and the checks
+       failing on bad views
