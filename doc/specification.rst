@@ -1415,6 +1415,15 @@ at 44 to 46% usage on M2 and M3 and at 23 to 32% on M6 and M7. M2 carries
 most of the pin access, so it keeps more room for the detailed router, and
 the upper layers take more of the demand.
 
+Every estimate in the flow (placement, tree and global route) uses wire
+resistance and capacitance per layer fitted to sign-off's extraction of
+run r13, over the routed lengths and vias of 92,437 nets (run record
+*rc-correlation*). The platform's values read the capacitance 8% to 31% low
+on M2 to M7, and the global-route estimate missed the loop's long nets by
+up to 145 ps. With the fitted values the long nets' capacitance agrees, and
+their wire delay is still read about 12% fast, so the setup margin of 40 ps
+stays. The post-route extraction already equals sign-off's.
+
 Verification plan
 =================
 
