@@ -194,6 +194,62 @@ while the core is in reset, or while the ring half of the handshake is still
 in reset, is answered with status 2 and its data unchanged. A frame cut short
 by a ring reset is lost.
 
+Frames during an access
+-----------------------
+
+The master's gap keeps every frame clear of an access in progress, but a frame
+that comes sooner still has a defined outcome. Take a frame for the node whose
+last byte is taken at edge L, and let R be the edge at which the command byte
+of its response leaves, 3 or 4 cycles after L. The access itself always uses
+this frame's fields, because the core half takes them before the next ring
+edge. A second frame whose first byte arrives after L, while the node waits on
+the handshake or sends the response, is handled as follows:
+
+- The response holds the output register at R to R + 4. A byte of the second
+  frame that would leave at one of these edges is dropped, and its other bytes
+  leave at the edges given above.
+- A frame for another node, or with a command other than read or write,
+  changes neither the access nor its response.
+- A read or write for the node is carried out and answered as a frame of its
+  own. Its command, address and data replace those of the first frame as they
+  arrive, so the first response can carry them, as the table shows. When the
+  second response starts at R + 4, its command byte takes the place of the
+  first response's status byte.
+
+.. list-table:: First response when a read or write for the node follows
+   :header-rows: 1
+
+   * - byte
+     - leaves at
+     - content
+   * - command
+     - R
+     - 3
+   * - hop count
+     - R + 1
+     - 0
+   * - address
+     - R + 2
+     - the second frame's address if its address byte was taken by edge
+       R + 1, otherwise the first frame's
+   * - data
+     - R + 3
+     - the second frame's data if its data byte was taken by edge R + 2.
+       Otherwise the data read by the access (for a write, the register as it
+       stood before the write) when the command is a read, and the first
+       frame's data byte when it is a write. The command is the second
+       frame's if its hop count was taken before edge R, otherwise the first
+       frame's.
+   * - status
+     - R + 4
+     - the status of the access
+
+For example, take a write of 6 to ``HOLDOFF`` followed by a read for the next
+node with no gap, so that the read's bytes are taken at L + 1 to L + 5, and a
+handshake of 3 cycles (R = L + 3). The response is 3, 0, 2, 6, 1 at R to R + 4.
+The read's command byte leaves at L + 2, ahead of the response, and its other
+four bytes would leave at L + 3 to L + 6, so all four are dropped.
+
 Registers
 =========
 

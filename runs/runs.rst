@@ -231,3 +231,9 @@ Other records
      - the hand-off views of r13 read back in a register wrapper: worst
        port slacks within 4.3 ps of sign-off's at SS and FF, and the checks
        failing on bad views
+   * - ``function-5.rst``
+     - ``6e1f17a``
+     - ring frames during an access defined and tested, mutants 30 of 30
+       and 20 of 20 (mutant 23 also proved with eqy); exact commit edges
+       in the bench model, whose timing check fails 9 of 12 runs on stage
+       A's pick plan (listed)

@@ -94,8 +94,18 @@ package ssu_model;
     logic [CHAINS-1:0] free_at_start;
     logic [CHAINS-1:0] surely_busy;
     logic [CHAINS-1:0] surely_free;
-    longint commit_earliest;
     int previous;
+
+    // Edges through the front of the pipeline: into the input register, into stage A, the
+    // commit and the edge at which stage P takes the group from the steer register
+    longint main_edge;
+    longint a_load;
+    longint commit;
+    longint take;
+    bit timed;
+    int leaders;
+    int picks;
+    int new_in_cluster[CLUSTERS];
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] copied;
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] lag;
 
@@ -280,6 +290,14 @@ package ssu_model;
     bit is_copy;
   } arrival_t;
 
+  // A stretch of cycles in which a chain is busy, from the commit that starts it to its free edge
+  typedef struct {
+    longint from;
+    longint to;
+  } span_t;
+
+  typedef int cluster_counts_t[CLUSTERS];
+
   // Scoreboard: order, lanes, steering rule, copies and recovery
   class scoreboard;
     steer_state_t state;
@@ -306,8 +324,27 @@ package ssu_model;
     longint free_edge_late[CHAINS];
     bit restored[CHAINS];
     longint restore_floor = -100;
-    int last_started = -1;
-    int second_started = -1;
+
+    // Busy history of every chain, for the picks a waiting group could see
+    span_t busy_spans[CHAINS][$];
+
+    // Front of the pipeline, timed up to the last group worked out
+    bit front_valid = 0;
+    int front_id = -1;
+    int timed_last = -1;
+
+    // Credit counters as the unit holds them, and the room stage P saw in each cycle
+    int uop_credit[CLUSTERS];
+    int copy_credit[CLUSTERS];
+    int uop_returned[CLUSTERS];
+    int copy_returned[CLUSTERS];
+    cluster_counts_t uop_room[longint];
+    cluster_counts_t copy_room[longint];
+
+    // Groups that reached the ports at another edge than the model's
+    longint late_groups = 0;
+    longint early_groups = 0;
+    longint waits_seen = 0;
 
     // Figures and coverage
     longint uops_delivered = 0;
@@ -351,8 +388,19 @@ package ssu_model;
         restored[c] = 0;
       end
       restore_floor = -100;
-      last_started = -1;
-      second_started = -1;
+      foreach (busy_spans[c])
+        busy_spans[c].delete();
+      front_valid = 0;
+      front_id = -1;
+      timed_last = -1;
+      foreach (uop_credit[k]) begin
+        uop_credit[k] = UOP_CREDITS;
+        copy_credit[k] = COPY_CREDITS;
+        uop_returned[k] = 0;
+        copy_returned[k] = 0;
+      end
+      uop_room.delete();
+      copy_room.delete();
       holdoff = HOLDOFF_RESET;
       last_adds = '0;
       last_adds_group = -1;
@@ -398,29 +446,24 @@ package ssu_model;
               step >= last_delivery[flat_chain(c)] + window)
             free_from[flat_chain(c)] = step;
           if (empty[k * CHAINS_PER_CLUSTER + q] && (!restored[flat_chain(c)] || step + 1 >= restore_floor)) begin
-            if (free_edge[flat_chain(c)] == NEVER && step >= holdoff_end[flat_chain(c)])
+            if (free_edge[flat_chain(c)] == NEVER && step >= holdoff_end[flat_chain(c)]) begin
               free_edge[flat_chain(c)] = step + 1;
+              if (busy_spans[flat_chain(c)].size() > 0 && busy_spans[flat_chain(c)][$].to == NEVER)
+                busy_spans[flat_chain(c)][$].to = step + 1;
+            end
             if (free_edge_late[flat_chain(c)] == NEVER && step >= holdoff_end_late[flat_chain(c)])
               free_edge_late[flat_chain(c)] = step + 1;
           end
         end
     endfunction
 
-    // Busy state of every chain at the tail test of a group first seen at `step`
-    // The group commits at an edge between `earliest` and step - 2. Its accept edge plus two
-    // bounds it from below. So does the group two ahead of it: the group between cannot leave
-    // stage P's input register before the cut buffer has sent the last of that group, and this
-    // one cannot commit before then. A chain that frees at the commit edge itself is still
-    // busy for the tail test.
-    function void classify_chains(group_record group, longint step);
-      longint earliest;
-      earliest = group.accept_step + 3;
-      if (second_started >= 0 && groups.exists(second_started) && groups[second_started].last_step - 1 > earliest)
-        earliest = groups[second_started].last_step - 1;
-      group.commit_earliest = earliest;
+    // Busy state of every chain at the tail test, which reads the busy bits in the cycle
+    // before the commit edge. A chain that frees at the commit edge itself is still busy.
+    // Only a restored chain and a HOLDOFF write racing a reset leave a chain in doubt.
+    function void classify_chains(group_record group);
       foreach (free_edge[f]) begin
-        group.surely_free[f] = free_edge_late[f] != NEVER && free_edge_late[f] < earliest;
-        group.surely_busy[f] = !restored[f] && (free_edge[f] == NEVER || free_edge[f] >= step - 2);
+        group.surely_free[f] = free_edge_late[f] != NEVER && free_edge_late[f] < group.commit;
+        group.surely_busy[f] = !restored[f] && (free_edge[f] == NEVER || free_edge[f] >= group.commit);
       end
     endfunction
 
@@ -428,13 +471,244 @@ package ssu_model;
       return free_from[flat_chain(chain)] != NEVER && free_from[flat_chain(chain)] <= group_step - 3;
     endfunction
 
-    // A new chain comes from a pick, which is made a cycle after the free and used a cycle later
-    function bit free_for_pick(int chain, longint group_step);
+    // A new chain comes from a pick, which is made at the edge after the free and can be
+    // taken by a commit one edge later
+    function bit free_for_pick(int chain, group_record group);
       int f;
       f = flat_chain(chain);
       if (restored[f])
-        return may_be_free(chain, group_step);
-      return free_edge[f] != NEVER && free_edge[f] <= group_step - 4;
+        return may_be_free(chain, group.first_step);
+      return free_edge[f] != NEVER && free_edge[f] <= group.commit - 2;
+    endfunction
+
+    // Busy history: a commit on a chain either carries on its busy stretch (a free recorded
+    // at or after the commit never happened, since the chain was extended or in flight) or
+    // starts a new one
+    function void note_busy(int f, longint commit);
+      if (busy_spans[f].size() > 0 && (busy_spans[f][$].to == NEVER || busy_spans[f][$].to >= commit))
+        busy_spans[f][$].to = NEVER;
+      else begin
+        span_t span;
+        span.from = commit;
+        span.to = NEVER;
+        busy_spans[f].push_back(span);
+        if (busy_spans[f].size() > 8)
+          void'(busy_spans[f].pop_front());
+      end
+    endfunction
+
+    function bit busy_in(int f, longint cycle);
+      foreach (busy_spans[f][n])
+        if (busy_spans[f][n].from <= cycle && cycle < busy_spans[f][n].to)
+          return 1;
+      return 0;
+    endfunction
+
+    // Valid picks in cycle t: the edge that starts it refills each cluster to two from the
+    // chains that were not busy in the cycle before, less those taken at that edge
+    function int picks_in(longint t);
+      int total;
+      total = 0;
+      for (int k = 0; k < CLUSTERS; k++) begin
+        int open;
+        open = 0;
+        for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+          if (!busy_in(k * CHAINS_PER_CLUSTER + q, t - 1))
+            open++;
+        if (front_valid && groups.exists(front_id) && groups[front_id].commit == t)
+          open -= groups[front_id].new_in_cluster[k];
+        total += open < 0 ? 0 : open > PICKS_PER_CLUSTER ? PICKS_PER_CLUSTER : open;
+      end
+      return total;
+    endfunction
+
+    // Slots of a group that start a new chain when its tail test reads the busy bits of cycle t
+    function int leaders_in(group_record group, longint t);
+      bit slot_claimed[SLOTS];
+      logic [CHAINS-1:0] chain_claimed;
+      int count;
+      count = 0;
+      chain_claimed = '0;
+      foreach (slot_claimed[s])
+        slot_claimed[s] = 0;
+      foreach (group.uops[j]) begin
+        uop_t uop;
+        int in_group;
+        int target;
+        uop = group.uops[j];
+        if (!uop.valid)
+          continue;
+        in_group = -1;
+        if (uop.src0_valid)
+          in_group = producer(group, j, uop.src0);
+        if (in_group < 0 && uop.src1_valid)
+          in_group = producer(group, j, uop.src1);
+        if (in_group >= 0) begin
+          if (slot_claimed[in_group])
+            count++;
+          slot_claimed[in_group] = 1;
+          continue;
+        end
+        target = -1;
+        if (uop.src0_valid && is_tail(group.prior, uop.src0) && chain_busy_in(int'(group.prior.chain[uop.src0]), t))
+          target = int'(group.prior.chain[uop.src0]);
+        else if (uop.src1_valid && is_tail(group.prior, uop.src1) && chain_busy_in(int'(group.prior.chain[uop.src1]), t))
+          target = int'(group.prior.chain[uop.src1]);
+        if (target < 0 || chain_claimed[flat_chain(target)])
+          count++;
+        else
+          chain_claimed[flat_chain(target)] = 1'b1;
+      end
+      return count;
+    endfunction
+
+    // Busy bit of a tail's chain in cycle t; a restored chain not yet seen to free counts as busy
+    function bit chain_busy_in(int chain, longint t);
+      int f;
+      f = flat_chain(chain);
+      return free_edge[f] == NEVER || free_edge[f] > t;
+    endfunction
+
+    // Edges of a group through the front of the pipeline. It enters the input register at its
+    // accept edge or when the group ahead moves on, and stage A a cycle later or when the group
+    // ahead commits. It commits at the first edge at which it has a pick for every new chain
+    // and the steer register is free: in its first cycle in stage A against the picks of that
+    // cycle, later against a plan registered in the cycle before. Stage P takes it once the
+    // cut buffer has sent the group ahead.
+    function void time_group(group_record group, longint step);
+      longint steer_free;
+      longint ahead_last;
+      group_record ahead;
+
+      group.main_edge = group.accept_step + 1;
+      group.a_load = group.main_edge + 1;
+      steer_free = -100;
+      ahead_last = -100;
+      if (front_valid && groups.exists(front_id)) begin
+        ahead = groups[front_id];
+        if (ahead.a_load > group.main_edge)
+          group.main_edge = ahead.a_load;
+        group.a_load = group.main_edge + 1;
+        if (ahead.commit > group.a_load)
+          group.a_load = ahead.commit;
+        steer_free = ahead.take;
+        ahead_last = ahead.last_step;
+      end
+
+      group.commit = NEVER;
+      for (longint t = group.a_load; t + 1 <= step - 2; t++) begin
+        bit fit;
+        group.leaders = leaders_in(group, t);
+        group.picks = picks_in(t == group.a_load ? t : t - 1);
+        fit = group.leaders <= group.picks;
+        if (fit && t + 1 >= steer_free) begin
+          group.commit = t + 1;
+          break;
+        end
+        if (!fit)
+          waits_seen++;
+      end
+      group.take = group.commit + 1 > ahead_last ? group.commit + 1 : ahead_last;
+      group.timed = 1;
+      front_valid = 1;
+      front_id = group.id;
+      timed_last = group.id;
+    endfunction
+
+    // Groups with no valid slot pass through unseen, but they take their turn in stage A and P
+    function void time_front(group_record group, longint step);
+      int skipped[$];
+      for (int id = group.id - 1; id > timed_last && id >= group.id - 64; id--)
+        if (groups.exists(id) && groups[id].valid_count() == 0 && !groups[id].timed)
+          skipped.push_front(id);
+      foreach (skipped[n]) begin
+        time_group(groups[skipped[n]], step);
+        groups[skipped[n]].last_step = groups[skipped[n]].take + 1;
+      end
+      time_group(group, step);
+    endfunction
+
+    // Credit counters after edge `step` and the room that stage P saw in the cycle before
+    function void count_credits(longint step, uop_lane_t uop_lanes[$], copy_lane_t copy_lanes[$]);
+      cluster_counts_t uops_out;
+      cluster_counts_t copies_out;
+      cluster_counts_t uop_left;
+      cluster_counts_t copy_left;
+      foreach (uops_out[k]) begin
+        uops_out[k] = 0;
+        copies_out[k] = 0;
+      end
+      foreach (uop_lanes[n])
+        uops_out[uop_lanes[n].cluster]++;
+      foreach (copy_lanes[n])
+        copies_out[copy_lanes[n].cluster]++;
+      foreach (uop_left[k]) begin
+        uop_left[k] = uop_credit[k] - uops_out[k];
+        copy_left[k] = copy_credit[k] - copies_out[k];
+        uop_credit[k] = uop_left[k] + uop_returned[k] > UOP_CREDITS ? UOP_CREDITS : uop_left[k] + uop_returned[k];
+        copy_credit[k] = copy_left[k] + copy_returned[k] > COPY_CREDITS ? COPY_CREDITS : copy_left[k] + copy_returned[k];
+        uop_left[k] = uop_left[k] > UOPS_PER_CLUSTER ? UOPS_PER_CLUSTER : uop_left[k];
+        copy_left[k] = copy_left[k] > COPIES_PER_CLUSTER ? COPIES_PER_CLUSTER : copy_left[k];
+      end
+      uop_room[step - 1] = uop_left;
+      copy_room[step - 1] = copy_left;
+      if (uop_room.exists(step - 200))
+        uop_room.delete(step - 200);
+      if (copy_room.exists(step - 200))
+        copy_room.delete(step - 200);
+    endfunction
+
+    function void note_returns(int uops[CLUSTERS], int copies[CLUSTERS]);
+      foreach (uops[k]) begin
+        uop_returned[k] = uops[k];
+        copy_returned[k] = copies[k];
+      end
+    endfunction
+
+    // Whether stage P could send the first slot of a group in cycle c
+    function bit first_slot_fits(longint c, int cluster, int copies_from[CLUSTERS]);
+      if (!uop_room.exists(c))
+        return 1;
+      if (uop_room[c][cluster] < 1)
+        return 0;
+      foreach (copies_from[k])
+        if (copies_from[k] > copy_room[c][k])
+          return 0;
+      return 1;
+    endfunction
+
+    // The first micro-ops of a group reach the ports at the edge after stage P takes it, or
+    // later while the credits leave no room for its first slot
+    function void check_timing(group_record group, longint step, int slot, int cluster, copy_lane_t copy_lanes[$]);
+      int copies_from[CLUSTERS];
+      longint due;
+      foreach (copies_from[k])
+        copies_from[k] = 0;
+      foreach (copy_lanes[m])
+        if (copy_lanes[m].copy.slot == 3'(slot))
+          copies_from[copy_lanes[m].cluster]++;
+
+      due = group.take + 1;
+      if (group.commit != NEVER && step > due) begin
+        longint c;
+        c = group.take - 1;
+        while (c <= step - 3 && !first_slot_fits(c, cluster, copies_from))
+          c++;
+        due = c + 2;
+      end
+      if (group.commit == NEVER || step != due) begin
+        if (group.commit == NEVER || step < due)
+          early_groups++;
+        else
+          late_groups++;
+        if (early_groups + late_groups <= 3)
+          fail($sformatf("timing: group %0d (accepted at edge %0d, stage A from %0d) reached the ports at edge %0d; the specification commits it at %0d with %0d new chains against %0d valid picks and sends it at %0d",
+                         group.id, group.accept_step + 1, group.a_load, step, group.commit, group.leaders, group.picks, due));
+
+        // Carry on from the edges the unit evidently took, so that one miss is reported once
+        group.commit = step - 2;
+        group.take = step - 1;
+      end
     endfunction
 
     function bit new_chain_legal(group_record group, int chain, longint group_step);
@@ -561,20 +835,24 @@ package ssu_model;
                        uop.src0, uop.src0_valid, uop.src1, uop.src1_valid, in_group, candidates[0], candidates[1]));
         foreach (candidates[n])
           if (candidates[n] >= 0)
-            $display("[%0d] steering: chain %0d frees at edge %0d to %0d%s, last sent at %0d, group commits at an edge from %0d to %0d",
+            $display("[%0d] steering: chain %0d frees at edge %0d to %0d%s, last sent at %0d, group commits at edge %0d",
                      now, candidates[n], free_edge[flat_chain(candidates[n])], free_edge_late[flat_chain(candidates[n])],
                      restored[flat_chain(candidates[n])] ? string'(" after a recovery") : string'(""),
-                     last_delivery[flat_chain(candidates[n])], group.commit_earliest, group.first_step - 2);
+                     last_delivery[flat_chain(candidates[n])], group.commit);
         if (queued > 0 && !group.used[flat_chain(observed)] && observed != candidates[0] && observed != candidates[1])
           fail($sformatf("clusters: new chain %0d still holds %0d entries of another strand", observed, queued));
       end
 
-      if (in_group < 0 && candidates[0] < 0 && candidates[1] < 0)
+      if (in_group < 0 && candidates[0] < 0 && candidates[1] < 0) begin
         new_chains++;
-      else if (observed == candidates[0] || observed == candidates[1] || (in_group >= 0 && observed == group.chains[in_group]))
+        group.new_in_cluster[cluster_of(observed)]++;
+      end else if ((in_group >= 0 && observed == group.chains[in_group]) ||
+                   ((observed == candidates[0] || observed == candidates[1]) && chain_busy_in(observed, group.commit - 1)))
         extensions++;
-      else
+      else begin
         claimed_new++;
+        group.new_in_cluster[cluster_of(observed)]++;
+      end
     endfunction
 
     // Match the copies one slot needs, and any extra ones it may have
@@ -736,12 +1014,16 @@ package ssu_model;
           group.first_step = step;
           group.prior = state;
           group.used = '0;
+          time_front(group, step);
+          if (trace)
+            $display("[%0d] timing g%0d payload %0d: accept edge %0d, main %0d, stage A %0d, commit %0d, stage P %0d",
+                     step, group.id, group.uops[items[e].slot].payload, group.accept_step + 1, group.main_edge,
+                     group.a_load, group.commit, group.take);
+          check_timing(group, step, items[e].slot, uop_lanes[lane].cluster, copy_lanes);
           for (int k = 0; k < CLUSTERS; k++)
             for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
-              group.free_at_start[k * CHAINS_PER_CLUSTER + q] = free_for_pick(chain_of(k, q), step);
-          classify_chains(group, step);
-          second_started = last_started;
-          last_started = group.id;
+              group.free_at_start[k * CHAINS_PER_CLUSTER + q] = free_for_pick(chain_of(k, q), group);
+          classify_chains(group);
           view = '0;
           view.known = group.surely_busy | group.surely_free;
           view.busy = group.surely_busy;
@@ -768,6 +1050,7 @@ package ssu_model;
         end
         group.used[flat_chain(chain)] = 1;
         group.delivered[items[e].slot] = 1;
+        note_busy(flat_chain(chain), group.commit);
         last_delivery[flat_chain(chain)] = step;
         free_from[flat_chain(chain)] = NEVER;
         holdoff_end[flat_chain(chain)] = step + (holdoff < 1 ? 1 : holdoff);
@@ -869,8 +1152,10 @@ package ssu_model;
         arrivals = kept;
 
         // Restored busy bits follow the checkpoint, so any drained chain may be free now. It is
-        // surely free once the replay is over and its cl_empty frees it; a chain still holding
-        // entries was busy in the checkpoint and frees as usual.
+        // surely free from R5 on (its edge X5), once the replay is over and its cl_empty and
+        // hold-off free it; a chain still holding entries was busy in the checkpoint and frees
+        // as usual. For the picks, every chain counts as busy from X1 until it is seen to free.
+        // The pipeline is empty after X1, so the next group has no group ahead of it.
         for (int k = 0; k < CLUSTERS; k++)
           for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
             int f;
@@ -881,8 +1166,16 @@ package ssu_model;
               free_from[f] = -100;
               restored[f] = 1;
             end
+            if (busy_spans[f].size() == 0 || busy_spans[f][$].to != NEVER) begin
+              span_t span;
+              span.from = now + 1;
+              span.to = NEVER;
+              busy_spans[f].push_back(span);
+            end
           end
-        restore_floor = now + 6;
+        restore_floor = now + 5;
+        front_valid = 0;
+        timed_last = group_id;
       end
       last_disturbance = now;
     endfunction

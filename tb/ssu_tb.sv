@@ -605,6 +605,7 @@ module ssu_tb;
 
     splits_before = board.split_cycles;
     delivering = uop_lanes.size() > 0;
+    board.count_credits(step, uop_lanes, copy_lanes);
     board.deliver(step, uop_lanes, copy_lanes);
     cut_now = board.split_cycles != splits_before;
     if (delivering)
@@ -723,7 +724,9 @@ module ssu_tb;
       end
       cl_uop_credit[3 * k +: 3] = 3'(credit);
       cl_copy_credit[2 * k +: 2] = 2'(copy_credits[k]);
+      uop_credits[k] = credit;
     end
+    board.note_returns(uop_credits, copy_credits);
     cl_empty = empty;
   endfunction
 
@@ -740,6 +743,7 @@ module ssu_tb;
     bit forward;
     bit late_allowed;
     bit open_ended;
+    bit zero_idle;
     logic [7:0] forward_data;
   } ring_item_t;
 
@@ -761,6 +765,12 @@ module ssu_tb;
   longint ring_last_byte = -100;
   longint ring_forwarded = 0;
   bit ring_trace = 1'b0;
+
+  // Raw output, and the edges that take each input byte, while frames overlap an access
+  bit ring_capture = 1'b0;
+  longint ring_capture_edges[$];
+  logic [7:0] ring_capture_bytes[$];
+  longint ring_capture_taken[$];
 
   function automatic void ring_step();
     ring_cycle++;
@@ -788,7 +798,13 @@ module ssu_tb;
       $display("[ring %0d] in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
 
     // Output
-    if (ring_out_valid === 1'b1) begin
+    if (ring_capture) begin
+      if (ring_out_valid === 1'b1) begin
+        ring_capture_edges.push_back(ring_cycle);
+        ring_capture_bytes.push_back(ring_out_data);
+      end else if (ring_out_valid !== 1'b0)
+        fail("ring: ring_out_valid unknown");
+    end else if (ring_out_valid === 1'b1) begin
       if (ring_due.size() > 0 && ring_due[0].earliest <= ring_cycle) begin
         if (ring_out_data !== ring_due[0].data)
           fail($sformatf("ring: forwarded byte %h, expected %h", ring_out_data, ring_due[0].data));
@@ -817,7 +833,9 @@ module ssu_tb;
       ring_item_t item;
       item = ring_send_queue.pop_front();
       ring_in_valid = item.valid;
-      ring_in_data = item.valid ? item.data : 8'(random32());
+      ring_in_data = item.valid ? item.data : item.zero_idle ? 8'd0 : 8'(random32());
+      if (item.valid && ring_capture)
+        ring_capture_taken.push_back(ring_cycle + 1);
       if (item.valid) begin
         ring_last_byte = ring_cycle;
         if (item.forward) begin
@@ -975,6 +993,128 @@ module ssu_tb;
     read_counter(base, value, good);
     if (!good || value != wanted)
       fail($sformatf("ring: %s reads %0d, expected %0d", name, value, wanted));
+  endtask
+
+  // Output of a frame for the node and a second frame behind it, for an answer at edge
+  // `answer` and, when the second frame is for the node too, its own answer at `second_answer`
+  function automatic void overlap_output(input longint taken[2][5], input logic [7:0] first[5],
+                                         input logic [7:0] second[5], input logic [7:0] first_read,
+                                         input logic [7:0] second_data, input longint answer,
+                                         input longint second_answer, ref logic [7:0] expected[longint]);
+    bit read_or_write;
+    bit for_node;
+    bit write_flag;
+    longint leave;
+
+    read_or_write = second[0] == 8'd1 || second[0] == 8'd2;
+    for_node = read_or_write && second[1] == 8'd0;
+    expected.delete();
+    if (!for_node)
+      for (int k = 0; k < 5; k++) begin
+        if (!read_or_write)
+          leave = taken[1][k];
+        else if (k == 0)
+          leave = taken[1][1];
+        else
+          leave = taken[1][k] > leave + 1 ? taken[1][k] : leave + 1;
+        expected[leave] = (k == 1 && read_or_write) ? second[1] - 8'd1 : second[k];
+      end
+
+    write_flag = (for_node && taken[1][1] < answer) ? second[0] == 8'd2 : first[0] == 8'd2;
+    expected[answer] = 8'd3;
+    expected[answer + 1] = 8'd0;
+    expected[answer + 2] = (for_node && taken[1][2] <= answer + 1) ? second[2] : first[2];
+    if (for_node && taken[1][3] <= answer + 2)
+      expected[answer + 3] = second[3];
+    else
+      expected[answer + 3] = write_flag ? first[3] : first_read;
+    expected[answer + 4] = 8'd1;
+    if (for_node) begin
+      expected[second_answer] = 8'd3;
+      expected[second_answer + 1] = 8'd0;
+      expected[second_answer + 2] = second[2];
+      expected[second_answer + 3] = second_data;
+      expected[second_answer + 4] = 8'd1;
+    end
+  endfunction
+
+  // A second frame `offset` cycles behind a frame for the node, with `hold` idle cycles of
+  // zero data after its command byte. A zero there must not turn the first access's answer
+  // into that of the second frame's command.
+  task automatic ring_overlap(input logic [7:0] first[5], input logic [7:0] second[5], input int offset,
+                              input int hold, input logic [7:0] first_read, input logic [7:0] second_data);
+    ring_item_t items[$];
+    longint taken[2][5];
+    logic [7:0] expected[longint];
+    bit for_node;
+    bit matched;
+    longint last;
+    string seen;
+
+    for_node = (second[0] == 8'd1 || second[0] == 8'd2) && second[1] == 8'd0;
+    for (int k = 0; k < 5 + offset - 1 + 5 + hold; k++) begin
+      ring_item_t item;
+      item.valid = 1'b0;
+      item.data = 8'd0;
+      item.forward = 1'b0;
+      item.late_allowed = 1'b0;
+      item.open_ended = 1'b0;
+      item.zero_idle = 1'b1;
+      item.forward_data = 8'd0;
+      items.push_back(item);
+    end
+    for (int k = 0; k < 5; k++) begin
+      items[k].valid = 1'b1;
+      items[k].data = first[k];
+    end
+    items[4 + offset].valid = 1'b1;
+    items[4 + offset].data = second[0];
+    for (int k = 1; k < 5; k++) begin
+      items[4 + offset + hold + k].valid = 1'b1;
+      items[4 + offset + hold + k].data = second[k];
+    end
+
+    while (ring_cycle < ring_last_byte + 17 || ring_in_reset || ring_cycle < ring_release_cycle + 1)
+      @(posedge ring_clk);
+    ring_capture_edges.delete();
+    ring_capture_bytes.delete();
+    ring_capture_taken.delete();
+    ring_capture = 1'b1;
+    foreach (items[n])
+      ring_send_queue.push_back(items[n]);
+    while (ring_send_queue.size() > 0)
+      @(posedge ring_clk);
+    ring_cycles(24);
+    ring_capture = 1'b0;
+
+    if (ring_capture_taken.size() != 10) begin
+      fail($sformatf("ring: overlap sent %0d bytes, expected 10", ring_capture_taken.size()));
+      return;
+    end
+    foreach (ring_capture_taken[n])
+      taken[n / 5][n % 5] = ring_capture_taken[n];
+    last = taken[0][4];
+
+    // The handshake takes 3 or 4 ring cycles, for each frame on its own
+    matched = 0;
+    for (int first_wait = 3; first_wait <= 4 && !matched; first_wait++)
+      for (int second_wait = 3; second_wait <= (for_node ? 4 : 3) && !matched; second_wait++) begin
+        bit same;
+        overlap_output(taken, first, second, first_read, second_data, last + first_wait, taken[1][4] + second_wait,
+                       expected);
+        same = ring_capture_edges.size() == expected.num();
+        foreach (ring_capture_edges[n])
+          if (!expected.exists(ring_capture_edges[n]) || expected[ring_capture_edges[n]] !== ring_capture_bytes[n])
+            same = 0;
+        matched = same;
+      end
+    if (!matched) begin
+      seen = "";
+      foreach (ring_capture_edges[n])
+        seen = {seen, $sformatf(" %0d:%h", ring_capture_edges[n] - last, ring_capture_bytes[n])};
+      fail($sformatf("ring: frame %h %h %h %h at %0d cycles behind %h %h %h %h came out as%s (cycles after the first frame's last byte)",
+                     second[0], second[1], second[2], second[3], offset, first[0], first[1], first[2], first[3], seen));
+    end
   endtask
 
   // Cluster behaviour
@@ -1243,15 +1383,14 @@ module ssu_tb;
           fail($sformatf("bench: chains %0d and %0d free at edges %0d and %0d, expected %0d", chains[0], chains[1],
                          edges[0], edges[1], release_step + 2));
 
-        // The picks made from the free allow the commit two edges after it. A group whose
-        // leaders and picks change while it waits may take one more cycle to place them.
+        // The waiting group reaches the ports at the fifth edge after the free that gives it
+        // its last pick
         for (int n = 0; n < 20 && !board.groups[id].started; n++)
           cycles(1);
-        if (board.groups[id].first_step < edges[0] + 4 || board.groups[id].first_step > edges[0] + 5 ||
-            board.groups[id].split)
-          fail($sformatf("chains: group %0d waiting for picks came out at %0d%s; chains %0d and %0d freed at edge %0d, so it is due at %0d or %0d",
+        if (board.groups[id].first_step != edges[0] + 5 || board.groups[id].split)
+          fail($sformatf("chains: group %0d waiting for picks came out at %0d%s; chains %0d and %0d freed at edge %0d, so it is due at %0d",
                          id, board.groups[id].first_step, board.groups[id].split ? string'(" cut") : string'(""), chains[0], chains[1],
-                         edges[0], edges[0] + 4, edges[0] + 5));
+                         edges[0], edges[0] + 5));
         checked++;
       end
     if (checked < CHAINS / 2)
@@ -1727,6 +1866,13 @@ module ssu_tb;
       ring_frame(8'(commands[n]), 8'(below(3)), 8'h01, 8'h00, response, got);
     if (ring_forwarded < 70)
       fail($sformatf("ring: only %0d bytes forwarded", ring_forwarded));
+
+    // Frames that arrive while the node waits on its handshake or answers
+    ring_overlap('{8'd2, 8'd0, 8'h02, 8'h06, 8'd0}, '{8'd1, 8'd1, 8'h00, 8'h00, 8'd0}, 1, 1, 8'h05, 8'h00);
+    ring_overlap('{8'd1, 8'd0, 8'h00, 8'h3C, 8'd0}, '{8'd2, 8'd3, 8'h00, 8'h00, 8'd0}, 1, 1, 8'hD5, 8'h00);
+    ring_overlap('{8'd2, 8'd0, 8'h02, 8'h05, 8'd0}, '{8'd1, 8'd0, 8'h00, 8'h77, 8'd0}, 1, 0, 8'h06, 8'hD5);
+    ring_overlap('{8'd1, 8'd0, 8'h01, 8'h00, 8'd0}, '{8'd85, 8'd0, 8'h02, 8'h11, 8'd2}, 2, 0, 8'h01, 8'h00);
+    ring_overlap('{8'd2, 8'd0, 8'h01, 8'h01, 8'd0}, '{8'd2, 8'd2, 8'h02, 8'h00, 8'd0}, 3, 0, 8'h01, 8'h00);
     expect_read(8'h01, 8'h01, 8'h01, 1);
     expect_read(8'h02, 8'h05, 8'h07, 1);
 
@@ -1997,6 +2143,11 @@ module ssu_tb;
     $display("ssu_tb: %0d groups, %0d micro-ops, %0d copies, %0d cut cycles, %0d recoveries, %0d new chains, %0d extensions, %0d doubtful chains, views up to %0d",
              accepted_total, board.uops_delivered, board.copies_delivered, board.split_cycles, recoveries_taken,
              board.new_chains, board.extensions, board.maybe_free_seen, board.max_states);
+    $display("ssu_tb: %0d cycles of waiting in stage A, %0d groups later and %0d earlier than the specification",
+             board.waits_seen, board.late_groups, board.early_groups);
+    if (board.late_groups + board.early_groups > 3)
+      fail($sformatf("timing: %0d groups later and %0d earlier than the specification in all", board.late_groups,
+                     board.early_groups));
     if (error_count == 0)
       $display("BENCH PASS");
     else

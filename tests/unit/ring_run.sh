@@ -4,7 +4,9 @@ set -e
 cd "$(dirname "$0")/../.."
 build=build/ckring
 mkdir -p $build
-flags="--binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style"
+# Verilator 5.046 leaves a fork's sync variable undeclared when it splits the
+# testbench's long functions, so they stay whole
+flags="--binary --timing --timescale 1ns/1ps -j 2 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style"
 ring_rtl=${RING_RTL:-rtl/ssu_ring.sv}
 
 verilator $flags --top-module ring_tb -Mdir $build/ring_tb rtl/ssu_pkg.sv rtl/ssu_sync.sv rtl/ssu_clock_gate.sv \

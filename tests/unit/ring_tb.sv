@@ -142,8 +142,21 @@ module ring_tb;
   logic [7:0]  access_address;
   logic        access_write;
   logic [7:0]  access_data;
+  logic [7:0]  read_value;
   logic [7:0]  expected_data;
   logic [1:0]  expected_status;
+
+  // Every access as the core made it, for the frames that overlap an access
+  typedef struct {
+    logic [7:0] address;
+    bit         write;
+    logic [7:0] data;
+    logic [7:0] read_value;
+    logic [7:0] answer;
+    logic [1:0] status;
+  } access_t;
+
+  access_t access_log[$];
 
   int accesses = 0;
   int requests = 0;
@@ -211,24 +224,30 @@ module ring_tb;
         access_write = dut.frame_write;
         access_data = dut.frame_data;
         index = (access_address >= 8'h10 && access_address <= 8'h2B) ? (access_address - 8'h10) / 4 : -1;
-        expected_data = 8'd0;
         expected_status = 2'd1;
+
+        // The register as it reads before the access; a write answers with it too when a
+        // read frame arrives behind it
+        case (access_address)
+          8'h00: read_value = 8'hD5;
+          8'h01: read_value = {7'd0, model_enabled};
+          8'h02: read_value = {5'd0, model_holdoff};
+          8'h04: read_value = {6'd0, model_status};
+          default:
+            if (index < 0)
+              read_value = 8'd0;
+            else if (access_address[1:0] == 2'd0)
+              read_value = model_counter[index][7:0];
+            else
+              read_value = model_snapshot[index][8 * (access_address[1:0] - 1) +: 8];
+        endcase
+
+        expected_data = read_value;
         if (!access_write) begin
-          case (access_address)
-            8'h00: expected_data = 8'hD5;
-            8'h01: expected_data = {7'd0, model_enabled};
-            8'h02: expected_data = {5'd0, model_holdoff};
-            8'h03: expected_data = 8'd0;
-            8'h04: expected_data = {6'd0, model_status};
-            default:
-              if (index < 0)
-                expected_status = 2'd3;
-              else if (access_address[1:0] == 2'd0) begin
-                expected_data = model_counter[index][7:0];
-                model_snapshot[index] = model_counter[index][31:8];
-              end else
-                expected_data = model_snapshot[index][8 * (access_address[1:0] - 1) +: 8];
-          endcase
+          if (index < 0 && access_address > 8'h04)
+            expected_status = 2'd3;
+          else if (index >= 0 && access_address[1:0] == 2'd0)
+            model_snapshot[index] = model_counter[index][31:8];
         end else begin
           expected_data = access_data;
           case (access_address)
@@ -239,6 +258,7 @@ module ring_tb;
             default: expected_status = 2'd3;
           endcase
         end
+        access_log.push_back('{access_address, access_write, access_data, read_value, expected_data, expected_status});
       end
 
       if ((status_clear & status_set) != 2'd0)
@@ -280,11 +300,24 @@ module ring_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // Raw output and answer edges while frames overlap an access
+  bit         capture = 1'b0;
+  int         captured_edges[$];
+  logic [7:0] captured_bytes[$];
+  int         answer_edges[$];
+
   always @(posedge ring_clk) begin
+    if (capture && dut.answer)
+      answer_edges.push_back(ring_cycle);
     if (!ring_reset_n_ring) begin
       if (was_in_reset && ring_out_valid)
         fail("output valid while the node is in reset");
       out_count = 0;
+    end else if (capture) begin
+      if (ring_out_valid) begin
+        captured_edges.push_back(ring_cycle - 1);
+        captured_bytes.push_back(ring_out_data);
+      end
     end else if (ring_out_valid) begin
       out_bytes[out_count] = ring_out_data;
       out_times[out_count] = ring_cycle;
@@ -467,6 +500,209 @@ module ring_tb;
       1: other_frame();
       default: node_read(addresses[$urandom % 12]);
     endcase
+  endtask
+
+  // A second frame that arrives while the node waits on the handshake for a first frame or
+  // sends its response. Byte k of a frame is taken at edge taken[k]; the node answers at R.
+  int overlap_runs = 0;
+  int overlap_dropped = 0;
+  int overlap_fields = 0;
+  int overlap_command_only = 0;
+  int overlap_status_lost = 0;
+  int overlap_early_zero = 0;
+
+  task automatic overlap(input logic [7:0] first [5], input logic [7:0] second [5], input int offset, input int hold,
+                         input int spread);
+    logic       valid [$];
+    logic [7:0] data [$];
+    int         edges [$];
+    int         taken [2][5];
+    int         log_start;
+    logic [7:0] expected [int];
+    bit         response_edge [int];
+    bit         read_or_write;
+    bit         for_node;
+    bit         write_flag;
+    int         answer;
+    int         last;
+    int         position;
+    int         mismatches;
+    access_t    first_access;
+    access_t    second_access;
+
+    read_or_write = second[0] == 8'd1 || second[0] == 8'd2;
+    for_node = read_or_write && second[1] == 8'd0;
+
+    // Byte stream: the first frame, idle cycles, the second frame with gaps after its command
+    for (int k = 0; k < 5; k++) begin
+      valid.push_back(1'b1);
+      data.push_back(first[k]);
+    end
+    repeat (offset - 1) begin
+      valid.push_back(1'b0);
+      data.push_back(8'd0);
+    end
+    for (int k = 0; k < 5; k++) begin
+      valid.push_back(1'b1);
+      data.push_back(second[k]);
+      repeat ((k == 0) ? hold : (k < 3) ? spread : ($urandom % 4 == 0)) begin
+        valid.push_back(1'b0);
+        data.push_back(8'd0);
+      end
+    end
+
+    log_start = access_log.size();
+    captured_edges.delete();
+    captured_bytes.delete();
+    answer_edges.delete();
+    capture = 1'b1;
+    position = 0;
+    foreach (valid[n]) begin
+      @(posedge ring_clk);
+      if (valid[n]) begin
+        taken[position / 5][position % 5] = ring_cycle + 1;
+        position++;
+      end
+      edges.push_back(ring_cycle + 1);
+      drive(valid[n], data[n]);
+    end
+    @(posedge ring_clk);
+    drive(1'b0, 8'd0);
+    repeat (24)
+      @(posedge ring_clk);
+    capture = 1'b0;
+
+    overlap_runs++;
+    checks++;
+    last = taken[0][4];
+    if (answer_edges.size() != 1 + for_node || access_log.size() - log_start != 1 + for_node) begin
+      fail($sformatf("overlap: %0d answers and %0d accesses for %0d frames for the node", answer_edges.size(),
+                     access_log.size() - log_start, 1 + for_node));
+      return;
+    end
+    answer = answer_edges[0];
+    if (answer - last < 3 || answer - last > 4)
+      fail($sformatf("overlap: answer %0d cycles after the last byte", answer - last));
+    if (for_node && (answer_edges[1] - taken[1][4] < 3 || answer_edges[1] - taken[1][4] > 4))
+      fail($sformatf("overlap: second answer %0d cycles after its last byte", answer_edges[1] - taken[1][4]));
+    first_access = access_log[log_start];
+    if (first_access.address != first[2] || first_access.write != (first[0] == 8'd2) ||
+        (first_access.write && first_access.data != first[3]))
+      fail("overlap: the first access differs from its frame");
+
+    // The second frame forwarded on its own schedule
+    if (!for_node) begin
+      int leave;
+      for (int k = 0; k < 5; k++) begin
+        if (!read_or_write)
+          leave = taken[1][k];
+        else if (k == 0)
+          leave = taken[1][1];
+        else
+          leave = (taken[1][k] > leave + 1) ? taken[1][k] : leave + 1;
+        expected[leave] = (k == 1 && read_or_write) ? second[1] - 8'd1 : second[k];
+      end
+    end
+
+    // First response, with the fields that the second frame has replaced by then
+    write_flag = (for_node && taken[1][1] < answer) ? second[0] == 8'd2 : first[0] == 8'd2;
+    for (int e = answer; e < answer + 5; e++) begin
+      if (expected.exists(e))
+        overlap_dropped++;
+      response_edge[e] = 1'b1;
+    end
+    expected[answer] = 8'd3;
+    expected[answer + 1] = 8'd0;
+    expected[answer + 2] = (for_node && taken[1][2] <= answer + 1) ? second[2] : first[2];
+    if (for_node && taken[1][3] <= answer + 2)
+      expected[answer + 3] = second[3];
+    else
+      expected[answer + 3] = write_flag ? first[3] : first_access.read_value;
+    expected[answer + 4] = {6'd0, first_access.status};
+    if (for_node && (taken[1][2] <= answer + 1 || taken[1][3] <= answer + 2))
+      overlap_fields++;
+    if (for_node && taken[1][1] < answer && taken[1][3] > answer + 2 && (second[0] == 8'd2) != (first[0] == 8'd2))
+      overlap_command_only++;
+
+    // The second response, which may take the first one's status cycle
+    if (for_node) begin
+      second_access = access_log[log_start + 1];
+      if (second_access.address != second[2] || second_access.write != (second[0] == 8'd2) ||
+          (second_access.write && second_access.data != second[3]))
+        fail("overlap: the second access differs from its frame");
+      if (answer_edges[1] == answer + 4)
+        overlap_status_lost++;
+      expected[answer_edges[1]] = 8'd3;
+      expected[answer_edges[1] + 1] = 8'd0;
+      expected[answer_edges[1] + 2] = second[2];
+      expected[answer_edges[1] + 3] = second_access.answer;
+      expected[answer_edges[1] + 4] = {6'd0, second_access.status};
+    end
+
+    // A zero on the input between the second command and the answer
+    if (read_or_write && !for_node && (second[0] == 8'd2) != (first[0] == 8'd2))
+      foreach (edges[n])
+        if (edges[n] > taken[1][0] && edges[n] < answer && data[n] == 8'd0) begin
+          overlap_early_zero++;
+          break;
+        end
+
+    // Exactly these bytes at exactly these edges
+    mismatches = 0;
+    foreach (captured_edges[n])
+      if (!expected.exists(captured_edges[n]) || expected[captured_edges[n]] != captured_bytes[n])
+        mismatches++;
+    if (mismatches > 0 || captured_edges.size() != expected.num()) begin
+      string seen;
+      string wanted;
+      seen = "";
+      wanted = "";
+      foreach (captured_edges[n])
+        seen = {seen, $sformatf(" %0d:%h", captured_edges[n] - last, captured_bytes[n])};
+      foreach (expected[e])
+        wanted = {wanted, $sformatf(" %0d:%h", e - last, expected[e])};
+      fail($sformatf("overlap: %h %h %h %h after %h %h %h %h at offset %0d hold %0d spread %0d gave%s, expected%s",
+                     second[0], second[1], second[2], second[3], first[0], first[1], first[2], first[3],
+                     offset, hold, spread, seen, wanted));
+    end
+  endtask
+
+  // Every second frame at every distance, with events off so that the answers stay known
+  task automatic overlap_all();
+    event_mode = 2;
+    for (int offset = 1; offset <= 10; offset++)
+      for (int kind = 0; kind < 6; kind++)
+        for (int hold = 0; hold < 3; hold++)
+          for (int spread = 0; spread < 3; spread++)
+            overlap_case(kind, offset, hold, spread);
+    event_mode = 0;
+    node_write(8'h01, 8'h01);
+    node_read(8'h02);
+  endtask
+
+  task automatic overlap_case(input int kind, input int offset, input int hold, input int spread);
+    logic [7:0] first [5];
+    logic [7:0] second [5];
+    logic [7:0] addresses [5];
+
+    addresses = '{8'h00, 8'h01, 8'h02, 8'h05, 8'h10};
+    case ($urandom % 6)
+      0: first = '{8'd1, 8'd0, addresses[$urandom % 5], 8'($urandom), 8'd0};
+      1: first = '{8'd2, 8'd0, 8'h02, 8'($urandom % 8), 8'd0};
+      2: first = '{8'd2, 8'd0, 8'h01, 8'($urandom % 2), 8'd0};
+      3: first = '{8'd2, 8'd0, 8'h00, 8'h5A, 8'd0};
+      4: first = '{8'd1, 8'd0, 8'h02, 8'($urandom), 8'd0};
+      default: first = '{8'd2, 8'd0, 8'h02, 8'd5 + 8'($urandom % 3), 8'd0};
+    endcase
+    case (kind)
+      0: second = '{8'd1, 8'd0, addresses[$urandom % 5], 8'($urandom), 8'd0};
+      1: second = '{8'd2, 8'd0, 8'h02, 8'($urandom % 8), 8'd0};
+      2: second = '{8'd1, 8'd1 + 8'($urandom % 3), 8'h00, 8'h00, 8'd0};
+      3: second = '{8'd2, 8'd1 + 8'($urandom % 200), 8'($urandom), 8'($urandom), 8'd0};
+      4: second = '{8'd3, 8'($urandom % 2), 8'h02, 8'($urandom), 8'd1};
+      default: second = '{8'd4 + 8'($urandom % 250), 8'($urandom), 8'($urandom), 8'($urandom), 8'($urandom % 4)};
+    endcase
+    overlap(first, second, offset, hold, spread);
   endtask
 
   // Reset injection at a chosen point of an access
@@ -654,6 +890,8 @@ module ring_tb;
       read_counter(i);
     event_mode = 0;
 
+    overlap_all();
+
     // Each reset alone and both together, at each point of an access
     for (int kind = 1; kind <= 3; kind++) begin
       for (int phase = 0; phase < 5; phase++) begin
@@ -721,6 +959,9 @@ module ring_tb;
     checks++;
     if (status_races == 0 || clear_races == 0 || not_ready_answers == 0 || lost_frames == 0)
       fail("race or reset coverage short");
+    if (overlap_dropped == 0 || overlap_fields == 0 || overlap_command_only == 0 || overlap_early_zero == 0)
+      fail($sformatf("overlap coverage short: %0d dropped, %0d fields, %0d command only, %0d early zero",
+                     overlap_dropped, overlap_fields, overlap_command_only, overlap_early_zero));
     for (int kind = 1; kind <= 3; kind++)
       for (int phase = 0; phase < 5; phase++)
         if (reset_hits[kind][phase] == 0)
@@ -728,6 +969,8 @@ module ring_tb;
 
     $display("ring_tb: %0d checks, %0d node frames, %0d forwarded, %0d accesses, %0d not ready, %0d lost, races status %0d clear %0d, ring half period %0d ps",
              checks, node_frames, passed_frames, accesses, not_ready_answers, lost_frames, status_races, clear_races, ring_half_period);
+    $display("ring_tb: %0d overlapping pairs, %0d bytes dropped under a response, %0d responses with fields of the second frame, %0d with its command only, %0d with a zero before the answer, %0d status cycles lost",
+             overlap_runs, overlap_dropped, overlap_fields, overlap_command_only, overlap_early_zero, overlap_status_lost);
     if (errors == 0)
       $display("PASS ring_tb");
     else
