@@ -1482,9 +1482,11 @@ held plus credits in flight equal the pool.
      - the same, and ordering freedom
    * - ``ring``
      - every register, every counter read in full above 255 with its
-       snapshot, RW1C, ``CLEAR``, frames for other nodes, and every chain
-       used once at ``HOLDOFF`` 0, 1, 3 and 7
-     - the register map, the collision rules and the send hold-off
+       snapshot, RW1C, ``CLEAR``, frames for other nodes, frames that
+       arrive while the node waits on its handshake, and every chain used
+       once at ``HOLDOFF`` 0, 1, 3 and 7
+     - the register map, the collision rules, frames during an access and
+       the send hold-off
    * - ``passthru``
      - random ``pt_in`` every cycle
      - ``pt_out`` equals ``pt_in`` one cycle later
