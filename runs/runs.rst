@@ -177,6 +177,17 @@ Area is standard cells and macros together.
      - 1,238 in pass 2
      -
      - ``r14-eco-r13.rst``
+   * - r15-regions
+     - ``68ba1c3``
+     - global route (variant ``fa``; ``fb`` without the loop region to global route, ``fc`` stopped); detailed route running at the time of writing
+     - 90,221
+     - -102.7 at a 40 ps margin (-62.7 against zero), global-route estimate with the fitted RC
+     - -6,700
+     - -0.6 at a 10 ps margin
+     - 0
+     -
+     -
+     - ``r15-regions.rst``
 
 Other records
 =============

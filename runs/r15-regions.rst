@@ -1,0 +1,124 @@
+=============================================================
+r15-regions: loop region, pass-through band, fitted wire RC
+=============================================================
+
+The second attempt at setup at SS, this time at its cause in placement, and
+the first at the pass-through registers' clock. Synthesis and floorplan are
+r13's (the RTL did not change). Flow at commit ``68ba1c3``.
+
+Diagnosis on r13
+================
+
+We timed r13's routed database with sign-off's SPEF and grouped the worst 50
+setup endpoints by start and end (``r15-regions/worst50_r13.txt``):
+
+.. code-block:: text
+
+    45  u_alloc.record_live[*]  ->  u_alloc.u_strand_table.entries[*]
+     3  u_alloc.replay_records[*]  ->  u_alloc.u_strand_table.entries[*]
+     1  u_alloc.record_live[*]  ->  u_checkpoint.u_checkpoint_gate.u_icg/ENA
+     1  rob_recover_valid  ->  u_pack.event_credit_overflow
+
+The worst path, ``record_live[2]`` to ``entries[356]`` at -105.4 ps, has 27
+cells, and their positions show the cause. It starts at (145, 46) um, goes
+up to (128, 157), down to (193, 36), west to the channel beside the west
+macros at (46, 95), and ends in the east channel at (246, 67): about 700 um
+of wire, with five nets over 20 fF behind ``BUFx12f`` repair buffers. The
+picture (``r15-regions/loop_r13.png``; worst-path cells white, strand table
+registers magenta, other ``u_alloc`` registers orange, checkpoint staging
+green, pass-through registers cyan) shows the strand table in three groups:
+in the west channel, in the east channel between the corner macros, and in
+the middle. Each entry's bits go to all eight macros, through the staging
+registers on the way out and straight from the macro outputs on restore, so
+with ``PLACE_DENSITY`` 0.50 and nothing else to hold it, the table followed
+the macros apart. The pass-through registers (cyan) sit along the south edge
+where they can, and the bits under the corner macros were pulled into the
+channels at mid-height.
+
+.. image:: r15-regions/loop_r13.png
+
+Changes
+=======
+
+* Loop region (``flow/regions.tcl``, before global placement): every
+  ``u_alloc`` register and every cell whose fan-out reaches only those
+  registers, 53,276 cells and 6,668 um2, in the centre column between the
+  inner macros at 50% density, 102.7 x 129.8 um from (90.5, 24.7). The
+  members come from ``get_fanin`` on their data pins (37 s; a Tcl
+  breadth-first search over the database gave the same set in 410 s).
+  The region is removed after global placement, because the detailed placer
+  crashed on it (signal 11 in ``PlacementDRC::checkPadding`` under
+  ``placeGroups``).
+* Pass-through band: the 768 registers placed in bit order in 12 rows along
+  the south edge, 3.27 um apart, FIRM through global placement. A thin
+  region band instead left global placement oscillating (overflow stuck at
+  0.24 in the band for 2,800 iterations).
+* Wide leaf split as siblings on the net above (see the specification,
+  section Clock tree). The first version edited the database directly, and
+  the next ``insert_buffer`` stopped on ``[ERROR EST-0104] inconsistent
+  parasitics state``; the groups now move with ``disconnect_pin`` and
+  ``connect_pin``, the estimate is renewed once, and then the buffers go in.
+* Wire RC for every estimate from ``flow/set_rc.tcl`` (run record
+  *rc-correlation*).
+
+Two variants shared placement's inputs: ``fa`` with the loop region and
+``fb`` without it. A third, ``fc``, repeated ``fa``'s global route with
+``TNS_END_PERCENT`` 5 to bound the repair and was stopped when ``fa``'s own
+repair ended first.
+
+.. list-table:: Figures from each stage's own report (SS, flow parasitics, ps)
+   :header-rows: 1
+
+   * - stage
+     - ``fa`` (loop region)
+     - ``fb`` (no loop region)
+   * - detailed placement: cells, setup WNS / TNS (ideal clocks)
+     - 85,533, -5.0 / -42.4
+     - 86,275, -8.4 / -95.2
+   * - after the tree: wide leaves split, buffers
+     - 23, 73
+     - 29, 86
+   * - after the tree's repair: setup WNS at a 40 ps margin, hold buffers
+     - -28.7, 3,351
+     - -44.0, 747
+   * - global route: setup WNS at a 40 ps margin, before repair
+     - -283.4 on 1,401 endpoints
+     - -238.5 on 1,563 endpoints
+   * - global route: after repair
+     - -102.7, 959 endpoints under the margin; 212 hold buffers
+     - -103.5 when stopped (1,240 iterations)
+   * - global-route overflow
+     - 0 (after 9 extra iterations)
+     - 0
+
+With the fitted RC the global-route estimate read the loop 255 ps worse
+than the placement estimate after the tree (-283.4 against -28.7), where
+r13's platform values read it 127 ps worse (-138.1 against -11.4). The
+placement estimate is the same simple wire model in both runs, so most of
+the larger step is the estimate at global route coming closer to sign-off. The repair at global route then
+took 47 minutes on 1,401 endpoints and ended at -62.7 ps against zero. The
+worst endpoint moved from the strand table to the checkpoint staging
+register ``u_alloc.ckpt_word[756]``.
+
+.. image:: r15-regions/loop_placed.png
+
+``fa`` after detailed placement, colours as above (worst paths from the
+placement estimate with ideal clocks, ``loop_paths_placed.tsv``). The loop
+stays inside the column. The strand table lines the column's west side and
+a stripe in its middle, still drawn toward the macros but no more than
+about 100 um from the rest of the loop.
+
+Detailed routing
+================
+
+``make flow-final FLOW_VARIANT=fa CORES=14`` from global route. The compact
+loop is harder to route than r13's spread one: the first passes left about
+twice r13's violations.
+
+.. code-block:: text
+
+   pass        0        1       2
+   r15         103,709  57,201  (running)
+   r13         65,042   25,647  26,025
+
+Not run yet on r15: the finish stage, sign-off, the views and the ECO.
