@@ -806,3 +806,17 @@ of writing.
        ``repair_design`` with sign-off's parasitics is to fix them.
      - The delays on these nets are extrapolated beyond the Liberty
        tables, so the timing of their paths is less certain.
+   * - exact commit edges (bench), coverage and mutants
+     - 9 of 12 bench runs fail the exact commit-edge check; coverage and
+       mutants cannot be measured while they fail (last 100% of lines and
+       branches, and 30 of 30 and 20 of 20 mutants)
+     - Stage A's first plan counts every pick as valid, so a group with
+       enough valid picks can still wait a cycle or two for the replan.
+       Either the plan or the specification's wait rule is to change.
+     - A group can reach the cluster ports up to two cycles later than the
+       specification says after a pick wait. The handshake and every
+       figure of the workload (1.00 groups a cycle, latency 4, recovery 4)
+       are unaffected.
+
+Run r15 has changed the placement and the clock split for the first four
+rows and had not been judged by sign-off when this was written.
