@@ -112,13 +112,40 @@ Detailed routing
 ================
 
 ``make flow-final FLOW_VARIANT=fa CORES=14`` from global route. The compact
-loop is harder to route than r13's spread one: the first passes left about
-twice r13's violations.
+loop is much harder to route than r13's spread one, and detailed routing
+had not converged when this record was written:
 
 .. code-block:: text
 
-   pass        0        1       2
-   r15         103,709  57,201  (running)
-   r13         65,042   25,647  26,025
+   pass        0        1       2       3
+   r15         103,709  57,201  59,673  about 40,000 at 70% of the pass
+   r13         65,042   25,647  26,025  2,786   (0 after pass 12)
 
-Not run yet on r15: the finish stage, sign-off, the views and the ECO.
+``scripts/bin_density.tcl`` on both global-route databases gives the cause.
+The region filled its edges: the worst 10 um bins lie on the column's west
+and east walls (x = 92 and 182 um) and at the south band, where r13 had
+none over 63%:
+
+.. code-block:: text
+
+                 bins over 60%   worst bin
+   r15 (fa)      51              75.9% at (92, 102) um
+   r13           12              63.0% at (92, 2) um
+
+Run r08 failed detailed routing in bins of 60% to 76%, so this repeats a
+known limit. The global router saw no overflow (usage 45% on M2 to M4), but
+it does not see pin access in crowded bins. What this attempt showed and
+what it did not:
+
+* The region does keep the loop together: the worst path's cells now lie
+  within the 103 x 130 um column, where r13's crossed 280 um of core.
+* With the fitted RC the global-route estimate reads the loop far worse
+  than r13's flow did, and repair there ended at -62.7 ps against zero on
+  the checkpoint staging path. Sign-off has not judged a routed r15.
+* The next placement attempt has to spread the region's members: a lower
+  density inside a wider region (the channels beside the inner macros
+  hold no loop logic today), or the region for the strand table and its
+  write logic only. The loop's 1.2 ns of logic at SS stays either way, so
+  the RTL is the third attempt for setup.
+
+Not run on r15: the finish stage, sign-off, the views and the ECO.

@@ -179,13 +179,13 @@ Area is standard cells and macros together.
      - ``r14-eco-r13.rst``
    * - r15-regions
      - ``68ba1c3``
-     - global route (variant ``fa``; ``fb`` without the loop region to global route, ``fc`` stopped); detailed route running at the time of writing
+     - detailed route not converged (about 40,000 violations in pass 3; 51 bins over 60% at the region's walls); variant ``fa``, with ``fb`` (no loop region) to global route and ``fc`` stopped
      - 90,221
      - -102.7 at a 40 ps margin (-62.7 against zero), global-route estimate with the fitted RC
      - -6,700
      - -0.6 at a 10 ps margin
      - 0
-     -
+     - about 40,000 in pass 3
      -
      - ``r15-regions.rst``
 
