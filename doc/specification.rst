@@ -896,8 +896,13 @@ east channels beside the macros and in the middle, because each entry's bits
 go to all eight macros through the checkpoint word and the read-back. The
 worst setup path, from ``record_live[2]`` to ``entries[356]``, crossed the
 core five times, about 700 um of wire, and most of the 348 failing endpoints
-at SS were on paths like it. Two placement constraints now hold the
-plan's column and the pass-through bus in place.
+at SS were on paths like it. Two placement constraints were written to
+hold the plan's column and the pass-through bus in place. The pass-through
+band is part of the flow. The loop region is not for now: in run r15 it
+kept the loop inside the column, but the placer piled its members against
+the region's walls (51 bins of 10 um over 60% cell area, up to 76%) and
+detailed routing did not converge, so it is switched off
+(``LOOP_REGION``) until it is spread over a wider area.
 
 .. list-table:: Placement constraints (frozen netlist)
    :header-rows: 1

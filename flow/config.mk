@@ -61,9 +61,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # A region for the allocation loop (centre column), and the pass-through
 # registers in a band along the south edge, as the specification's floorplan
-# section derives them
+# section derives them. The loop region at 50% (run r15) filled its walls to
+# 76% in 10 um bins and detailed routing did not converge, so it is off
+# until it is spread wider.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
-export LOOP_REGION          ?= 1
+export LOOP_REGION          ?= 0
 export LOOP_REGION_DENSITY  ?= 0.50
 export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10

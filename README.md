@@ -24,9 +24,11 @@ run of `slack`, `clocks` and `electrical` on the same database then ended
 with all three open). Run r15 (commit `68ba1c3`) rebuilt the layout from
 r13's floorplan with the loop held in the centre column, the pass-through
 registers placed in a band next to `pt_out`, clock leaves split without an
-extra level and the flow's wire RC fitted to sign-off's extraction. It
-reached detailed routing, which had not finished when this was written, so
-r15 has no sign-off figure yet (run record `runs/r15-regions.rst`).
+extra level and the flow's wire RC fitted to sign-off's extraction. Its
+detailed routing did not converge (about 40,000 violations in the fourth
+pass, against r13's 2,786): the region piled the loop against its walls, up
+to 76% cell area in 10 um bins. So r15 has no sign-off figure, and the flow
+now runs with the loop region off (run record `runs/r15-regions.rst`).
 
 Since r13 the bench predicts every group's commit edge exactly, as the
 specification fixes it, and nine of its twelve runs now fail that check on
@@ -89,7 +91,7 @@ Open, by class (rows of `signoff/pending`):
   so far: repair and ECO on one placement (r10, r13, r14), and the loop held
   in the centre column with the fitted wire RC (r15), whose global route
   ended at -62.7 ps against zero after repair, the worst endpoint now the
-  checkpoint staging register. The loop has about 1.2 ns of logic at SS, so
+  checkpoint staging register, and whose detailed routing did not converge. The loop has about 1.2 ns of logic at SS, so
   a third attempt needs the RTL (the loop's decode moved from stage A to
   stage D, or its high-fanout state duplicated).
 - Hold at FF (r13: -18.7 ps on 23 pass-through inputs) and port-register
