@@ -818,5 +818,6 @@ of writing.
        figure of the workload (1.00 groups a cycle, latency 4, recovery 4)
        are unaffected.
 
-Run r15 has changed the placement and the clock split for the first four
-rows and had not been judged by sign-off when this was written.
+Run r15 changed the placement and the clock split for the first four rows,
+but its detailed routing did not converge, so sign-off has not judged it and
+the figures above remain those of r13.
