@@ -188,6 +188,17 @@ Area is standard cells and macros together.
      - about 40,000 in pass 3
      -
      - ``r15-regions.rst``
+   * - r16-eco-hold
+     - ``715c080``
+     - timing ECO on r13, fast-corner pass only: hold repaired to -16.3 ps at a 10 ps margin (893 cells), incremental global route stopped on congestion (GRT-0116)
+     -
+     -
+     -
+     - -16.3 (own report, FF, at the margin)
+     - stopped
+     -
+     -
+     - ``r16-eco-hold.rst``
 
 Other records
 =============

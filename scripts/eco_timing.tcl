@@ -9,7 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
-set corners [lmap corner [sta::corners] {$corner name}]
+set corners $::env(CORNERS)
 
 proc report_slack {label} {
   foreach corner $::corners {
@@ -38,6 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The flow's routing layers and adjustments. The incremental global route of
+# run r16 ran without them and stopped on congestion (GRT-0116).
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Setup first, then hold with the flow's margin. Pin swaps, clones and
