@@ -103,7 +103,11 @@ Open, by class (rows of `signoff/pending`):
 - Slew (r13: 49 pins over 320 ps at SS). r15's repair works with the fitted
   RC; not yet judged.
 - Exact commit edges, coverage and mutants, as above.
-- The timing ECO (`make flow-eco`) has not yet completed a routed run.
+- The timing ECO (`make flow-eco`) has not yet completed a routed run. Its
+  fast-corner hold pass on r13 (run r16) repaired 893 cells and stopped on
+  congestion in the incremental global route, and its fast-corner timing
+  read 1,465 hold misses where sign-off reads 23, so the flow's and
+  sign-off's fast corner still differ in more than the reference pin.
 
 The flow's post-route extraction was found equal to sign-off's on r13 (the
 stages' cut resistances are already in the database), so the gap between
@@ -161,7 +165,7 @@ takes hours, and ends with `make try-views` against its own timing. The
 timing ECO, `make flow-eco` (a pass for each corner in `ECO_PASSES`: the
 routed extraction, repair at that corner alone, incremental route, then
 the final report and GDS again as variant `eco`), has not yet completed a
-run that sign-off judged (runs r11 and r14), so `make signoff` judges
+run that sign-off judged (runs r11, r14 and r16), so `make signoff` judges
 `base`, and `make signoff SIGNOFF_VARIANT=eco` runs the ECO on `base` and
 judges its result.
 
