@@ -259,3 +259,7 @@ Other records
        and 20 of 20 (mutant 23 also proved with eqy); exact commit edges
        in the bench model, whose timing check fails 9 of 12 runs on stage
        A's pick plan (listed)
+   * - ``function-6.rst``
+     - ``fcac509``
+     - bench with exact commit edges: 3 of 12 runs pass, figures 1.00, 4
+       and 4; coverage and mutants not measured; OPEN with the pending rows

@@ -48,15 +48,16 @@ section): the hold-off counters' clock gate opens for every chain in flight,
 since the sent vector carried `rob_recover_valid` into its enable. The
 outline did not move.
 
-Figures below come from run r13 unless another run is named; the run table
-is `runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
+Figures below come from run r13 (commit `358cb0b`) unless another run is
+named; the run table is `runs/runs.rst` and the sign-off figures are in
+`runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, commit `fcac509` | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, commit `fcac509` | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, commit `fcac509` | met |
-| every group at the edge the specification gives it | 9 of 12 bench runs fail (groups up to 2 cycles late after a pick wait) | sign-off `bench`, commit `fcac509` | open |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, run function-6 (commit `fcac509`) | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, run function-6 (commit `fcac509`) | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, run function-6 (commit `fcac509`) | met |
+| every group at the edge the specification gives it | 9 of 12 bench runs fail (groups up to 2 cycles late after a pick wait) | sign-off `bench`, run function-6 (commit `fcac509`) | open |
 | 800 MHz at SS, setup and hold, func and shift | setup -105.4 ps at SS on 348 endpoints (allocation loop), met at TT (+70.6 ps) and FF; hold -18.7 ps at FF on 23 pass-through inputs | sign-off `slack`, r13 | open |
 | clock-pin slew at most 60 ps at TT | 40.2 ps, none over | sign-off `clocks`, r13 | met |
 | port registers within 62.5 ps of the mean arrival | 93.4 ps at SS, 36 of 2,619 over (pass-through registers) | sign-off `clocks`, r13 | open |
@@ -67,12 +68,12 @@ is `runs/runs.rst` and the sign-off figures are in `runs/signoff.csv`.
 | detailed routing without violations | 0 after 13 passes; DRC and LVS pass | r13 | met |
 | signals on M1 to M7, M8 and M9 power only | no net above M7 | sign-off `routing`, r13 | met |
 | static IR drop at most 2.4% per rail | 1.42% VDD, 1.13% VSS at 46.4 mW | sign-off `ir`, r13 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | not measured while bench runs fail; last 30 of 30 and 20 of 20 (bench with the ring additions, before the exact edge check) | sign-off `mutants`, run function-5 | open |
+| mutants: 85% of 30, and 70% of 20 in control logic | not measured while bench runs fail; last 30 of 30 and 20 of 20 (bench with the ring additions, before the exact edge check) | sign-off `mutants`, run function-5 (commit `6e1f17a`) | open |
 | line and branch coverage 90% | not measured while bench runs fail; last 100% of lines and branches | sign-off `coverage`, r13 | open |
 | each review fix caught by a bench run when taken out | 17 of 17 cases caught on the frozen RTL (before the exact edge check) | review-fault run | met, not rerun |
 | equivalence, RTL match, crossings, gate-level bench on the final netlist | pass | sign-off, r13 | met for r13 |
 | own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r13 | met |
-| hand-off views agree with sign-off's port timing within 5 ps | within 4.3 ps at SS and FF, every row | `make try-views`, r13 (run views-1) | met |
+| hand-off views agree with sign-off's port timing within 5 ps | within 4.3 ps at SS and FF, every row | `make try-views` on r13, run views-1 (commit `115d57d`) | met |
 
 Closed: specification, interface (ring frames during an access now
 defined), review table, model, all RTL units, the self-checking bench,
