@@ -156,10 +156,16 @@ module ssu_alloc
   logic                                      a_has_branch;
   logic          [5:0]                       a_branch_tag;
 
-  always_ff @(posedge a_gated_clk) begin
+  logic [SLOTS-1:0][1:0] d_hit;
+
+  always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++)
-        a_hit[j][a] <= a_valid & (|d_ahead_hit[j][a]);
+        d_hit[j][a] = a_valid & (|d_ahead_hit[j][a]);
+  end
+
+  always_ff @(posedge a_gated_clk) begin
+    a_hit <= d_hit;
     a_uops <= group_uops;
     a_ingroup_extend <= d_ingroup_extend;
     a_outside_target <= d_outside_target;
@@ -187,16 +193,17 @@ module ssu_alloc
   logic [SLOTS-1:0][CHAIN_W-1:0] target_chain;
   logic [SLOTS-1:0]              leader;
   logic [SLOTS-1:0][CHAIN_W-1:0] record_chain;
-  logic [SLOTS-1:0]              record_live;
-  logic [SLOTS-1:0][1:0]         source_live;
+  logic [SLOTS-1:0][1:0]         candidate;
   logic [CHAINS-1:0]             chain_free;
   logic [ARCH_REGS-1:0]          tail_clear;
 
-  // Live tails are tracked across the D-to-A edge and while a group waits, so that stage
-  // A needs no table read. A source loses its tail when its chain frees, or when the group
-  // committing at the load edge extends its chain (a busy chain is never restarted). A
-  // load into a full register means that its group commits, so a_valid stands in for the
-  // late commit there.
+  // Candidates are registered. A source is a candidate when it names an outside target
+  // whose tail is still live, and its next value is worked out here for each way the
+  // edge can go, so that stage A starts from a flop instead of the live bits. A source
+  // loses its tail when its chain frees, or when the group committing at the load edge
+  // extends its chain (a busy chain is never restarted). A load into a full register
+  // means that its group commits, so a_valid stands in for the late commit there.
+  // Between loads the value matters only while a_valid is set.
   logic [SLOTS-1:0][1:0][SLOTS-1:0] extended_by;
 
   always_comb begin
@@ -206,48 +213,61 @@ module ssu_alloc
           extended_by[j][a][k] = outside_extend[k] & (d_source_entries[j][a].chain == target_chain[k]);
   end
 
-  always_ff @(posedge clk) begin
+  logic [SLOTS-1:0][1:0][CHAIN_W-1:0] source_chain;
+  logic [SLOTS-1:0][1:0][CLUSTERS-1:0] source_held;
+  logic [SLOTS-1:0][1:0] candidate_commit;
+  logic [SLOTS-1:0][1:0] candidate_load;
+  logic [SLOTS-1:0][1:0] candidate_hold;
+
+  always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
-        logic [CHAIN_W-1:0] chain;
-        chain = load_a ? d_source_entries[j][a].chain : a_source_entries[j][a].chain;
-        if (load_a)
-          source_live[j][a] <= d_source_live[j][a] & ~(a_valid & (|extended_by[j][a]))
-                               & ~(|(chain_free & (CHAINS'(1) << chain)));
-        else
-          source_live[j][a] <= source_live[j][a] & ~(|(chain_free & (CHAINS'(1) << chain)));
+        logic               hit_live;
+        logic               load_live;
+        logic               load_freed;
+        hit_live = 1'b0;
+        for (int p = 0; p < SLOTS; p++)
+          hit_live |= d_ahead_hit[j][a][p] & a_last_in_chain[p];
+        load_freed = |(chain_free & (CHAINS'(1) << d_source_entries[j][a].chain));
+        load_live = d_source_live[j][a] & ~load_freed;
+
+        // New group behind a committing one, which is the record the hit reads
+        candidate_commit[j][a] = d_outside_target[j][a]
+          & (d_hit[j][a] ? hit_live : load_live & ~(|extended_by[j][a]));
+
+        // New group into an empty register
+        candidate_load[j][a] = d_outside_target[j][a] & load_live;
+
+        // Waiting group, which loses a candidate when the chain of its tail frees
+        candidate_hold[j][a] = candidate[j][a] & ~(|(chain_free & (CHAINS'(1) << source_chain[j][a])));
       end
-    for (int p = 0; p < SLOTS; p++)
-      if (commit)
-        record_live[p] <= a_last_in_chain[p];
-      else
-        record_live[p] <= record_live[p] & ~(|(chain_free & (CHAINS'(1) << record_chain[p])));
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit)
+      candidate <= candidate_commit;
+    else if (a_valid)
+      candidate <= candidate_hold;
+    else
+      candidate <= candidate_load;
   end
 
   logic [SLOTS-1:0][1:0][5:0]           source_register;
   logic [SLOTS-1:0][1:0][ARCH_REGS-1:0] source_select;
-  logic [SLOTS-1:0][1:0][CHAIN_W-1:0]   source_chain;
-  logic [SLOTS-1:0][1:0][CLUSTERS-1:0]  source_held;
-  logic [SLOTS-1:0][1:0]                candidate;
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
         logic               hit;
         logic [CHAIN_W-1:0] hit_chain;
-        logic               hit_live;
         source_register[j][a] = (a == 0) ? a_uops[j].src0 : a_uops[j].src1;
         source_select[j][a] = ARCH_REGS'(1) << source_register[j][a];
         hit = a_hit[j][a];
         hit_chain = '0;
-        hit_live = 1'b0;
-        for (int p = 0; p < SLOTS; p++) begin
+        for (int p = 0; p < SLOTS; p++)
           hit_chain |= {CHAIN_W{a_ahead_hit[j][a][p]}} & record_chain[p];
-          hit_live |= a_ahead_hit[j][a][p] & record_live[p];
-        end
         source_chain[j][a] = hit ? hit_chain : a_source_entries[j][a].chain;
         source_held[j][a] = hit ? CLUSTERS'(1 << chain_cluster(hit_chain)) : a_source_entries[j][a].held;
-        candidate[j][a] = a_outside_target[j][a] & (hit ? hit_live : source_live[j][a]);
       end
   end
 
