@@ -763,6 +763,25 @@ no chain sent and every count done the counters keep their value, so the
 registers behave the same. The netlist is about as large, and the outline
 stays.
 
+A second change came after the freeze, with run r13's sign-off report as its
+reason. The worst setup paths at SS started at the live bits that stage A
+kept for the previous group's write record (``record_live``) and for its own
+table reads (``source_live``), and ran through the tail test and the claims
+into the strand table. Stage A now starts from one registered candidate bit
+per source instead. Its next value is formed in the cycle before, once for
+each way the edge can go (a new group behind a committing one, a new group
+into an empty stage A, a waiting group), and the commit selects one of the
+three. A waiting group's candidate drops when the chain of its tail frees,
+exactly as the live bit did. This takes the eight-way select of the record,
+the live-bit multiplexer and the tail test, three to four gate levels, out of
+the loop, and 16 candidate registers replace the 24 live bits. The change
+was run against the frozen RTL cycle by cycle on random inputs
+(``tests/unit/alloc_equiv_run.sh``, 2,000,000 cycles including resets,
+flushes, restores and replays, with no mismatch at the outputs), the bench
+gives the same log as before in all twelve runs, and the review-fault cases
+that touched these lines (S2 and R8) were rewritten for it and still fail
+their runs.
+
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.47}, \qquad
