@@ -78,10 +78,10 @@ repair ended first.
    * - after the tree: wide leaves split, buffers
      - 23, 73
      - 29, 86
-   * - after the tree's repair: setup WNS at a 40 ps margin, hold buffers
+   * - after the tree's repair: setup WNS (repair aimed at +40), hold buffers
      - -28.7, 3,351
      - -44.0, 747
-   * - global route: setup WNS at a 40 ps margin, before repair
+   * - global route: setup WNS, before repair
      - -283.4 on 1,401 endpoints
      - -238.5 on 1,563 endpoints
    * - global route: after repair
@@ -96,7 +96,7 @@ than the placement estimate after the tree (-283.4 against -28.7), where
 r13's platform values read it 127 ps worse (-138.1 against -11.4). The
 placement estimate is the same simple wire model in both runs, so most of
 the larger step is the estimate at global route coming closer to sign-off. The repair at global route then
-took 47 minutes on 1,401 endpoints and ended at -62.7 ps against zero. The
+took 47 minutes on 1,401 endpoints and ended at -102.7 ps. The
 worst endpoint moved from the strand table to the checkpoint staging
 register ``u_alloc.ckpt_word[756]``.
 
@@ -140,7 +140,7 @@ what it did not:
 * The region does keep the loop together: the worst path's cells now lie
   within the 103 x 130 um column, where r13's crossed 280 um of core.
 * With the fitted RC the global-route estimate reads the loop far worse
-  than r13's flow did, and repair there ended at -62.7 ps against zero on
+  than r13's flow did, and repair there ended at -102.7 ps on
   the checkpoint staging path. Sign-off has not judged a routed r15.
 * The next placement attempt has to spread the region's members: a lower
   density inside a wider region (the channels beside the inner macros
@@ -149,3 +149,14 @@ what it did not:
   the RTL is the third attempt for setup.
 
 Not run on r15: the finish stage, sign-off, the views and the ECO.
+
+Correction
+==========
+
+This record first read the slack columns of the repair tables as slack
+against the 40 ps repair margin, and gave -62.7 ps against zero for the end
+of the global-route repair. The tables print the slack itself: in run r17
+the tree's repair table ended at -25.5 ps and the hold table at +10.0 ps
+(the hold margin), and the report after the stage gave -26.8 ps. So the
+figures above are slack against zero, and r15's global route ended at
+-102.7 ps, no better than r13's placement.

@@ -29,7 +29,7 @@ clock gates' arcs as sign-off does, and the flow's ``BC`` corner reads the
 platform's own list. That is the next thing to check, with
 ``scripts/eco_timing.tcl`` reporting the 23 endpoints that sign-off lists.
 
-Repair left the worst endpoint at -16.3 ps against the 10 ps margin and
+Repair left the worst endpoint at -16.3 ps (it aimed at +10 ps) and
 moved 893 cells. The incremental global route then stopped on congestion
 (GRT-0116), before detailed routing, so the ECO wrote no database and
 sign-off judged nothing. The session set neither the flow's routing layers
@@ -38,3 +38,9 @@ not needed. The script now sources them before the incremental route; that
 version has not been run.
 
 Not run: the slow-corner pass, detailed routing, sign-off.
+
+Later finding (run r17): this session never timed with the routed
+extraction. The timer sees an in-session extraction only through a SPEF
+written and read back, so the 1,465 misses came from wires without their
+parasitics, not from the libraries or the reference pin. Read with sign-off's
+SPEF, the same database gives -18.7 ps, as sign-off does.

@@ -181,20 +181,20 @@ Area is standard cells and macros together.
      - ``68ba1c3``
      - detailed route not converged (about 40,000 violations in pass 3; 51 bins over 60% at the region's walls); variant ``fa``, with ``fb`` (no loop region) to global route and ``fc`` stopped
      - 90,221
-     - -102.7 at a 40 ps margin (-62.7 against zero), global-route estimate with the fitted RC
+     - -102.7 (first recorded as -62.7 against zero, which misread the repair table), global-route estimate with the fitted RC
      - -6,700
-     - -0.6 at a 10 ps margin
+     - -0.6 (repair aimed at +10)
      - 0
      - about 40,000 in pass 3
      -
      - ``r15-regions.rst``
    * - r16-eco-hold
      - ``715c080``
-     - timing ECO on r13, fast-corner pass only: hold repaired to -16.3 ps at a 10 ps margin (893 cells), incremental global route stopped on congestion (GRT-0116)
+     - timing ECO on r13, fast-corner pass only: hold repaired to -16.3 ps, aimed at +10 ps (893 cells), incremental global route stopped on congestion (GRT-0116)
      -
      -
      -
-     - -16.3 (own report, FF, at the margin)
+     - -16.3 (own report, FF, timed without the routed extraction, see r17)
      - stopped
      -
      -
