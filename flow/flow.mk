@@ -47,6 +47,12 @@ ECO_PASSES  ?= WC BC
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/eco
+# The ECO reads the SDC as sign-off does, with scan_en held at 0, and with the
+# kit's clock-gate condition that then disables the gated clocks' arc. Its
+# fast-corner session of run r16 read 1,465 hold misses where sign-off read
+# 23, so it takes sign-off's libraries as the views do (flow/views.mk).
+eco_libs = $(foreach vt,LVT SLVT,$(foreach kind,$(KIT_LIBS),$(call kit_lib,$(kind),$(vt),$(1))) \
+	$(VIEWS_WORK)/kit/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(KIT_NLDM)/fakeram7_64x256.lib
 .PHONY: flow-eco
 flow-eco: power-views
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/eco
@@ -55,9 +61,13 @@ flow-eco: power-views
 	printf '%s\n' '# Written by make flow-eco: the functional SDC as sign-off reads it' \
 	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
 	set -e; for pass in $(ECO_PASSES); do \
-	  $(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco CORNERS=$$pass RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
+	  cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$$pass.spef \
+	    SSU_FLOW_DIR=$(SSU_ROOT)/flow RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$$pass.log; \
+	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$$pass.spef FLOW_VARIANT=eco CORNERS=$$pass RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
+	    'WC_LIB_FILES=$(call eco_libs,SS)' 'BC_LIB_FILES=$(call eco_libs,FF)' \
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$$pass; \
-	  grep -q "^ECO after" $(ECO_LOGS)/6_0_eco_$$pass.log; \
+	  grep -q "^ECO: route attempt .* done" $(ECO_LOGS)/6_0_eco_$$pass.log; \
 	done
 	$(MAKE) --no-print-directory orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
 

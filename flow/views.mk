@@ -63,6 +63,8 @@ kit_lib = $(KIT_NLDM)/asap7sc7p5t_$(word 1,$(subst _, ,$(1)))_$(2)_$(3)_nldm_$(w
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach kind,$(KIT_LIBS),$(call kit_lib,$(kind),$(vt),$(1))) \
 	$(VIEWS_WORK)/kit/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(VIEWS_DIR)/fakeram7_64x256.lib
 
+flow-eco: $(VIEWS_SEQ)
+
 # Each corner in a session of its own
 $(VIEWS_DIR)/ssu_%.lib $(VIEWS_DIR)/ssu_%_early.lib &: $(VIEWS_SPEF)/parasitics/SS.spef scripts/write_views.tcl \
 		constraints/ssu_func.sdc constraints/ssu_common.sdc $(VIEWS_SEQ) $(VIEWS_DIR)/fakeram7_64x256.lib

@@ -155,7 +155,7 @@ Correction
 
 This record first read the slack columns of the repair tables as slack
 against the 40 ps repair margin, and gave -62.7 ps against zero for the end
-of the global-route repair. The tables print the slack itself: in run r17
+of the global-route repair. The tables print the slack itself: in run r18
 the tree's repair table ended at -25.5 ps and the hold table at +10.0 ps
 (the hold margin), and the report after the stage gave -26.8 ps. So the
 figures above are slack against zero, and r15's global route ended at

@@ -2,10 +2,9 @@
 # legalize and reroute only what changed. Run through the flow on the ECO
 # variant (make flow-eco), whose 6_1_fill.odb is a copy of the routed
 # variant's and whose 6_1_fill.sdc reads the functional SDC as sign-off does.
-# One pass repairs at the corners that CORNERS loads: the slow corner for
-# slew and setup, the fast one alone for hold, because with both loaded the
-# port budgets took another reference pin than sign-off's fast-corner run
-# and read hold 16 ps better (run r14).
+# One pass repairs at the corner that CORNERS loads, each in a session of its
+# own as sign-off times them: the slow corner for slew and setup, the fast
+# one for hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -20,15 +19,22 @@ proc report_slack {label} {
   }
 }
 
-# The routed extraction with the kit's rules and cut resistances, which
-# equalled sign-off's SPEF on run r13
-proc extract_routed {} {
-  source $::env(SSU_FLOW_DIR)/extract_cuts.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
+# The routed extraction with the kit's rules and cut resistances, as sign-off
+# extracts, made by scripts/eco_extract.tcl before this session. Runs r14
+# and r16 extracted here and timed without it, since the timer sees an
+# extraction only through a SPEF read back (r16 read hold at FF as -44.1 ps
+# on 1,465 endpoints, where sign-off's SPEF gives -18.7 ps on 23).
 set_propagated_clock [all_clocks]
-extract_routed
+read_spef $::env(ECO_SPEF)
+
+# Port budgets count from the mean clock arrival, which the SDC measures when
+# it is read. load_design read it before any parasitics, so it is read again
+# here, as sign-off reads it after its SPEF. Run r17's first hold pass did
+# not, and read -10.1 ps where sign-off read -18.7 ps on the same database.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+source constraints/ssu_func.sdc
+set_propagated_clock [all_clocks]
 report_slack before
 
 # Where every cell stands, to find what repair touches
@@ -95,6 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $touched cells new, resized or moved"
+report_slack after_repair
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
@@ -118,6 +125,7 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
   utl::redirectFileEnd
   if {!$failed} {
+    puts "ECO: route attempt $attempt done"
     break
   }
   set channel [open $route_log]
@@ -138,9 +146,6 @@ for {set attempt 1} {1} {incr attempt} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract_routed
-report_slack after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
