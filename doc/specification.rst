@@ -782,6 +782,18 @@ gives the same log as before in all twelve runs, and the review-fault cases
 that touched these lines (S2 and R8) were rewritten for it and still fail
 their runs.
 
+A third change came with the placement of the second one as its reason. The
+worst path there ran from ``rob_recover_valid`` (625 ps at the port) through
+the credit counters' flush select, the return adder and the overflow
+compare into ``u_pack.event_credit_overflow`` (-39 ps at SS with the
+placement estimate, -37.6 ps after repair at global route). The counters
+now form the next value with and without the consumption, and the flush
+selects between them after the return is added and checked, so the flush
+passes one multiplexer on its way. Yosys proves the stage equal to the one
+before (``equiv_make``, ``equiv_simple``, ``equiv_induct``, every one of
+4,516 points), and the same proof fails on a copy whose overflow ignores
+the flush.
+
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.47}, \qquad

@@ -264,40 +264,53 @@ module ssu_pack
   end
 
   // Credit counters
-  // The return inputs arrive last, so the consumption and the flush are
-  // settled first and the return is added at the end.
+  // The flush (625 ps) and the returns (680 ps) both arrive late. The sums are
+  // formed with and without the consumption, and the flush picks one of them
+  // after the return is added and checked.
   logic [CLUSTERS-1:0][UOP_CREDIT_W-1:0]  uop_credit_next;
   logic [CLUSTERS-1:0][COPY_CREDIT_W-1:0] copy_credit_next;
   logic                                   overflow;
 
   always_comb begin
-    overflow = 1'b0;
+    logic overflow_kept;
+    logic overflow_flushed;
+
+    overflow_kept = 1'b0;
+    overflow_flushed = 1'b0;
     for (int k = 0; k < CLUSTERS; k++) begin
-      logic [UOP_CREDIT_W:0]  uop_sum;
-      logic [COPY_CREDIT_W:0] copy_sum;
+      logic [UOP_CREDIT_W:0]  uop_kept;
+      logic [UOP_CREDIT_W:0]  uop_flushed;
+      logic [COPY_CREDIT_W:0] copy_kept;
+      logic [COPY_CREDIT_W:0] copy_flushed;
+      logic                   uop_kept_over;
+      logic                   uop_flushed_over;
+      logic                   copy_kept_over;
+      logic                   copy_flushed_over;
 
-      uop_sum = {1'b0, uop_credit[k]};
-      copy_sum = {1'b0, copy_credit[k]};
-      if (!flush) begin
-        uop_sum = uop_sum - (UOP_CREDIT_W+1)'(packed_uops[k]);
-        copy_sum = copy_sum - (COPY_CREDIT_W+1)'(packed_copies[k]);
-      end
-      uop_sum = uop_sum + (UOP_CREDIT_W+1)'(cl_uop_credit[3*k +: 3]);
-      copy_sum = copy_sum + (COPY_CREDIT_W+1)'(cl_copy_credit[2*k +: 2]);
+      uop_kept = {1'b0, uop_credit[k]} - (UOP_CREDIT_W+1)'(packed_uops[k])
+               + (UOP_CREDIT_W+1)'(cl_uop_credit[3*k +: 3]);
+      uop_flushed = {1'b0, uop_credit[k]} + (UOP_CREDIT_W+1)'(cl_uop_credit[3*k +: 3]);
+      copy_kept = {1'b0, copy_credit[k]} - (COPY_CREDIT_W+1)'(packed_copies[k])
+                + (COPY_CREDIT_W+1)'(cl_copy_credit[2*k +: 2]);
+      copy_flushed = {1'b0, copy_credit[k]} + (COPY_CREDIT_W+1)'(cl_copy_credit[2*k +: 2]);
 
-      if (uop_sum > (UOP_CREDIT_W+1)'(UOP_CREDITS)) begin
-        uop_credit_next[k] = UOP_CREDIT_W'(UOP_CREDITS);
-        overflow = 1'b1;
-      end else begin
-        uop_credit_next[k] = uop_sum[UOP_CREDIT_W-1:0];
-      end
-      if (copy_sum > (COPY_CREDIT_W+1)'(COPY_CREDITS)) begin
-        copy_credit_next[k] = COPY_CREDIT_W'(COPY_CREDITS);
-        overflow = 1'b1;
-      end else begin
-        copy_credit_next[k] = copy_sum[COPY_CREDIT_W-1:0];
-      end
+      uop_kept_over = uop_kept > (UOP_CREDIT_W+1)'(UOP_CREDITS);
+      uop_flushed_over = uop_flushed > (UOP_CREDIT_W+1)'(UOP_CREDITS);
+      copy_kept_over = copy_kept > (COPY_CREDIT_W+1)'(COPY_CREDITS);
+      copy_flushed_over = copy_flushed > (COPY_CREDIT_W+1)'(COPY_CREDITS);
+      overflow_kept |= uop_kept_over | copy_kept_over;
+      overflow_flushed |= uop_flushed_over | copy_flushed_over;
+
+      if (flush)
+        uop_credit_next[k] = uop_flushed_over ? UOP_CREDIT_W'(UOP_CREDITS) : uop_flushed[UOP_CREDIT_W-1:0];
+      else
+        uop_credit_next[k] = uop_kept_over ? UOP_CREDIT_W'(UOP_CREDITS) : uop_kept[UOP_CREDIT_W-1:0];
+      if (flush)
+        copy_credit_next[k] = copy_flushed_over ? COPY_CREDIT_W'(COPY_CREDITS) : copy_flushed[COPY_CREDIT_W-1:0];
+      else
+        copy_credit_next[k] = copy_kept_over ? COPY_CREDIT_W'(COPY_CREDITS) : copy_kept[COPY_CREDIT_W-1:0];
     end
+    overflow = flush ? overflow_flushed : overflow_kept;
   end
 
   // The returns arrive late in the cycle, so we register the overflow pulse
