@@ -199,6 +199,17 @@ Area is standard cells and macros together.
      -
      -
      - ``r16-eco-hold.rst``
+   * - r17-eco-r13
+     - ``bbb2418``
+     - timing ECO on r13, fast-corner pass: reads sign-off's -18.7 ps once the extraction is read back and the SDC read after it; 146 hold buffers, 424 cells; detailed route stopped in its first pass for memory
+     -
+     -
+     -
+     - -18.7 before, +10.0 after repair (own report, FF)
+     - 0 (incremental)
+     - 876 at 80% of pass 0, stopped
+     -
+     - ``r17-eco-r13.rst``
 
 Other records
 =============
@@ -263,3 +274,13 @@ Other records
      - ``fcac509``
      - bench with exact commit edges: 3 of 12 runs pass, figures 1.00, 4
        and 4; coverage and mutants not measured; OPEN with the pending rows
+   * - ``alloc-equiv.rst``
+     - ``5d86b62``
+     - stage A from registered candidates, run beside the frozen RTL on
+       2,000,000 random cycles without a mismatch; the bench gives the same
+       logs; S2 and R8 rewritten and failing
+   * - ``edge-study.rst``
+     - ``5d86b62``
+     - why waiting groups commit late, and what the exact rule would cost
+       the loop; rule Z' met with no added levels in a scratch copy;
+       nothing applied
