@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 edge-study: can stage A commit waiting groups at the exact edge
-=============================================================
+===============================================================
 
 Nine of the twelve bench runs fail the exact commit-edge check (run records
 *function-5* and *function-6*). This study asked whether the RTL can meet

@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 r17-eco-r13: why the ECO's fast corner read 1,465 misses
-=====================================================
+========================================================
 
 Run r16's hold pass on r13 read 1,465 hold misses at FF where sign-off read
 23 on the same database, and its repair moved 893 cells. Before the ECO
