@@ -11,20 +11,19 @@ block. Port meanings and the register map are in *Dupnitsa-SSU interface*,
 and the reasons behind the numbers are in *Dupnitsa-SSU strand steering
 unit*, sections *Derived sizes and margins* and *Floorplan*.
 
-Figures come from the routed database of run r13 (commit ``358cb0b``,
-``build/flow/results/asap7/ssu/base``), its hand-off views and sign-off's
-whole run on it (``build/signoff/ssu``), and each table names its source.
-The block is not signed off yet (see *Open at release*). Every table that
-depends on the database is printed by ``scripts/integration_figures.py``,
-and its output for r13 is ``runs/integration-figures/figures.txt``. For a
-later database, run it with that run's name (and ``--followup`` only if a
-partial sign-off run was made on the same database) and carry the tables
-over:
+Figures come from the routed database of run r18, the database of release
+1.0 (commit ``5d86b62``, ``build/flow/results/asap7/ssu/base`` of a clean
+checkout), its hand-off views and sign-off's whole run on it
+(``build/signoff/ssu``), and each table names its source. The block is not
+signed off (see *Open at release*). Every table that depends on the
+database is printed by ``scripts/integration_figures.py``, and its output
+for r18 is ``runs/integration-figures/figures.txt``. For a later database,
+run it with that run's name (and ``--followup`` only if a partial sign-off
+run was made on the same database) and carry the tables over:
 
 .. code-block:: text
 
-   python3 scripts/integration_figures.py --run r13 --followup build/signoff/r13-pending \
-     > runs/integration-figures/figures.txt
+   python3 scripts/integration_figures.py --run r18 > runs/integration-figures/figures.txt
 
 It takes about four minutes, most of it in three OpenROAD sessions on the
 routed database (the scan chains, the SS corner and the FF corner).
@@ -39,7 +38,7 @@ the block's lower left corner along the edge. Pins run west to east on the
 north and south edges and south to north on the east and west edges, and a
 range ``name[a:b]`` runs from bit a to bit b in that direction.
 
-.. list-table:: Pins by edge and layer, run r13 (``ssu.lef``)
+.. list-table:: Pins by edge and layer, run r18 (``ssu.lef``)
    :header-rows: 1
 
    * - edge
@@ -104,7 +103,7 @@ bit followed by its 11 bits, then the cluster's 3 micro-op credit bits, its
 ``cl_copy_credit[0:1]``, ``cl_empty[0:15]``. The output of the figures
 script lists all 60 groups with their positions.
 
-.. list-table:: Cluster pin blocks on the south edge, M5, run r13
+.. list-table:: Cluster pin blocks on the south edge, M5, run r18
    :header-rows: 1
 
    * - cluster
@@ -129,8 +128,8 @@ the core width at 0.3646 um on average and sit on M7 tracks, which puts
 neighbours 5 or 6 tracks (0.320 or 0.384 um) apart.
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so the
-chip routes nothing across the block. The supply pins are the block's M9
-straps (see *Power*).
+chip routes nothing across the block. The supply pins are the block's M8 and
+M9 straps (see *Power*).
 
 Clocks
 ======
@@ -161,7 +160,7 @@ nominal delay, from the routed database with its own SPEF (``ssu.spef``),
 one corner per session. The SDC's on-chip derate of 5% (10% on the macros)
 comes on top.
 
-.. list-table:: Clock insertion delay, port to clock pin, run r13 (routed database and ``ssu.spef``, no derate)
+.. list-table:: Clock insertion delay, port to clock pin, run r18 (routed database and ``ssu.spef``, no derate)
    :header-rows: 1
 
    * - clock
@@ -172,50 +171,47 @@ comes on top.
      - max (ps)
    * - ``core_clk``
      - SS
-     - 8,382 registers
-     - 298.8
-     - 345.3
-     - 440.4
+     - 8,360 registers
+     - 308.5
+     - 364.0
+     - 398.8
    * - ``core_clk``
      - SS
      - 8 macros
-     - 370.7
-     - 391.3
-     - 411.0
+     - 392.0
+     - 404.5
+     - 419.7
    * - ``core_clk``
      - FF
-     - 8,382 registers
-     - 197.0
-     - 228.8
-     - 319.5
+     - 8,360 registers
+     - 204.9
+     - 239.6
+     - 269.7
    * - ``core_clk``
      - FF
      - 8 macros
-     - 244.0
-     - 262.4
-     - 282.9
+     - 254.4
+     - 264.3
+     - 282.2
    * - ``ring_clk``
      - SS
      - 63 registers
-     - 58.7
-     - 59.3
      - 60.0
+     - 60.6
+     - 61.2
    * - ``ring_clk``
      - FF
      - 63 registers
-     - 36.8
-     - 37.5
-     - 38.1
+     - 37.7
+     - 38.5
+     - 39.1
 
-The earliest ``core_clk`` pins are in the allocation logic
-(``u_alloc.a_root[18]``). The latest are pass-through registers near the
-east end of the width (``u_passthru.pt_out[718]`` at SS, ``pt_out[722]`` at
-FF), and 36 of them lie further from the mean than the port registers may,
-which is open (see *Open at release*). The eight macro clock pins each hang
-on a buffer of their own and sit about 46 ps after the register mean at SS.
-Sign-off's own extraction of the same database puts the register mean at
-342.1 ps at SS and 226.8 ps at FF (its ``clock_arrival`` figures, midway
-between early and late).
+The earliest ``core_clk`` pins are checkpoint staging registers
+(``u_checkpoint.staged_word[761]``) and the latest are stage A registers
+(``u_alloc.a_uops[97]``), 90 ps apart at SS. Every port register lies
+within 62.5 ps of the mean (see *Ports*). The eight macro clock pins each
+hang on a buffer of their own and sit about 40 ps after the register mean
+at SS.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and drives only the ring node
 in the west gap, 63 registers on a small tree. It needs to be balanced only
@@ -270,7 +266,7 @@ until the first ``core_clk`` edge.
 Scan
 ====
 
-Scan is full. Every one of the 8,445 flops is a scan flop (``SDFH`` for the
+Scan is full. Every one of the 8,423 flops is a scan flop (``SDFH`` for the
 rising edge, ``SDFL`` for the falling edge) on one of 16 chains, stitched
 after global placement. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``,
 both on the west edge, with a buffer at each port. Chains 0 to 14 hold the
@@ -278,7 +274,7 @@ both on the west edge, with a buffer at each port. Chains 0 to 14 hold the
 bottom, and chain 15 holds every ``ring_clk`` flop. Each chain holds flops
 of one clock domain only, and its ports are timed against that clock.
 
-.. list-table:: Scan chains traced in the routed database, run r13
+.. list-table:: Scan chains traced in the routed database, run r18
    :header-rows: 1
 
    * - chain
@@ -288,79 +284,79 @@ of one clock domain only, and its ports are timed against that clock.
      - bit at ``scan_out``
    * - 0
      - ``core_clk``
-     - 558
+     - 557
      - 0
-     - true
+     - inverted
    * - 1
      - ``core_clk``
-     - 559
+     - 557
      - 0
      - inverted
    * - 2
      - ``core_clk``
-     - 558
+     - 557
      - 0
-     - true
+     - inverted
    * - 3
      - ``core_clk``
-     - 559
+     - 557
      - 0
      - inverted
    * - 4
      - ``core_clk``
-     - 559
-     - 21
+     - 557
+     - 44
      - inverted
    * - 5
      - ``core_clk``
-     - 558
-     - 61
-     - true
+     - 557
+     - 37
+     - inverted
    * - 6
      - ``core_clk``
-     - 559
-     - 50
+     - 557
+     - 105
      - inverted
    * - 7
      - ``core_clk``
      - 558
-     - 119
+     - 129
      - true
    * - 8
      - ``core_clk``
-     - 559
-     - 151
+     - 557
+     - 93
      - inverted
    * - 9
      - ``core_clk``
-     - 559
-     - 45
-     - inverted
+     - 560
+     - 51
+     - true
    * - 10
      - ``core_clk``
-     - 561
-     - 39
+     - 557
+     - 105
      - inverted
    * - 11
      - ``core_clk``
-     - 559
-     - 188
+     - 557
+     - 210
      - inverted
    * - 12
      - ``core_clk``
-     - 558
-     - 146
-     - true
+     - 557
+     - 122
+     - inverted
    * - 13
      - ``core_clk``
-     - 559
-     - 76
+     - 557
+     - 0
      - inverted
    * - 14
      - ``core_clk``
-     - 559
+     - 558
      - 0
-     - inverted
+     - true
    * - 15
      - ``ring_clk``
      - 63
@@ -383,17 +379,17 @@ gate, so it must be held low in functional operation. Capture runs with
 
 ``scan_en`` is a constant in both sign-off modes (0 in the functional mode, 1
 in the shift mode), so it must change only while the clocks stand. From the
-port it reaches the last of its 8,464 pins (8,445 flops and 19 clock gates)
-after 1,251 ps at SS and 713 ps at FF (at ``u_passthru.pt_out[441]``, run
-r13, at nominal delay). The flow times it as an input 500 ps
+port it reaches the last of its 8,442 pins (8,423 flops and 19 clock gates)
+after 1,416 ps at SS and 878 ps at FF (at ``u_alloc.a_same_register[135]``,
+run r18, at nominal delay). The flow times it as an input 500 ps
 after the mean clock edge with eight core cycles (10 ns) for setup, so one
 shift period between a change of ``scan_en`` and the next clock edge is
 enough.
 
 The scan ports are timed against the clock of their chain, with the budgets
-of *Ports*. Sign-off's shift mode passed setup in r13 with 0.81 ns of slack
-at SS (from ``scan_in[10]`` to the head of chain 10). Its hold misses in
-that mode are the pass-through inputs of *Open at release*, not scan paths.
+of *Ports*. Sign-off's shift mode passed setup in r18 with 0.77 ns of slack
+at SS (from ``scan_in[10]`` to the head of chain 10). Its one hold miss, at
+FF, is the scan input of chain 14 by 2.0 ps (see *Open at release*).
 
 Ports
 =====
@@ -453,11 +449,11 @@ Latencies
    * - a group accepted on ``rn_uop``
      - its micro-ops and copies on ``cl_*``
      - 4 ``core_clk`` cycles without stalls (at most 6)
-     - sign-off ``bench``, run r13
+     - sign-off ``bench``, run r18
    * - ``rob_recover_valid`` (cycle R1)
      - the next group accepted
      - 4 edges, from the one that ends R1 to the accepting one (at most 5)
-     - sign-off ``bench``, run r13
+     - sign-off ``bench``, run r18
    * - ``pt_in``
      - ``pt_out``
      - exactly 1 ``core_clk`` cycle
@@ -474,7 +470,7 @@ Latencies
 
 ``rn_ready`` and every output come straight from a register, and no path
 runs from ``ring_in_*`` to ``ring_out_*`` without a register. Sign-off of
-r13 measured 1.00 groups a cycle on the peak workload.
+r18 measured 1.00 groups a cycle on the peak workload.
 
 Rename
 ------
@@ -560,7 +556,7 @@ feeds the M9 straps of its own net that lie wholly under it, at points every
 2 um along their centre lines. Sign-off's static IR analysis takes these
 points as ideal sources.
 
-.. list-table:: Bump pads over the block, from the lower left corner (bump map in ``signoff/ssu.toml``, checked against the LEF of run r13)
+.. list-table:: Bump pads over the block, from the lower left corner (bump map in ``signoff/ssu.toml``, checked against the LEF of run r18)
    :header-rows: 1
 
    * - row (pad centre y)
@@ -637,34 +633,37 @@ LEF.
 
 Each strap layer carries a VDD and a VSS strap in every pitch. The
 checkpoint macros have their supply on M4 rails, which take vias from every
-M5 strap that crosses them. In the LEF the supply pins are the M9 straps,
-28 of each net, 1.6 um wide and running from y = 2.151 to 177.129 um, VDD
-with left edges at 8.56 + 10k um and VSS at 5.36 + 10k um (k = 0 to 27).
+M5 strap that crosses them. In the LEF the supply pins are the M9 and M8
+straps, 44 of each net, all 1.6 um wide. The 28 M9 straps of a net run from
+y = 2.151 to 177.129 um, VDD with left edges at 8.56 + 10k um and VSS at
+5.36 + 10k um (k = 0 to 27). The 16 M8 straps run across the core, VDD
+from x = 4.316 to 278.560 um with lower edges at y = 8.56 + 10.8k um and
+VSS from x = 3.388 to 275.360 um at y = 5.36 + 10.8k um (k = 0 to 15).
 
-.. list-table:: Power and static IR drop at the peak workload, sign-off of run r13 (``power`` and ``ir``)
+.. list-table:: Power and static IR drop at the peak workload, sign-off of run r18 (``power`` and ``ir``)
    :header-rows: 1
 
    * - figure
      - value
    * - power, ``workload`` bench run, functional mode, TT
-     - 46.36 mW
+     - 45.59 mW
    * - of which the eight macros (2.0 mW each, an estimate)
      - 16.00 mW
-   * - of which standard cells (clock tree 8.14, registers 8.94, other
-       logic 13.28)
-     - 30.36 mW, 0.31 mW of it leakage
+   * - of which standard cells (clock tree 7.58, registers 8.92, other
+       logic 13.08)
+     - 29.59 mW, 0.29 mW of it leakage
    * - static drop, VDD, at 0.7 V
-     - 9.93 mV (1.42%), worst at ``clkbuf_leaf_102_core_clk_regs``
-       (96.714, 4.59 um)
+     - 10.8 mV (1.55%), worst at ``clkbuf_leaf_77_core_clk_regs``
+       (177.93, 4.05 um)
    * - static drop, VSS
-     - 7.93 mV (1.13%), worst at ``clkbuf_leaf_24_u_pack.output_clk``
-       (151.956, 6.48 um)
+     - 8.81 mV (1.26%), worst at ``clkbuf_leaf_83_core_clk_regs``
+       (144.99, 3.78 um)
 
 The peak workload sends a full group every cycle, writes a checkpoint every
 cycle and keeps all four cluster ports busy. The block's share of the static
 drop is at most 2.4% per rail at that power (3% at 1.25 times it), from the
 pads down to the cells. The drop in the bumps and the package above the pads
-is the chip's. The drop map of r13 is ``runs/r13-route-split/ir_map.png``.
+is the chip's. The drop map of r18 is ``runs/r18-release/ir_map.png``.
 
 Checkpoint macros
 =================
@@ -679,19 +678,16 @@ layout. Every corner times them with that view and twice the usual derate
 These figures rest on the typical view and are estimates:
 
 - Setup and hold of every path into and out of the macros, at every corner.
-  At TT and FF the block's worst setup path of r13 ends at a macro address
-  pin (``u_checkpoint.launch_address[2]`` to ``g_ram[3]``, +70.6 ps at TT
-  and +130.7 ps at FF).
 - The macros' minimum period, met with 1.093 ns to spare at every corner.
 - The insertion delay to the macro clock pins in *Clocks*, which uses the
   typical pin capacitance.
 - The macros' power, 2.0 mW each as set in the sign-off limits rather than
-  from the model, and with it 16 of the 46.36 mW and the static drop.
+  from the model, and with it 16 of the 45.59 mW and the static drop.
 
 The port arcs of the Liberty views do not rest on it. In the routed database
-of r13, no input port reaches a macro pin and no macro pin reaches an output
-port without a register in between (the figures script searched 9,611 nets
-from the inputs and 4,899 from the outputs, clock ports aside), since the
+of r18, no input port reaches a macro pin and no macro pin reaches an output
+port without a register in between (the figures script searched 8,178 nets
+from the inputs and 4,933 from the outputs, clock ports aside), since the
 address and the word are launched from falling-edge registers beside the
 macros and the read word is captured in the tables.
 
@@ -752,23 +748,22 @@ The tool writes one clock-to-output table per output from the late arrival,
 so the early file is the one to read with ``read_liberty -min`` for hold.
 The models are written without the board-side driving cell, which the
 writer would otherwise count into every arc, so the level above adds its
-own drivers. On r13 the views' worst port slacks agreed with sign-off's
-within 4.3 ps in every row. The reset ports' ``set_max_delay`` bound is not
+own drivers. On r18 the views' worst port slacks agreed with sign-off's
+within 4.8 ps in every row (``runs/r18-release/try_views.txt``). The reset ports' ``set_max_delay`` bound is not
 in the models.
 
 Open at release
 ===============
 
-At the time of writing (run r13) the block is not signed off. Sign-off's
-whole run on the r13 database passed 25 checks and ended SIGNOFF FAIL, with
-``slack`` open and ``clocks`` and ``electrical`` failing only on three
-pending rows under which nothing failed any more. Those rows were removed,
-and a run of ``slack``, ``clocks`` and ``electrical`` on the same database
-(``build/signoff/r13-pending``) ended with all three open. What still misses
-is the list in ``signoff/pending``, summarized below as it stood at the time
-of writing.
+Release 1.0 is not signed off. Sign-off's whole run on the r18 database
+passed 20 checks and ended SIGNOFF FAIL: ``gatesim`` failed on the exact
+commit-edge runs that also fail on the RTL, ``clocks`` failed only on the
+port-skew row of ``signoff/pending``, under which nothing failed any more,
+and ``slack``, ``electrical``, ``bench``, ``coverage`` and ``mutants``
+stayed open on their rows. The pending list was renewed after the run. What
+still misses is summarized below.
 
-.. list-table:: Open rows of ``signoff/pending``, run r13
+.. list-table:: Open rows of ``signoff/pending``, run r18
    :header-rows: 1
 
    * - check
@@ -776,48 +771,42 @@ of writing.
      - cause and fix
      - meaning for the chip
    * - setup at SS
-     - -105.4 ps on 348 endpoints, -6.9 ns in all
-     - The allocation loop into the strand table. Long nets behind large
-       repair buffers add 60 to 90 ps of wire delay that the flow's
-       global-route estimate read far smaller. The timing ECO with
-       sign-off's parasitics still read -104.0 ps after its repair (run
-       r14), so buffering alone does not close it.
+     - -164.2 ps on 104 endpoints, -9.6 ns in all
+     - Stage D, from the rename input register to stage D's pick plan and
+       cluster order, through two long nets right behind the register
+       (232 and 237 ps), with the launch clock 63 ps later than the
+       capture. The allocation loop itself is at -32.7 ps, and 12 paths
+       from ``cl_empty`` into the candidate registers miss by up to
+       26 ps. The flow's global-route estimate read these nets much faster.
      - The block does not yet run at 1.25 ns at SS. TT and FF meet it, with
-       +70.6 and +130.7 ps.
-   * - hold at FF and TT
-     - -18.7 ps at FF on 23 pass-through inputs (``pt_in[3]`` the worst),
-       -5.8 ps at TT on one
-     - The pass-through registers are clocked late and their input paths
-       are short. The ECO's hold repair with sign-off's parasitics is to fix
-       them.
-     - Until it does, ``pt_in`` must hold for at least 19 ps after the mean
-       clock edge at FF, instead of 0.
-   * - port-register skew
-     - 93.4 ps at SS against 62.5 ps, 36 of 2,619 port registers
-     - The wide-leaf split puts one more buffer level in front of the
-       pass-through registers spread across the width. The split groups are
-       to hang on the leaf buffer's own input net.
-     - ``pt_out`` launches up to 93 ps late. Its setup at SS still had
-       300 ps of slack against the 560 ps budget in r13.
+       +111.2 and +184.8 ps. ``cl_empty`` needs about 26 ps more than its
+       680 ps budget at SS.
+   * - hold at FF
+     - -2.0 ps on one endpoint, ``scan_in[14]`` to the head of chain 14,
+       in both modes
+     - The chain head's scan input from the port. The timing ECO's
+       fast-corner pass, which now reads sign-off's figures, is to fix it.
+     - ``scan_in[14]`` must hold for 2 ps after the mean clock edge at FF.
    * - slew
-     - 49 data pins over Liberty's 320 ps at SS, worst 412.7 ps, and 18 at
-       TT and FF
-     - Long nets that the flow's estimate read faster. The ECO's
-       ``repair_design`` with sign-off's parasitics is to fix them.
+     - 152 data pins over Liberty's 320 ps at SS, worst 448.5 ps, 102 at TT
+       and 133 at FF
+     - Long nets of stage D, the worst on the nets of the worst setup path.
      - The delays on these nets are extrapolated beyond the Liberty
        tables, so the timing of their paths is less certain.
-   * - exact commit edges (bench), coverage and mutants
-     - 9 of 12 bench runs fail the exact commit-edge check; coverage and
-       mutants cannot be measured while they fail (last 100% of lines and
-       branches, and 30 of 30 and 20 of 20 mutants)
+   * - exact commit edges (bench and gate-level bench), coverage and
+       mutants
+     - 9 of 12 bench runs fail the exact commit-edge check, on the RTL and
+       on both netlists; coverage and mutants cannot be measured while they
+       fail (last 100% of lines and branches, and 30 of 30 and 20 of 20
+       mutants)
      - Stage A's first plan counts every pick as valid, so a group with
        enough valid picks can still wait a cycle or two for the replan.
-       Either the plan or the specification's wait rule is to change.
+       The exact rule would cost the loop 7 or more gate levels (run record
+       *edge-study*), so the wait rule is the likely change.
      - A group can reach the cluster ports up to two cycles later than the
        specification says after a pick wait. The handshake and every
        figure of the workload (1.00 groups a cycle, latency 4, recovery 4)
        are unaffected.
 
-Run r15 changed the placement and the clock split for the first four rows,
-but its detailed routing did not converge, so sign-off has not judged it and
-the figures above remain those of r13.
+Port-register skew, which was open in r13, passes in r18 at every corner
+(28.1 ps at SS against 62.5 ps), as do r13's pass-through hold misses.
