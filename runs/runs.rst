@@ -210,6 +210,17 @@ Area is standard cells and macros together.
      - 876 at 80% of pass 0, stopped
      -
      - ``r17-eco-r13.rst``
+   * - r18-release
+     - ``5d86b62``
+     - release 1.0: GDS and whole sign-off from a clean checkout (SIGNOFF FAIL: gatesim on the exact-edge runs, a stale port-skew row; open: slack, slew, bench, coverage, mutants); loop -32.7 ps, stage D -164.2 ps
+     - 88,875
+     - -164.2 (sign-off, SS)
+     - -9,615
+     - -2.0 (sign-off, FF)
+     - 0
+     - 0
+     - 24,175
+     - ``r18-release.rst``, ``release-1.0.rst``
 
 Other records
 =============

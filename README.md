@@ -9,129 +9,115 @@ lives in another cluster. Branches checkpoint the steering state in eight
 is one flat block, `ssu`, built for ASAP7 at 800 MHz (1.25 ns) at the SS
 corner.
 
-![routed layout of run r13](runs/r13-route-split/layout.png)
+![routed layout of run r18](runs/r18-release/layout.png)
 
-Routed layout of run r13 with filler: checkpoint macros in grey, registers
-coloured by unit, other logic by threshold voltage (filler counts as LVT).
+Routed layout of run r18, the database of release 1.0, with filler:
+checkpoint macros in grey, registers coloured by unit, other logic by
+threshold voltage (filler counts as LVT).
 
 ## Status
 
-**Not signed off.** The latest whole `signoff run` of both modes is still
-that of run r13 (commit `358cb0b`): SIGNOFF FAIL, with 25 checks passing,
-`slack` open, and `clocks` and `electrical` failing only on three pending
-rows under which nothing failed any more (those rows were removed, and a
-run of `slack`, `clocks` and `electrical` on the same database then ended
-with all three open). Run r15 (commit `68ba1c3`) rebuilt the layout from
-r13's floorplan with the loop held in the centre column, the pass-through
-registers placed in a band next to `pt_out`, clock leaves split without an
-extra level and the flow's wire RC fitted to sign-off's extraction. Its
-detailed routing did not converge (about 40,000 violations in the fourth
-pass, against r13's 2,786): the region piled the loop against its walls, up
-to 76% cell area in 10 um bins. So r15 has no sign-off figure, and the flow
-now runs with the loop region off (run record `runs/r15-regions.rst`).
+**Not signed off.** Release 1.0 is commit `5d86b62`, built and judged by one
+`make signoff` from a clean checkout (run r18, 3 h 51 min, record
+`runs/release-1.0.rst`). Sign-off ended SIGNOFF FAIL with 20 checks
+passing. `gatesim` failed on the exact commit-edge runs, which fail on the
+RTL too, and `clocks` failed only because port-register skew now passes
+under its old pending row. `slack`, `electrical`, `bench`, `coverage` and
+`mutants` stayed open on their rows. The pending list was renewed after the
+run (`signoff/pending`).
 
-Since r13 the bench predicts every group's commit edge exactly, as the
-specification fixes it, and nine of its twelve runs now fail that check on
-the frozen RTL: stage A's first plan counts every pick as valid, so a group
-that has enough valid picks can still wait a cycle or two for the replan
-(run record `runs/function-5.rst`). That miss stays in the bench. While
-those runs fail, sign-off cannot measure coverage or mutants, so both stand
-open with their last figures. Everything that misses is in
-`signoff/pending` with its figure and cause.
+What r18 closed against r13: port-register skew (28.1 ps against 62.5 ps,
+r13 93.4 ps) and the pass-through hold misses, with the pass-through band
+and the sibling leaf split, and 73 ps of the allocation loop, with stage A
+starting from registered candidates (the loop is at -32.7 ps). What is
+open, with its cause:
 
-**RTL freeze.** The RTL was frozen at commit `d01618e`. The outline is
-fixed with it: die 284.256 x 179.280 um, core 279.936 x 174.960 um (width
-1.6 times height), 46.7% utilization of the frozen netlist's cells and
-macros at the floorplan. One RTL change came after the freeze, with a
-report as its reason (commit `5703cfe`, see the specification's outline
-section): the hold-off counters' clock gate opens for every chain in flight,
-since the sent vector carried `rob_recover_valid` into its enable. The
-outline did not move.
+- Setup at SS, -164.2 ps on 104 endpoints. Stage D now limits, from the
+  rename input register to stage D's pick plan, through two long nets of
+  232 and 237 ps that the flow's global-route estimate read much faster,
+  and with the launch clock 63 ps after the capture. 12 paths from
+  `cl_empty` into the candidate registers miss by up to 26 ps. Attempts so
+  far: repair and ECO on one placement (r10, r13, r14), the loop in a
+  placement region (r15, not routed), and the registered candidates (r18).
+- Hold at FF, -2.0 ps on one scan input (`scan_in[14]`).
+- Slew, 152 pins over 320 ps at SS, the worst on the same long nets.
+- Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
+  netlists, so coverage and mutants cannot be measured. Meeting the
+  specification's wait rule exactly would add 7 or more gate levels to the
+  loop (run record `runs/edge-study.rst`), so the wait rule is the likely
+  change, after a design review.
+- The timing ECO (`make flow-eco`) now reads sign-off's own figures (run
+  record `runs/r17-eco-r13.rst`) but has not yet completed a routed pass.
 
-Figures below come from run r13 (commit `358cb0b`) unless another run is
-named; the run table is `runs/runs.rst` and the sign-off figures are in
-`runs/signoff.csv`.
+After the release, commit `7924379` moves the flush select of the credit
+counters behind the return adder (the worst path at placement in r18,
+proved equal with Yosys), and the ECO's fixes are in. No complete flow run of
+them has been judged yet.
+
+**RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
+284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height),
+46.7% utilization of the frozen netlist's cells and macros at the
+floorplan. Three changes came after the freeze, each with a report as its
+reason (the specification, section Outline): the hold-off counters' clock
+gate (`5703cfe`), the registered candidates of stage A (`5d86b62`), and
+the credit counters' flush select (`7924379`). The outline did not move.
+
+Figures below come from run r18 (commit `5d86b62`) unless another run is
+named; the run table is `runs/runs.rst` and the release run's sign-off
+figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, run function-6 (commit `fcac509`) | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, run function-6 (commit `fcac509`) | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, run function-6 (commit `fcac509`) | met |
-| every group at the edge the specification gives it | 9 of 12 bench runs fail (groups up to 2 cycles late after a pick wait) | sign-off `bench`, run function-6 (commit `fcac509`) | open |
-| 800 MHz at SS, setup and hold, func and shift | setup -105.4 ps at SS on 348 endpoints (allocation loop), met at TT (+70.6 ps) and FF; hold -18.7 ps at FF on 23 pass-through inputs | sign-off `slack`, r13 | open |
-| clock-pin slew at most 60 ps at TT | 40.2 ps, none over | sign-off `clocks`, r13 | met |
-| port registers within 62.5 ps of the mean arrival | 93.4 ps at SS, 36 of 2,619 over (pass-through registers) | sign-off `clocks`, r13 | open |
-| slew and capacitance within Liberty's limits, a buffer at each port | 49 pins over 320 ps at SS (worst 412.7 ps); capacitance and port buffers pass | sign-off `electrical`, r13 | open |
-| SLVT share at most 25% of instances | 13.95% of 91,403 cells | own check, r13 | met |
-| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.7% | own check, r13 | met |
-| about 50,000 instances (first estimate, corrected below) | 78,077 synthesized cells (68,797 without buffers and ties, which sign-off's `size` passes), 91,403 after global-route repair | sign-off `size`, r13 | corrected estimate: the design's full function at C = 16 |
-| detailed routing without violations | 0 after 13 passes; DRC and LVS pass | r13 | met |
-| signals on M1 to M7, M8 and M9 power only | no net above M7 | sign-off `routing`, r13 | met |
-| static IR drop at most 2.4% per rail | 1.42% VDD, 1.13% VSS at 46.4 mW | sign-off `ir`, r13 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | not measured while bench runs fail; last 30 of 30 and 20 of 20 (bench with the ring additions, before the exact edge check) | sign-off `mutants`, run function-5 (commit `6e1f17a`) | open |
-| line and branch coverage 90% | not measured while bench runs fail; last 100% of lines and branches | sign-off `coverage`, r13 | open |
-| each review fix caught by a bench run when taken out | 17 of 17 cases caught on the frozen RTL (before the exact edge check) | review-fault run | met, not rerun |
-| equivalence, RTL match, crossings, gate-level bench on the final netlist | pass | sign-off, r13 | met for r13 |
-| own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r13 | met |
-| hand-off views agree with sign-off's port timing within 5 ps | within 4.3 ps at SS and FF, every row | `make try-views` on r13, run views-1 (commit `115d57d`) | met |
-
-Closed: specification, interface (ring frames during an access now
-defined), review table, model, all RTL units, the self-checking bench,
-constraints for both modes, scan chains stitched by placement, the clock
-tree plan with its leaf split, GDS with DRC and LVS clean (r13), the bump
-map and IR drop, the hand-off views and their trial (`make views`,
-`make try-views`), the integration notes (figures of r13), the register
-crossings, `make signoff` and the project's own sign-off scripts with their
-fault cases.
-
-Open, by class (rows of `signoff/pending`):
-
-- Setup at SS (r13: -105.4 ps on 348 endpoints). The allocation loop into
-  the strand table. In r13 the table followed the eight macros apart and the
-  worst path crossed the core five times (run record r15-regions). Attempts
-  so far: repair and ECO on one placement (r10, r13, r14), and the loop held
-  in the centre column with the fitted wire RC (r15), whose global route
-  ended at -62.7 ps against zero after repair, the worst endpoint now the
-  checkpoint staging register, and whose detailed routing did not converge. The loop has about 1.2 ns of logic at SS, so
-  a third attempt needs the RTL (the loop's decode moved from stage A to
-  stage D, or its high-fanout state duplicated).
-- Hold at FF (r13: -18.7 ps on 23 pass-through inputs) and port-register
-  skew (r13: 93.4 ps, 36 pass-through registers over 62.5 ps). r15 places
-  the pass-through registers in order next to `pt_out`, so their input
-  paths are long, and splits wide leaves without adding a level; sign-off
-  has not yet judged it. The ECO now repairs hold with the fast corner
-  alone, as sign-off times it.
-- Slew (r13: 49 pins over 320 ps at SS). r15's repair works with the fitted
-  RC; not yet judged.
-- Exact commit edges, coverage and mutants, as above.
-- The timing ECO (`make flow-eco`) has not yet completed a routed run. Its
-  fast-corner hold pass on r13 (run r16) repaired 893 cells and stopped on
-  congestion in the incremental global route, and its fast-corner timing
-  read 1,465 hold misses where sign-off reads 23, so the flow's and
-  sign-off's fast corner still differ in more than the reference pin.
-
-The flow's post-route extraction was found equal to sign-off's on r13 (the
-stages' cut resistances are already in the database), so the gap between
-the flow and sign-off was the global-route estimate alone; earlier records
-say otherwise, and run record *rc-correlation* corrects them.
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 | met |
+| every group at the edge the specification gives it | 9 of 12 bench runs fail (groups up to 2 cycles late after a pick wait), on the RTL and both netlists | sign-off `bench` and `gatesim`, r18 | open |
+| 800 MHz at SS, setup and hold, func and shift | setup -164.2 ps at SS on 104 endpoints (stage D), met at TT (+111.2 ps) and FF (+184.8 ps); hold -2.0 ps at FF on one scan input, met at SS and TT | sign-off `slack`, r18 | open |
+| clock-pin slew at most 60 ps at TT | 43.5 ps, none over | sign-off `clocks`, r18 | met |
+| port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
+| slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
+| SLVT share at most 25% of instances | 13.03% of 88,875 cells | own check, r18 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% | own check, r18 | met |
+| about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
+| detailed routing without violations | 0 after 17 passes; DRC and LVS pass | r18 | met |
+| signals on M1 to M7, M8 and M9 power only | pass | sign-off `routing`, r18 | met |
+| static IR drop at most 2.4% per rail | 1.55% VDD, 1.26% VSS at 45.59 mW | sign-off `ir`, r18 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | not measured while bench runs fail; last 30 of 30 and 20 of 20 (before the exact edge check) | sign-off `mutants`, run function-5 (commit `6e1f17a`) | open |
+| line and branch coverage 90% | not measured while bench runs fail; last 100% of lines and branches | sign-off `coverage`, run function-4 | open |
+| each review fix caught by a bench run when taken out | 17 of 17 on the frozen RTL; S2, R8, R4 and R4c rewritten for the later changes and caught again | review-fault runs (records `alloc-equiv` and the specification) | met, not rerun in full |
+| equivalence, RTL match, crossings | pass | sign-off, r18 | met |
+| own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r18 | met |
+| hand-off views agree with sign-off's port timing within 5 ps | within 4.8 ps at SS and FF, every row | `make try-views`, r18 | met |
 
 - Size. The first estimate of 50,000 instances is corrected to the frozen
-  netlist's 78,077 synthesized cells (68,797 without buffers and ties) at
-  `CHAINS_PER_CLUSTER` = 16, which is the design's full function. The
-  allocation loop sizes with registers and slots rather than with the chain
-  count, so no value of C in the accepted range comes near 50,000 (run r02),
-  and the design is neither padded nor cut to meet the first figure.
+  netlist's full function at `CHAINS_PER_CLUSTER` = 16: 75,684 synthesized
+  cells in r18 (78,077 at the freeze). The allocation loop sizes with
+  registers and slots rather than with the chain count, so no value of C in
+  the accepted range comes near 50,000 (run r02), and the design is neither
+  padded nor cut to meet the first figure.
 
 ## Release 1.0
 
-Not cut. The release asks for `make signoff` from a clean checkout of the
-release commit, which rebuilds the layout (about five hours with the
-views), and the block's last routed run (r15) had not finished routing. The
-views, their trial and the integration notes are in place for it. Until
-then the views of r13 are the latest: `make views` writes GDS, LEF, Liberty
-at SS and FF (late and early), the netlist, SPEF at SS and FF, both SDC
-files and the IR map into `build/views`, and `make try-views` reads them
-back in a register wrapper.
+Release 1.0 is commit `5d86b62` and the routed database of run r18.
+`make signoff` from a clean checkout of that commit rebuilt it, and
+`make views` writes its hand-off views into `build/views`:
+
+- `ssu.gds`, the routed layout with filler (the kit has no metal fill, and
+  the checkpoint macros are empty cells);
+- `ssu.lef`, the abstract with every signal pin as placed, M1 to M7
+  obstructed, VDD and VSS on the M8 and M9 straps;
+- `ssu_ss.lib`, `ssu_ss_early.lib`, `ssu_ff.lib`, `ssu_ff_early.lib`, timing
+  models in `func` at SS and FF, late and early;
+- `ssu.v`, the final netlist with the scan chains, without physical-only
+  cells, and `ssu_ss.spef`, `ssu_ff.spef`;
+- `ssu_func.sdc`, `ssu_shift.sdc`, each mode as written for the level above;
+- `ssu_ir.png`, `ssu_ir.txt`, `ssu_ir_run.txt`, the static drop at the peak
+  workload with its power and the run it assumes.
+
+`doc/integration.rst` describes the block for the level above from this
+database. **The block is not signed off**: each miss stands in
+`signoff/pending` and in the integration notes, section Open at release,
+with its figure and cause.
 
 ## Running the checks
 
@@ -164,11 +150,13 @@ project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours, and ends with `make try-views` against its own timing. The
 timing ECO, `make flow-eco` (a pass for each corner in `ECO_PASSES`: the
-routed extraction, repair at that corner alone, incremental route, then
-the final report and GDS again as variant `eco`), has not yet completed a
-run that sign-off judged (runs r11, r14 and r16), so `make signoff` judges
-`base`, and `make signoff SIGNOFF_VARIANT=eco` runs the ECO on `base` and
-judges its result.
+routed extraction in a session of its own, repair at that corner alone
+with the SPEF and the SDC read as sign-off reads them, incremental route,
+then the final report and GDS again as variant `eco`), has not yet
+completed a run that sign-off judged (runs r11, r14, r16 and r17), so
+`make signoff` judges `base`, and `make signoff SIGNOFF_VARIANT=eco` runs
+the ECO on `base` and judges its result. Its detailed route needs about
+40 GB, as much as a full route.
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
@@ -177,7 +165,9 @@ out of the RTL must fail its bench runs, about 15 minutes),
 `signoff/ssu.toml`), `make ir-picture RUN=name`, `make record RUN=name`,
 `make loop-picture RUN=name` (the allocation loop and its worst paths on
 the layout), `make views-faults` (the LEF check and the view trial fail on
-bad views), and `scripts/rc_fit.py` and `scripts/rc_correlation.tcl` (the
+bad views), `tests/unit/alloc_equiv_run.sh` (the allocation unit beside its copy at an
+earlier commit on random inputs) and `tests/unit/pack_equiv.sh` (stage P
+proved equal to its copy at an earlier commit with Yosys), and `scripts/rc_fit.py` and `scripts/rc_correlation.tcl` (the
 wire RC fit and its check against sign-off's extraction).
 
 ## Tools
