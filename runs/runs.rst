@@ -221,6 +221,17 @@ Area is standard cells and macros together.
      - 0
      - 24,175
      - ``r18-release.rst``, ``release-1.0.rst``
+   * - r19-pack
+     - ``7924379``
+     - global route (credit flush select); detailed route stopped in pass 3 for memory
+     - 83,685 placed
+     - -17.0 (global-route estimate, ``cl_empty`` to the candidates)
+     - -115
+     - +10.0 at global route (repair aimed at +10)
+     - 0
+     - stopped
+     -
+     - ``r19-pack.rst``
 
 Other records
 =============
