@@ -34,6 +34,6 @@ database stays in the clone's build folder.
 The flush select took ``rob_recover_valid`` off the top of the list at
 every stage, as intended. The endpoints left at global route are the
 ``cl_empty`` paths into the candidate registers. Run r18 showed that
-sign-off reads stage D's paths about 130 ps worse than the flow's
+sign-off reads stage D's worst path at least 126 ps worse than the flow's
 global-route estimate does, so these figures do not say how r19 would have
 fared at sign-off.
