@@ -48,6 +48,11 @@ open, with its cause:
   change, after a design review.
 - The timing ECO (`make flow-eco`) now reads sign-off's own figures (run
   record `runs/r17-eco-r13.rst`) but has not yet completed a routed pass.
+  On the release database its slow-corner pass repaired setup at SS from
+  -164.2 to -31.0 ps by its own reading (240 cells, run record
+  `runs/r20-eco-r18.rst`). Its detailed route stopped once on a pin
+  without an access point (DRT-1231) at a register it had not touched, and
+  its retry had not finished when this was written.
 
 After the release, commit `7924379` moves the flush select of the credit
 counters behind the return adder (the worst path at placement in r18,
