@@ -49,6 +49,26 @@ while the new ones are legalized), so, as in r11 and r14, the router loses
 the access point of an untouched pin in a later pass, not at the start. Why it does is still not known. The stage's retry removed the
 register's wires and started the route again.
 
-The second attempt was still routing when this record was written, so the
-ECO has no routed database yet and sign-off has not judged it. Not run:
-the fast-corner pass (the release has one hold miss, -2.0 ps at FF).
+The second attempt went from 5,048 violations after its first pass to 550
+after its fifth, and then stayed at 550 through all 64 passes (32 minutes,
+up to 44.9 GB):
+
+.. code-block:: text
+
+   238 Metal Spacing
+   153 Lef58EolKeepOut
+   116 Short
+    28 Lef58SpacingEndOfLine
+    13 Lef58CutSpacingTable
+     2 Cut Short
+
+Many of them put clock nets against the power grid (``clknet_0`` of the
+ring counters' gated clocks, of the hold-off gate and of ``ring_clk``, and
+``delaynet`` nets of the core clock tree against VDD and VSS), which the
+ECO's own repair does not touch, and some sit at a checkpoint macro's pins.
+So the route over the whole block disturbs wires that were clean before,
+and the ECO as written cannot give a clean database. A route limited to
+the nets of the changed cells (and a look at why the clock nets are
+rerouted at all) is the next step. Sign-off has not judged this database,
+and the fast-corner pass was not run (the release has one hold miss,
+-2.0 ps at FF).

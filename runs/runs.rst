@@ -234,13 +234,13 @@ Area is standard cells and macros together.
      - ``r19-pack.rst``
    * - r20-eco-r18
      - ``4583ad3``
-     - timing ECO, slow-corner pass, on the release database: repair from -164.2 to -31.0 ps by its own reading (240 cells); detailed route stopped on DRT-1231 at an untouched register, retry running
+     - timing ECO, slow-corner pass, on the release database: repair from -164.2 to -31.0 ps by its own reading (240 cells); detailed route stopped on DRT-1231 at an untouched register, and the retry stayed at 550 violations for 60 passes (many on clock nets against the grid)
      -
      - -31.0 (own report after repair, SS)
      - -218
      - +3.7 (own report, SS)
      -
-     - 645 after pass 2 of attempt 1
+     - 550 after 64 passes of attempt 2
      -
      - ``r20-eco-r18.rst``
 

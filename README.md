@@ -52,7 +52,9 @@ open, with its cause:
   -164.2 to -31.0 ps by its own reading (240 cells, run record
   `runs/r20-eco-r18.rst`). Its detailed route stopped once on a pin
   without an access point (DRT-1231) at a register it had not touched, and
-  its retry had not finished when this was written.
+  its retry ended with 550 violations, many of them on clock nets that the
+  repair had not touched, so the ECO's route over the whole block is not
+  yet usable.
 
 After the release, commit `7924379` moves the flush select of the credit
 counters behind the return adder (the worst path at placement in r18,
