@@ -69,6 +69,9 @@ ECO's own repair does not touch, and some sit at a checkpoint macro's pins.
 So the route over the whole block disturbs wires that were clean before,
 and the ECO as written cannot give a clean database. A route limited to
 the nets of the changed cells (and a look at why the clock nets are
-rerouted at all) is the next step. Sign-off has not judged this database,
-and the fast-corner pass was not run (the release has one hold miss,
+rerouted at all) is the next step. The stage still wrote its database
+(``6_1_fill.odb`` of variant ``eco``, with the 550 violations), and its final
+report and GDS were still running when the session stopped, so they give no
+figure. Sign-off has not judged this database, and the fast-corner pass was
+not run (the release has one hold miss,
 -2.0 ps at FF).
