@@ -40,10 +40,12 @@ flow-final:
 
 # Timing ECO on the routed database of ECO_FROM, as the flow variant eco: a
 # pass for each entry of ECO_PASSES, with that corner alone loaded (WC: slew
-# and setup, BC: hold), each with its repair, incremental route, and the
-# final report and GDS again at the end
+# and setup, BC: hold), each with its own extraction, repair, legalization
+# and incremental global route. Then every signal wire is removed, and the
+# flow's own detailed route, fill, final report and GDS run on the result.
 ECO_FROM    ?= base
 ECO_PASSES  ?= WC BC
+ECO_SETUP_MARGIN ?= 20
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/eco
@@ -57,7 +59,8 @@ eco_libs = $(foreach vt,LVT SLVT,$(foreach kind,$(KIT_LIBS),$(call kit_lib,$(kin
 flow-eco: power-views
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb $(ECO_RESULTS)/
+	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	printf '%s\n' '# Written by make flow-eco: the functional SDC as sign-off reads it' \
 	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
 	set -e; for pass in $(ECO_PASSES); do \
@@ -65,11 +68,15 @@ flow-eco: power-views
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$$pass.log; \
 	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$$pass.spef FLOW_VARIANT=eco CORNERS=$$pass RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
-	    'WC_LIB_FILES=$(call eco_libs,SS)' 'BC_LIB_FILES=$(call eco_libs,FF)' \
+	    'WC_LIB_FILES=$(call eco_libs,SS)' 'BC_LIB_FILES=$(call eco_libs,FF)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$$pass; \
-	  grep -q "^ECO: route attempt .* done" $(ECO_LOGS)/6_0_eco_$$pass.log; \
+	  grep -q "^ECO: pass done" $(ECO_LOGS)/6_0_eco_$$pass.log; \
 	done
-	$(MAKE) --no-print-directory orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
+	cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/5_1_grt.odb \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_unroute.tcl > $(ECO_LOGS)/6_0_eco_unroute.log
+	rm $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
+	  orfs-do-6_1_fill orfs-do-6_1_fill.sdc orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
 
 early:
 	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

@@ -1,10 +1,11 @@
 # Timing ECO on the routed database: repair with the routed parasitics, then
-# legalize and reroute only what changed. Run through the flow on the ECO
-# variant (make flow-eco), whose 6_1_fill.odb is a copy of the routed
-# variant's and whose 6_1_fill.sdc reads the functional SDC as sign-off does.
-# One pass repairs at the corner that CORNERS loads, each in a session of its
-# own as sign-off times them: the slow corner for slew and setup, the fast
-# one for hold.
+# legalize what changed and keep its global route. Run through the flow on
+# the ECO variant (make flow-eco), whose 6_1_fill.odb starts as a copy of the
+# routed variant's and whose 6_1_fill.sdc reads the functional SDC as
+# sign-off does. One pass repairs at the corner that CORNERS loads, each in a
+# session of its own as sign-off times them: the slow corner for slew and
+# setup, the fast one for hold. Detailed routing runs once after the last
+# pass (scripts/eco_unroute.tcl and the flow's own route step).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -19,12 +20,18 @@ proc report_slack {label} {
   }
 }
 
+# Placement estimate first, then the routed extraction over it. The SPEF
+# replaces the estimate on every net that it holds, and repair estimates
+# again only the nets that it makes or changes. Without an estimate, run r20
+# timed its new nets with no wire at all (EST-0027).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # The routed extraction with the kit's rules and cut resistances, as sign-off
 # extracts, made by scripts/eco_extract.tcl before this session. Runs r14
 # and r16 extracted here and timed without it, since the timer sees an
 # extraction only through a SPEF read back (r16 read hold at FF as -44.1 ps
 # on 1,465 endpoints, where sign-off's SPEF gives -18.7 ps on 23).
-set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 
 # Port budgets count from the mean clock arrival, which the SDC measures when
@@ -37,10 +44,26 @@ source constraints/ssu_func.sdc
 set_propagated_clock [all_clocks]
 report_slack before
 
-# Where every cell stands, to find what repair touches
-set before [dict create]
+# Where every cell stands and what every net connects, to find what repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -50,27 +73,29 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Setup first, then hold with the flow's margin. Pin swaps, clones and
-# removed buffers would move pins between nets of cells that stay put, which
-# the wire clean-up below cannot see, so repair only resizes and adds buffers.
+# Buffers stay, since removal could take the buffer off a port, which the
+# electrical check requires
 set_dont_use $::env(DONT_USE_CELLS)
-set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-# Slew and capacitance first: r10 had 544 pins over Liberty's 320 ps at SS
-# with sign-off's parasitics
-repair_design -verbose
-report_slack after_repair_design
 if {"WC" in $corners} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$moves -verbose
+  # Slew and capacitance first, on the long nets that sign-off's extraction
+  # reads slow (152 pins over Liberty's 320 ps at SS in run r18)
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  report_slack after_repair_design
+  # The margin covers the placement estimate of the nets that repair makes,
+  # which reads fast against the routed extraction
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
 if {"BC" in $corners} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 }
+report_slack after_repair
+
 # Only new and resized cells may move: the rest are locked while legalizing
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -84,68 +109,41 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets of new, resized or moved cells lose their wires and are routed again
-set touched 0
+# Nets that gained or lost a pin, and nets of new, resized or moved cells,
+# lose their wires, so that the next pass's extraction does not read them
+set changed_cells 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
     continue
   }
-  incr touched
+  incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-puts "ECO: $touched cells new, resized or moved"
-report_slack after_repair
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed_nets] nets of $changed_cells cells new, resized or moved"
 
 global_route -end_incremental
-set_propagated_clock [all_clocks]
-
-# The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that repair did not touch (run r11's first try). Its cell's nets
-# then lose their wires too, and the route runs again, at most four times.
-proc destroy_wires {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-for {set attempt 1} {1} {incr attempt} {
-  # The router's messages go to a log of their own, where the error's text is
-  set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
-  puts "ECO: route attempt $attempt, messages in $route_log"
-  utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  utl::redirectFileEnd
-  if {!$failed} {
-    puts "ECO: route attempt $attempt done"
-    break
-  }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-    utl::error FLW 971 "ECO: detailed route failed ($message), see $route_log"
-  }
-  # The message gives the database's own name, brackets escaped
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 972 "ECO: no instance $inst_name after DRT-1231"
-  }
-  puts "ECO: route attempt $attempt stopped at $inst_name/$pin_name; its nets are routed again"
-  destroy_wires $inst
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO: pass done"
