@@ -27,9 +27,11 @@ and -9.615 ns at SS). Buffering the 13 nets over the slew limit alone took
 54 ps off the worst path, since those are the long stage D nets of the
 worst setup path, and sizing, mostly to SLVT, took it to -31.0 ps on 15
 endpoints, the worst now ``cl_empty`` into ``u_alloc.candidate[6]``. These
-figures read the unchanged nets from the SPEF and the new and resized ones
-from the placement estimate, so only sign-off on the rerouted database can
-confirm them.
+figures read the unchanged nets from the SPEF. The session had no
+placement estimate (``EST-0027``, wire load models, of which the kit has
+none), so the nets that the repair made were timed without any wire, and
+only sign-off on the rerouted database can confirm them. Run r21 gives
+those nets the placement estimate.
 
 Route
 =====
