@@ -794,6 +794,22 @@ before (``equiv_make``, ``equiv_simple``, ``equiv_induct``, every one of
 4,516 points), and the same proof fails on a copy whose overflow ignores
 the flush.
 
+A fourth change came with run r18's sign-off report and the timing ECO of
+run r21 as its reason. Twelve setup paths at SS ran from ``cl_empty``
+(680 ps at the port) through the free test and the 64-to-1 selection by the
+source's chain into stage A's candidate registers, about 15 gate levels at
+up to -26 ps, and the ECO's sizing with sign-off's parasitics left them at
+-25 ps. The candidates' next values are now formed for an empty and for a
+filled queue from the early terms of the free test, which are all
+registers, and the empty bit of the source's chain selects between them
+just ahead of the commit select. Yosys proves the unit equal to the one
+before (``tests/unit/alloc_equiv.sh``, all 18,367 points), and the same
+proof fails on a copy whose committing candidate ignores a freeing chain.
+In the unit's own synthesis at SS (``tests/unit/alloc_synth.tcl`` and
+``alloc_sta.tcl``, no wires) the path shrinks from 14 to 9 cells and from
+392 to 328 ps after the port, no register path gets slower, and the unit
+grows by 280 um\ :sup:`2`, about 0.6% of the core.
+
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.47}, \qquad

@@ -195,6 +195,7 @@ module ssu_alloc
   logic [SLOTS-1:0][CHAIN_W-1:0] record_chain;
   logic [SLOTS-1:0][1:0]         candidate;
   logic [CHAINS-1:0]             chain_free;
+  logic [CHAINS-1:0]             chain_settled;
   logic [ARCH_REGS-1:0]          tail_clear;
 
   // Candidates are registered. A source is a candidate when it names an outside target
@@ -219,27 +220,50 @@ module ssu_alloc
   logic [SLOTS-1:0][1:0] candidate_load;
   logic [SLOTS-1:0][1:0] candidate_hold;
 
+  // cl_empty comes straight from the port and settles last. Each next value is therefore
+  // formed from the early terms for both an empty and a filled queue, and the empty bit of
+  // the source's chain picks one just ahead of the commit select.
   always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
-        logic               hit_live;
-        logic               load_live;
-        logic               load_freed;
+        logic              hit_live;
+        logic [CHAINS-1:0] load_select;
+        logic [CHAINS-1:0] hold_select;
+        logic              load_settled;
+        logic              load_empty;
+        logic              hold_settled;
+        logic              hold_empty;
+        logic              commit_if_empty;
+        logic              commit_if_queued;
+        logic              load_if_empty;
+        logic              load_if_queued;
+
         hit_live = 1'b0;
         for (int p = 0; p < SLOTS; p++)
           hit_live |= d_ahead_hit[j][a][p] & a_last_in_chain[p];
-        load_freed = |(chain_free & (CHAINS'(1) << d_source_entries[j][a].chain));
-        load_live = d_source_live[j][a] & ~load_freed;
+
+        // Free test by the chain of the source's table entry and of its registered source
+        load_select = CHAINS'(1) << d_source_entries[j][a].chain;
+        hold_select = CHAINS'(1) << source_chain[j][a];
+        load_settled = |(chain_settled & load_select);
+        load_empty = |(cl_empty & load_select);
+        hold_settled = |(chain_settled & hold_select);
+        hold_empty = |(cl_empty & hold_select);
 
         // New group behind a committing one, which is the record the hit reads
-        candidate_commit[j][a] = d_outside_target[j][a]
-          & (d_hit[j][a] ? hit_live : load_live & ~(|extended_by[j][a]));
+        commit_if_queued = d_outside_target[j][a]
+          & (d_hit[j][a] ? hit_live : d_source_live[j][a] & ~(|extended_by[j][a]));
+        commit_if_empty = d_outside_target[j][a]
+          & (d_hit[j][a] ? hit_live : d_source_live[j][a] & ~load_settled & ~(|extended_by[j][a]));
+        candidate_commit[j][a] = load_empty ? commit_if_empty : commit_if_queued;
 
         // New group into an empty register
-        candidate_load[j][a] = d_outside_target[j][a] & load_live;
+        load_if_queued = d_outside_target[j][a] & d_source_live[j][a];
+        load_if_empty = load_if_queued & ~load_settled;
+        candidate_load[j][a] = load_empty ? load_if_empty : load_if_queued;
 
         // Waiting group, which loses a candidate when the chain of its tail frees
-        candidate_hold[j][a] = candidate[j][a] & ~(|(chain_free & (CHAINS'(1) << source_chain[j][a])));
+        candidate_hold[j][a] = hold_empty ? candidate[j][a] & ~hold_settled : candidate[j][a];
       end
   end
 
@@ -606,6 +630,9 @@ module ssu_alloc
         busy[x] <= 1'b0;
     end
   end
+
+  // Free test without the queue's empty bit, for the candidates
+  assign chain_settled = busy & ~inflight_chains & ~steer_chains & holdoff_done;
 
   // Hold-off counters; a setting of 0 acts as 1
   logic       holdoff_gated_clk;
