@@ -243,6 +243,17 @@ Area is standard cells and macros together.
      - 550 after 64 passes of attempt 2
      -
      - ``r20-eco-r18.rst``
+   * - r21-eco-r18
+     - ``5237b92``
+     - timing ECO on the release database, both passes, every signal wire routed again: GDS and whole sign-off (SIGNOFF FAIL: slack, a record figure; open: bench, coverage, mutants, gatesim, electrical); hold closed, setup worse on nets that the ECO made and the incremental global route detoured
+     - 89,230
+     - -226.4 (sign-off, SS)
+     - -15,770
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0
+     - 24,211
+     - ``r21-eco-r18.rst``
 
 Other records
 =============
