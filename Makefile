@@ -42,9 +42,9 @@ review-faults:
 # check on the routed database and the project's own scripts. It takes
 # hours. Both halves run even when the first fails, and either failing fails
 # the target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
-# The timing ECO (make flow-eco, variant eco) has not yet completed a run
-# that sign-off judged, so sign-off judges the routed variant base unless
-# SIGNOFF_VARIANT=eco, which runs the ECO on base first.
+# The timing ECO (make flow-eco, variant eco) came out worse on setup than
+# base in its one judged run (r21), so sign-off judges the routed variant
+# base unless SIGNOFF_VARIANT=eco, which runs the ECO on base first.
 SIGNOFF_VARIANT ?= base
 signoff:
 	$(MAKE) flow-final FLOW_VARIANT=base

@@ -38,36 +38,42 @@ open, with its cause:
   and with the launch clock 63 ps after the capture. 12 paths from
   `cl_empty` into the candidate registers miss by up to 26 ps. Attempts so
   far: repair and ECO on one placement (r10, r13, r14), the loop in a
-  placement region (r15, not routed), and the registered candidates (r18).
-- Hold at FF, -2.0 ps on one scan input (`scan_in[14]`).
+  placement region (r15, not routed), the registered candidates (r18), and
+  the timing ECO with sign-off's parasitics on the release (r21, below).
+- Hold at FF, -2.0 ps on one scan input (`scan_in[14]`). The ECO's
+  fast-corner pass closed it (r21).
 - Slew, 152 pins over 320 ps at SS, the worst on the same long nets.
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
   netlists, so coverage and mutants cannot be measured. Meeting the
   specification's wait rule exactly would add 7 or more gate levels to the
   loop (run record `runs/edge-study.rst`), so the wait rule is the likely
   change, after a design review.
-- The timing ECO (`make flow-eco`) now reads sign-off's own figures (run
-  record `runs/r17-eco-r13.rst`) but has not yet completed a routed pass.
-  On the release database its slow-corner pass repaired setup at SS from
-  -164.2 to -31.0 ps by its own reading (240 cells, run record
-  `runs/r20-eco-r18.rst`). Its detailed route stopped once on a pin
-  without an access point (DRT-1231) at a register it had not touched, and
-  its retry ended with 550 violations, many of them on clock nets that the
-  repair had not touched, so the ECO's route over the whole block is not
-  yet usable.
+
+The timing ECO (`make flow-eco`) completed for the first time in run r21
+(record `runs/r21-eco-r18.rst`), on the release database: both corner
+passes, every signal wire routed again from the kept global route, 0
+router violations, and a whole sign-off run. It closed the hold miss
+(+5.0 ps at FF) and took the r18 paths off the top of the list, but the
+nets that it made were routed around the congested centre of the block,
+and setup came out at -226.4 ps with 100 pins over the slew limit (worst
+1.04 ns). So `make signoff` keeps judging `base`, and the fix for setup
+and slew lies in the placement and RTL of stage D's fan-out.
 
 After the release, commit `7924379` moves the flush select of the credit
-counters behind the return adder (the worst path at placement in r18,
-proved equal with Yosys), and the ECO's fixes are in. No complete flow run of
-them has been judged yet.
+counters behind the return adder (the worst path at placement in r18), and
+commit `01ba2e5` forms stage A's candidate next values ahead of `cl_empty`,
+which then only selects between them (14 to 9 cells after the port in the
+unit's own synthesis at SS). Yosys proves both units equal to the ones
+before. Neither has been through the flow yet.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height),
 46.7% utilization of the frozen netlist's cells and macros at the
-floorplan. Three changes came after the freeze, each with a report as its
+floorplan. Four changes came after the freeze, each with a report as its
 reason (the specification, section Outline): the hold-off counters' clock
-gate (`5703cfe`), the registered candidates of stage A (`5d86b62`), and
-the credit counters' flush select (`7924379`). The outline did not move.
+gate (`5703cfe`), the registered candidates of stage A (`5d86b62`), the
+credit counters' flush select (`7924379`) and the candidates' late
+`cl_empty` select (`01ba2e5`). The outline did not move.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
@@ -156,14 +162,16 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours, and ends with `make try-views` against its own timing. The
-timing ECO, `make flow-eco` (a pass for each corner in `ECO_PASSES`: the
-routed extraction in a session of its own, repair at that corner alone
-with the SPEF and the SDC read as sign-off reads them, incremental route,
-then the final report and GDS again as variant `eco`), has not yet
-completed a run that sign-off judged (runs r11, r14, r16 and r17), so
-`make signoff` judges `base`, and `make signoff SIGNOFF_VARIANT=eco` runs
-the ECO on `base` and judges its result. Its detailed route needs about
-40 GB, as much as a full route.
+timing ECO, `make flow-eco`, runs a pass for each corner in `ECO_PASSES`
+(the routed extraction in a session of its own, then repair at that corner
+alone with the SPEF and the SDC read as sign-off reads them, legalization
+of the changed cells and their incremental global route), then removes
+every signal wire and runs the flow's own detailed route, final report and
+GDS as variant `eco`. Its only judged run, r21, came out worse on setup
+than `base`, so `make signoff` judges `base`, and `make signoff
+SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its result. Its
+detailed route takes as long and as much memory as the flow's (1 h 42 min
+at 12 threads, 42 GB).
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
