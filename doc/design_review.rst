@@ -271,3 +271,101 @@ Faults found while building
      - ``ring`` and the three reset runs (forwarding timing), ring unit
        bench
      - the bench runs failed before the fix and pass after it
+
+Review of a proposed wait rule (not adopted)
+============================================
+
+Nine bench runs fail the exact commit-edge check, and meeting the
+specification's wait rule exactly would put 7 or more gate levels on the
+allocation loop (run record *edge-study*). A cheaper rule was drafted for
+the specification, with its RTL (9 flops) and model: a group commits in
+its first cycle in stage A only if all eight picks are valid or it has no
+leader, and after that only if all eight picks were valid in the cycle
+before, or if its leaders equal those of two cycles before and are no more
+than the picks that were then valid. With it all twelve bench runs passed.
+The rule went to one reviewer who saw only the requirements and the
+drafted specification. The reviewer's faults are below, and they stopped
+the rule: it keeps the old timing where the old rule committed at once,
+but it can hold a group that has picks to spare for many cycles. The
+specification, the RTL and the model stay as they were, and the nine runs
+stay in the pending list. The draft is kept with the edge study.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - W1
+     - Slot 0 leads, slots 1 to 6 extend busy chains that free two cycles
+       apart, one pick stays empty. The leaders grow every other cycle and
+       first equal those of two cycles before in cycle 14, so the group
+       commits in its 14th cycle in stage A, where the specification's rule
+       commits it in the first, with never more leaders than valid picks.
+       The draft's own example reaches the ports 8 cycles after input.
+     - high
+     - Freeze a waiting group's leaders: a chain that a waiting group
+       would extend does not free, so a group whose leaders fit commits by
+       its third cycle. State that bound and measure waiting groups in the
+       bench.
+     - not run; needs a directed bench case
+     - rule not adopted
+   * - W2
+     - One cluster has 15 busy chains, so one pick stays empty, and every
+       group has one leader. Each group waits two cycles for its first
+       plan check, 0.33 groups a cycle, where the specification's rule
+       gives 1.0 within the port limits.
+     - high
+     - Plan the first cycle too, for example with clusters that have an
+       empty pick masked out of the placement, from registers.
+     - not run; needs a workload phase with one cluster nearly full
+     - rule not adopted
+   * - W3
+     - From the second cycle the all-eight test looks at the cycle before,
+       so a group waiting for its eighth pick commits a cycle after the
+       pick arrives. The chain count table's rates no longer hold (0.75
+       groups a cycle at 12 chains a cluster where the table gives 0.86).
+     - medium
+     - Test all eight picks in the current cycle in every cycle.
+     - the chain count table, by hand
+     - rule not adopted
+   * - W4
+     - A stall from stage P in the cycle a group could commit, together
+       with a free of a chain it would extend, grows to three cycles, and
+       the specification does not say whether a chain may free when the
+       group that would extend it is stalled.
+     - medium
+     - Removed by W1's freeze. State that "extends" in the free rule means
+       "commits with that extension".
+     - not run
+     - rule not adopted
+   * - W5
+     - A draft paragraph let a ring write that met a core reset stand when
+       its last byte came after ``rst_core_n`` fell. The core half enters
+       reset within a core cycle, the ring half up to three ring cycles
+       later, so such a write reaches a core half in reset and its answer
+       is undefined.
+     - medium
+     - Answer *not ready* for any frame whose handshake has not completed
+       when the ring half enters reset, and sweep a write's last byte
+       across both edges of the core reset in ``reset_core``.
+     - not run
+     - paragraph not adopted
+   * - W6
+     - The draft claimed the loop keeps its depth without a placed timing
+       figure of stage A.
+     - low
+     - Time stage A at SS after placement before a rule is adopted.
+     - not run
+     - rule not adopted
+
+W2 raises a question for the current RTL as well. Its first plan counts
+every pick as valid, so in the same case (one cluster with one free chain)
+it can hand a group's leader the empty pick, and the group then waits for
+its replan (the ``chains`` failure in the edge study is one such group).
+If the plan hands every group that pick, the rate falls to 0.5. No bench
+run holds a cluster nearly full for long, so this has not been measured.

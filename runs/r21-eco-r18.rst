@@ -119,10 +119,18 @@ route, sign-off's figures), and its fast-corner pass closed hold, so it
 can serve for the last few picoseconds once placement has shortened those
 nets.
 
-What was not checked: the views were written from the ECO database and
-tried (``make views``, ``make try-views``), see below; the ECO's gain on
-``cl_empty`` paths is left to the RTL change of ``01ba2e5``, which has not
-been through the flow.
+The project's own checks passed on the ECO database (``make own-checks
+FLOW_VARIANT=eco``): scan shift through all 16 chains, 8,423 scan flops on
+chains, no unknown control bit after reset, SLVT 13.14% of 89,230 cells,
+and the outline. The hand-off views were written from it, and ``make
+try-views`` failed on one of 16 rows: at SS the views give the worst
+``core_clk`` input setup as -32.0 ps at ``cl_empty[33]``, where sign-off's
+port timing gives -18.5 ps at ``cl_empty[9]``, 13.5 ps apart against the
+5 ps allowed (every other row within 4.4 ps). Why the timing model reads
+that port worse on this database than on the release (within 4.8 ps in
+r18) was not looked into, since the database is not the one judged. The
+ECO's gain on the ``cl_empty`` paths is left to the RTL change of
+``01ba2e5``, which has not been through the flow.
 
 Sign-off's verdict on the ECO database, as printed:
 
