@@ -119,3 +119,43 @@ loop pays 7 or more levels that it does not have at 800 MHz. The model's
 handling of ``HOLDOFF`` during a core reset has to be settled in either
 case, as does the fragile credit-conservation check in ``chains``.
 Synthesis and timing of the variants were not run.
+
+Rule Z' drafted and reviewed
+============================
+
+Rule Z' was then drafted in full on commit ``518a623``
+(``edge-study/zp_rule_draft.patch``): the RTL (9 flops beside the replan),
+the specification's New chains section with a worked example, the model
+predicting by Z' alone, and three further bench changes that do not depend
+on the rule.
+
+- ``HOLDOFF`` during a core reset: a traced ``reset_core`` run showed the
+  unit keeping a write whose last byte came 4 ring cycles after
+  ``rst_core_n`` fell, and answering it done, while the model put the
+  setting back to 2. The draft takes the unit's side with a paragraph on
+  when a frame counts as arriving during a core reset, makes the bench's
+  read-back exact, and runs the ``HOLDOFF`` iterations from an idle core.
+- ``chains``: the credit-conservation stimulus reads only the chain's own
+  register, so the check no longer depends on where r0 happens to be held.
+- Three tests for mutants that survived on the draft (10, 18 and 108 of the
+  drawn set) in ``reset_core``, ``chains`` and ``ring``.
+
+On the draft all twelve bench runs passed with the exact check (1.00 groups
+a cycle, latency 4, recovery 4), coverage was 100% of lines (768) and
+branches (251), mutants 30 of 30 and 20 of 20, and 17 of 17 review-fault
+cases failed their runs. In two-input gates the equal-leaders test costs
+one level more on ``picks_fit`` than the old test (a generic Yosys
+synthesis of ``ssu_alloc`` read 13 levels against 11), so "no added levels"
+holds only with a multiplexer counted as one level. Neither the flow nor
+gate-level runs were made on it.
+
+The draft went to a design review, whose faults are rows W1 to W6 of the
+design review table. Two are high: a group with picks to spare can wait
+many cycles while its leaders keep changing, and with one cluster nearly
+full every group with a leader waits two cycles (0.33 groups a cycle where
+the specification's rule keeps 1.0). The reset paragraph was also faulted
+(W5). So the draft is not applied. A next rule needs a first-cycle plan
+that masks clusters with an empty pick and a frozen leader set while a
+group waits, and its timing measured at SS after placement before review.
+The three bench changes above can be taken on their own, once the reset
+paragraph follows W5's fix.
