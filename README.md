@@ -46,8 +46,11 @@ open, with its cause:
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
   netlists, so coverage and mutants cannot be measured. Meeting the
   specification's wait rule exactly would add 7 or more gate levels to the
-  loop (run record `runs/edge-study.rst`), so the wait rule is the likely
-  change, after a design review.
+  loop (run record `runs/edge-study.rst`). A cheaper registered rule was
+  drafted with its RTL and model and passed all twelve runs, but its design
+  review found two high faults (a group with picks to spare can wait many
+  cycles, and one cluster nearly full drops the rate to 0.33 groups a
+  cycle), so it was not adopted (`doc/design_review.rst`, rows W1 to W6).
 
 The timing ECO (`make flow-eco`) completed for the first time in run r21
 (record `runs/r21-eco-r18.rst`), on the release database: both corner
