@@ -52,9 +52,10 @@ but it is registered beside the picks and the free list at the east edge,
 about 230 um (Manhattan) from the rename register and 150 um from the
 table's centre. The placer pulls the plan registers to the picks that read
 them, and those sit by the east macros that restore the free list. So every
-plan path crosses most of the block, and both r18's worst nets (behind the
-rename register) and r21's new ECO nets (behind the table entries) are
-long for that reason.
+plan path crosses most of the block, and r18's worst nets, behind the
+rename register, are long for that reason. r21's worst net is another
+case: behind a table entry, its loads lie within 80 um, but the ECO's
+global route took it around the congested centre.
 
 Options for the next attempt, none tried yet: a placement region that
 keeps the plan registers, their logic and the picks between the table and
