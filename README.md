@@ -60,7 +60,10 @@ router violations, and a whole sign-off run. It closed the hold miss
 nets that it made were routed around the congested centre of the block,
 and setup came out at -226.4 ps with 100 pins over the slew limit (worst
 1.04 ns). So `make signoff` keeps judging `base`, and the fix for setup
-and slew lies in the placement and RTL of stage D's fan-out.
+and slew lies in the placement and RTL of stage D's fan-out: stage D's
+plan registers sit at the east edge beside the picks, about 230 um from
+the rename input register that feeds them (record
+`runs/r18-stage-d.rst`).
 
 After the release, commit `7924379` moves the flush select of the credit
 counters behind the return adder (the worst path at placement in r18), and
