@@ -326,5 +326,12 @@ Other records
    * - ``edge-study.rst``
      - ``5d86b62``
      - why waiting groups commit late, and what the exact rule would cost
-       the loop; rule Z' met with no added levels in a scratch copy;
-       nothing applied
+       the loop; rule Z' met with no added levels in a scratch copy, then
+       drafted in full (12 of 12 bench runs, coverage 100%, mutants 30 of
+       30 and 20 of 20 on the draft) and stopped by its design review
+       (rows W1 to W6); nothing applied
+   * - ``r18-stage-d.rst``
+     - ``5d86b62``
+     - the 100 worst setup paths of r18 on the layout: stage D's plan
+       registers sit at the east edge beside the picks, about 230 um from
+       the rename input register
