@@ -271,6 +271,21 @@ Faults found while building
      - ``ring`` and the three reset runs (forwarding timing), ring unit
        bench
      - the bench runs failed before the fix and pass after it
+   * - B3
+     - Cluster 3 (or 0) has 15 of its 16 queues held full, so at most one
+       of its chains is free, and every group has one leader and seven
+       extensions within the port limits. Stage D's first plan counts every
+       pick as valid and gives the only leader the first pick of the first
+       cluster in its order. That pick is empty while the cluster's one
+       free chain comes back, so each such group waits a cycle for its
+       replan, and the unit runs at 0.57 groups a cycle where the
+       specification's rule gives 1.0.
+     - high
+     - none yet; it belongs with the wait rule (rows W1 to W6), which must
+       also plan the first cycle from the picks then valid
+     - ``tests/unit/alloc_rate_run.sh`` (three cases)
+     - fails on the RTL (0.572, 0.572 and 0.760 groups a cycle); the edge
+       study's in-cycle plan passes all three at 1.000
 
 Review of a proposed wait rule (not adopted)
 ============================================
