@@ -191,10 +191,15 @@ out of the RTL must fail its bench runs, about 15 minutes),
 `signoff/ssu.toml`), `make ir-picture RUN=name`, `make record RUN=name`,
 `make loop-picture RUN=name` (the allocation loop and its worst paths on
 the layout), `make views-faults` (the LEF check and the view trial fail on
-bad views), `tests/unit/alloc_equiv_run.sh` (the allocation unit beside its copy at an
-earlier commit on random inputs) and `tests/unit/pack_equiv.sh` (stage P
-proved equal to its copy at an earlier commit with Yosys), and `scripts/rc_fit.py` and `scripts/rc_correlation.tcl` (the
-wire RC fit and its check against sign-off's extraction).
+bad views), `tests/unit/alloc_equiv_run.sh` (the allocation unit beside
+its copy at an earlier commit on random inputs), `tests/unit/alloc_equiv.sh`
+and `tests/unit/pack_equiv.sh` (the allocation unit and stage P proved
+equal to their copies at an earlier commit with Yosys),
+`tests/unit/alloc_synth.tcl` and `alloc_sta.tcl` (the allocation unit's
+own synthesis and timing at SS), `tests/unit/alloc_rate_run.sh` (the
+allocation unit's rate with one cluster nearly full, a listed miss), and
+`scripts/rc_fit.py` and `scripts/rc_correlation.tcl` (the wire RC fit and
+its check against sign-off's extraction).
 
 ## Tools
 
