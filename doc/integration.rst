@@ -807,6 +807,15 @@ still misses is summarized below.
        specification says after a pick wait. The handshake and every
        figure of the workload (1.00 groups a cycle, latency 4, recovery 4)
        are unaffected.
+   * - rate with one cluster nearly full (found after the release)
+     - 0.57 groups a cycle in ``tests/unit/alloc_rate_run.sh``, against
+       1.0 by the specification's rule
+     - The same first plan: with 15 of one cluster's 16 queues busy, each
+       one-leader group can be handed that cluster's empty pick and waits
+       a cycle for its replan (design review row B3).
+     - When one cluster holds nearly all of its chains for long, the unit
+       can steer only about one group in two cycles, within the port
+       limits.
 
 Port-register skew, which was open in r13, passes in r18 at every corner
 (28.1 ps at SS against 62.5 ps), as do r13's pass-through hold misses.
