@@ -785,7 +785,8 @@ still misses is summarized below.
      - -2.0 ps on one endpoint, ``scan_in[14]`` to the head of chain 14,
        in both modes
      - The chain head's scan input from the port. The timing ECO's
-       fast-corner pass, which now reads sign-off's figures, is to fix it.
+       fast-corner pass closed it on its own database (run r21, +5.0 ps),
+       which is not the release, since its setup came out worse.
      - ``scan_in[14]`` must hold for 2 ps after the mean clock edge at FF.
    * - slew
      - 152 data pins over Liberty's 320 ps at SS, worst 448.5 ps, 102 at TT
