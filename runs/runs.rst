@@ -255,7 +255,7 @@ Area is standard cells and macros together.
      - 24,211
      - ``r21-eco-r18.rst``
    * - r22-candidates
-     - ``70563f3``
+     - ``01ba2e5`` (later commits change no input of the flow)
      - global route, 6 threads (``make orfs-grt FLOW_VARIANT=s8``), the first flow run of the candidates' late ``cl_empty`` select: placement -2.0 ps (r18 -39.0, r19 -4.4); global route read -177.5 ps on 1,065 endpoints before repair (r19 -48.1 on 684) and -27.5 ps on 72 endpoints after it (r19 -17.0 on 21), the worst first ``u_alloc.candidate[2]`` and then a strand table entry; not routed
      - 88,164 placed
      - -27.5 (global-route estimate, SS)
