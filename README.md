@@ -75,7 +75,10 @@ counters behind the return adder (the worst path at placement in r18), and
 commit `01ba2e5` forms stage A's candidate next values ahead of `cl_empty`,
 which then only selects between them (14 to 9 cells after the port in the
 unit's own synthesis at SS). Yosys proves both units equal to the ones
-before. Neither has been through the flow yet.
+before. Neither has been routed. Run r22 took them to global route: -2.0 ps
+at placement (r18 -39.0 ps), but -27.5 ps on 72 endpoints after repair at
+global route (r19, with the credit change alone, -17.0 ps on 21), so the
+late select did not by itself clear the candidate paths there.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height),
