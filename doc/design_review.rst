@@ -298,9 +298,9 @@ its first cycle in stage A only if all eight picks are valid or it has no
 leader, and after that only if all eight picks were valid in the cycle
 before, or if its leaders equal those of two cycles before and are no more
 than the picks that were then valid. With it all twelve bench runs passed.
-The rule went to one reviewer who saw only the requirements and the
-drafted specification. The reviewer's faults are below, and they stopped
-the rule: it keeps the old timing where the old rule committed at once,
+The rule was then reviewed against the requirements and the drafted
+specification alone. The faults found are below, and they stopped the
+rule: it keeps the old timing where the old rule committed at once,
 but it can hold a group that has picks to spare for many cycles. The
 specification, the RTL and the model stay as they were, and the nine runs
 stay in the pending list. The draft is kept with the edge study.
