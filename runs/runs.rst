@@ -264,7 +264,7 @@ Area is standard cells and macros together.
      - 0
      - not run
      -
-     - this row
+     - ``r22-candidates.rst``
 
 Other records
 =============

@@ -41,7 +41,7 @@ open, with its cause:
   placement region (r15, not routed), the registered candidates (r18), and
   the timing ECO with sign-off's parasitics on the release (r21, below).
 - Hold at FF, -2.0 ps on one scan input (`scan_in[14]`). The ECO's
-  fast-corner pass closed it (r21).
+  fast-corner pass closed it on its own database (r21, +5.0 ps).
 - Slew, 152 pins over 320 ps at SS, the worst on the same long nets.
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
   netlists, so coverage and mutants cannot be measured. Meeting the
@@ -58,7 +58,7 @@ open, with its cause:
   nearly full, so its 1.00 does not show this.
 
 The timing ECO (`make flow-eco`) completed for the first time in run r21
-(record `runs/r21-eco-r18.rst`), on the release database: both corner
+(commit `5237b92`, record `runs/r21-eco-r18.rst`), on the release database: both corner
 passes, every signal wire routed again from the kept global route, 0
 router violations, and a whole sign-off run. It closed the hold miss
 (+5.0 ps at FF) and took the r18 paths off the top of the list, but the
@@ -75,7 +75,8 @@ counters behind the return adder (the worst path at placement in r18), and
 commit `01ba2e5` forms stage A's candidate next values ahead of `cl_empty`,
 which then only selects between them (14 to 9 cells after the port in the
 unit's own synthesis at SS). Yosys proves both units equal to the ones
-before. Neither has been routed. Run r22 took them to global route: -2.0 ps
+before. Neither has been routed. Run r22 (commit `01ba2e5`, record
+`runs/r22-candidates.rst`) took them to global route: -2.0 ps
 at placement (r18 -39.0 ps), but -27.5 ps on 72 endpoints after repair at
 global route (r19, with the credit change alone, -17.0 ps on 21), so the
 late select did not by itself clear the candidate paths there.
