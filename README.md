@@ -52,7 +52,7 @@ open, with its cause:
   cycles, and one cluster nearly full drops the rate to 0.33 groups a
   cycle), so it was not adopted (`doc/design_review.rst`, rows W1 to W6).
 - Throughput with one cluster nearly full: with 15 of one cluster's 16
-  queues held and one-leader groups, the RTL commits 0.57 groups a cycle
+  queues held and one-leader groups, the RTL (`01ba2e5`) commits 0.57 groups a cycle
   where the specification's rule gives 1.0 (`tests/unit/alloc_rate_run.sh`
   fails; design review row B3). The workload run does not hold a cluster
   nearly full, so its 1.00 does not show this.
