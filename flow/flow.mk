@@ -39,41 +39,55 @@ flow-final:
 	$(ORFS) finish
 
 # Timing ECO on the routed database of ECO_FROM, as the flow variant eco: a
-# pass for each entry of ECO_PASSES, with that corner alone loaded (WC: slew
-# and setup, BC: hold), each with its own extraction, repair, legalization
-# and incremental global route. Then every signal wire is removed, and the
-# flow's own detailed route, fill, final report and GDS run on the result.
+# pass for each entry CORNER:MODE of ECO_PASSES, with that corner and mode
+# alone loaded as sign-off loads them (WC:func for slew, useful skew and
+# setup, BC:func and BC:shift for hold), each with its own extraction,
+# repair and legalization. The shift pass repairs the scan links into the
+# registers whose clock the useful skew delayed. Then every signal wire is
+# removed, the whole design is global-routed again, and the flow's own
+# detailed route, fill, final report and GDS run on the result.
 ECO_FROM    ?= base
-ECO_PASSES  ?= WC BC
+ECO_PASSES  ?= WC:func BC:func BC:shift
 ECO_SETUP_MARGIN ?= 20
+ECO_SKEW_MARGIN  ?= 40
+ECO_SKEW_STEP    ?= 25
+ECO_SKEW_BUFFER  ?= BUFx4_ASAP7_75t_L
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/eco
-# The ECO reads the SDC as sign-off does, with scan_en held at 0, and with the
-# kit's clock-gate condition that then disables the gated clocks' arc. Its
-# fast-corner session of run r16 read 1,465 hold misses where sign-off read
-# 23, so it takes sign-off's libraries as the views do (flow/views.mk).
+# The ECO reads each SDC as sign-off does (scan_en held at 0 in func), and
+# with the kit's clock-gate condition that then disables the gated clocks'
+# arc. Its fast-corner session of run r16 read 1,465 hold misses where
+# sign-off read 23, so it takes sign-off's libraries as the views do
+# (flow/views.mk).
 eco_libs = $(foreach vt,LVT SLVT,$(foreach kind,$(KIT_LIBS),$(call kit_lib,$(kind),$(vt),$(1))) \
 	$(VIEWS_WORK)/kit/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(KIT_NLDM)/fakeram7_64x256.lib
 .PHONY: flow-eco
 flow-eco: power-views
+	$(MAKE) --no-print-directory $(VIEWS_SEQ)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	printf '%s\n' '# Written by make flow-eco: the functional SDC as sign-off reads it' \
-	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
 	set -e; for pass in $(ECO_PASSES); do \
-	  cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$$pass.spef \
+	  corner=$${pass%%:*}; mode=$${pass##*:}; \
+	  printf '%s\n' "# Written by make flow-eco: the $$mode SDC as sign-off reads it" \
+	    "set ::SIGNOFF_MODE $$mode" 'set ::clock_tree_built 1' "source constraints/ssu_$$mode.sdc" > $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$${corner}_$$mode.spef \
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$$pass.log; \
-	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$$pass.spef FLOW_VARIANT=eco CORNERS=$$pass RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$${corner}_$$mode.log; \
+	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$${corner}_$$mode.spef FLOW_VARIANT=eco \
+	    CORNERS=$$corner ECO_MODE=$$mode RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
 	    'WC_LIB_FILES=$(call eco_libs,SS)' 'BC_LIB_FILES=$(call eco_libs,FF)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$$pass; \
-	  grep -q "^ECO: pass done" $(ECO_LOGS)/6_0_eco_$$pass.log; \
+	    ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_STEP=$(ECO_SKEW_STEP) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) \
+	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$${corner}_$$mode; \
+	  grep -q "^ECO: pass done" $(ECO_LOGS)/6_0_eco_$${corner}_$$mode.log; \
 	done
-	cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/5_1_grt.odb \
-	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_unroute.tcl > $(ECO_LOGS)/6_0_eco_unroute.log
+	printf '%s\n' '# Written by make flow-eco: the func SDC as sign-off reads it' \
+	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_route.tcl \
+	  'WC_LIB_FILES=$(call eco_libs,SS)' SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_route
+	grep -q "^ECO: global route done" $(ECO_LOGS)/6_0_eco_route.log
 	rm $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
 	  orfs-do-6_1_fill orfs-do-6_1_fill.sdc orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco

@@ -1,11 +1,12 @@
 # Timing ECO on the routed database: repair with the routed parasitics, then
-# legalize what changed and keep its global route. Run through the flow on
-# the ECO variant (make flow-eco), whose 6_1_fill.odb starts as a copy of the
-# routed variant's and whose 6_1_fill.sdc reads the functional SDC as
-# sign-off does. One pass repairs at the corner that CORNERS loads, each in a
-# session of its own as sign-off times them: the slow corner for slew and
-# setup, the fast one for hold. Detailed routing runs once after the last
-# pass (scripts/eco_unroute.tcl and the flow's own route step).
+# legalize what changed. Run through the flow on the ECO variant (make
+# flow-eco), whose 6_1_fill.odb starts as a copy of the routed variant's and
+# whose 6_1_fill.sdc reads the SDC of the pass's mode (ECO_MODE) as sign-off
+# does. One pass repairs at the corner that CORNERS loads, each in a session
+# of its own as sign-off times them: the slow corner in func for slew, useful
+# skew and setup, the fast one in each mode for hold. Detailed routing runs
+# once after the last pass, after a global route of the whole design
+# (scripts/eco_route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -13,7 +14,7 @@ set corners $::env(CORNERS)
 
 proc report_slack {label} {
   foreach corner $::corners {
-    puts [format "ECO %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+    puts [format "ECO %s corner %s mode $::env(ECO_MODE) setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
       $label $corner \
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
@@ -38,9 +39,9 @@ read_spef $::env(ECO_SPEF)
 # it is read. load_design read it before any parasitics, so it is read again
 # here, as sign-off reads it after its SPEF. Run r17's first hold pass did
 # not, and read -10.1 ps where sign-off read -18.7 ps on the same database.
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $::env(ECO_MODE)
 set ::clock_tree_built 1
-source constraints/ssu_func.sdc
+source constraints/ssu_$::env(ECO_MODE).sdc
 set_propagated_clock [all_clocks]
 report_slack before
 
@@ -68,19 +69,152 @@ foreach net [$block getNets] {
 
 remove_fillers
 
-# The flow's routing layers and adjustments. The incremental global route of
-# run r16 ran without them and stopped on congestion (GRT-0116).
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # Buffers stay, since removal could take the buffer off a port, which the
 # electrical check requires
 set_dont_use $::env(DONT_USE_CELLS)
-if {"WC" in $corners} {
+if {"WC" in $corners && $::env(ECO_MODE) eq "func"} {
   # Slew and capacitance first, on the long nets that sign-off's extraction
   # reads slow (152 pins over Liberty's 320 ps at SS in run r18)
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   report_slack after_repair_design
+
+  # Useful skew. On the release database (run r18) stage D's plan registers
+  # missed setup by 164 ps at D while every path out of them had 193 ps to
+  # spare, and their clock arrived 20 ps before the rename register's. Such
+  # a register gets a chain of delay buffers in front of its clock pin, as
+  # long as the paths out of it keep ECO_SKEW_MARGIN of setup slack and the
+  # data paths into it that much hold slack at this corner. The scan link
+  # into such a register loses the same hold slack, and the fast-corner
+  # passes buffer it (sign-off times SI hold in both modes). Registers fed
+  # from a port, or feeding one, keep the clock that the port budgets assume.
+  proc skew_room {cell margin} {
+    set room 1e6
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set room [expr {min($room, [get_property $pin slack_max])}]
+    }
+    set data [get_pins -quiet -of_objects $cell -filter "lib_pin_name==D"]
+    if {[llength $data] > 0} {
+      set room [expr {min($room, [get_property $data slack_min])}]
+    }
+    return [expr {$room - $margin}]
+  }
+
+  set skew_margin $::env(ECO_SKEW_MARGIN)
+  set skew_groups [dict create]
+  # The path objects go stale at the next timing query, so they are read first
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max -10] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port] || [get_property [get_property $path startpoint] is_port]} {
+      continue
+    }
+    lappend failing [list [get_full_name $endpoint] [get_property $path slack]]
+  }
+  foreach entry $failing {
+    lassign $entry endpoint_name slack
+    set endpoint [get_pins $endpoint_name]
+    set cell [get_cells -of_objects $endpoint]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDF* [[$inst getMaster] getName]] || [get_property $endpoint lib_pin_name] ne "D"} {
+      continue
+    }
+    set drives_port 0
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+        set drives_port 1
+      }
+    }
+    if {$drives_port} {
+      continue
+    }
+    set need [expr {-$slack + 10.0}]
+    set room [skew_room $cell $skew_margin]
+    if {$room < 20.0} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend skew_groups [$clock_net getName] [list [get_full_name $cell]/CLK $need $room]
+  }
+
+  # A whole leaf is delayed where every register on it has the room, so that
+  # the scan links inside the leaf keep their hold slack: its driver gets the
+  # delay buffers in front of its input. Otherwise only the failing registers
+  # move to a delayed net, whose last buffer takes the leaf driver's cell,
+  # which the tree sized for such a load.
+  set skew_buffers 0
+  set skew_registers 0
+  dict for {net_name members} $skew_groups {
+    set need [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    set pins [lmap member $members {lindex $member 0}]
+    set leaf_net [$block findNet $net_name]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set leaf_master [[$leaf_driver getMaster] getName]
+    set leaf_room 1e6
+    set sinks 0
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      set sink [$iterm getInst]
+      if {![string match SDF* [[$sink getMaster] getName]]} {
+        set leaf_room -1e6
+        continue
+      }
+      set leaf_room [expr {min($leaf_room, [skew_room [get_cells -of_objects [get_pins [$sink getName]/CLK]] $skew_margin])}]
+    }
+    set whole [expr {[string match BUF* $leaf_master]
+      && ($leaf_room >= min($need, $room) || ($leaf_room >= 20.0 && $leaf_room >= $room / 2))}]
+    if {!$whole && [llength $pins] == $sinks} {
+      continue
+    }
+    if {$whole} {
+      set room $leaf_room
+      set loads [list [$leaf_driver getName]/A]
+    } else {
+      set loads $pins
+    }
+    set target [expr {min($need, $room)}]
+    set first_pin [lindex $pins 0]
+    set start [get_property [get_pins $first_pin] arrival_max_rise]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $first_pin]]] getLocation]
+    set location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]]
+    if {$whole} {
+      set location [$leaf_driver getLocation]
+      set location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]]
+    }
+    set added 0.0
+    # One buffer at a time, while the next one still fits into the room
+    while {$added + $::env(ECO_SKEW_STEP) <= $target} {
+      set before $added
+      set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+      insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -net $net -load_pins [get_pins $loads] \
+        -location $location -buffer_name eco_skew_buf_$skew_buffers -net_name eco_skew_net_$skew_buffers
+      incr skew_buffers
+      set added [expr {[get_property [get_pins $first_pin] arrival_max_rise] - $start}]
+      # A buffer that adds no delay would repeat for ever
+      if {$added <= $before} {
+        break
+      }
+    }
+    if {$added > 0.0 && !$whole} {
+      set last_buffer [[[$block findNet [get_full_name [get_nets -of_objects [get_pins $first_pin]]]] getFirstOutput] getInst]
+      replace_cell [$last_buffer getName] $leaf_master
+      set added [expr {[get_property [get_pins $first_pin] arrival_max_rise] - $start}]
+    }
+    if {$added > 0.0} {
+      set moved [expr {$whole ? $sinks : [llength $pins]}]
+      incr skew_registers $moved
+      puts [format "ECO skew: %d registers on %s delayed by %.1f ps (needed %.1f, room %.1f)" \
+        $moved $net_name $added $need $room]
+    }
+  }
+  puts "ECO skew: $skew_buffers buffers in front of $skew_registers registers"
+  report_slack after_skew
+
   # The margin covers the placement estimate of the nets that repair makes,
   # which reads fast against the routed extraction
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
@@ -142,8 +276,6 @@ dict for {name net} $changed_nets {
   }
 }
 puts "ECO: [dict size $changed_nets] nets of $changed_cells cells new, resized or moved"
-
-global_route -end_incremental
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "ECO: pass done"
