@@ -265,6 +265,17 @@ Area is standard cells and macros together.
      - not run
      -
      - ``r22-candidates.rst``
+   * - r23-route
+     - ``01ba2e5``
+     - detailed route of r22's global route at 12 threads (2 h 32 min, peak 42.5 GB), sign-off's timing group only: setup -89.5 ps on 93 endpoints, the loop from the candidate registers into the strand table (stage D's plan registers pass); 19 pass-through hold misses; 156 pins over the slew limit at SS
+     - 88,164 placed (r22)
+     - -89.5 (sign-off, SS)
+     - -1,136
+     - -7.7 (sign-off, FF)
+     - 0
+     - 0
+     -
+     - ``r23-route.rst``
 
 Other records
 =============

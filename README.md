@@ -177,16 +177,19 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours, and ends with `make try-views` against its own timing. The
-timing ECO, `make flow-eco`, runs a pass for each corner in `ECO_PASSES`
-(the routed extraction in a session of its own, then repair at that corner
-alone with the SPEF and the SDC read as sign-off reads them, legalization
-of the changed cells and their incremental global route), then removes
-every signal wire and runs the flow's own detailed route, final report and
-GDS as variant `eco`. Its only judged run, r21, came out worse on setup
-than `base`, so `make signoff` judges `base`, and `make signoff
-SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its result. Its
-detailed route takes as long and as much memory as the flow's (1 h 42 min
-at 12 threads, 42 GB).
+timing ECO, `make flow-eco`, runs a pass for each corner and mode in
+`ECO_PASSES` (the routed extraction in a session of its own, then repair
+with that SPEF and the SDC read as sign-off reads them, and legalization of
+the changed cells). The slow-corner pass repairs slew and capacitance,
+delays the clock of registers that fail setup at D while the paths out of
+them have slack (useful skew, `ECO_SKEW_MARGIN` kept on the paths out), and
+then repairs setup; the fast-corner passes in `func` and `shift` repair
+hold, the scan links into the delayed registers included. Then every signal
+wire goes, the whole design is global-routed again, and the flow's own
+detailed route, final report and GDS run as variant `eco`. `make signoff`
+judges `base`, and `make signoff SIGNOFF_VARIANT=eco` runs the ECO on
+`base` and judges its result. The ECO's detailed route takes as long and as
+much memory as the flow's (1 h 42 min at 12 threads, 42 GB, in run r21).
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
