@@ -79,7 +79,13 @@ before. Neither has been routed. Run r22 (commit `01ba2e5`, record
 `runs/r22-candidates.rst`) took them to global route: -2.0 ps
 at placement (r18 -39.0 ps), but -27.5 ps on 72 endpoints after repair at
 global route (r19, with the credit change alone, -17.0 ps on 21), so the
-late select did not by itself clear the candidate paths there.
+late select did not by itself clear the candidate paths there. Run r23
+then routed r22's database (record `runs/r23-route.rst`), and sign-off's
+timing group read setup at SS as -89.5 ps on 93 endpoints (r18: -164.2 ps
+on 104), now the loop from the candidate registers into the strand table,
+with stage D passing; 19 pass-through inputs miss hold at FF by up to
+7.7 ps, and 156 pins are over the slew limit at SS. The rest of sign-off
+was not run on r23.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height),
