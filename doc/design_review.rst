@@ -368,8 +368,16 @@ stay in the pending list. The draft is kept with the edge study.
      - Answer *not ready* for any frame whose handshake has not completed
        when the ring half enters reset, and sweep a write's last byte
        across both edges of the core reset in ``reset_core``.
-     - not run
-     - paragraph not adopted
+     - ``reset_core`` and ``reset_both``: a ``HOLDOFF`` write from an idle
+       core with its last byte swept from 45 ns before the fall of an
+       80 ns core reset to 40 ns after its rise, each answer checked
+       against the interface (section Frames around a core reset) and
+       ``HOLDOFF`` read back exactly
+     - The RTL already answers so and is unchanged, and the interface now
+       states the rule. Both runs pass on the RTL with the edge study's
+       in-cycle plan, and on the RTL they fail only through the
+       commit-edge misses. On a copy whose ring half ignores the core
+       reset they fail the read-back.
    * - W6
      - The draft claimed the loop keeps its depth without a placed timing
        figure of stage A.
@@ -384,3 +392,164 @@ it can hand a group's leader the empty pick, and the group then waits for
 its replan (the ``chains`` failure in the edge study is one such group).
 If the plan hands every group that pick, the rate falls to 0.5. No bench
 run holds a cluster nearly full for long, so this has not been measured.
+
+Review of the sure-pick wait rule (not adopted)
+===============================================
+
+A third rule was drafted in full, with its RTL, model and bench (run record
+*wait-rule*). A waiting group's targets do not free, so its leaders hold
+still; stage D plans with the picks that are sure to be valid at the next
+edge (those of clusters with four or more chains not busy) at the front of
+the sequence; and a group commits in cycle 1 when every leader's place is
+below the number of sure picks, in cycle 2 when it is below the valid picks
+of cycle 1, and from cycle 3 when its leaders are no more than the valid
+picks of the cycle before, or in any cycle when all eight picks are valid.
+All twelve bench runs passed the exact check on it. Two reviews, each
+against the requirements, the specification and the interface alone, found
+the faults below, the second after T1, T3 and T5 to T8 had been answered in
+a second draft. U1 stopped the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - A loop pass with two loads from its pointer register: the younger
+       reader loses the outside claim to the older one and leads, but stage
+       D expects it to extend and gives it place 6 of 8. With one cluster
+       full (S = V = 6) every group waits to cycle 3, 0.33 groups a cycle.
+     - high
+     - Places in three bands (expected leaders, expected extensions, the
+       rest from the back), and a slot that aims at the same outside
+       register as an older slot is expected to lead.
+     - new case in ``tests/unit/alloc_rate_run.sh`` (in the draft)
+     - fixed in the second draft (1.000 groups a cycle, 0.333 before)
+   * - T2
+     - With no sure pick and one pick empty every group with a leader
+       waits a cycle, 0.5 groups a cycle, where committing whenever the
+       leaders fit gives 1.0.
+     - medium
+     - A sure test per pick, or the rate stated as a limit.
+     - not run
+     - stated as a limit in the second draft, incompletely (U2)
+   * - T3
+     - Sure picks of a cluster that the group's extensions already fill
+       draw an expected leader there, and stage P cuts the group (0.5
+       groups a cycle).
+     - medium
+     - Picks of a cluster that four slots aim at are not sure.
+     - new case in the rate probe (in the draft)
+     - partly fixed (U4)
+   * - T4
+     - A second group behind a group that waits to cycle 3 reaches the
+       ports 8 cycles after its input; ``port_latency_cycles`` leaves it
+       out.
+     - medium
+     - Remove the waits (T1, T2) or state the latency.
+     - not run
+     - stated, understated (U3)
+   * - T5
+     - The tail bits after a free, ``PICK_WAITS`` in a failed test, and the
+       hold of frees were not stated; the edge at which a ``HOLDOFF`` write
+       takes effect varies by a cycle.
+     - low
+     - State them.
+     - specification and interface (in the draft)
+     - stated in the draft except the ``HOLDOFF`` edge
+   * - T6
+     - A write whose ring half enters reset at the edge that would take its
+       acknowledge might be answered done although it was not made.
+     - medium
+     - State that the ring half in reset takes no acknowledge.
+     - reading of the ring node's RTL, not simulated
+     - stated in the draft: the RTL answers *not ready* there
+   * - T7
+     - A first synchronizer stage that goes metastable moves the ring
+       half's reset by a ring cycle, outside the interface's table rows;
+       the response edge of a *not ready* answer was not given.
+     - low
+     - Give the response edges and the range of the reset edges.
+     - interface (in the draft)
+     - response edges stated in the draft, range not
+   * - T8
+     - The picks made at X4 could hold a chain that the replay then marks
+       busy.
+     - low
+     - Keep the replayed records' chains out of the picks.
+     - ``pick_exclude`` in the RTL
+     - already so; stated in the draft
+   * - U1
+     - A free leaves the tail bits set, and stage D's expectation ignores
+       busy bits. A read of a register whose chain freed long ago is
+       expected to extend but leads, and gets place 7. With seven busy
+       accumulator chains and such a read in every group, one cluster
+       nearly full (S = 6, V = 7), every group waits to cycle 3, 0.33
+       groups a cycle, for as long as the stale tail stays.
+     - high
+     - Expect an extension only when the register's chain is busy in the
+       registered busy bits, hold the free of a chain that stage D's group
+       aims at, and expect a lead when the group in stage A aims at or
+       writes the same register.
+     - not run
+     - rule not adopted
+   * - U2
+     - The stated rate limit misses groups with several expected leaders
+       and S > 0 (S = 2, V = 7, three leaders: 0.5 groups a cycle) and
+       groups that wait to cycle 3 (0.33).
+     - medium
+     - State the exact condition and rates, or fix the rule.
+     - not run
+     - rule not adopted
+   * - U3
+     - A stream of groups that each commit in cycle 2 gives every group 7
+       cycles from input to ports, and a stream that waits to cycle 3 gives
+       10, against the six of the requirements.
+     - medium
+     - Remove the waits (U1) and count pick waits with L at most V in the
+       latency figure.
+     - not run
+     - rule not adopted
+   * - U4
+     - One expected leader with three followers, two extensions into the
+       only cluster with sure picks: the leader is drawn there, and stage P
+       cuts the group (0.5 groups a cycle).
+     - medium
+     - Let a sure pick take an early place only where its cluster has room
+       for the expected leader's charge.
+     - not run
+     - rule not adopted
+   * - U5
+     - Which slots "aim" at a crowded cluster was ambiguous (losing claims
+       counted or not), and the model cannot know which pick a leader took.
+     - low
+     - Define the count; take chains from the ports in the model.
+     - not run
+     - rule not adopted
+   * - U6
+     - A *not ready* answer due at once can overlap a pending response on
+       ``ring_out``.
+     - low
+     - Delay the second response to the first one's R + 4.
+     - not run
+     - open in the interface
+   * - U7
+     - After a recovery the restored free list can hand out a chain whose
+       queue still holds a flushed micro-op of the delivered group.
+     - low
+     - Mark busy at X3 every chain whose queue is not empty or whose
+       hold-off runs, or give the clusters a flush deadline.
+     - not run
+     - open
+   * - U8
+     - Replaying a new-chain record marks the chain busy but the
+       specification does not say that it clears stale tail bits naming it.
+     - low
+     - State it, as for a commit.
+     - not run
+     - open

@@ -250,6 +250,54 @@ handshake of 3 cycles (R = L + 3). The response is 3, 0, 2, 6, 1 at R to R + 4.
 The read's command byte leaves at L + 2, ahead of the response, and its other
 four bytes would leave at L + 3 to L + 6, so all four are dropped.
 
+Frames around a core reset
+--------------------------
+
+``rst_core_n`` reaches each half of the handshake through its own two-stage
+synchronizer, so the halves enter and leave a core reset at different times.
+The core half is in reset from the second ``core_clk`` edge after the fall,
+and from then on it carries out no access. The ring half is in reset from the
+second ``ring_clk`` edge after the fall, 10 to 20 ns later, until the second
+``ring_clk`` edge after the rise. A frame for the node whose last byte is
+taken while the ring half is in reset is answered *not ready* at once. A
+frame whose handshake has not completed when the ring half enters reset is
+answered *not ready* at that edge. The reset puts the configuration back to
+its reset values, which also undoes any access that the core half made
+before it entered reset.
+
+The outcome therefore depends only on the edge that takes the frame's last
+byte, measured from the edges of ``rst_core_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last byte taken
+     - status
+     - a write
+   * - more than two ``ring_clk`` cycles before the fall
+     - 1
+     - carried out, then undone by the reset
+   * - one to two cycles before the fall
+     - 1 or 2, by the clock phases
+     - carried out, then undone by the reset
+   * - less than one cycle before the fall
+     - 2
+     - carried out or not, and undone by the reset either way
+   * - from the fall to one cycle after the rise
+     - 2
+     - not carried out
+   * - one to two cycles after the rise
+     - 2 or 1, by the clock phases
+     - carried out exactly when the status is 1, and it then stands
+   * - more than two cycles after the rise
+     - 1
+     - carried out, and it stands
+
+So a write stands after a core reset exactly when it is answered done and its
+last byte was taken after ``rst_core_n`` rose. For example, a write of 7 to
+``HOLDOFF`` whose last byte comes 30 ns after the fall of an 80 ns reset is
+answered 2, and ``HOLDOFF`` reads 2 after the reset.
+
 Registers
 =========
 

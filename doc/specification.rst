@@ -1512,9 +1512,11 @@ held plus credits in flight equal the pool.
        whole-group commit in A
    * - ``chains``
      - long single chains, frees in the cycle a slot extends the chain,
-       ``cl_empty`` at its latest legal timing, and traffic that writes and
-       reads every register from every slot
-     - shared pools, the free blocked by an extension, the send hold-off
+       ``cl_empty`` at its latest legal timing, traffic that writes and
+       reads every register from every slot, and every register read from
+       another cluster by every slot in every cluster and read there again
+     - shared pools, the free blocked by an extension, the send hold-off,
+       held bits after a copy
    * - ``branches``
      - branch-dense code, several branches in a group
      - one checkpoint per group with per-slot records, replay up to the
@@ -1525,9 +1527,14 @@ held plus credits in flight equal the pool.
        group held
      - the R1 to R5 timeline, withdrawal, credit conservation
    * - ``reset_core``
-     - ``rst_core_n`` at 80 ns in each phase of a ring access, and swept
-       over the last byte of a read
-     - no lost or repeated ring access, status 2 while the core is in reset
+     - ``rst_core_n`` at 80 ns in each phase of a ring access (a ``HOLDOFF``
+       write from an idle core, a counter read with credits out in every
+       cluster), swept over the last byte of a read, and swept with the
+       last byte of a ``HOLDOFF`` write across both edges of the reset
+     - no lost or repeated ring access, status 2 while the core is in
+       reset, the outcome of a write that meets a core reset (the
+       interface, section Frames around a core reset), whole credit pools
+       after the reset
    * - ``reset_ring``
      - ``rst_ring_n`` at 80 ns in each handshake phase, and after a
        ``CLEAR``
@@ -1537,9 +1544,10 @@ held plus credits in flight equal the pool.
      - the same, and ordering freedom
    * - ``ring``
      - every register, every counter read in full above 255 with its
-       snapshot, RW1C, ``CLEAR``, frames for other nodes, frames that
-       arrive while the node waits on its handshake, and every chain used
-       once at ``HOLDOFF`` 0, 1, 3 and 7
+       snapshot, every kind of event while counting is off, RW1C,
+       ``CLEAR``, frames for other nodes, frames that arrive while the node
+       waits on its handshake, and every chain used once at ``HOLDOFF`` 0,
+       1, 3 and 7
      - the register map, the collision rules, frames during an access and
        the send hold-off
    * - ``passthru``

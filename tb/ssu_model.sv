@@ -306,7 +306,6 @@ package ssu_model;
     cluster_model clusters[CLUSTERS];
     arrival_t arrivals[$];
     int holdoff = HOLDOFF_RESET;
-    int holdoff_high = HOLDOFF_RESET;
     longint last_disturbance = -100;
     bit quiet = 0;
     int max_latency = -1;
@@ -315,13 +314,10 @@ package ssu_model;
     longint last_delivery[CHAINS];
     longint free_from[CHAINS];
 
-    // Per chain: first cycle whose cl_empty may free it and the edge it frees at, each for the
-    // lowest and the highest HOLDOFF the unit may hold, and whether a recovery has left its
-    // busy bit unknown
+    // Per chain: first cycle whose cl_empty may free it, the edge it frees at, and whether a
+    // recovery has left its busy bit unknown
     longint holdoff_end[CHAINS];
-    longint holdoff_end_late[CHAINS];
     longint free_edge[CHAINS];
-    longint free_edge_late[CHAINS];
     bit restored[CHAINS];
     longint restore_floor = -100;
 
@@ -382,9 +378,7 @@ package ssu_model;
         last_delivery[c] = -100;
         free_from[c] = -100;
         holdoff_end[c] = -100;
-        holdoff_end_late[c] = -100;
         free_edge[c] = -100;
-        free_edge_late[c] = -100;
         restored[c] = 0;
       end
       restore_floor = -100;
@@ -409,7 +403,6 @@ package ssu_model;
 
     function void set_holdoff(int value);
       holdoff = value;
-      holdoff_high = value;
     endfunction
 
     function void add_group(group_record group);
@@ -451,18 +444,16 @@ package ssu_model;
               if (busy_spans[flat_chain(c)].size() > 0 && busy_spans[flat_chain(c)][$].to == NEVER)
                 busy_spans[flat_chain(c)][$].to = step + 1;
             end
-            if (free_edge_late[flat_chain(c)] == NEVER && step >= holdoff_end_late[flat_chain(c)])
-              free_edge_late[flat_chain(c)] = step + 1;
           end
         end
     endfunction
 
     // Busy state of every chain at the tail test, which reads the busy bits in the cycle
     // before the commit edge. A chain that frees at the commit edge itself is still busy.
-    // Only a restored chain and a HOLDOFF write racing a reset leave a chain in doubt.
+    // Only a restored chain is left in doubt.
     function void classify_chains(group_record group);
       foreach (free_edge[f]) begin
-        group.surely_free[f] = free_edge_late[f] != NEVER && free_edge_late[f] < group.commit;
+        group.surely_free[f] = free_edge[f] != NEVER && free_edge[f] < group.commit;
         group.surely_busy[f] = !restored[f] && (free_edge[f] == NEVER || free_edge[f] >= group.commit);
       end
     endfunction
@@ -835,8 +826,8 @@ package ssu_model;
                        uop.src0, uop.src0_valid, uop.src1, uop.src1_valid, in_group, candidates[0], candidates[1]));
         foreach (candidates[n])
           if (candidates[n] >= 0)
-            $display("[%0d] steering: chain %0d frees at edge %0d to %0d%s, last sent at %0d, group commits at edge %0d",
-                     now, candidates[n], free_edge[flat_chain(candidates[n])], free_edge_late[flat_chain(candidates[n])],
+            $display("[%0d] steering: chain %0d frees at edge %0d%s, last sent at %0d, group commits at edge %0d",
+                     now, candidates[n], free_edge[flat_chain(candidates[n])],
                      restored[flat_chain(candidates[n])] ? string'(" after a recovery") : string'(""),
                      last_delivery[flat_chain(candidates[n])], group.commit);
         if (queued > 0 && !group.used[flat_chain(observed)] && observed != candidates[0] && observed != candidates[1])
@@ -1054,9 +1045,7 @@ package ssu_model;
         last_delivery[flat_chain(chain)] = step;
         free_from[flat_chain(chain)] = NEVER;
         holdoff_end[flat_chain(chain)] = step + (holdoff < 1 ? 1 : holdoff);
-        holdoff_end_late[flat_chain(chain)] = step + (holdoff_high < 1 ? 1 : holdoff_high);
         free_edge[flat_chain(chain)] = NEVER;
-        free_edge_late[flat_chain(chain)] = NEVER;
         group.last_step = step;
         restored[flat_chain(chain)] = 0;
         uops_delivered++;
@@ -1161,7 +1150,6 @@ package ssu_model;
             int f;
             f = flat_chain(chain_of(k, q));
             free_edge[f] = NEVER;
-            free_edge_late[f] = NEVER;
             if (clusters[k].queues[q].size() == 0 && !arriving[k * CHAINS_PER_CLUSTER + q]) begin
               free_from[f] = -100;
               restored[f] = 1;

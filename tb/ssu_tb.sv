@@ -179,8 +179,9 @@ module ssu_tb;
   // Credits from outside the bench model, for the STATUS overflow bit
   int rogue_credit = 0;
 
-  // A HOLDOFF write may land on either side of a reset
-  bit holdoff_racing = 1'b0;
+  // Edges of the last core reset pulse
+  realtime core_reset_fall = 0.0;
+  realtime core_reset_rise = 0.0;
 
   // Group construction
   function automatic uop_t make_uop(bit dest_valid, int dest, bit src0_valid, int src0,
@@ -523,8 +524,6 @@ module ssu_tb;
     if (core_in_reset) begin
       core_in_reset = 1'b0;
       board.last_disturbance = step + 4;
-      board.holdoff = HOLDOFF_RESET;
-      board.holdoff_high = holdoff_racing ? 7 : HOLDOFF_RESET;
     end
 
     // Clusters take the previous cycle, issue and give credits back
@@ -763,8 +762,14 @@ module ssu_tb;
   longint ring_release_cycle = 0;
   int ring_resets = 0;
   longint ring_last_byte = -100;
+  realtime ring_edge_time = 0.0;
+  realtime ring_last_taken = 0.0;
   longint ring_forwarded = 0;
   bit ring_trace = 1'b0;
+
+  // Idle cycles ahead of the next frame, and whether its bytes may have gaps
+  int ring_lead = 0;
+  bit ring_gaps = 1'b1;
 
   // Raw output, and the edges that take each input byte, while frames overlap an access
   bit ring_capture = 1'b0;
@@ -774,6 +779,8 @@ module ssu_tb;
 
   function automatic void ring_step();
     ring_cycle++;
+    if (ring_in_valid)
+      ring_last_taken = ring_edge_time;
 
     if (!rst_ring_n) begin
       if (!ring_in_reset) begin
@@ -856,6 +863,7 @@ module ssu_tb;
   endfunction
 
   always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
     #(1.0);
     ring_step();
   end
@@ -869,8 +877,8 @@ module ssu_tb;
   endtask
 
   // One frame; got is clear when no response came (a ring reset may eat it)
-  task automatic ring_frame(input logic [7:0] command, input logic [7:0] hop, input logic [7:0] address,
-                            input logic [7:0] data, output logic [39:0] response, output bit got);
+  task automatic ring_frame_now(input logic [7:0] command, input logic [7:0] hop, input logic [7:0] address,
+                                input logic [7:0] data, output logic [39:0] response, output bit got);
     logic [7:0] bytes[5];
     bit forward;
     int resets_before;
@@ -894,7 +902,9 @@ module ssu_tb;
     foreach (bytes[b]) begin
       ring_item_t item;
       int gap;
-      gap = chance(30) ? below(3) : 0;
+      gap = ring_gaps && chance(30) ? below(3) : 0;
+      if (b == 0)
+        gap += ring_lead;
       repeat (gap) begin
         item.valid = 1'b0;
         item.data = 8'd0;
@@ -937,6 +947,36 @@ module ssu_tb;
       fail($sformatf("ring: no response to command %0d address %h", command, address));
     if (got && (response[7:0] !== 8'd3 || response[15:8] !== hop || response[23:16] !== address))
       fail($sformatf("ring: response header %h for command %0d address %h", response, command, address));
+  endtask
+
+  // Every frame goes through one master process. Verilator expands a task with delays at each
+  // of its calls, and the frame task at all of them added about 8 MB of C++ to the bench.
+  logic [7:0] master_command;
+  logic [7:0] master_hop;
+  logic [7:0] master_address;
+  logic [7:0] master_data;
+  logic [39:0] master_response;
+  bit master_got;
+  bit master_busy = 1'b0;
+
+  initial
+    forever begin
+      wait (master_busy);
+      ring_frame_now(master_command, master_hop, master_address, master_data, master_response, master_got);
+      master_busy = 1'b0;
+    end
+
+  task automatic ring_frame(input logic [7:0] command, input logic [7:0] hop, input logic [7:0] address,
+                            input logic [7:0] data, output logic [39:0] response, output bit got);
+    wait (!master_busy);
+    master_command = command;
+    master_hop = hop;
+    master_address = address;
+    master_data = data;
+    master_busy = 1'b1;
+    wait (!master_busy);
+    response = master_response;
+    got = master_got;
   endtask
 
   task automatic ring_read(input int address, output int data, output int status);
@@ -1157,14 +1197,22 @@ module ssu_tb;
             $display("  cluster %0d queue %0d holds %0d, head ready %0d", k, q, board.clusters[k].queues[q].size(), board.clusters[k].queues[q][0].ready);
   endtask
 
-  // Credit conservation: one chain into frozen clusters must fill its pool exactly
+  // Credit conservation: one chain into frozen clusters must fill its pool exactly. Every
+  // micro-op reads only the chain's own register, so only the first can need a copy, wherever
+  // the other registers are held. A second source held in another cluster would need a copy
+  // in every group and could use up that cluster's copy pool first.
   task automatic credit_conservation();
+    uop_t uops[SLOTS];
     int cluster;
     longint start_count;
     drain();
     foreach (board.clusters[k])
       board.clusters[k].frozen = 1;
-    generator = GEN_ONE_CHAIN;
+    foreach (uops[s])
+      uops[s] = make_uop(1, 30, 1, 30, 0, 0, 0);
+    repeat (2 * UOP_CREDITS / SLOTS)
+      script_group(uops);
+    generator = GEN_SCRIPT;
     start_count = board.uops_delivered;
     for (int n = 0; n < 200 && board.uops_delivered - start_count < 8; n++)
       cycles(1);
@@ -1175,19 +1223,24 @@ module ssu_tb;
                      cluster, board.clusters[cluster].uops_outstanding(), UOP_CREDITS));
     else
       $display("[%0d] credit conservation: cluster %0d filled to %0d", step, cluster, UOP_CREDITS);
+    script.delete();
     drain();
   endtask
 
   // Reset pulse of exactly the minimum length from a random point
   task automatic pulse_reset(bit core, bit ring);
     #(real'(below(10000)) / 1000.0);
-    if (core)
+    if (core) begin
       rst_core_n = 1'b0;
+      core_reset_fall = $realtime;
+    end
     if (ring)
       rst_ring_n = 1'b0;
     #(80.0);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
+    if (core)
+      core_reset_rise = $realtime;
   endtask
 
   // Tests
@@ -1299,6 +1352,7 @@ module ssu_tb;
       cycles(10);
     drain();
     picks_after_free();
+    held_bits_sweep();
 
     // One long chain against a shared pool
     set_clusters(0, 1, 0);
@@ -1396,6 +1450,164 @@ module ssu_tb;
     if (checked < CHAINS / 2)
       fail($sformatf("chains: only %0d of %0d rounds of picks after a free came about", checked, CHAINS));
     drain();
+  endtask
+
+  // Four chains, one per cluster, with their tails in the given registers: one group starts
+  // them and twelve more extend all four. Gives the tail register of each cluster.
+  task automatic start_four_chains(input int tails[CLUSTERS], output int tail_of[CLUSTERS], output bit ok);
+    uop_t uops[SLOTS];
+    bit seen[CLUSTERS];
+    int first;
+
+    generator = GEN_SCRIPT;
+    foreach (uops[s])
+      uops[s] = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      uops[c] = make_uop(1, tails[c], 0, 0, 0, 0, 0);
+    first = group_id + script.size();
+    script_group(uops);
+    for (int c = 0; c < CLUSTERS; c++)
+      uops[c] = make_uop(1, tails[c], 1, tails[c], 0, 0, 0);
+    repeat (12)
+      script_group(uops);
+    for (int n = 0; n < 100 && !(board.groups.exists(first) && board.groups[first].started); n++)
+      cycles(1);
+
+    ok = board.groups.exists(first) && board.groups[first].started;
+    foreach (seen[c])
+      seen[c] = 0;
+    for (int c = 0; c < CLUSTERS && ok; c++) begin
+      int cluster;
+      cluster = cluster_of(board.groups[first].chains[c]);
+      if (seen[cluster])
+        ok = 0;
+      seen[cluster] = 1;
+      tail_of[cluster] = tails[c];
+    end
+  endtask
+
+  // Every cluster's micro-op pool is whole: four chains, one in each frozen cluster, must each
+  // take exactly the pool
+  task automatic pools_whole();
+    uop_t uops[SLOTS];
+    int tails[CLUSTERS];
+    int tail_of[CLUSTERS];
+    bit ok;
+
+    drain();
+    set_clusters(0, 7, 1);
+    tails = '{60, 61, 62, 63};
+    start_four_chains(tails, tail_of, ok);
+    if (!ok)
+      fail("credits: the four chains for the pool check did not start in four clusters");
+    foreach (uops[s])
+      uops[s] = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      uops[c] = make_uop(1, tails[c], 1, tails[c], 0, 0, 0);
+    repeat (UOP_CREDITS + 8)
+      script_group(uops);
+    cycles(2 * UOP_CREDITS + 120);
+    foreach (board.clusters[k])
+      if (ok && board.clusters[k].uops_outstanding() != UOP_CREDITS)
+        fail($sformatf("credits: frozen cluster %0d took %0d micro-ops of its own chain, pool is %0d", k,
+                       board.clusters[k].uops_outstanding(), UOP_CREDITS));
+    script.delete();
+    drain();
+  endtask
+
+  // Held bits: a register that a slot reads from outside its cluster is held there from the
+  // next group but one. Four chains, one per cluster, are extended in every group, so a slot
+  // that extends one of them goes to its cluster. For every register, slot and cluster, the
+  // register is written in another cluster, read by that slot alone in this one, and read
+  // there again two groups later, when it must need no copy.
+  task automatic held_bits_sweep();
+    int tails[CLUSTERS];
+    int tail_of[CLUSTERS];
+    int slots_read[$];
+    int clusters_read[$];
+    int clusters_written[$];
+    int first;
+    int checked;
+    bit ok;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      uop_t uops[SLOTS];
+      drain();
+      set_clusters(6, 7, 0);
+      tails = pass == 0 ? '{60, 61, 62, 63} : '{0, 1, 2, 3};
+      start_four_chains(tails, tail_of, ok);
+      if (!ok) begin
+        fail("chains: the four chains for the held-bit sweep did not start in four clusters");
+        continue;
+      end
+
+      first = group_id + script.size();
+      slots_read.delete();
+      clusters_read.delete();
+      clusters_written.delete();
+      for (int r = (pass == 0 ? 0 : 60); r < (pass == 0 ? 60 : 64); r++)
+        for (int j = 0; j < SLOTS; j++)
+          for (int k = 0; k < CLUSTERS; k++) begin
+            int m;
+            int n;
+            m = (k + 1) % CLUSTERS;
+
+            // Written in cluster m, whose chain gets its tail back in the same group
+            foreach (uops[s])
+              uops[s] = '0;
+            uops[0] = make_uop(1, r, 1, tail_of[m], 0, 0, 0);
+            uops[1] = make_uop(1, tail_of[m], 1, r, 0, 0, 0);
+            n = 2;
+            for (int x = 0; x < CLUSTERS; x++)
+              if (x != m)
+                uops[n++] = make_uop(1, tail_of[x], 1, tail_of[x], 0, 0, 0);
+            script_group(uops);
+
+            // Read by slot j alone, in cluster k
+            foreach (uops[s])
+              uops[s] = '0;
+            uops[j] = make_uop(1, tail_of[k], 1, tail_of[k], 1, r, 0);
+            n = 0;
+            for (int x = 0; x < CLUSTERS; x++)
+              if (x != k) begin
+                if (n == j)
+                  n++;
+                uops[n++] = make_uop(1, tail_of[x], 1, tail_of[x], 0, 0, 0);
+              end
+            script_group(uops);
+
+            // One group between, then the second read in cluster k
+            foreach (uops[s])
+              uops[s] = '0;
+            for (int x = 0; x < CLUSTERS; x++)
+              uops[x] = make_uop(1, tail_of[x], 1, tail_of[x], 0, 0, 0);
+            script_group(uops);
+            uops[k] = make_uop(1, tail_of[k], 1, tail_of[k], 1, r, 0);
+            script_group(uops);
+
+            slots_read.push_back(j);
+            clusters_read.push_back(k);
+            clusters_written.push_back(m);
+          end
+      while (script.size() > 0)
+        cycles(10);
+      drain();
+
+      // The sweep counts only where every slot went to the cluster it was meant for
+      checked = 0;
+      foreach (slots_read[t]) begin
+        int id;
+        id = first + 4 * t;
+        if (board.groups.exists(id + 3) && board.groups[id + 3].started &&
+            cluster_of(board.groups[id].chains[0]) == clusters_written[t] &&
+            cluster_of(board.groups[id + 1].chains[slots_read[t]]) == clusters_read[t] &&
+            cluster_of(board.groups[id + 3].chains[clusters_read[t]]) == clusters_read[t])
+          checked++;
+      end
+      if (checked != slots_read.size())
+        fail($sformatf("chains: %0d of %0d held-bit reads went to their clusters in pass %0d", checked,
+                       slots_read.size(), pass));
+    end
   endtask
 
   // Every register written and read from every slot, behind clusters slow enough to keep chains busy
@@ -1805,22 +2017,56 @@ module ssu_tb;
       fail($sformatf("ring: only %0d recoveries", counter_expected(8'h24)));
     read_all_counters(counter_expected(8'h24));
 
-    // Counting off, then clear
+    // Counting off: no counter moves through traffic with every kind of event, then clear
     expect_write(8'h01, 8'h00, 1);
     counters_on = 0;
     expect_read(8'h01, 8'h00, 8'h01, 1);
     begin
-      longint groups_before;
-      groups_before = count_groups;
-      generator = GEN_RANDOM;
-      cycles(200);
+      longint held[7];
+      longint recoveries_before;
+      longint splits_before;
+      longint waits_before;
+      longint copies_before;
+      longint branches_before;
+      for (int n = 0; n < 7; n++) begin
+        read_counter(8'h10 + 4 * n, held[n], good);
+        if (!good)
+          fail($sformatf("ring: counter %h unreadable before counting is off", 8'h10 + 4 * n));
+      end
+      recoveries_before = recoveries_taken;
+      splits_before = board.split_cycles;
+      waits_before = board.waits_seen;
+      copies_before = board.copies_delivered;
+      branches_before = board.branch_groups_delivered;
+      generator = GEN_CUT_READERS;
+      branch_percent = 60;
+      recover_phase = RECOVER_ANY;
+      recover_percent = 10;
+      cycles(300);
       drain();
-      expect_counter(8'h10, groups_before, "GROUPS while counting is off");
+      set_clusters(0, 7, 1);
+      generator = GEN_ALL_NEW;
+      cycles(150);
+      drain();
+      if (recoveries_taken == recoveries_before || board.split_cycles == splits_before ||
+          board.waits_seen == waits_before || board.copies_delivered == copies_before ||
+          board.branch_groups_delivered == branches_before)
+        fail("ring: the traffic while counting is off missed a kind of event");
+      for (int n = 0; n < 7; n++) begin
+        read_counter(8'h10 + 4 * n, value, good);
+        if (!good || value != held[n])
+          fail($sformatf("ring: counter %h moved from %0d to %0d while counting is off", 8'h10 + 4 * n, held[n], value));
+      end
+
+      // Clear STATUS, so that the exhaustion below has to set it again
+      expect_write(8'h04, 8'h02, 1);
+      expect_read(8'h04, 8'h00, 8'h02, 1);
     end
     expect_write(8'h01, 8'h01, 1);
     counters_on = 1;
     expect_write(8'h03, 8'h01, 1);
     mark_counters();
+    recoveries_mark = recoveries_taken;
     clear_step = step;
     for (int base = 8'h10; base <= 8'h28; base += 4)
       expect_counter(base, 0, "counter after CLEAR");
@@ -1896,6 +2142,95 @@ module ssu_tb;
     drain();
   endtask
 
+  // A ring write that meets a core reset stands only when it was answered done with its last
+  // byte taken after rst_core_n rose. The core half enters reset before the ring half, which
+  // answers not ready for any frame still in its handshake, and the reset undoes whatever the
+  // core half carried out before.
+  function automatic int after_core_reset(int status, realtime taken, int written);
+    return (status == 1 && taken > core_reset_rise) ? written : HOLDOFF_RESET;
+  endfunction
+
+  // A HOLDOFF write from an idle core, its last byte swept across both edges of a core reset of
+  // the minimum length. The answer must be done more than two ring cycles before the fall and
+  // after the rise, and not ready from a ring cycle before the fall until a ring cycle after the
+  // rise. Between these the clock phases decide.
+  task automatic write_across_core_reset();
+    int status;
+    int data;
+    int seen[4];
+    string kinds[4];
+
+    kinds = '{"answered done before the fall", "cut by the reset", "not ready in the reset",
+              "answered done after the rise"};
+    foreach (seen[n])
+      seen[n] = 0;
+    drain();
+    ring_gaps = 1'b0;
+    for (int point = 0; point < 34; point++) begin
+      realtime offset;
+      realtime taken;
+      int wanted;
+
+      offset = -45.0 + 5.0 * point + real'(below(1000)) / 1000.0;
+      expect_write(8'h02, 8'h03, 1);
+      ring_lead = 14;
+      fork
+        ring_write(8'h02, 8'h07, status);
+        begin
+          realtime last_edge;
+          // Each ring edge takes one queued item, so the queue gives the edge of the last byte
+          do begin
+            @(posedge ring_clk);
+            #(1.5);
+          end while (ring_send_queue.size() == 0);
+          last_edge = ring_edge_time + real'(ring_send_queue.size() + 1) * ring_period;
+          #(last_edge - offset - $realtime);
+          rst_core_n = 1'b0;
+          core_reset_fall = $realtime;
+          #(80.0);
+          rst_core_n = 1'b1;
+          core_reset_rise = $realtime;
+        end
+      join
+      ring_lead = 0;
+      taken = ring_last_taken;
+
+      if (taken < core_reset_fall) begin
+        seen[status == 1 ? 0 : 1]++;
+        if (taken < core_reset_fall - 2.0 * ring_period && status != 1)
+          fail($sformatf("reset: HOLDOFF write with its last byte %0.1f ns before the core reset fell answered %0d, not 1",
+                         core_reset_fall - taken, status));
+        if (taken >= core_reset_fall - ring_period && status != 2)
+          fail($sformatf("reset: HOLDOFF write with its last byte %0.1f ns before the core reset fell answered %0d, not 2",
+                         core_reset_fall - taken, status));
+      end else if (taken <= core_reset_rise + ring_period) begin
+        seen[2]++;
+        if (status != 2)
+          fail($sformatf("reset: HOLDOFF write with its last byte %0.1f ns after the core reset fell answered %0d, not 2",
+                         taken - core_reset_fall, status));
+      end else if (status == 1)
+        seen[3]++;
+      else if (taken > core_reset_rise + 2.0 * ring_period)
+        fail($sformatf("reset: HOLDOFF write with its last byte %0.1f ns after the core reset rose answered %0d",
+                       taken - core_reset_rise, status));
+      if (status != 1 && status != 2)
+        fail($sformatf("reset: HOLDOFF write across a core reset answered %0d", status));
+
+      wanted = after_core_reset(status, taken, 7);
+      ring_read(8'h02, data, status);
+      if (status != 1 || (data & 7) != wanted)
+        fail($sformatf("reset: HOLDOFF reads %h status %0d after a write with its last byte %0.1f ns from the fall, expected %0d",
+                       data, status, taken - core_reset_fall, wanted));
+      board.set_holdoff(wanted);
+    end
+    ring_gaps = 1'b1;
+    foreach (seen[n])
+      if (seen[n] == 0)
+        fail($sformatf("reset: no HOLDOFF write in the sweep was %s", kinds[n]));
+    $display("[%0d] reset: HOLDOFF writes across a core reset: %0d done before the fall, %0d cut, %0d not ready in the reset, %0d done after the rise",
+             step, seen[0], seen[1], seen[2], seen[3]);
+  endtask
+
   // Resets in mid-traffic and mid-access
   task automatic test_reset(bit core, bit ring);
     int data;
@@ -1961,10 +2296,12 @@ module ssu_tb;
       end
       if (not_ready == 0)
         fail("reset: no read in the sweep met the core reset");
+      write_across_core_reset();
     end
 
     for (int iteration = 0; iteration < 8; iteration++) begin
       int interrupted_status;
+      realtime write_taken;
       int kind;
       int offset;
       longint groups_before;
@@ -1976,26 +2313,26 @@ module ssu_tb;
       board.set_holdoff(4 + iteration % 3);
       expect_write(8'h01, 8'h01, 1);
 
-      // Kind 2 clears the counters from an idle core, so a repeated clear shows
-      if (kind == 2)
+      // Kind 2 clears the counters from an idle core, so a repeated clear shows. Kind 0 starts
+      // from an idle core too and sends nothing until HOLDOFF has been read back, because the
+      // core cycle in which a ring write lands is not fixed.
+      if (kind != 1)
         drain();
       groups_before = count_groups;
-      if (kind != 2) begin
+      if (kind == 1) begin
+        set_clusters(3, 1, 0);
         generator = GEN_RANDOM;
         branch_percent = 20;
         recover_phase = chance(50) ? RECOVER_ANY : RECOVER_OFF;
         recover_percent = 5;
       end
 
-      if (kind == 0) begin
-        holdoff_racing = 1'b1;
-        board.holdoff_high = 7;
-      end
       fork
         begin
-          if (kind == 0)
+          if (kind == 0) begin
             ring_write(8'h02, 8'h07, interrupted_status);
-          else if (kind == 1)
+            write_taken = ring_last_taken;
+          end else if (kind == 1)
             ring_read(8'h10, data, interrupted_status);
           else
             ring_write(8'h03, 8'h01, interrupted_status);
@@ -2006,33 +2343,46 @@ module ssu_tb;
         end
       join
 
-      // Traffic and a frame right after the reset
-      generator = GEN_RANDOM;
-      recover_phase = RECOVER_OFF;
+      // A frame right after the reset
       ring_read(8'h00, data, status);
       if (!(status == 1 && data == 8'hD5) && !(status == 2))
         fail($sformatf("reset: first read after reset gave %h status %0d", data, status));
+
+      // The raced HOLDOFF write. A ring reset alone that cuts the response leaves either value.
+      if (kind == 0) begin
+        int wanted;
+        bit either;
+        either = 0;
+        if (core)
+          wanted = after_core_reset(interrupted_status, write_taken, 7);
+        else begin
+          wanted = interrupted_status == 1 ? 7 : 4 + (iteration % 3);
+          either = interrupted_status != 1;
+        end
+        ring_read(8'h02, data, status);
+        if (status != 1 || ((data & 7) != wanted && !(either && (data & 7) == 7)))
+          fail($sformatf("reset: HOLDOFF reads %h status %0d after the write answered %0d met the reset, expected %0d%s",
+                         data, status, interrupted_status, wanted, either ? " or 7" : ""));
+        board.set_holdoff(data & 7);
+      end
+
+      // Traffic
+      generator = GEN_RANDOM;
+      recover_phase = RECOVER_OFF;
       cycles(300);
       drain();
 
       if (core) begin
-        // A write the node answered as done may have landed after the reset
         expect_read(8'h01, 8'h01, 8'h01, 1);
-        ring_read(8'h02, data, status);
-        if (status != 1 || !((data & 7) == 2 || (kind == 0 && interrupted_status == 1 && (data & 7) == 7)))
-          fail($sformatf("reset: HOLDOFF reads %h status %0d after a core reset", data, status));
-        board.set_holdoff(data & 7);
-        holdoff_racing = 1'b0;
+        if (kind != 0)
+          expect_read(8'h02, 8'h02, 8'h07, 1);
         expect_counter(8'h10, count_groups, "GROUPS after core reset");
+
+        // Kind 1 took the reset with credits out in every cluster
+        pools_whole();
       end else begin
         expect_read(8'h01, 8'h01, 8'h01, 1);
-        if (kind == 0) begin
-          ring_read(8'h02, data, status);
-          if (status != 1 || !((data & 7) == 4 + (iteration % 3) || (data & 7) == 7))
-            fail($sformatf("reset: HOLDOFF reads %h after a ring reset", data));
-          board.set_holdoff(data & 7);
-          holdoff_racing = 1'b0;
-        end else
+        if (kind != 0)
           expect_read(8'h02, 8'h04 + (iteration % 3), 8'h07, 1);
         read_counter(8'h10, value, good);
         if (kind == 2) begin
@@ -2044,6 +2394,7 @@ module ssu_tb;
         end else if (!good || value != count_groups)
           fail($sformatf("reset: GROUPS %0d after a ring reset, expected %0d", value, count_groups));
       end
+      set_clusters(0, 7, 0);
     end
   endtask
 
