@@ -357,3 +357,9 @@ Other records
      - the 100 worst setup paths of r18 on the layout: stage D's plan
        registers sit at the east edge beside the picks, about 230 um from
        the rename input register
+   * - ``wait-rule.rst``
+     - ``6c7b5a0`` and ``1d550f2``
+     - the third attempt at exact commit edges, a rule with sure picks and
+       held frees, drafted in full: 12 of 12 bench runs, coverage 100%,
+       mutants 29 of 30 and 20 of 20 on the first draft; stopped by its two
+       design reviews (rows T1 to T8 and U1 to U8); not applied
