@@ -44,18 +44,23 @@ open, with its cause:
   fast-corner pass closed it on its own database (r21, +5.0 ps).
 - Slew, 152 pins over 320 ps at SS, the worst on the same long nets.
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
-  netlists, so coverage and mutants cannot be measured. Meeting the
-  specification's wait rule exactly would add 7 or more gate levels to the
-  loop (run record `runs/edge-study.rst`). A cheaper registered rule was
-  drafted with its RTL and model and passed all twelve runs, but its design
-  review found two high faults (a group with picks to spare can wait many
-  cycles, and one cluster nearly full drops the rate to 0.33 groups a
-  cycle), so it was not adopted (`doc/design_review.rst`, rows W1 to W6).
+  netlists, so coverage and mutants cannot be measured. Three attempts
+  have not closed it. Meeting the specification's wait rule exactly would
+  add 7 or more gate levels to the loop (run record `runs/edge-study.rst`).
+  Two cheaper rules were drafted in full with their RTL and model, and each
+  passed all twelve runs, but each design review found high faults (rule
+  Z': a group with picks to spare can wait many cycles; the sure-pick rule
+  of run record `runs/wait-rule.rst`: common code such as two loads from
+  one pointer, or a read of a register whose chain freed long ago, drops to
+  0.33 groups a cycle), so neither was adopted (`doc/design_review.rst`,
+  rows W1 to W6, T1 to T8 and U1 to U8). The bench now also defines and
+  sweeps a ring write across a core reset (row W5).
 - Throughput with one cluster nearly full: with 15 of one cluster's 16
   queues held and one-leader groups, the RTL (`01ba2e5`) commits 0.57 groups a cycle
   where the specification's rule gives 1.0 (`tests/unit/alloc_rate_run.sh`
   fails; design review row B3). The workload run does not hold a cluster
-  nearly full, so its 1.00 does not show this.
+  nearly full, so its 1.00 does not show this. The sure-pick rule's drafts
+  ran this probe at 1.000, but were not adopted.
 
 The timing ECO (`make flow-eco`) completed for the first time in run r21
 (commit `5237b92`, record `runs/r21-eco-r18.rst`), on the release database: both corner
