@@ -276,6 +276,17 @@ Area is standard cells and macros together.
      - 0
      -
      - ``r23-route.rst``
+   * - r24-eco-r23
+     - ``6c7b5a0`` (design of ``01ba2e5``)
+     - timing ECO on r23 with useful skew (16 buffers before 130 registers), hold passes in both modes and a full global route, routed at 12 threads (2 h 31 min, 44.8 GB) and judged by sign-off: every timing class worse than r23 (setup -207.6 ps on 764 endpoints, replay records and the loop into the strand table; 135 hold misses; 455 slew pins), because the full global route gave untouched nets new routes with no repair after it
+     - not counted
+     - -207.6 (sign-off, SS)
+     - -26,150
+     - -29.1 (sign-off, FF)
+     - 0
+     - 0
+     -
+     - ``r24-eco-r23.rst``
 
 Other records
 =============

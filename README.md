@@ -32,17 +32,23 @@ and the sibling leaf split, and 73 ps of the allocation loop, with stage A
 starting from registered candidates (the loop is at -32.7 ps). What is
 open, with its cause:
 
-- Setup at SS, -164.2 ps on 104 endpoints. Stage D now limits, from the
-  rename input register to stage D's pick plan, through two long nets of
-  232 and 237 ps that the flow's global-route estimate read much faster,
-  and with the launch clock 63 ps after the capture. 12 paths from
-  `cl_empty` into the candidate registers miss by up to 26 ps. Attempts so
-  far: repair and ECO on one placement (r10, r13, r14), the loop in a
-  placement region (r15, not routed), the registered candidates (r18), and
-  the timing ECO with sign-off's parasitics on the release (r21, below).
-- Hold at FF, -2.0 ps on one scan input (`scan_in[14]`). The ECO's
-  fast-corner pass closed it on its own database (r21, +5.0 ps).
-- Slew, 152 pins over 320 ps at SS, the worst on the same long nets.
+- Setup at SS, -164.2 ps on 104 endpoints in the release. Stage D limits
+  there, from the rename input register to stage D's pick plan, through two
+  long nets of 232 and 237 ps that the flow's global-route estimate read
+  much faster. The best routed figure since is run r23's, -89.5 ps on 93
+  endpoints at commit `01ba2e5` (below), where the loop from the candidate
+  registers into the strand table limits and stage D passes. Attempts, each
+  carried to sign-off: repair and ECO on one placement (r10, r13, r14), the
+  registered candidates (r18), the timing ECO with sign-off's parasitics
+  (r21), the late `cl_empty` select (r23), and the timing ECO with useful
+  skew and a full global route (r24). The loop in a placement region (r15)
+  was not routed.
+- Hold at FF, -2.0 ps on one scan input (`scan_in[14]`) in the release;
+  r23 reads -7.7 ps on 19 pass-through inputs. The ECO's fast-corner
+  passes closed hold by their own readings in r21 and r24, but r24's full
+  global route re-opened it.
+- Slew, 152 pins over 320 ps at SS in the release (r23: 156), the worst on
+  the same long nets.
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
   netlists, so coverage and mutants cannot be measured. Three attempts
   have not closed it. Meeting the specification's wait rule exactly would
@@ -63,17 +69,20 @@ open, with its cause:
   ran this probe at 1.000, but were not adopted.
 
 The timing ECO (`make flow-eco`) completed for the first time in run r21
-(commit `5237b92`, record `runs/r21-eco-r18.rst`), on the release database: both corner
-passes, every signal wire routed again from the kept global route, 0
-router violations, and a whole sign-off run. It closed the hold miss
-(+5.0 ps at FF) and took the r18 paths off the top of the list, but the
-nets that it made were routed around the congested centre of the block,
-and setup came out at -226.4 ps with 100 pins over the slew limit (worst
-1.04 ns). So `make signoff` keeps judging `base`, and the fix for setup
-and slew lies in the placement and RTL of stage D's fan-out: stage D's
-plan registers sit at the east edge beside the picks, about 230 um from
-the rename input register that feeds them (record
-`runs/r18-stage-d.rst`).
+(commit `5237b92`, record `runs/r21-eco-r18.rst`), on the release
+database, but the nets that it made were routed around the congested centre
+of the block by the incremental global route, and setup came out at
+-226.4 ps with 100 pins over the slew limit (worst 1.04 ns). Run r24
+(commit `6c7b5a0`, record `runs/r24-eco-r23.rst`) ran the reworked ECO on
+r23: useful skew on the loop's endpoints (16 buffers in front of 130
+registers), a hold pass in each mode, and a global route of the whole design
+before detailed routing. The ECO read -0.6 ps on r23's routes, but the full
+global route gave every net a new route with no repair after it, and
+sign-off read every timing class worse than r23: setup -207.6 ps on 764
+endpoints (replay records and the loop into the strand table), 135 hold
+misses at FF (-29.1 ps) and 455 pins over the slew limit. So `make signoff`
+keeps judging `base`. An ECO that keeps the routes of untouched nets, or
+repairs again on its new global route, is the next form to try.
 
 After the release, commit `7924379` moves the flush select of the credit
 counters behind the return adder (the worst path at placement in r18), and
@@ -111,10 +120,10 @@ figures are in `runs/signoff.csv`.
 | port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 | met |
 | every group at the edge the specification gives it | 9 of 12 bench runs fail (groups up to 2 cycles late after a pick wait), on the RTL and both netlists | sign-off `bench` and `gatesim`, r18 | open |
-| 800 MHz at SS, setup and hold, func and shift | setup -164.2 ps at SS on 104 endpoints (stage D), met at TT (+111.2 ps) and FF (+184.8 ps); hold -2.0 ps at FF on one scan input, met at SS and TT | sign-off `slack`, r18 | open |
+| 800 MHz at SS, setup and hold, func and shift | setup -164.2 ps at SS on 104 endpoints (stage D), met at TT (+111.2 ps) and FF (+184.8 ps); hold -2.0 ps at FF on one scan input, met at SS and TT; best routed setup since: -89.5 ps on 93 endpoints (r23, commit `01ba2e5`, timing group only) | sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over | sign-off `clocks`, r18 | met |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
-| slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
+| slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass; r23: 156 pins (worst 494.5 ps) | sign-off `electrical`, r18 | open |
 | SLVT share at most 25% of instances | 13.03% of 88,875 cells | own check, r18 | met |
 | core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% | own check, r18 | met |
 | about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
