@@ -43,8 +43,9 @@ review-faults:
 # hours. Both halves run even when the first fails, and either failing fails
 # the target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 # The timing ECO (make flow-eco, variant eco) came out worse on setup than
-# base in its one judged run (r21), so sign-off judges the routed variant
-# base unless SIGNOFF_VARIANT=eco, which runs the ECO on base first.
+# the database that it started from in both judged runs (r21, r24), so
+# sign-off judges the routed variant base unless SIGNOFF_VARIANT=eco, which
+# runs the ECO on base first.
 SIGNOFF_VARIANT ?= base
 signoff:
 	$(MAKE) flow-final FLOW_VARIANT=base
