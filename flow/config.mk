@@ -31,7 +31,8 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 47
-export FLOORPLAN_WIDTH_RATIO = 1.6
+export FLOORPLAN_CORE_WIDTH  = 279.936
+export FLOORPLAN_CORE_HEIGHT = 174.960
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl

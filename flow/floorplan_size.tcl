@@ -21,15 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the target utilization, width 1.6 times the height.
-# Height steps by 2.16 um (8 rows, 45 M4 tracks), width by 0.432 um (8 sites, 9 M5 tracks).
+# The outline was fixed at RTL freeze (the specification, section Outline),
+# where the frozen netlist filled this core to 46.7% at the 47% target. A
+# later RTL change keeps it, so the core is set here, not sized from the
+# cells: sizing it again moved the die to 287.712 x 181.440 um in runs r22
+# to r24, off the locked outline.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set ratio $::env(FLOORPLAN_WIDTH_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# The small offset keeps a width that is already on the step from rounding up
-# one step through floating-point error (279.936 / 0.432 is just over 648).
-set core_height [expr {2.16 * ceil(sqrt($core_area / $ratio) / 2.16 - 1e-6)}]
-set core_width [expr {0.432 * ceil($ratio * $core_height / 0.432 - 1e-6)}]
+set core_width $::env(FLOORPLAN_CORE_WIDTH)
+set core_height $::env(FLOORPLAN_CORE_HEIGHT)
 set margin 2.16
 
 set die_width [expr {$core_width + 2 * $margin}]
