@@ -810,6 +810,13 @@ In the unit's own synthesis at SS (``tests/unit/alloc_synth.tcl`` and
 392 to 328 ps after the port, no register path gets slower, and the unit
 grows by 280 um\ :sup:`2`, about 0.6% of the core.
 
+The outline stays at its frozen size through every change after the freeze,
+and the flow sets it from its settings rather than sizing the core from the
+synthesized cells again. Runs r22 to r24 still sized it, and the larger
+netlist of the fourth change (10,686 um\ :sup:`2` of cells with scan flops)
+put them on a 283.392 x 177.120 um core, which sign-off's goal on the die
+area caught in run r24. At the frozen core the same netlist fills 47.2%.
+
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.47}, \qquad

@@ -72,6 +72,14 @@ at the worst plan register, timed with sign-off's SPEF), and one ``cl_empty`` pa
 is left of r18's twelve. The pass-through hold misses, which r18's band had
 closed, are back at 19 inputs by up to 7.7 ps.
 
+The database is not on the locked outline. The floorplan script sized the
+core from the synthesized cells, which grew with the fourth change after the
+freeze (10,685.6 um\ :sup:`2` against the release's 10,174.6), so r22 and
+r23 ran on a 283.392 x 177.120 um core in a 287.712 x 181.440 um die
+(52,202 um\ :sup:`2` against the locked 50,961). Sign-off's goals check
+caught it on r24, which started from this database; the flow was fixed in
+commit ``e006479``. The timing figures here come from that larger outline.
+
 What was not run on r23: the rest of sign-off (function, layout, decks),
 the hand-off views and the own checks. Its layout is below
 (``make record RUN=r23-route RECORD_STAGE=6_final FLOW_VARIANT=s8``).

@@ -118,5 +118,25 @@ routes changed under it. The failing endpoints by start and end are in
 
 .. image:: r24-eco-r23/layout.png
 
+The whole run ended:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed
+           fail die_area_um2/max: 52202 (at most 50962)
+   FAIL  record       10 of 18 items passed (figures against the release's runs/signoff.csv)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 157.69 ps (at most 60), u_passthru.pt_out[229]$_DFF_P_/CLK; 8 of 8423 pins over
+   SIGNOFF FAIL ssu (not signed off): 20 passed; failed: clocks, goals, record; open: bench, coverage, mutants, gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die area shows that r22 to r24 were not on the locked outline: the
+floorplan script sized the core from the synthesized cells, which grew with
+commit ``01ba2e5``, to 283.392 x 177.120 um (die 287.712 x 181.440 um). The
+flow sets the frozen core since commit ``e006479``. ``clocks`` failed on
+the clock-pin slew at TT: 8 pass-through registers at up to 157.7 ps
+against 60 ps, on leaf nets that the full global route gave new routes.
+DRC, LVS, IR drop (power 47.85 mW), equivalence and the RTL match
+passed.
+
 ``make signoff`` keeps judging ``base``. r24's database stays in the build
 folder as variant ``eco``; its hand-off views and own checks were not run.

@@ -108,7 +108,11 @@ floorplan. Four changes came after the freeze, each with a report as its
 reason (the specification, section Outline): the hold-off counters' clock
 gate (`5703cfe`), the registered candidates of stage A (`5d86b62`), the
 credit counters' flush select (`7924379`) and the candidates' late
-`cl_empty` select (`01ba2e5`). The outline did not move.
+`cl_empty` select (`01ba2e5`). The flow still sized the core from the
+synthesized cells, so runs r22 to r24 ran on a die of 287.712 x 181.440 um
+(2.4% larger than the locked outline, which sign-off's goals check caught on
+r24). Commit `e006479` sets the frozen core in the flow settings, where the
+current netlist fills 47.2%; no run has been made on it yet.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
