@@ -274,7 +274,7 @@ Area is standard cells and macros together.
      - -7.7 (sign-off, FF)
      - 0
      - 0
-     -
+     - die 52,202 (287.712 x 181.440 um, off the locked outline)
      - ``r23-route.rst``
    * - r24-eco-r23
      - ``6c7b5a0`` (design of ``01ba2e5``)
@@ -285,7 +285,7 @@ Area is standard cells and macros together.
      - -29.1 (sign-off, FF)
      - 0
      - 0
-     -
+     - die 52,202 (287.712 x 181.440 um, off the locked outline)
      - ``r24-eco-r23.rst``
 
 Other records
