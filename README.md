@@ -36,7 +36,8 @@ open, with its cause:
   there, from the rename input register to stage D's pick plan, through two
   long nets of 232 and 237 ps that the flow's global-route estimate read
   much faster. The best routed figure since is run r23's, -89.5 ps on 93
-  endpoints at commit `01ba2e5` (below), where the loop from the candidate
+  endpoints at commit `01ba2e5` (below, on a die 2.4% larger than the
+  locked outline), where the loop from the candidate
   registers into the strand table limits and stage D passes. Attempts, each
   carried to sign-off: repair and ECO on one placement (r10, r13, r14), the
   registered candidates (r18), the timing ECO with sign-off's parasitics
@@ -89,7 +90,7 @@ counters behind the return adder (the worst path at placement in r18), and
 commit `01ba2e5` forms stage A's candidate next values ahead of `cl_empty`,
 which then only selects between them (14 to 9 cells after the port in the
 unit's own synthesis at SS). Yosys proves both units equal to the ones
-before. Neither has been routed. Run r22 (commit `01ba2e5`, record
+before. Run r22 (commit `01ba2e5`, record
 `runs/r22-candidates.rst`) took them to global route: -2.0 ps
 at placement (r18 -39.0 ps), but -27.5 ps on 72 endpoints after repair at
 global route (r19, with the credit change alone, -17.0 ps on 21), so the
