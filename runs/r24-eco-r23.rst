@@ -22,7 +22,11 @@ r21 and r23 showed:
   routed incrementally around the congested centre (a guide of 638 um for
   loads within 80 um), and its setup came out 200 ps worse than its own
   reading. Every signal wire is removed and the whole design is global-routed
-  again before the flow's detailed route.
+  again before the flow's detailed route. A trial of that route alone on
+  r21's repaired netlist cleared its overflow after 10 extra iterations and
+  read -81.3 ps by the global-route estimate, on stage D's paths, where
+  r21's incremental route had given -226.4 ps at sign-off; it was not
+  routed further.
 
 The passes
 ==========

@@ -287,6 +287,17 @@ Area is standard cells and macros together.
      - 0
      - die 52,202 (287.712 x 181.440 um, off the locked outline)
      - ``r24-eco-r23.rst``
+   * - r25-ci-outline
+     - ``e006479``
+     - detailed placement in a clean-checkout CI run, the first on the outline fixed at RTL freeze (die 284.256 x 179.280 um, 47.23% at the floorplan); not routed
+     - 88,484 placed
+     - -8.1
+     - -92.3
+     - not reported
+     -
+     -
+     - die 50,961
+     - ``r25-ci-outline.rst``
 
 Other records
 =============

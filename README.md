@@ -114,7 +114,8 @@ synthesized cells, so runs r22 to r24 ran on a die of 287.712 x 181.440 um
 (2.4% larger than the locked outline, which sign-off's goals check caught on
 r24). Commit `e006479` sets the frozen core in the flow settings, where the
 current netlist fills 47.2%. A clean-checkout run of the CI flow at that
-commit placed it at -8.1 ps (88,484 cells, ideal clocks), where r22 read
+commit (run r25, record `runs/r25-ci-outline.rst`) placed it at -8.1 ps
+(88,484 cells, ideal clocks), where r22 read
 -2.0 ps on the larger die; nothing has been routed on it yet.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
