@@ -100,8 +100,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SSU_FLOW_SDC           = $(SDC_FILE)
 
-# Global route with our own layer adjustments
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Global route with our own layer adjustments, then our own repair on its
+# estimate in place of the flow's incremental repair
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+export PREROUTE_SKEW_AIM      ?= 60
+export PREROUTE_HOLD_MARGIN   ?= 20
 
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,74 @@
+# Repair on the global route, in place of the flow's own incremental repair
+#
+# The flow's repair ran with the constraints read at the clock tree stage,
+# and then set up and hold in one pass. Run r22's global route ended at
+# -27.5 ps of setup by its own estimate where sign-off read -89.5 ps on the
+# routed database (r23), all in the allocation loop, with 156 slew misses and
+# 19 hold misses on the pass-through inputs that the flow read as passing.
+# Here the constraints are read again on the global route's parasitics, so
+# that the port budgets follow the clock arrival as sign-off measures it,
+# and useful skew and a slew repair follow the timing repair.
+
+proc report_grt {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "GRT %s corner %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+      $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  puts "GRT $label slew_violations [sta::max_slew_violation_count] cap_violations [sta::max_capacitance_violation_count]"
+}
+
+# Cells that repair moved or added are legalized and their nets routed again
+proc reroute_changed {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+set ::clock_tree_built 1
+source $::env(SSU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_grt before_repair
+
+# Slew and load
+repair_design_helper
+reroute_changed repair_design
+report_grt after_repair_design
+
+# Setup
+repair_timing_helper -setup
+reroute_changed repair_setup
+report_grt after_repair_setup
+
+# Useful skew where setup repair fell short. The aim covers the difference
+# between this estimate and sign-off's routed extraction on the loop (62 ps
+# in runs r22 and r23), and the paths out of a delayed register keep as much.
+source [file join [file dirname [info script]] .. scripts useful_skew.tcl]
+set skew_aim $::env(PREROUTE_SKEW_AIM)
+if {[useful_skew grt [expr {$skew_aim - 10}] $skew_aim $skew_aim 25 BUFx4_ASAP7_75t_L] > 0} {
+  reroute_changed skew
+  report_grt after_skew
+  repair_timing_helper -setup
+  reroute_changed repair_setup_skew
+  report_grt after_repair_setup_skew
+}
+
+# Timing repair resizes drivers down and adds buffers without a slew check,
+# so the load and slew repair runs again after it
+repair_design_helper
+reroute_changed repair_design_late
+report_grt after_repair_design_late
+
+# Hold at the fast corner. The margin is above the flow's: sign-off read the
+# pass-through inputs 18 ps worse than r22's repair at this stage.
+repair_timing -hold -hold_margin $::env(PREROUTE_HOLD_MARGIN) -verbose
+reroute_changed repair_hold
+report_grt after_repair_hold
+
+report_check_types -max_slew -max_capacitance -violators -format end
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_guides $::env(RESULTS_DIR)/route.guide
