@@ -535,21 +535,43 @@ a second draft. U1 stopped the rule.
      - A *not ready* answer due at once can overlap a pending response on
        ``ring_out``.
      - low
-     - Delay the second response to the first one's R + 4.
-     - not run
-     - open in the interface
+     - The RTL starts every response at its answer and cuts a response
+       still leaving at that edge, so the two never mix. The first response
+       loses its later bytes from R + 1 on, as it already lost its status
+       byte at R + 4. The interface states this as the rule (section Frames
+       during an access), and says that a frame still in its handshake when
+       the ring half enters reset is answered at the next edge.
+     - ``ring``: two reads for the node back to back with an 80 ns core
+       reset whose fall is swept over them, each output matched byte by
+       byte against the answers the interface allows (error "a response
+       cut by a not-ready answer")
+     - passes; 5 of 11 sweep points cut the first response at R + 2 or
+       R + 3. The same run fails when the check expects the second
+       response no earlier than R + 4.
    * - U7
      - After a recovery the restored free list can hand out a chain whose
        queue still holds a flushed micro-op of the delivered group.
      - low
-     - Mark busy at X3 every chain whose queue is not empty or whose
-       hold-off runs, or give the clusters a flush deadline.
-     - not run
-     - open
+     - Clusters remove flushed entries by the end of R9 (the interface,
+       section Cluster side). The first group after a recovery reaches the
+       ports in R10 at the earliest, so the RTL stays as it is.
+     - ``recovery``: a request while a group on the ports holds the only
+       free chains, with clusters that keep the flushed entries through R9;
+       the cluster model fails any micro-op that queues up behind a flushed
+       one (error "behind N flushed micro-ops")
+     - passes; in each of 4 rounds the next group's four micro-ops reach
+       the queues of the flushed slots in R10. Keeping the entries one
+       cycle longer fails the run.
    * - U8
      - Replaying a new-chain record marks the chain busy but the
        specification does not say that it clears stale tail bits naming it.
      - low
-     - State it, as for a commit.
-     - not run
-     - open
+     - The specification states it for a commit and a replay alike
+       (section Chain freeing). The RTL already clears them.
+     - ``recovery``: the replay starts chains whose stale tails are in the
+       restored strand table, and the next group reads those registers
+       (error "whose tail bit had named it, joined it")
+     - passes; 16 readers in 4 rounds. On a copy of the RTL whose replay
+       leaves the tail bits, the run's steering check fails at the first
+       random recoveries, and with the case moved to the front of the run
+       the check fails in every round.

@@ -149,7 +149,10 @@ Clusters must:
 - lower ``cl_empty`` for a queue in the cycle after a micro-op for it is on
   ``cl_uop`` and keep it low until the queue is empty;
 - flush, on a recovery, every micro-op and copy younger than the branch,
-  including those on the ports in cycle R1, and give back their credits.
+  including those on the ports in cycle R1, and give back their credits;
+- have removed the flushed entries from their queues by the end of cycle R9,
+  since the first micro-op sent after the recovery can be on the ports in
+  R10 and go to a queue that held one of them.
 
 Register ring
 =============
@@ -212,9 +215,14 @@ the handshake or sends the response, is handled as follows:
   changes neither the access nor its response.
 - A read or write for the node is carried out and answered as a frame of its
   own. Its command, address and data replace those of the first frame as they
-  arrive, so the first response can carry them, as the table shows. When the
-  second response starts at R + 4, its command byte takes the place of the
-  first response's status byte.
+  arrive, so the first response can carry them, as the table shows.
+- A response starts at the edge of its answer even when the first response is
+  still leaving. Its command byte then takes the place of the first
+  response's byte due at that edge, and the rest of the first response is
+  never sent. After a handshake the second response starts at R + 4 at the
+  earliest and replaces only the status byte, but a *not ready* answer can
+  come at once (see Frames around a core reset) and cut the first response
+  from R + 1 on.
 
 .. list-table:: First response when a read or write for the node follows
    :header-rows: 1
@@ -250,6 +258,12 @@ handshake of 3 cycles (R = L + 3). The response is 3, 0, 2, 6, 1 at R to R + 4.
 The read's command byte leaves at L + 2, ahead of the response, and its other
 four bytes would leave at L + 3 to L + 6, so all four are dropped.
 
+If the second frame is instead a read of ``CTRL`` for the node, with data
+byte 0x5A, and the ring half of the handshake is in reset when its last byte
+is taken at L + 5, it is answered at once. With R = L + 3 the output from R
+is then 3, 0, 3, 0, 1, 0x5A, 2, and the first response is cut after its hop
+count.
+
 Frames around a core reset
 --------------------------
 
@@ -260,10 +274,11 @@ and from then on it carries out no access. The ring half is in reset from the
 second ``ring_clk`` edge after the fall, 10 to 20 ns later, until the second
 ``ring_clk`` edge after the rise. A frame for the node whose last byte is
 taken while the ring half is in reset is answered *not ready* at once. A
-frame whose handshake has not completed when the ring half enters reset is
-answered *not ready* at that edge. The reset puts the configuration back to
-its reset values, which also undoes any access that the core half made
-before it entered reset.
+frame whose handshake has not completed when the ring half enters reset,
+including one whose last byte is taken at that edge, is answered *not ready*
+at the next edge. The reset puts the configuration back to its reset values,
+which also undoes any access that the core half made before it entered
+reset.
 
 The outcome therefore depends only on the edge that takes the frame's last
 byte, measured from the edges of ``rst_core_n``:

@@ -237,6 +237,14 @@ keep it low until the queue is empty.
 register. Because it is a level, a restored checkpoint that still marks a
 drained chain busy heals itself a cycle later.
 
+A chain that frees keeps the tail bit of its last register. The stale bit does
+no harm while the chain is not busy, because rules 3 and 4 also need the chain
+busy. When the chain starts again, at a commit or in the replay after a
+restore, every register that still names it loses its tail bit, except those
+that the starting group writes. The replay needs this as much as the commit,
+since the restored strand table can hold the stale tail of a chain that a
+replayed slot started.
+
 Checkpoints
 -----------
 
@@ -298,12 +306,18 @@ restores the tables to just after that branch. Cycle R1 is the cycle in which
 
 The group on the output registers in R1 counts as delivered, and the clusters
 flush it along with everything else younger than the branch. No discarded
-group has consumed credits. A checkpoint captured at the edge that ends R1 is never written.
-A second request during R2 to R4 restarts the sequence with its own tag and
-slot. A request cancels a group that is waiting on ``rn_uop`` and has not been
-accepted: rename must withdraw it and may drop ``rn_valid`` even though
-``rn_ready`` was low. The figure ``recovery_cycles`` counts the edges from the
-one that ends R1 to the one that accepts the next group, which is 4.
+group has consumed credits. The restored busy bits come from the checkpoint,
+so a chain that a flushed micro-op started is free from R4 on while that
+micro-op may still sit in its queue, and the picks can give the chain to the
+first group accepted after the recovery. That group reaches the ports in R10
+at the earliest, which sets the clusters' deadline for removing flushed
+entries (the interface, section Cluster side). A checkpoint captured at the
+edge that ends R1 is never written. A second request during R2 to R4
+restarts the sequence with its own tag and slot. A request cancels a group
+that is waiting on ``rn_uop`` and has not been accepted: rename must withdraw
+it and may drop ``rn_valid`` even though ``rn_ready`` was low. The figure
+``recovery_cycles`` counts the edges from the one that ends R1 to the one
+that accepts the next group, which is 4.
 
 Pipeline
 ========
@@ -1496,8 +1510,10 @@ The testbench drives the unit at 1.25 ns and 10 ns clocks and checks every
 port against the reference model (``ssu_model``), which has a cluster model
 on the output side. The cluster model keeps per-cluster pool occupancy,
 returns credits, drives ``cl_empty`` with the required timing and asserts that
-a new chain's queue is empty. Every run checks credit conservation, so credits
-held plus credits in flight equal the pool.
+a new chain's queue is empty. Where a run asks for it, the cluster model
+keeps flushed entries in their queues as long as the interface allows, and
+asserts that no micro-op queues up behind one. Every run checks credit
+conservation, so credits held plus credits in flight equal the pool.
 
 .. list-table::
    :header-rows: 1
@@ -1531,8 +1547,12 @@ held plus credits in flight equal the pool.
    * - ``recovery``
      - requests in every cycle of the pipeline, during R2 to R4, with a
        write pending, in the cycle of a cut, and with ``rn_ready`` low and a
-       group held
-     - the R1 to R5 timeline, withdrawal, credit conservation
+       group held, and a request while a group is on the ports that took
+       the only free chains, each with a stale tail, followed by readers of
+       those tails
+     - the R1 to R5 timeline, withdrawal, credit conservation, stale tails
+       cleared by the replay, flushed entries gone before the next group
+       reaches their queues
    * - ``reset_core``
      - ``rst_core_n`` at 80 ns in each phase of a ring access (a ``HOLDOFF``
        write from an idle core, a counter read with credits out in every
@@ -1553,10 +1573,11 @@ held plus credits in flight equal the pool.
      - every register, every counter read in full above 255 with its
        snapshot, every kind of event while counting is off, RW1C,
        ``CLEAR``, frames for other nodes, frames that arrive while the node
-       waits on its handshake, and every chain used once at ``HOLDOFF`` 0,
-       1, 3 and 7
-     - the register map, the collision rules, frames during an access and
-       the send hold-off
+       waits on its handshake, two reads for the node back to back with a
+       core reset swept across them, and every chain used once at
+       ``HOLDOFF`` 0, 1, 3 and 7
+     - the register map, the collision rules, frames during an access, a
+       response cut by a *not ready* answer, and the send hold-off
    * - ``passthru``
      - random ``pt_in`` every cycle
      - ``pt_out`` equals ``pt_in`` one cycle later

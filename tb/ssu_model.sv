@@ -5,6 +5,10 @@ package ssu_model;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int MAX_STATES = 256;
 
+  // A cluster may keep flushed entries in its queues through R9, so they leave this many
+  // cycles after the request at the latest
+  localparam int FLUSH_LIMIT = 9;
+
   // Error reporting
   int error_count = 0;
   bit trace = 0;
@@ -118,12 +122,13 @@ package ssu_model;
     endfunction
   endclass
 
-  // Micro-op or copy entry held by a cluster
+  // Micro-op or copy entry held by a cluster; a flushed one waits for its drop cycle
   typedef struct {
     int group;
     int slot;
     int queue;
     longint ready;
+    longint drop;
   } entry_t;
 
   // Cluster: one FIFO per queue over a shared entry pool
@@ -143,6 +148,11 @@ package ssu_model;
     longint copies_returned = 0;
     int round_robin = 0;
 
+    // Cycles that flushed entries stay in the queues; 0 drops them at the request
+    int flush_hold = 0;
+    longint flush_step = -100;
+    longint drops_until = -100;
+
     function new(int index);
       this.index = index;
     endfunction
@@ -157,6 +167,8 @@ package ssu_model;
       uops_returned = 0;
       copies_taken = 0;
       copies_returned = 0;
+      flush_step = -100;
+      drops_until = -100;
     endfunction
 
     function int uops_outstanding();
@@ -167,22 +179,62 @@ package ssu_model;
       return int'(copies_taken - copies_returned);
     endfunction
 
-    function void take_uop(int group, int slot, int queue, longint step);
+    function int flushed_entries(int queue);
+      int count = 0;
+      foreach (queues[queue][n])
+        if (queues[queue][n].drop != NEVER)
+          count++;
+      return count;
+    endfunction
+
+    function int live_entries(int queue);
+      return queues[queue].size() - flushed_entries(queue);
+    endfunction
+
+    // A micro-op sent after a recovery must not queue up behind a flushed one
+    function void take_uop(int group, int slot, int queue, longint step, longint drop);
       entry_t entry;
+      if (drop == NEVER && flushed_entries(queue) > 0)
+        fail($sformatf("clusters: group %0d slot %0d, on the ports in R%0d of the recovery, reached cluster %0d queue %0d behind %0d flushed micro-ops",
+                       group, slot, step - flush_step, index, queue, flushed_entries(queue)));
       entry.group = group;
       entry.slot = slot;
       entry.queue = queue;
       entry.ready = step + issue_delay;
+      entry.drop = drop;
       queues[queue].push_back(entry);
     endfunction
 
-    function void take_copy(int group, int slot, longint step);
+    function void take_copy(int group, int slot, longint step, longint drop);
       entry_t entry;
       entry.group = group;
       entry.slot = slot;
       entry.queue = 0;
       entry.ready = step + issue_delay;
+      entry.drop = drop;
       copies.push_back(entry);
+    endfunction
+
+    // Flushed entries leave at their drop cycle and give their credits back
+    function void drop_flushed(longint step);
+      foreach (queues[q]) begin
+        entry_t kept[$];
+        foreach (queues[q][n])
+          if (queues[q][n].drop <= step)
+            uop_backlog++;
+          else
+            kept.push_back(queues[q][n]);
+        queues[q] = kept;
+      end
+      begin
+        entry_t kept[$];
+        foreach (copies[n])
+          if (copies[n].drop <= step)
+            copy_backlog++;
+          else
+            kept.push_back(copies[n]);
+        copies = kept;
+      end
     endfunction
 
     function logic [CHAINS_PER_CLUSTER-1:0] empty_bits();
@@ -198,6 +250,8 @@ package ssu_model;
       int issued;
       bit progress;
 
+      if (step <= drops_until)
+        drop_flushed(step);
       uop_credits = (uop_backlog > 7) ? 7 : uop_backlog;
       uop_backlog -= uop_credits;
       copy_credits = (copy_backlog > 3) ? 3 : copy_backlog;
@@ -213,7 +267,7 @@ package ssu_model;
           for (int n = 0; n < CHAINS_PER_CLUSTER && issued < budget; n++) begin
             int q;
             q = (round_robin + n) % CHAINS_PER_CLUSTER;
-            if (!parked[q] && queues[q].size() > 0 && queues[q][0].ready <= step) begin
+            if (!parked[q] && queues[q].size() > 0 && queues[q][0].ready <= step && queues[q][0].drop == NEVER) begin
               void'(queues[q].pop_front());
               issued++;
               progress = 1;
@@ -223,7 +277,7 @@ package ssu_model;
         round_robin = (round_robin + 1) % CHAINS_PER_CLUSTER;
         uop_credits += issued;
 
-        while (copy_credits < 3 && copies.size() > 0 && copies[0].ready <= step) begin
+        while (copy_credits < 3 && copies.size() > 0 && copies[0].ready <= step && copies[0].drop == NEVER) begin
           void'(copies.pop_front());
           copy_credits++;
         end
@@ -233,14 +287,24 @@ package ssu_model;
       copies_returned += copy_credits;
     endfunction
 
-    // Recovery: drop what is younger than the branch and give its credits back
-    function void flush(int group, int slot);
+    // Recovery: drop what is younger than the branch and give its credits back, at once or
+    // after flush_hold cycles
+    function void flush(int group, int slot, longint step);
+      flush_step = step;
+      if (step + flush_hold > drops_until)
+        drops_until = step + flush_hold;
       foreach (queues[q]) begin
         entry_t kept[$];
         foreach (queues[q][n]) begin
-          if (queues[q][n].group > group || (queues[q][n].group == group && queues[q][n].slot > slot))
-            uop_backlog++;
-          else
+          if (queues[q][n].group > group || (queues[q][n].group == group && queues[q][n].slot > slot)) begin
+            if (flush_hold == 0)
+              uop_backlog++;
+            else begin
+              if (queues[q][n].drop == NEVER)
+                queues[q][n].drop = step + flush_hold;
+              kept.push_back(queues[q][n]);
+            end
+          end else
             kept.push_back(queues[q][n]);
         end
         queues[q] = kept;
@@ -248,9 +312,15 @@ package ssu_model;
       begin
         entry_t kept[$];
         foreach (copies[n]) begin
-          if (copies[n].group > group || (copies[n].group == group && copies[n].slot > slot))
-            copy_backlog++;
-          else
+          if (copies[n].group > group || (copies[n].group == group && copies[n].slot > slot)) begin
+            if (flush_hold == 0)
+              copy_backlog++;
+            else begin
+              if (copies[n].drop == NEVER)
+                copies[n].drop = step + flush_hold;
+              kept.push_back(copies[n]);
+            end
+          end else
             kept.push_back(copies[n]);
         end
         copies = kept;
@@ -288,6 +358,7 @@ package ssu_model;
     int slot;
     int queue;
     bit is_copy;
+    longint drop;
   } arrival_t;
 
   // A stretch of cycles in which a chain is busy, from the commit that starts it to its free edge
@@ -434,11 +505,17 @@ package ssu_model;
       for (int k = 0; k < CLUSTERS; k++)
         for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
           int c;
+          bit seen_empty;
           c = chain_of(k, q);
+
+          // Where the bench delays the flush, a chain whose queue holds only flushed entries was
+          // free in the checkpoint, so the restore has freed it without waiting for the drop
+          seen_empty = empty[k * CHAINS_PER_CLUSTER + q] ||
+                       (restored[flat_chain(c)] && clusters[k].flushed_entries(q) > 0 && clusters[k].live_entries(q) == 0);
           if (free_from[flat_chain(c)] == NEVER && empty[k * CHAINS_PER_CLUSTER + q] &&
               step >= last_delivery[flat_chain(c)] + window)
             free_from[flat_chain(c)] = step;
-          if (empty[k * CHAINS_PER_CLUSTER + q] && (!restored[flat_chain(c)] || step + 1 >= restore_floor)) begin
+          if (seen_empty && (!restored[flat_chain(c)] || step + 1 >= restore_floor)) begin
             if (free_edge[flat_chain(c)] == NEVER && step >= holdoff_end[flat_chain(c)]) begin
               free_edge[flat_chain(c)] = step + 1;
               if (busy_spans[flat_chain(c)].size() > 0 && busy_spans[flat_chain(c)][$].to == NEVER)
@@ -707,7 +784,7 @@ package ssu_model;
         return 0;
       if (!group.free_at_start[flat_chain(chain)])
         return 0;
-      if (clusters[cluster_of(chain)].queues[chain & ((1 << QUEUE_W) - 1)].size() != 0)
+      if (clusters[cluster_of(chain)].live_entries(chain & ((1 << QUEUE_W) - 1)) != 0)
         return 0;
       return 1;
     endfunction
@@ -936,9 +1013,10 @@ package ssu_model;
     function void absorb(longint step);
       foreach (arrivals[n])
         if (arrivals[n].is_copy)
-          clusters[arrivals[n].cluster].take_copy(arrivals[n].group, arrivals[n].slot, step);
+          clusters[arrivals[n].cluster].take_copy(arrivals[n].group, arrivals[n].slot, step, arrivals[n].drop);
         else
-          clusters[arrivals[n].cluster].take_uop(arrivals[n].group, arrivals[n].slot, arrivals[n].queue, step);
+          clusters[arrivals[n].cluster].take_uop(arrivals[n].group, arrivals[n].slot, arrivals[n].queue, step,
+                                                 arrivals[n].drop);
       arrivals.delete();
     endfunction
 
@@ -1057,6 +1135,7 @@ package ssu_model;
           arrival.slot = items[e].slot;
           arrival.queue = uop_lanes[lane].queue;
           arrival.is_copy = 0;
+          arrival.drop = NEVER;
           arrivals.push_back(arrival);
         end
         last_group = items[e].group;
@@ -1084,6 +1163,7 @@ package ssu_model;
           arrival.slot = copy_lanes[m].slot;
           arrival.queue = 0;
           arrival.is_copy = 1;
+          arrival.drop = NEVER;
           arrivals.push_back(arrival);
         end
       end
@@ -1119,16 +1199,19 @@ package ssu_model;
           join_chain(state, group.uops[s], group.chains[s]);
       expected.delete();
       foreach (clusters[k])
-        clusters[k].flush(group_id, slot);
+        clusters[k].flush(group_id, slot, now);
 
-      // Ports in R1: younger entries never reach a queue but still give their credits back
+      // Ports in R1: younger entries give their credits back, at once or after waiting in a queue
       begin
         arrival_t kept[$];
         logic [CHAINS-1:0] arriving;
         arriving = '0;
         foreach (arrivals[n]) begin
           if (arrivals[n].group > group_id || (arrivals[n].group == group_id && arrivals[n].slot > slot)) begin
-            if (arrivals[n].is_copy)
+            if (clusters[arrivals[n].cluster].flush_hold > 0) begin
+              arrivals[n].drop = now + clusters[arrivals[n].cluster].flush_hold;
+              kept.push_back(arrivals[n]);
+            end else if (arrivals[n].is_copy)
               clusters[arrivals[n].cluster].copy_backlog++;
             else
               clusters[arrivals[n].cluster].uop_backlog++;
@@ -1150,7 +1233,7 @@ package ssu_model;
             int f;
             f = flat_chain(chain_of(k, q));
             free_edge[f] = NEVER;
-            if (clusters[k].queues[q].size() == 0 && !arriving[k * CHAINS_PER_CLUSTER + q]) begin
+            if (clusters[k].live_entries(q) == 0 && !arriving[k * CHAINS_PER_CLUSTER + q]) begin
               free_from[f] = -100;
               restored[f] = 1;
             end

@@ -151,6 +151,11 @@ module ssu_tb;
   longint last_branch_accept = -100;
   int follow_ups = 0;
 
+  // Directed request, made in the cycle that group directed_trigger first reaches the ports
+  int directed_trigger = -1;
+  int directed_group = -1;
+  int directed_slot = 0;
+
   // Counters as the bench sees them, since the last core reset or clear
   bit counters_on = 1'b1;
   longint count_groups = 0;
@@ -652,7 +657,12 @@ module ssu_tb;
 
     // Recovery request
     fire = 0;
-    if (follow_up_step == step) begin
+    if (directed_trigger >= 0 && board.groups.exists(directed_trigger) && board.groups[directed_trigger].started &&
+        board.groups[directed_trigger].first_step == step) begin
+      take_recovery(directed_group, directed_slot);
+      fire = 1;
+      directed_trigger = -1;
+    end else if (follow_up_step == step) begin
       int target_group;
       int target_slot;
       follow_up_step = -1;
@@ -1036,11 +1046,14 @@ module ssu_tb;
   endtask
 
   // Output of a frame for the node and a second frame behind it, for an answer at edge
-  // `answer` and, when the second frame is for the node too, its own answer at `second_answer`
+  // `answer` and, when the second frame is for the node too, its own answer at `second_answer`.
+  // A not-ready answer keeps the frame's data byte. A later response starts at its own answer
+  // and takes over the output from whatever the earlier one still had to send.
   function automatic void overlap_output(input longint taken[2][5], input logic [7:0] first[5],
                                          input logic [7:0] second[5], input logic [7:0] first_read,
                                          input logic [7:0] second_data, input longint answer,
-                                         input longint second_answer, ref logic [7:0] expected[longint]);
+                                         input longint second_answer, input logic [7:0] first_status,
+                                         input logic [7:0] second_status, ref logic [7:0] expected[longint]);
     bit read_or_write;
     bit for_node;
     bit write_flag;
@@ -1067,14 +1080,14 @@ module ssu_tb;
     if (for_node && taken[1][3] <= answer + 2)
       expected[answer + 3] = second[3];
     else
-      expected[answer + 3] = write_flag ? first[3] : first_read;
-    expected[answer + 4] = 8'd1;
+      expected[answer + 3] = (write_flag || first_status != 8'd1) ? first[3] : first_read;
+    expected[answer + 4] = first_status;
     if (for_node) begin
       expected[second_answer] = 8'd3;
       expected[second_answer + 1] = 8'd0;
       expected[second_answer + 2] = second[2];
-      expected[second_answer + 3] = second_data;
-      expected[second_answer + 4] = 8'd1;
+      expected[second_answer + 3] = second_status == 8'd1 ? second_data : second[3];
+      expected[second_answer + 4] = second_status;
     end
   endfunction
 
@@ -1141,7 +1154,7 @@ module ssu_tb;
       for (int second_wait = 3; second_wait <= (for_node ? 4 : 3) && !matched; second_wait++) begin
         bit same;
         overlap_output(taken, first, second, first_read, second_data, last + first_wait, taken[1][4] + second_wait,
-                       expected);
+                       8'd1, 8'd1, expected);
         same = ring_capture_edges.size() == expected.num();
         foreach (ring_capture_edges[n])
           if (!expected.exists(ring_capture_edges[n]) || expected[ring_capture_edges[n]] !== ring_capture_bytes[n])
@@ -1155,6 +1168,138 @@ module ssu_tb;
       fail($sformatf("ring: frame %h %h %h %h at %0d cycles behind %h %h %h %h came out as%s (cycles after the first frame's last byte)",
                      second[0], second[1], second[2], second[3], offset, first[0], first[1], first[2], first[3], seen));
     end
+  endtask
+
+  // A read of ID and a read of CTRL for the node back to back, with a core reset whose fall is
+  // swept across them. A not-ready answer comes at once, so it can start while the first
+  // response is still leaving.
+  task automatic overlap_across_core_reset();
+    logic [7:0] first[5];
+    logic [7:0] second[5];
+    int cut_after[6];
+
+    first = '{8'd1, 8'd0, 8'h00, 8'h3C, 8'd0};
+    second = '{8'd1, 8'd0, 8'h01, 8'h5A, 8'd0};
+    foreach (cut_after[n])
+      cut_after[n] = 0;
+    for (int fall = -3; fall <= 7; fall++) begin
+      longint taken[2][5];
+      longint last;
+      longint fall_edge;
+      longint acting;
+      longint first_answers[$];
+      longint first_statuses[$];
+      longint second_answers[$];
+      longint second_statuses[$];
+      logic [7:0] expected[longint];
+      bit matched;
+      longint gap;
+      string seen;
+
+      while (ring_cycle < ring_last_byte + 17 || ring_in_reset || ring_cycle < ring_release_cycle + 1)
+        @(posedge ring_clk);
+      #(2.0);
+      ring_capture_edges.delete();
+      ring_capture_bytes.delete();
+      ring_capture_taken.delete();
+      ring_capture = 1'b1;
+      last = ring_cycle + 6;
+      for (int k = 0; k < 10; k++) begin
+        ring_item_t item;
+        item.valid = 1'b1;
+        item.data = k < 5 ? first[k] : second[k - 5];
+        item.forward = 1'b0;
+        item.late_allowed = 1'b0;
+        item.open_ended = 1'b0;
+        item.zero_idle = 1'b1;
+        item.forward_data = 8'd0;
+        ring_send_queue.push_back(item);
+      end
+
+      // Fall 5 ns after edge last + fall. The ring half acts on the reset from the third edge after it.
+      while (ring_cycle < last + fall) begin
+        @(posedge ring_clk);
+        #(2.0);
+      end
+      #(3.0);
+      rst_core_n = 1'b0;
+      core_reset_fall = $realtime;
+      fall_edge = ring_cycle;
+      acting = fall_edge + 3;
+      #(80.0);
+      rst_core_n = 1'b1;
+      core_reset_rise = $realtime;
+      ring_cycles(24);
+      ring_capture = 1'b0;
+
+      if (ring_capture_taken.size() != 10 || ring_capture_taken[4] != last) begin
+        fail($sformatf("ring: frames across a core reset sent %0d bytes, the first frame's last at %0d, expected 10 and %0d",
+                       ring_capture_taken.size(), ring_capture_taken.size() > 4 ? ring_capture_taken[4] : -1, last));
+        continue;
+      end
+      foreach (ring_capture_taken[n])
+        taken[n / 5][n % 5] = ring_capture_taken[n];
+
+      // Answers the interface allows: at once in reset, after a handshake of 3 or 4 cycles, or
+      // not ready at the first edge that acts on the reset while the handshake is still open
+      if (acting <= taken[0][4]) begin
+        first_answers.push_back(taken[0][4]);
+        first_statuses.push_back(2);
+      end else begin
+        for (int wait_cycles = 3; wait_cycles <= 4; wait_cycles++)
+          if (taken[0][4] + wait_cycles < acting) begin
+            first_answers.push_back(taken[0][4] + wait_cycles);
+            first_statuses.push_back(1);
+          end
+        if (acting <= taken[0][4] + 4) begin
+          first_answers.push_back(acting);
+          first_statuses.push_back(2);
+        end
+      end
+      if (acting <= taken[1][4]) begin
+        second_answers.push_back(taken[1][4]);
+        second_statuses.push_back(2);
+      end else begin
+        for (int wait_cycles = 3; wait_cycles <= 4; wait_cycles++)
+          if (taken[1][4] + wait_cycles < acting) begin
+            second_answers.push_back(taken[1][4] + wait_cycles);
+            second_statuses.push_back(1);
+          end
+        second_answers.push_back(acting);
+        second_statuses.push_back(2);
+      end
+
+      matched = 0;
+      gap = -1;
+      foreach (first_answers[a])
+        foreach (second_answers[b])
+          if (!matched) begin
+            bit same;
+            overlap_output(taken, first, second, 8'hD5, 8'h01, first_answers[a], second_answers[b],
+                           8'(first_statuses[a]), 8'(second_statuses[b]), expected);
+            same = ring_capture_edges.size() == expected.num();
+            foreach (ring_capture_edges[n])
+              if (!expected.exists(ring_capture_edges[n]) || expected[ring_capture_edges[n]] !== ring_capture_bytes[n])
+                same = 0;
+            if (same) begin
+              matched = 1;
+              gap = second_answers[b] - first_answers[a];
+            end
+          end
+      if (!matched) begin
+        seen = "";
+        foreach (ring_capture_edges[n])
+          seen = {seen, $sformatf(" %0d:%h", ring_capture_edges[n] - last, ring_capture_bytes[n])};
+        fail($sformatf("ring: a response cut by a not-ready answer: two reads with the core reset falling %0d cycles after the first one's last byte came out as%s (cycles after that byte)",
+                       fall_edge - last, seen));
+      end else
+        cut_after[gap < 0 ? 0 : gap > 5 ? 5 : gap]++;
+      cycles(70);
+    end
+    if (cut_after[1] + cut_after[2] + cut_after[3] == 0)
+      fail("ring: no not-ready answer started while a response was still leaving");
+    $display("[%0d] ring: two reads across a core reset: second response %0d, %0d, %0d, %0d and %0d or more cycles after the first",
+             step, cut_after[1], cut_after[2], cut_after[3], cut_after[4], cut_after[5]);
   endtask
 
   // Cluster behaviour
@@ -1641,6 +1786,119 @@ module ssu_tb;
     drain();
   endtask
 
+  // Every chain but two in each cluster is held busy in a parked queue, and those eight drain
+  // and free with the tail bits of their registers left set. A group takes all eight, slots 0
+  // to 3 with the branch in slot 3 and slots 4 to 7 on the wrong path, and the request comes
+  // while it is on the ports. The restore frees the chains of slots 4 to 7 while their queues
+  // take the flushed micro-ops, which the clusters keep as long as they may, and the replay
+  // starts the chains of slots 0 to 3 again. The next group reads the registers whose stale
+  // tails named those chains, so its four slots lead, and the only chains left for them are
+  // those of the flushed slots.
+  task automatic restore_over_flushed_queues();
+    uop_t uops[SLOTS];
+    int readers;
+    int reused;
+
+    readers = 0;
+    reused = 0;
+    for (int round = 0; round < 4; round++) begin
+      int target;
+      int next;
+      int stale[4];
+      longint requests_before;
+      longint request_step;
+      group_record group;
+
+      // Every chain busy with one micro-op that writes a register of its own
+      drain();
+      set_clusters(0, 7, 1);
+      generator = GEN_SCRIPT;
+      for (int g = 0; g < CHAINS / SLOTS; g++) begin
+        foreach (uops[s])
+          uops[s] = make_uop(1, SLOTS * g + s, 0, 0, 0, 0, 0);
+        script_group(uops);
+      end
+      for (int n = 0; n < 300 && (script.size() > 0 || board.expected.size() > 0); n++)
+        cycles(1);
+
+      // Queues `round` and `round` + 8 of every cluster drain
+      foreach (board.clusters[k]) begin
+        board.clusters[k].frozen = 0;
+        board.clusters[k].parked = '1;
+        board.clusters[k].parked[round] = 1'b0;
+        board.clusters[k].parked[round + 8] = 1'b0;
+      end
+      cycles(20);
+      foreach (board.clusters[k]) begin
+        board.clusters[k].parked = '1;
+        board.clusters[k].flush_hold = FLUSH_LIMIT;
+      end
+
+      // The branch group, recovered to slot 3 while it is on the ports
+      foreach (uops[s])
+        uops[s] = make_uop(0, 0, 0, 0, 0, 0, s == 3);
+      target = group_id + script.size();
+      directed_trigger = target;
+      directed_group = target;
+      directed_slot = 3;
+      requests_before = recoveries_taken;
+      script_group(uops);
+      for (int n = 0; n < 100 && recoveries_taken == requests_before; n++)
+        cycles(1);
+      directed_trigger = -1;
+      if (recoveries_taken == requests_before || !board.groups.exists(target)) begin
+        fail($sformatf("recovery: round %0d of the stale-tail case made no request", round));
+        continue;
+      end
+      request_step = last_request_step;
+      group = board.groups[target];
+
+      // Readers of the registers whose tails named the replayed chains
+      foreach (uops[s])
+        uops[s] = '0;
+      for (int i = 0; i < 4; i++) begin
+        stale[i] = -1;
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (group.delivered[i] && is_tail(group.prior, r) && int'(group.prior.chain[r]) == group.chains[i])
+            stale[i] = r;
+        if (stale[i] >= 0)
+          uops[i] = make_uop(0, 0, 1, stale[i], 0, 0, 0);
+      end
+      next = group_id + script.size();
+      script_group(uops);
+      for (int n = 0; n < 40 && !(board.groups.exists(next) && board.groups[next].started && !board.pending(next)); n++)
+        cycles(1);
+      cycles(2);
+
+      if (!board.groups.exists(next) || !board.groups[next].started) begin
+        fail($sformatf("recovery: the readers after the request in round %0d never reached the ports", round));
+        continue;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (stale[i] < 0)
+          continue;
+        readers++;
+        if (board.groups[next].chains[i] == group.chains[i])
+          fail($sformatf("recovery: the replay started chain %0d again, and slot %0d of the next group, a reader of r%0d, whose tail bit had named it, joined it",
+                         group.chains[i], i, stale[i]));
+        for (int j = 4; j < SLOTS; j++)
+          if (group.delivered[j] && board.groups[next].chains[i] == group.chains[j] &&
+              board.groups[next].first_step == request_step + 9)
+            reused++;
+      end
+      foreach (board.clusters[k])
+        board.clusters[k].flush_hold = 0;
+      set_clusters(0, 7, 0);
+    end
+    drain();
+    if (readers == 0)
+      fail("recovery: no reader of a stale tail followed a replay");
+    if (reused == 0)
+      fail("recovery: no micro-op sent in R10 took a chain whose queue had a flushed micro-op");
+    $display("[%0d] recovery: %0d readers of stale tails after a replay, %0d micro-ops in R10 on chains of flushed slots",
+             step, readers, reused);
+  endtask
+
   task automatic test_recovery();
     int phases[8];
     phases = '{RECOVER_ANY, RECOVER_ACCEPT, RECOVER_CUT, RECOVER_OUTPUT, RECOVER_PENDING,
@@ -1664,6 +1922,7 @@ module ssu_tb;
     sweep_registers(8);
     drain();
     credit_conservation();
+    restore_over_flushed_queues();
     for (int p = RECOVER_ANY; p <= RECOVER_BACK; p++)
       if (p != RECOVER_SLOTS && phase_hits[p] < 3)
         fail($sformatf("recovery: phase %0d hit %0d times", p, phase_hits[p]));
@@ -2121,6 +2380,8 @@ module ssu_tb;
     ring_overlap('{8'd2, 8'd0, 8'h01, 8'h01, 8'd0}, '{8'd2, 8'd2, 8'h02, 8'h00, 8'd0}, 3, 0, 8'h01, 8'h00);
     expect_read(8'h01, 8'h01, 8'h01, 1);
     expect_read(8'h02, 8'h05, 8'h07, 1);
+    overlap_across_core_reset();
+    expect_read(8'h02, 8'h02, 8'h07, 1);
 
     // Chains free only after the hold-off, at the least safe setting and above
     use_every_chain(1);

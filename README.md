@@ -68,11 +68,12 @@ open, with its cause:
   fails; design review row B3). The workload run does not hold a cluster
   nearly full, so its 1.00 does not show this. The sure-pick rule's drafts
   ran this probe at 1.000, but were not adopted.
-- Three faults in the current specification, found by the second review of
-  the sure-pick rule, are open in the design review table (rows U6 to U8):
-  two ring responses can overlap after a *not ready* answer, a restored free
-  list can hand out a chain whose queue still holds a flushed micro-op, and
-  a replay is not said to clear stale tail bits. No test covers them yet.
+- The three faults in the specification that the second review of the
+  sure-pick rule found (design review rows U6 to U8) are closed in the
+  documents with the RTL unchanged: a *not ready* answer cuts a response
+  still leaving, clusters drop flushed micro-ops by the end of cycle R9,
+  and a replayed chain clears stale tail bits naming it. The `ring` and
+  `recovery` runs check each case on purpose.
 
 The timing ECO (`make flow-eco`) completed for the first time in run r21
 (commit `5237b92`, record `runs/r21-eco-r18.rst`), on the release
