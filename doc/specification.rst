@@ -1500,6 +1500,21 @@ up to 145 ps. With the fitted values the long nets' capacitance agrees, and
 their wire delay is still read about 12% fast, so the setup margin of 40 ps
 stays. The post-route extraction already equals sign-off's.
 
+Repair at global route is our own (``flow/grt_post.tcl``) rather than the
+flow's. The flow's step timed with the constraints read at the clock tree
+stage, and repaired setup and hold together. In runs r22 and r23 it ended
+at -27.5 ps where sign-off read -89.5 ps on the routed database, and it
+read the 19 pass-through hold misses that sign-off found as passing. Our
+step reads the constraints again on the global route's parasitics, so that
+the port budgets follow the clock arrival as sign-off measures it. It
+repairs load and slew, then setup with the 40 ps margin, then gives useful
+skew to the registers still within 50 ps (aiming at 60 ps, the gap between
+this estimate and sign-off's extraction of the loop, and only where the
+paths out of the register keep 60 ps). It then repairs load and slew
+again, since timing repair leaves slew unchecked, and repairs hold with a
+20 ps margin, above the flow's 10 ps by the pass-through misses. Each step
+legalizes and global-routes again only what it changed.
+
 Verification plan
 =================
 

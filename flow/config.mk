@@ -68,6 +68,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export LOOP_REGION          ?= 0
 export LOOP_REGION_DENSITY  ?= 0.50
+export LOOP_REGION_CELLS    ?= u_alloc.*
 export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10
 

@@ -29,6 +29,8 @@ proc is_sequential {master} {
 # column, between the inner macros. A cell in the fan-in of a register
 # outside the loop stays free, and so do the tree and repair buffers that
 # come later; the region is INCLUSIVE so that they can still go inside.
+# LOOP_REGION_CELLS names the registers whose fan-in joins the region: all of
+# u_alloc, or the strand table alone.
 if {$::env(LOOP_REGION)} {
   set loop_starts {}
   set other_starts [all_outputs]
@@ -47,7 +49,7 @@ if {$::env(LOOP_REGION)} {
         lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
       }
     }
-    if {[string match u_alloc.* $name] && ![$master isBlock]} {
+    if {[string match $::env(LOOP_REGION_CELLS) $name] && ![$master isBlock]} {
       lappend loop_starts {*}$pins
     } else {
       lappend other_starts {*}$pins
@@ -77,7 +79,7 @@ if {$::env(LOOP_REGION)} {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[dict exists $sequential $name]} {
-      if {![string match u_alloc.* $name] || [$master isBlock]} {
+      if {![string match $::env(LOOP_REGION_CELLS) $name] || [$master isBlock]} {
         continue
       }
     } elseif {![dict exists $loop_cells $name] || [dict exists $other_cells $name]} {
