@@ -60,15 +60,17 @@ export PLACE_DENSITY        = 0.50
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
-# A region for the allocation loop (centre column), and the pass-through
-# registers in a band along the south edge, as the specification's floorplan
-# section derives them. The loop region at 50% (run r15) filled its walls to
-# 76% in 10 um bins and detailed routing did not converge, so it is off
-# until it is spread wider.
+# A region for the strand table and the logic that feeds only it (centre
+# column), and the pass-through registers in a band along the south edge, as
+# the specification's floorplan section derives them. The whole loop in the
+# column at 50% (run r15) filled its walls to 76% in 10 um bins and detailed
+# routing did not converge, and at 35% global placement diverged (run r27).
+# The table alone (run r27) cut the global route's wirelength by 11% and its
+# setup miss before repair from -536 to -34 ps.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
-export LOOP_REGION          ?= 0
+export LOOP_REGION          ?= 1
 export LOOP_REGION_DENSITY  ?= 0.50
-export LOOP_REGION_CELLS    ?= u_alloc.*
+export LOOP_REGION_CELLS    ?= u_alloc.u_strand_table.*
 export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10
 
