@@ -1511,9 +1511,9 @@ repairs load and slew, then setup with the 40 ps margin, then gives useful
 skew to the registers still within 50 ps (aiming at 60 ps, the gap between
 this estimate and sign-off's extraction of the loop, and only where the
 paths out of the register keep 60 ps). It then repairs load and slew
-again, since timing repair leaves slew unchecked, and repairs hold with a
-20 ps margin, above the flow's 10 ps by the pass-through misses. Each step
-legalizes and global-routes again only what it changed.
+again, since timing repair leaves slew unchecked, and repairs hold with
+the flow's 10 ps margin. Each step legalizes and global-routes again only
+what it changed.
 
 Verification plan
 =================

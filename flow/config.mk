@@ -109,7 +109,7 @@ export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 export PREROUTE_SKEW_AIM      ?= 60
-export PREROUTE_HOLD_MARGIN   ?= 20
+export PREROUTE_HOLD_MARGIN   ?= 10
 
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -62,8 +62,10 @@ repair_design_helper
 reroute_changed repair_design_late
 report_grt after_repair_design_late
 
-# Hold at the fast corner. The margin is above the flow's: sign-off read the
-# pass-through inputs 18 ps worse than r22's repair at this stage.
+# Hold, with the constraints read again above. At a 20 ps margin (run r27's
+# first global route) 6,716 endpoints were under it, every real miss was
+# gone within 100 iterations, and the repair then went on at about one
+# buffer per endpoint, so the margin is the flow's 10 ps.
 repair_timing -hold -hold_margin $::env(PREROUTE_HOLD_MARGIN) -verbose
 reroute_changed repair_hold
 report_grt after_repair_hold

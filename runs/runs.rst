@@ -298,6 +298,28 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r25-ci-outline.rst``
+   * - r26-grt-repair
+     - ``4c2e5be``
+     - global route at 12 threads with our own repair step (constraints read again, useful skew after setup repair, late slew repair, hold at 20 ps); the strand table spread over the core width; setup -536.5 ps before repair and -182.4 ps after it (39 skew buffers before 213 registers), slew misses 1,258 to 11; the hold repair stuck on one scan input at -45.9 ps and was stopped; not routed
+     - 88,484 placed
+     - -182.4 (global-route estimate, SS)
+     - -7,408
+     - -45.9 at global route (stopped)
+     - 0
+     - not run
+     - die 50,961
+     - ``r26-grt-repair.rst``
+   * - r27-table-region
+     - ``2679ac4`` (variants ``lw`` and ``lt``; defaults set in ``2758014``)
+     - placement regions for the loop: the whole loop in the centre column at 35% (``lw``) diverged in global placement (GPL-0305); the strand table and the logic that feeds only it, 21,661 cells in 102.7 x 51.3 um at 50% (``lt``), placed at -3.3 ps and global-routed with 11% less wire and -34.0 ps before repair
+     - 88,454 placed
+     - -3.3 (placement); -34.0 (global route before repair)
+     - -5.6 (placement)
+     - +1.2 (placement, FF)
+     - 0
+     - see below
+     - die 50,961
+     - ``r27-table-region.rst``
 
 Other records
 =============
