@@ -1,0 +1,68 @@
+====================================================
+r27-table-region: the strand table in a placement region
+====================================================
+
+Run r26 showed the cause of the loop's setup miss on the locked outline:
+the strand table's 704 registers lie across the whole core width, since each
+entry's bits go to all eight macros, and the loop's nets between the table
+and the candidate registers need ``BUFx24`` repair buffers across the block.
+This run places the loop in the centre column between the inner macros, as
+run r15 did, with the two changes that r15's record proposed, each in a
+variant of its own from r26's floorplan (commit ``2679ac4``, 4 threads each):
+
+* ``lw``: the whole loop (the fan-in of every ``u_alloc`` register that no
+  other register shares) in the full-height column at 35%;
+* ``lt``: the strand table alone (``LOOP_REGION_CELLS`` =
+  ``u_alloc.u_strand_table.*``) and the logic that feeds only it, at 50%.
+
+.. code-block:: text
+
+   lw  Regions: loop 56435 cells, 6917 um2, in 102.7 x 175.0 um at (90.5 2.2) (6818 shared cells left free)
+   lt  Regions: loop 21661 cells, 2634 um2, in 102.7 x 51.3 um at (90.5 64.0) (6587 shared cells left free)
+
+``lw`` failed in global placement: the column was to hold 64% of the cells
+in 37% of the core width, routability inflation reached +52%, and the
+placer diverged.
+
+.. code-block:: text
+
+   [INFO GPL-1012] Total routability artificial inflation: 5793.77 (+52.08%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+``lt`` placed and global-routed cleanly. Its layout after detailed
+placement is below (``make record RUN=r27-table-region RECORD_STAGE=3_place
+FLOW_VARIANT=lt``): the table and its write logic fill the column between
+the inner macros at mid-height.
+
+.. image:: r27-table-region/layout.png
+
+.. list-table:: ``lt`` against r26 (no region), same floorplan
+   :header-rows: 1
+
+   * - figure
+     - r26
+     - r27 ``lt``
+   * - table registers, standard deviation in x
+     - 61 um
+     - 39 um
+   * - setup after detailed placement (placement estimate)
+     - -8.1 ps, TNS -92.3 ps
+     - -3.3 ps, TNS -5.6 ps
+   * - global route wirelength, usage, time
+     - 1,895,776 um, 43.4%, 771 s
+     - 1,685,864 um, 38.5%, 244 s
+   * - setup before repair at global route
+     - -536.5 ps, 1,258 slew misses
+     - -34.0 ps, no slew miss
+   * - setup after the repair step
+     - -182.4 ps
+     - -4.0 ps, TNS -6.5 ps (8 skew buffers before 98 registers)
+   * - 10 um bins over 60% (``scripts/bin_density.tcl``, after the tree)
+     - 8, worst 71.9%
+     - 18, worst 70.5% (region walls at x = 92 and 182 um, y = 102 um)
+
+The first global route of ``lt`` repaired hold with a 20 ps margin: 6,716
+endpoints were under it, hold TNS was zero after about 100 iterations and
+WNS stayed at +3.2 ps, and after 490 iterations the repair was still adding
+about one buffer per iteration. It was stopped, and the step now uses the
+flow's 10 ps margin (commit ``eb2947a``).
