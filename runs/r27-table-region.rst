@@ -56,7 +56,8 @@ the inner macros at mid-height.
      - -34.0 ps, no slew miss
    * - setup after the repair step
      - -182.4 ps
-     - -4.0 ps, TNS -6.5 ps (8 skew buffers before 98 registers)
+     - -4.0 ps, TNS -6.5 ps (8 skew buffers before 98 registers),
+       hold +9.9 ps at FF (434 hold buffers), no slew miss
    * - 10 um bins over 60% (``scripts/bin_density.tcl``, after the tree)
      - 8, worst 71.9%
      - 18, worst 70.5% (region walls at x = 92 and 182 um, y = 102 um)
@@ -66,3 +67,21 @@ endpoints were under it, hold TNS was zero after about 100 iterations and
 WNS stayed at +3.2 ps, and after 490 iterations the repair was still adding
 about one buffer per iteration. It was stopped, and the step now uses the
 flow's 10 ps margin (commit ``eb2947a``).
+
+The second global route (``make orfs-grt FLOW_VARIANT=lt CORES=12``, hold
+at 10 ps) ended the repair step at -4.0 ps on three candidate registers:
+
+.. code-block:: text
+
+   GRT after_repair_hold corner WC setup_wns_ps -4.0 setup_tns_ps -6.5 hold_wns_ps 10.0 hold_tns_ps 0.0
+   GRT after_repair_hold corner BC setup_wns_ps 193.1 setup_tns_ps 0.0 hold_wns_ps 9.9 hold_tns_ps 0.0
+   GRT after_repair_hold slew_violations 0 cap_violations 0
+   [INFO RSZ-0032] Inserted 434 hold buffers.
+   Took 2066 seconds: source /work/main/flow/grt_post.tcl
+
+   u_alloc.candidate[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1577.95 1581.96   -4.00 (VIOLATED)
+   u_alloc.candidate[4]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_SL) 1587.34 1588.95   -1.62 (VIOLATED)
+   u_alloc.candidate[12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1589.61 1590.48   -0.87 (VIOLATED)
+
+With no overflow and setup this close, ``lt`` went on to detailed routing
+(``make flow-final FLOW_VARIANT=lt CORES=14``).
