@@ -122,7 +122,21 @@ r24). Commit `e006479` sets the frozen core in the flow settings, where the
 current netlist fills 47.2%. A clean-checkout run of the CI flow at that
 commit (run r25, record `runs/r25-ci-outline.rst`) placed it at -8.1 ps
 (88,484 cells, ideal clocks), where r22 read
--2.0 ps on the larger die; nothing has been routed on it yet.
+-2.0 ps on the larger die.
+
+On that outline the loop's cause is plain: the strand table's 704
+registers spread over the whole core width, since each entry's bits go to
+all eight macros. Run r26 (commit `4c2e5be`, record
+`runs/r26-grt-repair.rst`) replaced the flow's repair at global route by
+our own step (`flow/grt_post.tcl`: the constraints read again on the global
+route's parasitics, then load and slew, setup, useful skew, a late slew
+repair and hold), and still ended at -182.4 ps there. Run r27 (record
+`runs/r27-table-region.rst`) keeps the strand table and the logic that
+feeds only it in a region between the inner macros: the global route has
+11% less wire, reads -34.0 ps before repair instead of -536.5 ps, and the
+repair step ends at -4.0 ps with hold at +9.9 ps and no slew miss. The
+region is on by default from commit `2758014`. The whole loop in the same
+column at 35% made global placement diverge.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
