@@ -965,14 +965,18 @@ go to all eight macros through the checkpoint word and the read-back. The
 worst setup path, from ``record_live[2]`` to ``entries[356]``, crossed the
 core five times, about 700 um of wire, and most of the 348 failing endpoints
 at SS were on paths like it. Two placement constraints were written to
-hold the plan's column and the pass-through bus in place. The pass-through
-band is part of the flow. The loop region is not for now: in run r15 it
-kept the loop inside the column, but the placer piled its members against
-the region's walls (51 bins of 10 um over 60% cell area, up to 76%) and
-detailed routing did not converge, so it is switched off
-(``LOOP_REGION``) until it is spread over a wider area.
+hold the plan's column and the pass-through bus in place. Both are part of
+the flow. The loop region first took every ``u_alloc`` register and its
+own logic (run r15): it kept the loop inside the column, but the placer
+piled its members against the region's walls (51 bins of 10 um over 60%
+cell area, up to 76%) and detailed routing did not converge, and at 35% in
+the full column height global placement diverged (run r27). The region now
+takes the strand table alone (``LOOP_REGION_CELLS``), which is the part
+that the macros pulled apart. On the locked outline that cut the global
+route's wire by 11% and its setup miss before repair from -536.5 ps to
+-34.0 ps (runs r26 and r27).
 
-.. list-table:: Placement constraints (frozen netlist)
+.. list-table:: Placement constraints
    :header-rows: 1
 
    * - constraint
@@ -980,12 +984,11 @@ detailed routing did not converge, so it is switched off
      - area
      - place
    * - loop region (inclusive)
-     - every ``u_alloc`` register (tables, stage D and A registers, records,
-       steer register, checkpoint staging) and every logic cell whose fan-out
-       reaches only those registers, 53,276 cells
-     - 6,668 um\ :sup:`2`
+     - the 704 ``u_alloc.u_strand_table`` registers and every logic cell
+       whose fan-out reaches only them, 21,661 cells (run r27)
+     - 2,634 um\ :sup:`2`
      - between the inner macros (102.7 um wide), centred at mid-height, as
-       tall as the members need at 50% density (130 um)
+       tall as the members need at 50% density (51.3 um)
    * - pass-through band
      - the 768 ``u_passthru`` registers, placed and held through global
        placement, then free to legalize
@@ -993,11 +996,12 @@ detailed routing did not converge, so it is switched off
      - 12 rows (3.24 um) along the south edge between the lower corner
        macros, bit i at the i-th slot from the west, 3.27 um apart
 
-The loop region leaves about 22 um above it for the rename registers under
-the ``rn`` pins and below it for packing and the output registers over the
-``cl`` pins. Logic cells that also feed registers outside the loop stay free
-(4,511 cells), and so do the tree and repair buffers that come later, which
-may still be placed inside because the region is inclusive.
+The region leaves the column above and below it to the rest of the loop,
+the rename registers under the ``rn`` pins, packing and the output
+registers over the ``cl`` pins. Logic cells that also feed registers
+outside the table stay free (6,587 cells), and so do the tree and repair
+buffers that come later, which may still be placed inside because the
+region is inclusive.
 
 The pass-through registers were pulled straight across the corner macros in
 r13 and legalized up to 60 um away, into the channels at mid-height, where
