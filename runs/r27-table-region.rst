@@ -85,3 +85,26 @@ at 10 ps) ended the repair step at -4.0 ps on three candidate registers:
 
 With no overflow and setup this close, ``lt`` went on to detailed routing
 (``make flow-final FLOW_VARIANT=lt CORES=14``).
+
+Detailed routing
+================
+
+Detailed routing of ``lt`` started at 14 threads and converged more slowly
+than r23's (same flow, no region, 12 threads):
+
+.. code-block:: text
+
+   iteration          0        1        2        3        4
+   r27 lt        77,879   42,976   44,026   12,779    6,752
+   r23           64,640   29,324   29,283    4,137    1,249
+   [INFO DRT-0267] cpu time = 02:25:58, elapsed time = 00:12:45, memory = 34184.66 (MB), peak = 44069.44 (MB)
+
+The route was stopped in its fifth iteration, 2 h 10 min in, when the
+session's time for runs was up, so sign-off has not judged ``lt``. Peak
+memory was 44.1 GB at 14 threads, which leaves no room beside it on this
+machine. The extra violations sit where the bin count says: the region's
+walls hold 18 bins over 60% against 8 without the region. The database of
+global route is kept, and the next run starts detailed routing from it.
+
+Not run on r27: the end of detailed routing, the final report, sign-off,
+the views.

@@ -136,7 +136,11 @@ feeds only it in a region between the inner macros: the global route has
 11% less wire, reads -34.0 ps before repair instead of -536.5 ps, and the
 repair step ends at -4.0 ps with hold at +9.9 ps and no slew miss. The
 region is on by default from commit `2758014`. The whole loop in the same
-column at 35% made global placement diverge.
+column at 35% made global placement diverge. Detailed routing of r27
+converged more slowly than r23's (6,752 violations after five iterations,
+against 1,249) and was stopped there when the session's time for runs was
+up, so sign-off has not judged it; its global-route database is the
+starting point of the next run.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
