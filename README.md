@@ -130,7 +130,7 @@ all eight macros. Run r26 (commit `4c2e5be`, record
 `runs/r26-grt-repair.rst`) replaced the flow's repair at global route by
 our own step (`flow/grt_post.tcl`: the constraints read again on the global
 route's parasitics, then load and slew, setup, useful skew, a late slew
-repair and hold), and still ended at -182.4 ps there. Run r27 (record
+repair and hold), and still ended at -182.4 ps there. Run r27 (commits `2679ac4` and `eb2947a`, record
 `runs/r27-table-region.rst`) keeps the strand table and the logic that
 feeds only it in a region between the inner macros: the global route has
 11% less wire, reads -34.0 ps before repair instead of -536.5 ps, and the
