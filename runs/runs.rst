@@ -384,6 +384,11 @@ Other records
      - ``fcac509``
      - bench with exact commit edges: 3 of 12 runs pass, figures 1.00, 4
        and 4; coverage and mutants not measured; OPEN with the pending rows
+   * - ``function-7.rst``
+     - ``df82d4b``
+     - directed bench cases for review rows U6 to U8 in ``ring`` and
+       ``recovery``, each seen to fail on a bad input; RTL unchanged, bench
+       otherwise as before (3 of 12 runs pass, figures 1.00, 4 and 4)
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on
