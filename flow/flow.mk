@@ -38,23 +38,28 @@ flow-ci:
 flow-final:
 	$(ORFS) finish
 
-# Timing ECO on the routed database of ECO_FROM, as the flow variant eco: a
-# pass for each entry CORNER:MODE of ECO_PASSES, with that corner and mode
-# alone loaded as sign-off loads them (WC:func for slew, useful skew and
-# setup, BC:func and BC:shift for hold), each with its own extraction,
-# repair and legalization. The shift pass repairs the scan links into the
-# registers whose clock the useful skew delayed. Then every signal wire is
-# removed, the whole design is global-routed again, and the flow's own
-# detailed route, fill, final report and GDS run on the result.
+# Timing ECO on the routed database of ECO_FROM, as the flow variant
+# ECO_VARIANT: a pass for each entry CORNER:MODE of ECO_PASSES, with that
+# corner and mode alone loaded as sign-off loads them (WC:func for slew,
+# useful skew and setup, BC:func and BC:shift for hold), each with its own
+# extraction, repair and legalization. The shift pass repairs the scan links
+# into the registers whose clock the useful skew delayed. With ECO_ROUTE=keep
+# only the ECO's own nets are routed again, and every other wire stays. With
+# ECO_ROUTE=full every signal wire is removed and the whole design is
+# global-routed again (run r24, which lost the ECO's repair that way). The
+# flow's own detailed route, fill, final report and GDS run on the result.
 ECO_FROM    ?= base
 ECO_PASSES  ?= WC:func BC:func BC:shift
 ECO_SETUP_MARGIN ?= 20
 ECO_SKEW_MARGIN  ?= 40
 ECO_SKEW_STEP    ?= 25
 ECO_SKEW_BUFFER  ?= BUFx4_ASAP7_75t_L
+ECO_VARIANT ?= eco
+ECO_ROUTE   ?= keep
+ECO_ROUTE_TRIES ?= 4
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/ssu/$(ECO_FROM)
-ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/eco
-ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ssu/$(ECO_VARIANT)
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/ssu/$(ECO_VARIANT)
 # The ECO reads each SDC as sign-off does (scan_en held at 0 in func), and
 # with the kit's clock-gate condition that then disables the gated clocks'
 # arc. Its fast-corner session of run r16 read 1,465 hold misses where
@@ -65,7 +70,7 @@ eco_libs = $(foreach vt,LVT SLVT,$(foreach kind,$(KIT_LIBS),$(call kit_lib,$(kin
 .PHONY: flow-eco
 flow-eco: power-views
 	$(MAKE) --no-print-directory $(VIEWS_SEQ)
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/eco
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/ssu/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cd $(ECO_SOURCE) && cp 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb $(ECO_RESULTS)/
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
@@ -76,21 +81,48 @@ flow-eco: power-views
 	  cd $(SSU_ROOT) && ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$${corner}_$$mode.spef \
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$${corner}_$$mode.log; \
-	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$${corner}_$$mode.spef FLOW_VARIANT=eco \
+	  $(MAKE) --no-print-directory orfs-run ECO_SPEF=$(ECO_RESULTS)/6_0_eco_$${corner}_$$mode.spef FLOW_VARIANT=$(ECO_VARIANT) \
 	    CORNERS=$$corner ECO_MODE=$$mode RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_timing.tcl \
 	    'WC_LIB_FILES=$(call eco_libs,SS)' 'BC_LIB_FILES=$(call eco_libs,FF)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_STEP=$(ECO_SKEW_STEP) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) \
 	    SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_$${corner}_$$mode; \
 	  grep -q "^ECO: pass done" $(ECO_LOGS)/6_0_eco_$${corner}_$$mode.log; \
 	done
+ifeq ($(ECO_ROUTE),full)
 	printf '%s\n' '# Written by make flow-eco: the func SDC as sign-off reads it' \
 	  'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory orfs-run FLOW_VARIANT=eco CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_route.tcl \
+	$(MAKE) --no-print-directory orfs-run FLOW_VARIANT=$(ECO_VARIANT) CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_route.tcl \
 	  'WC_LIB_FILES=$(call eco_libs,SS)' SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) RUN_LOG_NAME_STEM=6_0_eco_route
 	grep -q "^ECO: global route done" $(ECO_LOGS)/6_0_eco_route.log
 	rm $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
-	  orfs-do-6_1_fill orfs-do-6_1_fill.sdc orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory orfs-do-5_2_route FLOW_VARIANT=$(ECO_VARIANT)
+else
+	# The detailed router can stop on a pin without an access point (DRT-1231)
+	# of a net that the ECO did not touch, next to a new cell. That net loses
+	# its wire too, and the route is tried again from the repaired database.
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_repaired.odb
+	: > $(ECO_RESULTS)/6_0_eco_retry_pins.txt
+	set -e; for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  cp $(ECO_RESULTS)/6_0_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	  printf '%s\n' '# Written by make flow-eco: the func SDC as sign-off reads it' \
+	    'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc; \
+	  $(MAKE) --no-print-directory orfs-run FLOW_VARIANT=$(ECO_VARIANT) CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_route_keep.tcl \
+	    'WC_LIB_FILES=$(call eco_libs,SS)' SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) \
+	    ECO_RETRY_PINS=$(ECO_RESULTS)/6_0_eco_retry_pins.txt RUN_LOG_NAME_STEM=6_0_eco_route_$$try; \
+	  grep -q "^ECO: global route done" $(ECO_LOGS)/6_0_eco_route_$$try.log; \
+	  rm $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc; \
+	  if $(MAKE) --no-print-directory orfs-do-5_2_route FLOW_VARIANT=$(ECO_VARIANT); then break; fi; \
+	  cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_$$try.log; \
+	  count=$$(wc -l < $(ECO_RESULTS)/6_0_eco_retry_pins.txt); \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_2_route_$$try.log \
+	    | sort -u - $(ECO_RESULTS)/6_0_eco_retry_pins.txt > $(ECO_RESULTS)/6_0_eco_retry_pins.new; \
+	  mv $(ECO_RESULTS)/6_0_eco_retry_pins.new $(ECO_RESULTS)/6_0_eco_retry_pins.txt; \
+	  test $$(wc -l < $(ECO_RESULTS)/6_0_eco_retry_pins.txt) -gt $$count; \
+	  test $$try -lt $(ECO_ROUTE_TRIES); \
+	done
+endif
+	$(MAKE) --no-print-directory orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc \
+	  orfs-do-6_1_fill orfs-do-6_1_fill.sdc orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds FLOW_VARIANT=$(ECO_VARIANT)
 
 early:
 	cd $(SSU_ROOT) && signoff run signoff/ssu.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

@@ -412,3 +412,9 @@ Other records
        held frees, drafted in full: 12 of 12 bench runs, coverage 100%,
        mutants 29 of 30 and 20 of 20 on the first draft; stopped by its two
        design reviews (rows T1 to T8 and U1 to U8); not applied
+   * - ``eco-keep-trial.rst``
+     - ``01ba2e5`` database, script of this commit
+     - the kept-route ECO's global route on r23's database with 314 nets
+       unrouted on purpose, and the start of its detailed route (pin
+       access, track assignment, 10% of the first iteration with no
+       violations); stopped for memory, not judged

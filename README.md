@@ -236,12 +236,22 @@ the changed cells). The slow-corner pass repairs slew and capacitance,
 delays the clock of registers that fail setup at D while the paths out of
 them have slack (useful skew, `ECO_SKEW_MARGIN` kept on the paths out), and
 then repairs setup; the fast-corner passes in `func` and `shift` repair
-hold, the scan links into the delayed registers included. Then every signal
-wire goes, the whole design is global-routed again, and the flow's own
-detailed route, final report and GDS run as variant `eco`. `make signoff`
-judges `base`, and `make signoff SIGNOFF_VARIANT=eco` runs the ECO on
-`base` and judges its result. The ECO's detailed route takes as long and as
-much memory as the flow's (1 h 42 min at 12 threads, 42 GB, in run r21).
+hold, the scan links into the delayed registers included. By default
+(`ECO_ROUTE=keep`) only the nets that the passes touched lose their wires.
+They are global-routed incrementally (`scripts/eco_route_keep.tcl`, which
+prints the worst detours), and the detailed router's first iteration routes
+only them, with every other wire kept. Where it stops on a pin without an
+access point (DRT-1231), that pin's net loses its wire as well and the route
+is tried again, up to `ECO_ROUTE_TRIES` times. `ECO_ROUTE=full` removes
+every signal wire and global-routes the whole design again, as run r24 did.
+The flow's own detailed route, final report and GDS then run as variant
+`eco` (`ECO_VARIANT`). `make signoff` judges `base`, and `make signoff
+SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its result. The full
+route takes as long and as much memory as the flow's (1 h 42 min at 12
+threads, 42 GB, in run r21). The kept route has only been tried on r23's
+database with 314 nets unrouted on purpose (run record `runs/eco-keep-trial.rst`):
+the incremental global route and the detailed router's start ran, and no
+ECO has been routed and judged this way yet.
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
