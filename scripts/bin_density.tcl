@@ -6,6 +6,9 @@
 # each bin, where macros and their halos are not free. Prints a histogram, the
 # worst bins and the figures bins_over_60 and max_bin_pct that the run records
 # quote. Detailed routing of run r08 failed in the bins of 60 to 76%.
+# Signal pins are counted in the bin of their cell's centre, per square
+# micron of free area: detailed routing of run r27 stalled in bins of the
+# loop region that were not the fullest by area.
 read_db $::env(BIN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +42,7 @@ proc spread {array_name xa ya xb yb} {
 
 array set cells {}
 array set blocked {}
+array set pins {}
 set counted 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -54,6 +58,13 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} { continue }
   incr counted
   spread cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set i [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $bin}]
+  set j [expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $bin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr pins($i,$j)
+    }
+  }
 }
 
 set full [expr {double($bin) * $bin}]
@@ -63,7 +74,8 @@ for {set i 0} {$i < $nx} {incr i} {
     set free [expr {$full - ([info exists blocked($i,$j)] ? min($blocked($i,$j), $full) : 0)}]
     if {$free < 0.25 * $full} { continue }
     set used [expr {[info exists cells($i,$j)] ? $cells($i,$j) : 0.0}]
-    lappend rows [list [expr {100.0 * $used / $free}] $i $j]
+    set count [expr {[info exists pins($i,$j)] ? $pins($i,$j) : 0}]
+    lappend rows [list [expr {100.0 * $used / $free}] $i $j [expr {$count * double($dbu) * $dbu / $free}]]
   }
 }
 set rows [lsort -real -decreasing -index 0 $rows]
@@ -85,3 +97,17 @@ foreach row [lrange $rows 0 9] {
 }
 puts [format "bins_over_60 %d" $over]
 puts [format "max_bin_pct %.1f" [lindex $rows 0 0]]
+
+# Signal pin density
+set by_pins [lsort -real -decreasing -index 3 $rows]
+puts "densest bins by signal pins (pins per um2, x um, y um, percent):"
+foreach row [lrange $by_pins 0 9] {
+  lassign $row pct i j density
+  puts [format "  %5.2f  %6.1f %6.1f  %5.1f" $density [expr {($x0 + $i * $bin) / double($dbu)}] \
+    [expr {($y0 + $j * $bin) / double($dbu)}] $pct]
+}
+# Run r23 routed clean with 18.6 pins per um2 at most in 10 um bins
+set dense 0
+foreach row $rows { if {[lindex $row 3] > 19.0} { incr dense } }
+puts [format "bins_over_19_pins_per_um2 %d" $dense]
+puts [format "max_pins_per_um2 %.2f" [lindex $by_pins 0 3]]
