@@ -100,11 +100,73 @@ than r23's (same flow, no region, 12 threads):
    [INFO DRT-0267] cpu time = 02:25:58, elapsed time = 00:12:45, memory = 34184.66 (MB), peak = 44069.44 (MB)
 
 The route was stopped in its fifth iteration, 2 h 10 min in, when the
-session's time for runs was up, so sign-off has not judged ``lt``. Peak
-memory was 44.1 GB at 14 threads, which leaves no room beside it on this
-machine. The extra violations sit where the bin count says: the region's
-walls hold 18 bins over 60% against 8 without the region. The database of
-global route is kept, and the next run starts detailed routing from it.
+session's time for runs was up. Peak memory was 44.1 GB at 14 threads, which
+leaves no room beside it on this machine.
+
+The next session started the detailed route again from the kept global-route
+database (``make flow-final FLOW_VARIANT=lt CORES=14``, commit ``7a34bc1``,
+whose flow inputs are those of ``2758014`` and ``eb2947a``). It repeated the
+first five iterations exactly and then slowed down:
+
+.. code-block:: text
+
+   iteration       5      6      7      8      9     10     11     12     13     14     15     16
+   violations  3,973  2,869  2,262  1,671  1,382    859    616    459    437    408    344    331
+   minutes         8      7      6      7      8      9     13     17     20     24     30     38
+
+(violations as the router counts them at the end of each iteration,
+DRT-0199; minutes elapsed, DRT-0267)
+
+From the tenth iteration the router kept about two of its 14 threads busy
+(CPU time 1 h 2 min against 30 min elapsed in the fifteenth, and again against 38 min in the sixteenth), since few
+workers held violations and each took longer. r23 went from 607 violations
+after iteration 5 to none after iteration 14 (record ``r23-route.rst``). At
+this rate ``lt`` would need
+many more hours, so the route was stopped in iteration 17,
+5 h 9 min after it started, and sign-off has not judged ``lt``.
+
+Where the violations stay
+=========================
+
+The router's report after iteration 15 (``5_route_drc.rpt-15.rpt``, 344
+violations, mostly shorts and spacing on M2 and M3) puts them in two places,
+by 10 um square:
+
+.. code-block:: text
+
+   count  x, y (um)
+      98  110, 130
+      56  130, 70
+      42  140, 90
+      38  130, 90
+      24  140, 70
+      20  130, 140
+
+The first is a cluster of 132 cells in 6 x 5 um at (111, 133), just above
+the region's top edge (115.3 um): 60 OA22x2, 16 AND4x1 and 8 OA33x2 whose
+inputs are strand table entry bits and whose outputs are reduced by the
+AND4 and OR3 cells beside them, so logic that reads the table. It is not
+in the table's fan-in alone, so the region leaves it free, and global
+placement packed it there. The second is the region's own interior, in
+the table's write logic. The record's first reading, that the violations sit
+at the region's walls where the area bins are fullest, was wrong: the fullest
+bins by area are at x = 92 and 182 um, and those routed.
+
+What the two places share is signal pins per area. ``scripts/bin_density.tcl``
+now counts them (commit ``bd8948a``); after the tree, in 10 um bins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r23 (no region, routed to zero)
+     - r27 ``lt``
+   * - most signal pins per um\ :sup:`2` of free area
+     - 18.6
+     - 22.9
+   * - bins over 19 pins per um\ :sup:`2`
+     - 0
+     - 13
 
 Not run on r27: the end of detailed routing, the final report, sign-off,
 the views.

@@ -311,13 +311,13 @@ Area is standard cells and macros together.
      - ``r26-grt-repair.rst``
    * - r27-table-region
      - ``2679ac4`` (variants ``lw`` and ``lt``; defaults set in ``2758014``)
-     - placement regions for the loop: the whole loop in the centre column at 35% (``lw``) diverged in global placement (GPL-0305); the strand table and the logic that feeds only it, 21,661 cells in 102.7 x 51.3 um at 50% (``lt``), placed at -3.3 ps and global-routed with 11% less wire, -34.0 ps before repair and -4.0 ps after it; detailed routing at 14 threads stopped in its fifth iteration (6,752 violations) when the session's time for runs was up, so sign-off has not judged it
+     - placement regions for the loop: the whole loop in the centre column at 35% (``lw``) diverged in global placement (GPL-0305); the strand table and the logic that feeds only it, 21,661 cells in 102.7 x 51.3 um at 50% (``lt``), placed at -3.3 ps and global-routed with 11% less wire, -34.0 ps before repair and -4.0 ps after it; detailed routing at 14 threads did not converge (restarted from the kept global route: 331 violations after 17 iterations and 5 h 9 min, each iteration slower) and was stopped, so sign-off has not judged it
      - 88,454 placed
      - -4.0 (global-route estimate, SS)
      - -6.5 (global-route estimate)
      - +9.9 (global route, FF)
      - 0
-     - 6,752 after 5 of the router's iterations; stopped
+     - 331 after 17 of the router's iterations; stopped
      - die 50,961
      - ``r27-table-region.rst``
 

@@ -136,11 +136,14 @@ feeds only it in a region between the inner macros: the global route has
 11% less wire, reads -34.0 ps before repair instead of -536.5 ps, and the
 repair step ends at -4.0 ps with hold at +9.9 ps and no slew miss. The
 region is on by default from commit `2758014`. The whole loop in the same
-column at 35% made global placement diverge. Detailed routing of r27
-converged more slowly than r23's (6,752 violations after five iterations,
-against 1,249) and was stopped there when the session's time for runs was
-up, so sign-off has not judged it; its global-route database is the
-starting point of the next run.
+column at 35% made global placement diverge. Detailed routing of r27 did
+not converge: from the kept global route it reached 331 violations after 17
+iterations and 5 h 9 min, each iteration slower than the one before, and it
+was stopped (r23 went from 607 after iteration 5 to none after iteration
+14). Sign-off has not judged it. The violations stay where signal pins are
+densest, in the region's write logic and in a packed cluster of the logic
+that reads the table just above the region (22.9 signal pins per um² at
+most in 10 um bins, against 18.6 in r23, by `scripts/bin_density.tcl`).
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
