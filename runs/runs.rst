@@ -320,6 +320,17 @@ Area is standard cells and macros together.
      - 331 after 17 of the router's iterations; stopped
      - die 50,961
      - ``r27-table-region.rst``
+   * - r28-region-density
+     - ``57d07ce`` (variant ``ld``, ``LOOP_REGION_DENSITY=0.40``)
+     - the strand table region at 40% instead of 50%, from r27's synthesis and floorplan: placed at -4.2 ps, -22.2 ps after the tree, and -168.0 ps before repair at global route (r27: -34.0 ps) with 5.4% more wire; the densest signal-pin bins moved to the region's edges (20.6 pins per um\ :sup:`2` at most, 15 bins over 19); repair stopped at -46.3 ps; the density stays at 50%
+     - 89,179 after the tree
+     - -168.0 (global-route estimate before repair, SS)
+     - -39,909.7 (same)
+     - -55.3 (before repair, FF)
+     - 0
+     -
+     - die 50,961
+     - ``r28-region-density.rst``
 
 Other records
 =============

@@ -144,6 +144,9 @@ was stopped (r23 went from 607 after iteration 5 to none after iteration
 densest, in the region's write logic and in a packed cluster of the logic
 that reads the table just above the region (22.9 signal pins per um² at
 most in 10 um bins, against 18.6 in r23, by `scripts/bin_density.tcl`).
+A larger region (40%, run r28, record `runs/r28-region-density.rst`) only
+moved the dense bins to the region's edges and read -168.0 ps before repair
+at global route, so the region stays at 50%.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
