@@ -137,14 +137,17 @@ feeds only it in a region between the inner macros: the global route has
 repair step ends at -4.0 ps with hold at +9.9 ps and no slew miss. The
 region is on by default from commit `2758014`. The whole loop in the same
 column at 35% made global placement diverge. Detailed routing of r27 did
-not converge: from the kept global route it reached 331 violations after 17
+not converge: from the kept global route (flow inputs of `2758014` and
+`eb2947a`) it reached 331 violations after 17
 iterations and 5 h 9 min, each iteration slower than the one before, and it
 was stopped (r23 went from 607 after iteration 5 to none after iteration
 14). Sign-off has not judged it. The violations stay where signal pins are
 densest, in the region's write logic and in a packed cluster of the logic
 that reads the table just above the region (22.9 signal pins per um² at
-most in 10 um bins, against 18.6 in r23, by `scripts/bin_density.tcl`).
-A larger region (40%, run r28, record `runs/r28-region-density.rst`) only
+most in 10 um bins, against 18.6 in r23 at `01ba2e5`, by
+`scripts/bin_density.tcl`).
+A larger region (40%, run r28 at commit `57d07ce`, record
+`runs/r28-region-density.rst`) only
 moved the dense bins to the region's edges and read -168.0 ps before repair
 at global route, so the region stays at 50%.
 
@@ -254,8 +257,8 @@ The flow's own detailed route, final report and GDS then run as variant
 `eco` (`ECO_VARIANT`). `make signoff` judges `base`, and `make signoff
 SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its result. The full
 route takes as long and as much memory as the flow's (1 h 42 min at 12
-threads, 42 GB, in run r21). The kept route has only been tried on r23's
-database with 314 nets unrouted on purpose (run record `runs/eco-keep-trial.rst`):
+threads, 42 GB, in run r21). The kept route (commit `57d07ce`) has only
+been tried on r23's database with 314 nets unrouted on purpose (run record `runs/eco-keep-trial.rst`):
 the incremental global route and the detailed router's start ran, and no
 ECO has been routed and judged this way yet.
 
