@@ -73,6 +73,13 @@ if {$::env(LOOP_REGION)} {
     }
   }
 
+  # Global placement counts each cell with its padding, so the region does too
+  set pad 0
+  if {[info exists ::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]} {
+    set pad $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
   set members {}
   set member_area 0.0
   foreach inst [$block getInsts] {
@@ -86,7 +93,7 @@ if {$::env(LOOP_REGION)} {
       continue
     }
     lappend members $inst
-    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set member_area [expr {$member_area + double([$master getWidth] + 2 * $pad * $site_width) * [$master getHeight] / $dbu / $dbu}]
   }
 
   # Centre column between the inner macros, as tall as the loop needs at the

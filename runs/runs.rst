@@ -323,7 +323,7 @@ Area is standard cells and macros together.
    * - r28-region-density
      - ``57d07ce`` (variant ``ld``, ``LOOP_REGION_DENSITY=0.40``)
      - the strand table region at 40% instead of 50%, from r27's synthesis and floorplan: placed at -4.2 ps, -22.2 ps after the tree, and -168.0 ps before repair at global route (r27: -34.0 ps) with 5.4% more wire; the densest signal-pin bins moved to the region's edges (20.6 pins per um\ :sup:`2` at most, 15 bins over 19); repair stopped at -46.3 ps; the density stays at 50%
-     - 89,179 after the tree
+     - 89,179 after placement
      - -168.0 (global-route estimate before repair, SS)
      - -39,909.7 (same)
      - -55.3 (before repair, FF)
@@ -331,6 +331,17 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r28-region-density.rst``
+   * - r29-gpl-padding
+     - this record's commit (variants ``pa`` and ``pb``, ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1``)
+     - one site of padding in global placement, the region sized on the padded area, from r27's synthesis and floorplan: no bin over 19 signal pins per um\ :sup:`2` (17.9 at most), but 11% more wire than r27 at global route and -301.0 ps before repair (r27: -34.0 ps); after the tree the checkpoint clock gate's enable missed by 86.8 ps; stopped during the repair at global route; padding inside r27's region (``pb``) left the pin density as it was; padding stays off
+     - 91,630 after placement
+     - -301.0 (global-route estimate before repair, SS)
+     - -56,534.3 (same)
+     - -27.1 (before repair, FF)
+     - 0
+     -
+     - die 50,961
+     - ``r29-gpl-padding.rst``
 
 Other records
 =============
