@@ -149,7 +149,11 @@ most in 10 um bins, against 18.6 in r23 at `01ba2e5`, by
 A larger region (40%, run r28 at commit `57d07ce`, record
 `runs/r28-region-density.rst`) only
 moved the dense bins to the region's edges and read -168.0 ps before repair
-at global route, so the region stays at 50%.
+at global route, so the region stays at 50%. One site of padding in global
+placement with the region sized on the padded area (run r29 at commit
+`9358b3c`, record `runs/r29-gpl-padding.rst`) took every bin below 19 pins
+per um² (17.9 at most), but spread the loop over 11% more wire than r27 and
+read -301.0 ps before repair at global route, so padding stays off.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
