@@ -48,3 +48,16 @@ long the kept route takes to finish, whether it ends clean, or what sign-off
 reads on it. The retry on DRT-1231 in ``make flow-eco`` has not been
 exercised, since no stop occurred. The guide-length check prints figures
 and stops nothing.
+
+Later finding
+=============
+
+The trial did not test the incremental global route itself. The 314 nets
+kept their old guides, and those were enough for the detailed router, so
+nothing had to be routed. On the ECO's own result (run r30, record
+``r30-eco-keep-r23.rst``) the incremental route, in a session loaded from
+the database, gave none of the ECO's new nets a guide and left the split
+nets with their old ones, and the detailed router stopped at once
+("Global routing failed"). ``scripts/eco_route_keep.tcl`` now runs the
+global router on the whole design, which routes exactly the nets without
+wires.

@@ -1,9 +1,9 @@
-# Global route of the ECO's own nets, keeping every other wire as routed.
-# The ECO passes remove the wires of every net that they touch, so the nets
-# without a wire are exactly the ECO's. The detailed router then routes only
-# those in its first three iterations (its incremental rip-up mode skips nets
-# that arrive with wires) and touches an old net only to clear a violation.
-# Run r24 re-routed every net after the ECO and lost the ECO's own repair.
+# Guides for the ECO's nets, keeping every other wire as routed. The ECO
+# passes remove the wires of every net that they touch, so the nets without a
+# wire are exactly the ECO's. The detailed router then routes only those in
+# its first iteration (its incremental rip-up mode skips nets that arrive
+# with wires) and touches an old net only to clear a violation. Run r24
+# removed every wire after the ECO and lost the ECO's own repair.
 # Environment: the flow's, CORNERS=WC with sign-off's slow libraries
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -35,10 +35,12 @@ foreach name $retry_pins {
 }
 puts "ECO: $retry_nets nets of [llength $retry_pins] pins from earlier detailed-route stops unrouted"
 
-# The incremental route needs the old guides loaded, then marks a net for
-# rerouting when one of its pins is disconnected and connected again. Without
-# -allow_congestion it pulls in every old net through a congested gcell.
-global_route -start_incremental -allow_congestion
+# The global router routes exactly the nets without wires, and the old nets
+# keep their wires and guides. An incremental global route was tried first,
+# but in a session loaded from the database it left the ECO's new nets
+# without guides and kept the old guides of the nets that the ECO split (on
+# r23's database 91 nets with guides over 50 um for pins a few um apart), and
+# the detailed router refused the result.
 set eco_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
@@ -48,14 +50,16 @@ foreach net [$block getNets] {
   if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
     continue
   }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
   lappend eco_nets $net
 }
-puts "ECO: [llength $eco_nets] nets without wires routed incrementally"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO: [llength $eco_nets] nets without wires"
+
+# The old wires take their tracks out of the router's capacity (M2 keeps 52%
+# of its tracks on r23's database), and there 23 gcells stayed one track over
+# (GRT-0116). The detailed router clears that much, so congestion is allowed.
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 
 # Detours: guide length against the pins' bounding box (run r21's incremental
 # route sent one net 638 um round for loads within 80 um)
