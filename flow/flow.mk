@@ -44,7 +44,8 @@ flow-final:
 # useful skew and setup, BC:func and BC:shift for hold), each with its own
 # extraction, repair and legalization. The shift pass repairs the scan links
 # into the registers whose clock the useful skew delayed. With ECO_ROUTE=keep
-# only the ECO's own nets are routed again, and every other wire stays. With
+# only the ECO's own nets are routed again, on guides from a global route of
+# the whole design in a session of its own, and every other wire stays. With
 # ECO_ROUTE=full every signal wire is removed and the whole design is
 # global-routed again (run r24, which lost the ECO's repair that way). The
 # flow's own detailed route, fill, final report and GDS run on the result.
@@ -106,9 +107,15 @@ else
 	  cp $(ECO_RESULTS)/6_0_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	  printf '%s\n' '# Written by make flow-eco: the func SDC as sign-off reads it' \
 	    'set ::SIGNOFF_MODE func' 'set ::clock_tree_built 1' 'source constraints/ssu_func.sdc' > $(ECO_RESULTS)/6_1_fill.sdc; \
+	  $(MAKE) --no-print-directory orfs-run FLOW_VARIANT=$(ECO_VARIANT) CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_guides.tcl \
+	    'WC_LIB_FILES=$(call eco_libs,SS)' SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) \
+	    ECO_RETRY_PINS=$(ECO_RESULTS)/6_0_eco_retry_pins.txt ECO_GUIDES=$(ECO_RESULTS)/6_0_eco_guides.txt \
+	    RUN_LOG_NAME_STEM=6_0_eco_guides_$$try; \
+	  grep -q "^ECO: .* guides of .* nets written" $(ECO_LOGS)/6_0_eco_guides_$$try.log; \
 	  $(MAKE) --no-print-directory orfs-run FLOW_VARIANT=$(ECO_VARIANT) CORNERS=WC RUN_SCRIPT=$(SSU_ROOT)/scripts/eco_route_keep.tcl \
 	    'WC_LIB_FILES=$(call eco_libs,SS)' SSU_FLOW_DIR=$(SSU_ROOT)/flow LOG_DIR=$(ECO_LOGS) \
-	    ECO_RETRY_PINS=$(ECO_RESULTS)/6_0_eco_retry_pins.txt RUN_LOG_NAME_STEM=6_0_eco_route_$$try; \
+	    ECO_RETRY_PINS=$(ECO_RESULTS)/6_0_eco_retry_pins.txt ECO_GUIDES=$(ECO_RESULTS)/6_0_eco_guides.txt \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$try; \
 	  grep -q "^ECO: global route done" $(ECO_LOGS)/6_0_eco_route_$$try.log; \
 	  rm $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc; \
 	  if $(MAKE) --no-print-directory orfs-do-5_2_route FLOW_VARIANT=$(ECO_VARIANT); then break; fi; \

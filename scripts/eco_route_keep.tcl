@@ -7,59 +7,45 @@
 # Environment: the flow's, CORNERS=WC with sign-off's slow libraries
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_nets.tcl]
 
-source $::env(FASTROUTE_TCL)
-
-# Nets of the pins that the detailed router stopped on in an earlier try
-# (DRT-1231, a pin without an access point) lose their wires as well and are
-# routed again
-set retry_pins {}
-if {[info exists ::env(ECO_RETRY_PINS)] && [file exists $::env(ECO_RETRY_PINS)]} {
-  set stream [open $::env(ECO_RETRY_PINS)]
-  set retry_pins [split [string trim [read $stream]] "\n"]
-  close $stream
+# The ECO's nets take their guides from the global route of the whole design
+# (scripts/eco_guides.tcl), and the old nets keep their wires and guides. An
+# incremental global route was tried first, but in a session loaded from the
+# database it left the ECO's new nets without guides and kept the old guides
+# of the nets that the ECO split. A global route of the ECO's nets alone, with
+# the old wires in place, sent them round the congested centre.
+set tech [[ord::get_db] getTech]
+foreach net $eco_nets {
+  $net clearGuides
 }
-set retry_nets 0
-foreach name $retry_pins {
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance for pin $name"
+set stream [open $::env(ECO_GUIDES)]
+set count 0
+while {[gets $stream line] >= 0} {
+  lassign $line name layer via x0 y0 x1 y1 term jumper
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    error "ECO: guide for $name, which is not one of the ECO's nets"
   }
-  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr retry_nets
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+    [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}] $box 0]
+  $guide setIsConnectedToTerm $term
+  $guide setIsJumper $jumper
+  incr count
+}
+close $stream
+set unguided 0
+foreach net $eco_nets {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
   }
 }
-puts "ECO: $retry_nets nets of [llength $retry_pins] pins from earlier detailed-route stops unrouted"
-
-# The global router routes exactly the nets without wires, and the old nets
-# keep their wires and guides. An incremental global route was tried first,
-# but in a session loaded from the database it left the ECO's new nets
-# without guides and kept the old guides of the nets that the ECO split (on
-# r23's database 91 nets with guides over 50 um for pins a few um apart), and
-# the detailed router refused the result.
-set eco_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
-    continue
-  }
-  lappend eco_nets $net
+if {$unguided > 0} {
+  error "ECO: $unguided of the ECO's nets have no guides"
 }
-puts "ECO: [llength $eco_nets] nets without wires"
-
-# The old wires take their tracks out of the router's capacity (M2 keeps 52%
-# of its tracks on r23's database), and there 23 gcells stayed one track over
-# (GRT-0116). The detailed router clears that much, so congestion is allowed.
-pin_access
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+puts "ECO: $count guides read"
 
 # Detours: guide length against the pins' bounding box (run r21's incremental
 # route sent one net 638 um round for loads within 80 um)
