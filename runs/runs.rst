@@ -342,6 +342,17 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r29-gpl-padding.rst``
+   * - r30-eco-keep-r23
+     - ``58ce52a`` passes, route of ``e556a67`` (variant ``k8``, from r23's ``s8``)
+     - the timing ECO on r23 with every untouched wire kept: 1,907 nets routed again on guides from a global route of the whole design, 0 violations after 15 iterations (1 h 11 min, 45.8 GB at 10 threads, one DRT-1231 retry); sign-off: setup -187.3 ps at SS on 264 endpoints, hold -9.7 ps at FF on 3, 84 pins over the slew limit, 8 clock pins over 60 ps at TT, DRC, LVS and IR pass, die 2.4% over the outline; two earlier route forms failed (no guides; detours to -931.4 ps)
+     - as r23 plus the ECO's 917 new, resized or moved cells
+     - -187.3 (sign-off, SS)
+     - -7,990 (sign-off, SS)
+     - -9.7 (sign-off, FF)
+     - 0
+     - 0
+     - die 52,202
+     - ``r30-eco-keep-r23.rst``
 
 Other records
 =============

@@ -41,15 +41,17 @@ open, with its cause:
   registers into the strand table limits and stage D passes. Attempts, each
   carried to sign-off: repair and ECO on one placement (r10, r13, r14), the
   registered candidates (r18), the timing ECO with sign-off's parasitics
-  (r21), the late `cl_empty` select (r23), and the timing ECO with useful
-  skew and a full global route (r24). The loop in a placement region (r15)
-  was not routed.
+  (r21), the late `cl_empty` select (r23), the timing ECO with useful
+  skew and a full global route (r24), and the same ECO with every untouched
+  wire kept (r30, -187.3 ps on r23's database). The loop in a placement
+  region (r15, r27 to r29) was not routed to the end.
 - Hold at FF, -2.0 ps on one scan input (`scan_in[14]`) in the release;
   r23 reads -7.7 ps on 19 pass-through inputs. The ECO's fast-corner
   passes closed hold by their own readings in r21 and r24, but r24's full
-  global route re-opened it.
-- Slew, 152 pins over 320 ps at SS in the release (r23: 156), the worst on
-  the same long nets.
+  global route re-opened it; with the kept route (r30) sign-off reads
+  -9.7 ps on 3 scan links.
+- Slew, 152 pins over 320 ps at SS in the release (r23: 156, r30: 84), the
+  worst on the same long nets.
 - Exact commit edges: 9 of 12 bench runs fail on the RTL and on both
   netlists, so coverage and mutants cannot be measured. Three attempts
   have not closed it. Meeting the specification's wait rule exactly would
@@ -87,9 +89,19 @@ before detailed routing. The ECO read -0.6 ps on r23's routes, but the full
 global route gave every net a new route with no repair after it, and
 sign-off read every timing class worse than r23: setup -207.6 ps on 764
 endpoints (replay records and the loop into the strand table), 135 hold
-misses at FF (-29.1 ps) and 455 pins over the slew limit. So `make signoff`
-keeps judging `base`. An ECO that keeps the routes of untouched nets, or
-repairs again on its new global route, is the next form to try.
+misses at FF (-29.1 ps) and 455 pins over the slew limit. Run r30 (commit
+`e556a67`, record `runs/r30-eco-keep-r23.rst`) ran the same ECO on r23 with
+the kept route: only the 1,907 nets that the passes touched were routed
+again, on guides from a global route of the whole design, and every other
+wire stayed. Its detailed route ended with no violation after 15 iterations
+(1 h 11 min at 10 threads, 45.8 GB), and sign-off read setup at SS as
+-187.3 ps on 264 endpoints, hold at FF as -9.7 ps on 3 scan links inside the
+strand table, and 84 pins over the slew limit (worst 450.5 ps); DRC, LVS and
+IR drop pass. Hold and slew are the best routed figures so far, but setup is
+worse than r23's own -89.5 ps, because the rerouted nets and the neighbours
+that the router moved to fit them came out longer than the ECO's estimate
+(-0.6 ps). Two earlier forms of this route failed on the same run, and are
+in the record. So `make signoff` keeps judging `base`.
 
 After the release, commit `7924379` moves the flush select of the credit
 counters behind the return adder (the worst path at placement in r18), and
@@ -168,7 +180,7 @@ figures are in `runs/signoff.csv`.
 | 800 MHz at SS, setup and hold, func and shift | setup -164.2 ps at SS on 104 endpoints (stage D), met at TT (+111.2 ps) and FF (+184.8 ps); hold -2.0 ps at FF on one scan input, met at SS and TT; best routed setup since: -89.5 ps on 93 endpoints (r23, commit `01ba2e5`, timing group only) | sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over | sign-off `clocks`, r18 | met |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
-| slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass; r23: 156 pins (worst 494.5 ps) | sign-off `electrical`, r18 | open |
+| slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass; r23: 156 pins (worst 494.5 ps); r30: 84 pins (worst 450.5 ps) | sign-off `electrical`, r18 | open |
 | SLVT share at most 25% of instances | 13.03% of 88,875 cells | own check, r18 | met |
 | core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% | own check, r18 | met |
 | about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
@@ -241,7 +253,11 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 `build/views`), the whole `signoff run` on the routed variant `base` and the
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
-takes hours, and ends with `make try-views` against its own timing. The
+takes hours, and ends with `make try-views` against its own timing. At the
+current commit it is not expected to finish: `base` is built with the strand
+table region, whose detailed route did not converge in run r27 (331
+violations after 5 h 9 min). The release commit `5d86b62` is the last whose
+`make signoff` completed (run r18). The
 timing ECO, `make flow-eco`, runs a pass for each corner and mode in
 `ECO_PASSES` (the routed extraction in a session of its own, then repair
 with that SPEF and the SDC read as sign-off reads them, and legalization of
@@ -251,9 +267,11 @@ them have slack (useful skew, `ECO_SKEW_MARGIN` kept on the paths out), and
 then repairs setup; the fast-corner passes in `func` and `shift` repair
 hold, the scan links into the delayed registers included. By default
 (`ECO_ROUTE=keep`) only the nets that the passes touched lose their wires.
-They are global-routed incrementally (`scripts/eco_route_keep.tcl`, which
-prints the worst detours), and the detailed router's first iteration routes
-only them, with every other wire kept. Where it stops on a pin without an
+They take their guides from a global route of the whole design in a
+session of its own (`scripts/eco_guides.tcl`), every other net keeps its
+wire and guides (`scripts/eco_route_keep.tcl`, which prints the worst
+detours), and the detailed router's first iteration routes only the ECO's
+nets. Where it stops on a pin without an
 access point (DRT-1231), that pin's net loses its wire as well and the route
 is tried again, up to `ECO_ROUTE_TRIES` times. `ECO_ROUTE=full` removes
 every signal wire and global-routes the whole design again, as run r24 did.
@@ -261,10 +279,8 @@ The flow's own detailed route, final report and GDS then run as variant
 `eco` (`ECO_VARIANT`). `make signoff` judges `base`, and `make signoff
 SIGNOFF_VARIANT=eco` runs the ECO on `base` and judges its result. The full
 route takes as long and as much memory as the flow's (1 h 42 min at 12
-threads, 42 GB, in run r21). The kept route (commit `57d07ce`) has only
-been tried on r23's database with 314 nets unrouted on purpose (run record `runs/eco-keep-trial.rst`):
-the incremental global route and the detailed router's start ran, and no
-ECO has been routed and judged this way yet.
+threads, 42 GB, in run r21). The kept route took 1 h 11 min at 10 threads
+and 45.8 GB in run r30, with one retry after a DRT-1231 stop.
 
 Other targets: `make bench`, `make review-faults` (each review fix taken back
 out of the RTL must fail its bench runs, about 15 minutes),
