@@ -171,6 +171,9 @@ threads on the result:
      - pass
      - pass
 
+Power was 47.75 mW and the static drop 1.59% (11.2 mV) against 2.4%. The
+worst setup path as sign-off printed it is in ``r30-eco-keep-r23/worst_setup.txt``.
+
 The kept route now does what it was built for: the ECO completes with no
 router violation, and the nets that it did not touch keep their routes.
 Hold and slew came out better than on any routed database so far, and the
