@@ -176,7 +176,8 @@ worst setup path as sign-off printed it is in ``r30-eco-keep-r23/worst_setup.txt
 
 The kept route now does what it was built for: the ECO completes with no
 router violation, and the nets that it did not touch keep their routes.
-Hold and slew came out better than on any routed database so far, and the
+Slew came out better than on any routed database so far, hold better than
+on r23 (though not than the release's -2.0 ps on one endpoint), and the
 port-register skew passes. Setup did not: -187.3 ps against the ECO's own
 -0.6 ps and r23's -89.5 ps. The worst path (``u_alloc.candidate[11]`` into
 ``u_alloc.u_strand_table.entries[16]``) still crosses the long nets behind

@@ -97,8 +97,9 @@ wire stayed. Its detailed route ended with no violation after 15 iterations
 (1 h 11 min at 10 threads, 45.8 GB), and sign-off read setup at SS as
 -187.3 ps on 264 endpoints, hold at FF as -9.7 ps on 3 scan links inside the
 strand table, and 84 pins over the slew limit (worst 450.5 ps); DRC, LVS and
-IR drop pass. Hold and slew are the best routed figures so far, but setup is
-worse than r23's own -89.5 ps, because the rerouted nets and the neighbours
+IR drop pass. The slew figure is the best of any routed database so far and
+hold is near the release's -2.0 ps, but setup is worse than r23's own
+-89.5 ps, because the rerouted nets and the neighbours
 that the router moved to fit them came out longer than the ECO's estimate
 (-0.6 ps). Two earlier forms of this route failed on the same run, and are
 in the record. So `make signoff` keeps judging `base`.
