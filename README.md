@@ -97,7 +97,9 @@ wire stayed. Its detailed route ended with no violation after 15 iterations
 (1 h 11 min at 10 threads, 45.8 GB), and sign-off read setup at SS as
 -187.3 ps on 264 endpoints, hold at FF as -9.7 ps on 3 scan links inside the
 strand table, and 84 pins over the slew limit (worst 450.5 ps); DRC, LVS and
-IR drop pass. The slew figure is the best of any routed database so far and
+IR drop pass. Eight clock pins on one leaf were over 60 ps of slew at TT
+(142.1 ps), as in r24, where the release's tree had none; that cause was
+not looked into. The slew figure is the best of any routed database so far and
 hold is near the release's -2.0 ps, but setup is worse than r23's own
 -89.5 ps, because the rerouted nets and the neighbours
 that the router moved to fit them came out longer than the ECO's estimate
