@@ -106,10 +106,18 @@ export SSU_FLOW_SDC           = $(SDC_FILE)
 # Global route with our own layer adjustments, then our own repair on its
 # estimate in place of the flow's incremental repair
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 export PREROUTE_SKEW_AIM      ?= 60
 export PREROUTE_HOLD_MARGIN   ?= 10
+export PREROUTE_HOLD_ITERATIONS ?= 600
+
+# Two sites of padding on each side of the cells in and 25 um around the
+# strand table, ahead of the global route (run r32), where detailed routing
+# of run r27 stalled on the pin access of neighbouring cells
+export TABLE_PAD_SITES        ?= 2
+export TABLE_PAD_MARGIN       ?= 25
 
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

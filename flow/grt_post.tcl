@@ -65,8 +65,12 @@ report_grt after_repair_design_late
 # Hold, with the constraints read again above. At a 20 ps margin (run r27's
 # first global route) 6,716 endpoints were under it, every real miss was
 # gone within 100 iterations, and the repair then went on at about one
-# buffer per endpoint, so the margin is the flow's 10 ps.
-repair_timing -hold -hold_margin $::env(PREROUTE_HOLD_MARGIN) -verbose
+# buffer per endpoint, so the margin is the flow's 10 ps. The repair has no
+# stop of its own where a miss cannot be fixed: in runs r26 and r32 it held
+# one endpoint's slack for hundreds of iterations while it went on adding
+# buffers, so it is bounded here.
+repair_timing -hold -hold_margin $::env(PREROUTE_HOLD_MARGIN) \
+  -max_iterations $::env(PREROUTE_HOLD_ITERATIONS) -verbose
 reroute_changed repair_hold
 report_grt after_repair_hold
 

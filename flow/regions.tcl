@@ -8,6 +8,15 @@ set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
+proc is_loop_cell {name} {
+  foreach pattern $::env(LOOP_REGION_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_sequential {master} {
   if {[$master isBlock]} {
     return 1
@@ -49,7 +58,7 @@ if {$::env(LOOP_REGION)} {
         lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
       }
     }
-    if {[string match $::env(LOOP_REGION_CELLS) $name] && ![$master isBlock]} {
+    if {[is_loop_cell $name] && ![$master isBlock]} {
       lappend loop_starts {*}$pins
     } else {
       lappend other_starts {*}$pins
@@ -86,7 +95,7 @@ if {$::env(LOOP_REGION)} {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[dict exists $sequential $name]} {
-      if {![string match $::env(LOOP_REGION_CELLS) $name] || [$master isBlock]} {
+      if {![is_loop_cell $name] || [$master isBlock]} {
         continue
       }
     } elseif {![dict exists $loop_cells $name] || [dict exists $other_cells $name]} {
