@@ -187,8 +187,12 @@ passes estimate a new net from its placement, while its route follows a
 global route of the whole design and then the detailed router's first
 iteration, which had 17,405 violations to clear against the kept wires; the
 nets that it moved to clear them were not timed again. The clock-pin slew
-miss at TT is on one leaf of eight registers, as in r24; its cause was not
-looked into.
+miss at TT is on one leaf of eight registers, as in r24. A later look at the
+worst pin found its cause in r23's tree, not in the ECO: the leaf buffer of
+``u_alloc.replay_records[91]`` (``clkbuf_4_4__f_u_alloc.replay_gated_clk``,
+a ``BUFx12``) sits at (90.8, 70.2) um, 53 um east of its four registers at
+x = 36 to 38 um, in r23's routed database as in this one. The other
+over-limit pins were not listed.
 
 Not run or not checked: the whole ``make flow-eco`` in one piece (the route
 steps of the third form ran by hand after the passes, as described above);

@@ -98,8 +98,9 @@ wire stayed. Its detailed route ended with no violation after 15 iterations
 -187.3 ps on 264 endpoints, hold at FF as -9.7 ps on 3 scan links inside the
 strand table, and 84 pins over the slew limit (worst 450.5 ps); DRC, LVS and
 IR drop pass. Eight clock pins on one leaf were over 60 ps of slew at TT
-(142.1 ps), as in r24, where the release's tree had none; that cause was
-not looked into. The slew figure is the best of any routed database so far and
+(142.1 ps), as in r24, where the release's tree had none. The worst of them
+is a leaf of r23's own tree whose buffer sits 53 um from its four registers
+(`u_alloc.replay_records`, on the gated replay clock). The slew figure is the best of any routed database so far and
 hold is near the release's -2.0 ps, but setup is worse than r23's own
 -89.5 ps, because the rerouted nets and the neighbours
 that the router moved to fit them came out longer than the ECO's estimate
