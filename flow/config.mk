@@ -113,10 +113,11 @@ export PREROUTE_SKEW_AIM      ?= 60
 export PREROUTE_HOLD_MARGIN   ?= 10
 export PREROUTE_HOLD_ITERATIONS ?= 600
 
-# Two sites of padding on each side of the cells in and 25 um around the
-# strand table, ahead of the global route (run r32), where detailed routing
-# of run r27 stalled on the pin access of neighbouring cells
-export TABLE_PAD_SITES        ?= 2
+# Padding for the cells in and around the strand table ahead of the global
+# route, where detailed routing of run r27 stalled on the pin access of
+# neighbouring cells. Two sites within 25 um (run r32) cost 2.3% wire and
+# 27 ps after repair, and its detailed route ran behind r27's, so it is off.
+export TABLE_PAD_SITES        ?= 0
 export TABLE_PAD_MARGIN       ?= 25
 
 # Routing layers: signals on M2 to M7, M8 and M9 carry power only

@@ -91,6 +91,7 @@ The global route moved demand off M4 and M5 as asked, but mostly down to M2
 and M3, which are the most resistive layers, and out to longer routes. The
 setup repair spent 1,231 s and ended 47 ps short of r27, on a credit path
 from the cluster ports. With timing this far from met, ``ra`` was stopped
-during its hold repair and not routed, and the hook was not kept.
+in the setup repair that follows useful skew (-50.8 ps after it), before
+the hold repair, and not routed. The hook was not kept.
 
 Not run: detailed routing and sign-off of ``ra``.

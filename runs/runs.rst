@@ -355,7 +355,7 @@ Area is standard cells and macros together.
      - ``r30-eco-keep-r23.rst``
    * - r31-grt-room
      - ``5bc2da0`` with a global-route hook that was not kept (variant ``ra``, from r27's tree database)
-     - M4 and M5 at 0.30 in the global route instead of 0.20, to move wires that only cross r27's two unroutable places: no overflow, 2.9% more wire, demand moved down to M2 and M3; -310.3 ps before repair and -50.8 ps after the setup repair (r27: -34.0 and -4.0 ps); stopped in the hold repair, not routed; the local form (``set_global_routing_region_adjustment``) wrapped M3's capacity round to 17.3 million tracks
+     - M4 and M5 at 0.30 in the global route instead of 0.20, to move wires that only cross r27's two unroutable places: no overflow, 2.9% more wire, demand moved down to M2 and M3; -310.3 ps before repair and -50.8 ps after the setup repair (r27: -34.0 and -4.0 ps); stopped before the hold repair, not routed; the local form (``set_global_routing_region_adjustment``) wrapped M3's capacity round to 17.3 million tracks
      - as r27
      - -50.8 (global-route estimate after setup repair, SS)
      - -848.3 (same)
@@ -364,8 +364,19 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r31-grt-room.rst``
+   * - r32-table-padding
+     - ``1dc47ca`` (variant ``sr``, ``TABLE_PAD_SITES=2``, from r27's tree database)
+     - two sites of padding for the 42,226 cells in and 25 um around the strand table, ahead of the global route: 2.3% more wire, -73.1 ps before repair, -31.5 ps after it on ``u_pack.event_credit_overflow`` (loop -10.0 ps), hold -11.9 ps at FF with the repair bounded; detailed routing behind r27's (93,304, 47,635, 49,647 and 13,701 violations after iterations 0 to 3, r27 88,471, 43,414, 44,232 and 12,805), stopped; padding set off
+     - 94,146 (placement check after the repair at global route)
+     - -31.5 (global-route estimate after repair, SS)
+     - -61.0 (same)
+     - -11.9 (same, FF)
+     - 0
+     - 13,701 after 3 of the router's iterations; stopped
+     - die 50,961
+     - ``r32-table-padding.rst``
    * - r33-read-region
-     - this record's commit (variant ``rc``, ``LOOP_REGION_CELLS="u_alloc.u_strand_table.* u_alloc.a_source_entries*"``)
+     - ``1dc47ca`` (variant ``rc``, ``LOOP_REGION_CELLS="u_alloc.u_strand_table.* u_alloc.a_source_entries*"``)
      - the table's read multiplexers into stage A's source entries joined the region, from r27's synthesis and floorplan: 3,067 um\ :sup:`2` in 102.7 x 59.7 um, placed at -6.2 ps, 29 bins over 19 signal pins per um\ :sup:`2` (r27: 13), global route with 14 extra iterations and 5.9% more wire, -152.8 ps before repair; the setup repair then went to -701.8 ps (not looked into); stopped
      - 88,839 after placement
      - -152.8 (global-route estimate before repair, SS)

@@ -44,7 +44,7 @@ open, with its cause:
   (r21), the late `cl_empty` select (r23), the timing ECO with useful
   skew and a full global route (r24), and the same ECO with every untouched
   wire kept (r30, -187.3 ps on r23's database). The loop in a placement
-  region (r15, r27 to r29) was not routed to the end.
+  region (r15, r27 to r29, r31 to r33) was not routed to the end.
 - Hold at FF, -2.0 ps on one scan input (`scan_in[14]`) in the release;
   r23 reads -7.7 ps on 19 pass-through inputs. The ECO's fast-corner
   passes closed hold by their own readings in r21 and r24, but r24's full
@@ -170,6 +170,21 @@ placement with the region sized on the padded area (run r29 at commit
 `9358b3c`, record `runs/r29-gpl-padding.rst`) took every bin below 19 pins
 per um² (17.9 at most), but spread the loop over 11% more wire than r27 and
 read -301.0 ps before repair at global route, so padding stays off.
+Runs r31 to r33 went after the two places where r27's
+detailed route stalled, which its own reports show from the fifth iteration
+on: the middle of the region, among the table's write logic and the leaf
+buffers of its write broadcasts, and the read multiplexers of stage A's
+source entries just above the region. Neither place is the fullest by area
+or by signal pins, and the east part of the region, with more pins per
+area, routed. Less global-route room on M4 and M5 (r31, record
+`runs/r31-grt-room.rst`) moved wires down to M2 and M3 and left the repair
+at -50.8 ps; the read multiplexers inside the region (r33, record
+`runs/r33-read-region.rst`) made it denser and read -152.8 ps before
+repair; two sites of padding for every cell in and 25 um around the table,
+ahead of the global route (r32, record `runs/r32-table-padding.rst`), cost
+2.3% of wire and ended the repair at -31.5 ps, and its detailed route ran
+behind r27's (13,701 violations after the third iteration against 12,805),
+so it was stopped. None of the three is kept.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
@@ -260,7 +275,8 @@ project's own scripts (`make own-checks`: scan shift simulation through all
 takes hours, and ends with `make try-views` against its own timing. At the
 current commit it is not expected to finish: `base` is built with the strand
 table region, whose detailed route did not converge in run r27 (331
-violations after 5 h 9 min). The release commit `5d86b62` is the last whose
+violations after 5 h 9 min), and none of the forms tried since (runs r28,
+r29 and r31 to r33) has routed. The release commit `5d86b62` is the last whose
 `make signoff` completed (run r18). The
 timing ECO, `make flow-eco`, runs a pass for each corner and mode in
 `ECO_PASSES` (the routed extraction in a session of its own, then repair
