@@ -32,24 +32,23 @@ places from the fifth iteration on, counted here from
      - 54
 
 The east part routed, although it has more signal pins per area (19.0 per
-um\ :sup:`2` against 17.0 in the middle, in the same cell mix of ``AO32x1``,
-``AO222x2`` and ``AND3x1``). What sets the two failing places apart is the
+um\ :sup:`2` against 17.0 in the middle, in 10 um bins; ``AO32x1`` is the
+commonest cell in both). What sets the two failing places apart is the
 global route's load on the layers above the pins. Counting r27's guides on
 a 1 um raster in 5 um squares (a scratch script, not kept), M4 holds 549
 and 525 per square in the two places against 356 in the east part, and M5
 412 and 452 against 362. In the middle sit the leaf buffers of the table's
 write broadcasts (``place32219`` and others, with 12 to 27 pins each in one
-8 x 14 um square) among the table's write
-logic, and the place above the region holds the read multiplexers that load
+8 x 14 um square) among the table's write logic, and the place above the region holds the read multiplexers that load
 ``u_alloc.a_source_entries`` from every table entry.
 
 So this run gave the detailed router more room on M4 and M5 in the global
 route, to move wires that only pass through. The local form,
 ``set_global_routing_region_adjustment`` on the region and 25 um around it,
-failed in this OpenROAD: on the edges that the grid's via stacks already
-narrow it wrapped the capacity round, and the resource table read
-17,319,052 tracks on M3 against 1,790,858 before any adjustment. It was
-stopped. A hook ahead of the global route then set the layers for the whole
+failed in this OpenROAD: it wrapped the capacity round, and the resource
+table read 17,319,052 tracks on M3 against 1,790,858 before any adjustment
+(perhaps on edges that the grid's via stacks already narrow; the cause was
+not looked into). It was stopped. A hook ahead of the global route then set the layers for the whole
 core, with placement's congestion estimate left at the floorplan's values
 (variant ``ra``, from r27's tree database, 7 threads):
 

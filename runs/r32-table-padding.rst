@@ -2,13 +2,13 @@
 r32-table-padding: pin access room around the table
 ====================================================
 
-Records r31 and r33 found the two places where r27's detailed route
-stalled: the middle of the strand table region, among the table's write
-logic and the leaf buffers of its write broadcasts, and the read
-multiplexers of the source entries just above the region. Most of the 344
-violations left after iteration 15 were end-of-line keep-out (168) and
-spacing or shorts (118) on M2 and M3, between the pins of neighbouring cells
-and next to the grid's via stacks:
+Record r31 found the two places where r27's detailed route stalled: the
+middle of the strand table region, among the table's write logic and the
+leaf buffers of its write broadcasts, and the read multiplexers of the
+source entries just above the region. Most of the 344 violations left after
+iteration 15 were end-of-line keep-out (168) and spacing or shorts (118),
+mostly on M2 and M3, between the pins of neighbouring cells and next to the
+grid's via stacks:
 
 .. code-block:: text
 
