@@ -29,7 +29,9 @@ inside the strand table's bounding box and 25 um around it
 Where the padding goes in the flow mattered. At the end of the repair step,
 after the global route (variant ``sq``), the padded cells' nets were routed
 again incrementally around every wire still in place, and setup fell from
--34.0 to -117.3 ps before any repair; it was stopped. Ahead of the global
+-34.0 to -117.3 ps before any repair; it was stopped. A session of its own
+that routed r27's repaired database afresh and then padded it (variant
+``sp``) read +6.0 ps before and -56.2 ps after the padding, with no repair. Ahead of the global
 route (``flow/grt_pre.tcl``, variant ``sr``, from r27's tree database), the
 global route sees the padded placement from the start.
 

@@ -170,7 +170,8 @@ placement with the region sized on the padded area (run r29 at commit
 `9358b3c`, record `runs/r29-gpl-padding.rst`) took every bin below 19 pins
 per um² (17.9 at most), but spread the loop over 11% more wire than r27 and
 read -301.0 ps before repair at global route, so padding stays off.
-Runs r31 to r33 went after the two places where r27's
+Runs r31 to r33 (flow inputs of commit `1dc47ca`, r31 with a global-route
+hook that was not kept) went after the two places where r27's
 detailed route stalled, which its own reports show from the fifth iteration
 on: the middle of the region, among the table's write logic and the leaf
 buffers of its write broadcasts, and the read multiplexers of stage A's
