@@ -966,7 +966,8 @@ worst setup path, from ``record_live[2]`` to ``entries[356]``, crossed the
 core five times, about 700 um of wire, and most of the 348 failing endpoints
 at SS were on paths like it. Two placement constraints were written to
 hold the plan's column and the pass-through bus in place. Both are part of
-the flow. The loop region first took every ``u_alloc`` register and its
+the flow, and the loop region is off by default (``LOOP_REGION``, below).
+The loop region first took every ``u_alloc`` register and its
 own logic (run r15): it kept the loop inside the column, but the placer
 piled its members against the region's walls (51 bins of 10 um over 60%
 cell area, up to 76%) and detailed routing did not converge, and at 35% in
@@ -974,7 +975,13 @@ the full column height global placement diverged (run r27). The region now
 takes the strand table alone (``LOOP_REGION_CELLS``), which is the part
 that the macros pulled apart. On the locked outline that cut the global
 route's wire by 11% and its setup miss before repair from -536.5 ps to
--34.0 ps (runs r26 and r27).
+-34.0 ps (runs r26 and r27). Its detailed route did not converge (331
+violations after 17 iterations and 5 h 9 min), and neither a larger region
+(r28), padding (r29, r32), less global-route room on M4 and M5 (r31) nor the
+table's read multiplexers in the region (r33) gave a placement that both
+kept the repaired setup near r27's and was routed to the end. So the flow
+places without the loop region by default (``LOOP_REGION = 0``), as the
+release did (r18), and ``LOOP_REGION=1`` gives r27's placement.
 
 .. list-table:: Placement constraints
    :header-rows: 1

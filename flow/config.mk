@@ -66,9 +66,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # column at 50% (run r15) filled its walls to 76% in 10 um bins and detailed
 # routing did not converge, and at 35% global placement diverged (run r27).
 # The table alone (run r27) cut the global route's wirelength by 11% and its
-# setup miss before repair from -536 to -34 ps.
+# setup miss before repair from -536 to -34 ps, but its detailed route did
+# not converge (331 violations after 17 iterations and 5 h 9 min), and none
+# of the variants after it (runs r28 to r33) was routed to the end. So the
+# region is off by default, and make signoff builds the placement that
+# routes (run r34); LOOP_REGION=1 gives r27's.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
-export LOOP_REGION          ?= 1
+export LOOP_REGION          ?= 0
 export LOOP_REGION_DENSITY  ?= 0.50
 export LOOP_REGION_CELLS    ?= u_alloc.u_strand_table.*
 export PASS_BAND_ROWS       ?= 12
