@@ -94,3 +94,26 @@ in the setup repair that follows useful skew (-50.8 ps after it), before
 the hold repair, and not routed. The hook was not kept.
 
 Not run: detailed routing and sign-off of ``ra``.
+
+The capacity wrap, found later
+==============================
+
+The wrap was reproduced on r27's tree database (``lt/4_cts.odb``) with a
+global route in a session of its own and the flow's layer adjustments
+(``flow/fastroute.tcl``), reading the resource table that the global router
+prints first (GRT-0053):
+
+.. code-block:: text
+
+   box (um)                        layer  adjustment  M3 derated tracks
+   none                            -      -            1,330,779
+   122 57 153 103                  M3     0.45         1,299,397
+   65.8 39.0 218.3 140.3           M3     0.45        27,805,558  (-1452.64%)
+
+The small box, between the inner macros, takes M3 down as asked (and M2, M4
+and M5 each alone, and two layers in one run, did the same). The large box,
+the table's extent and 25 um round it, reaches the checkpoint macros, where
+the edges have no M3 tracks left, and the reduction wraps round there. So
+the command serves in boxes clear of the macros, and ``flow/grt_pre.tcl``
+now takes such boxes (``GRT_REGION_ADJUST``) and refuses one that reaches a
+macro (FLW-0984, seen to fail on the large box above).
