@@ -355,7 +355,7 @@ Area is standard cells and macros together.
      - ``r30-eco-keep-r23.rst``
    * - r31-grt-room
      - ``5bc2da0`` with a global-route hook that was not kept (variant ``ra``, from r27's tree database)
-     - M4 and M5 at 0.30 in the global route instead of 0.20, to move wires that only cross r27's two unroutable places: no overflow, 2.9% more wire, demand moved down to M2 and M3; -310.3 ps before repair and -50.8 ps after the setup repair (r27: -34.0 and -4.0 ps); stopped before the hold repair, not routed; the local form (``set_global_routing_region_adjustment``) wrapped M3's capacity round to 17.3 million tracks
+     - M4 and M5 at 0.30 in the global route instead of 0.20, to move wires that only cross r27's two unroutable places: no overflow, 2.9% more wire, demand moved down to M2 and M3; -310.3 ps before repair and -50.8 ps after the setup repair (r27: -34.0 and -4.0 ps); stopped before the hold repair, not routed; the local form (``set_global_routing_region_adjustment``) wrapped M3's capacity round to 17.3 million tracks, since its box reached the macros (found later, record r31)
      - as r27
      - -50.8 (global-route estimate after setup repair, SS)
      - -848.3 (same)
@@ -386,6 +386,17 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r33-read-region.rst``
+   * - r35-grt-local-room
+     - ``783a97d`` (variant ``la``, ``GRT_REGION_ADJUST`` in two boxes, from r27's tree database)
+     - less global-route room in r27's two unroutable places alone (M2 0.45, M3 0.40, M4 and M5 0.45 in the boxes): overflow did not clear in 30 extra iterations (1,850 gcells over after the 25th), and only 50 of the 4,788 nets through the overflowing gcells in the boxes have no pin there, so the demand is the places' own cells'; stopped at 1 h 53 min, not repaired or routed
+     - as r27
+     -
+     -
+     -
+     - 1,850 gcells after 25 extra iterations; stopped
+     -
+     - die 50,961
+     - ``r35-grt-local-room.rst``
 
 Other records
 =============
