@@ -386,6 +386,17 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r33-read-region.rst``
+   * - r34-head
+     - ``5aa4de7`` (clean checkout, ``make signoff``, region off by default)
+     - the head of the repository from synthesis to GDS: placement, tree and global route repeat r25 and r26 exactly; -182.4 ps after the repair at global route (the loop into the strand table), hold +6.6 ps at FF with 615 buffers; detailed route 0 violations after 40 passes (3 h 18 min, 45.4 GB at 14 threads), the last two on M3 beside the grid's via stacks under an M5 strap; sign-off in the record
+     - 88,484 after placement
+     - -182.4 (global-route estimate after repair, SS)
+     - -7,409.9 (same)
+     - +6.6 (same, FF)
+     - 0
+     - 0 (router)
+     - die 50,961
+     - ``r34-head.rst``
    * - r35-grt-local-room
      - ``783a97d`` (variant ``la``, ``GRT_REGION_ADJUST`` in two boxes, from r27's tree database)
      - less global-route room in r27's two unroutable places alone (M2 0.45, M3 0.40, M4 and M5 0.45 in the boxes): overflow did not clear in 30 extra iterations (1,850 gcells over after the 25th), and only 50 of the 4,788 nets through the overflowing gcells in the boxes have no pin there, so the demand is the places' own cells'; stopped at 1 h 53 min, not repaired or routed

@@ -151,7 +151,8 @@ repair and hold), and still ended at -182.4 ps there. Run r27 (commits `2679ac4`
 feeds only it in a region between the inner macros: the global route has
 11% less wire, reads -34.0 ps before repair instead of -536.5 ps, and the
 repair step ends at -4.0 ps with hold at +9.9 ps and no slew miss. The
-region is on by default from commit `2758014`. The whole loop in the same
+region was on by default from commit `2758014` until `5aa4de7` set it off
+again (below). The whole loop in the same
 column at 35% made global placement diverge. Detailed routing of r27 did
 not converge: from the kept global route (flow inputs of `2758014` and
 `eb2947a`) it reached 331 violations after 17
@@ -273,12 +274,11 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 `build/views`), the whole `signoff run` on the routed variant `base` and the
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
-takes hours, and ends with `make try-views` against its own timing. At the
-current commit it is not expected to finish: `base` is built with the strand
-table region, whose detailed route did not converge in run r27 (331
-violations after 5 h 9 min), and none of the forms tried since (runs r28,
-r29 and r31 to r33) has routed. The release commit `5d86b62` is the last whose
-`make signoff` completed (run r18). The
+takes hours, and ends with `make try-views` against its own timing. From
+commit `5aa4de7` it builds `base` without the strand table region
+(`LOOP_REGION=1` gives run r27's placement, whose detailed route did not
+converge), so that the database routes; run r34 is its run from a clean
+checkout (record `runs/r34-head.rst`). The
 timing ECO, `make flow-eco`, runs a pass for each corner and mode in
 `ECO_PASSES` (the routed extraction in a session of its own, then repair
 with that SPEF and the SDC read as sign-off reads them, and legalization of
