@@ -186,7 +186,21 @@ repair; two sites of padding for every cell in and 25 um around the table,
 ahead of the global route (r32, record `runs/r32-table-padding.rst`), cost
 2.3% of wire and ended the repair at -31.5 ps, and its detailed route ran
 behind r27's (13,701 violations after the third iteration against 12,805),
-so it was stopped. None of the three is kept.
+so it was stopped. None of the three is kept. Taking the room away in the
+two places alone (run r35, record `runs/r35-grt-local-room.rst`; the
+region adjustment serves in boxes clear of the macros, and wrapped the
+capacity round in r31 because its box reached them) left 1,850 gcells over
+capacity after 25 of the global router's extra iterations, and only 50 of
+the 4,788 nets through them have no pin there: the demand in those places
+is their own cells' wiring, so room there can only come from placement,
+which cost the loop 30 to 60 ps in r29 and r32.
+
+So commit `5aa4de7` sets the region off by default, and run r34 (record
+`runs/r34-head.rst`) is `make signoff` from a clean checkout of it.
+Placement, tree and global route repeated r25 and r26 exactly, with the
+repair at global route ending at -182.4 ps on the loop into the strand
+table and hold at +6.6 ps at FF; the detailed route ended with no violation
+after 40 passes (3 h 18 min at 14 threads, 45.4 GB).
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
