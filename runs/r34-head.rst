@@ -83,6 +83,63 @@ in its 40th pass, which took an hour of the route.
 Sign-off
 ========
 
-The final report, the views and the whole ``signoff run`` were still
-running when this section was written; their figures follow below once
-they are in.
+The whole ``signoff run`` was started by hand on the routed database as
+soon as the final report, the GDS and the macro Liberty copy were written
+(``signoff run signoff/ssu.toml -j 8 -D variant=base --out
+build/signoff/r34``, 08:09 to 08:56), beside ``make signoff``'s own views
+step. ``make signoff``'s own sign-off, own checks and view trial came after
+its views and had not ended when this record was written, so they are not
+reported here.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ssu (not signed off): 20 passed; failed: clocks, record; open: bench, coverage, mutants, gatesim, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.22053 ns (at least 0), u_alloc.candidate[0]$_DFFE_PP_/QN to u_alloc.u_strand_table.entries[456]$_SDFFE_PN0P_/D; 278 of 17802 endpoints miss, by 11.15 ns in all
+   fail hold/func/FF: -0.005921 ns (at least 0), u_alloc.steer_slots[15]$_DFF_P_/QN to u_checkpoint.staged_word[480]$_DFF_P_/SI; 3 of 17811 endpoints miss, by 0.01007 ns in all
+   fail slew/func/SS: 93 pins over; worst u_alloc.replay_records[67]$_DFF_P_/CLK 0.3668 ns (at most 0.32)
+   fail slew/func/TT: 366.04 ps (at most 60), u_alloc.replay_records[67]$_DFF_P_/CLK; 23 of 8423 pins over   (clocks)
+   fail cell_area_um2: 12400, recorded as 11726 (within 235)                                                  (record)
+
+.. list-table:: Sign-off against the release (r18)
+   :header-rows: 1
+
+   * - figure
+     - r18 (``5d86b62``)
+     - r34 (``5aa4de7``)
+   * - setup at SS
+     - -164.2 ps on 104 endpoints, -9.6 ns (stage D)
+     - -220.5 ps on 278 endpoints, -11.2 ns (the loop into the strand
+       table, from ``candidate[0]`` to ``entries[456]``, as at global route)
+   * - hold at FF
+     - -2.0 ps on one scan input
+     - -5.9 ps on 3 scan links into ``u_checkpoint.staged_word``
+   * - pins over 320 ps slew at SS
+     - 152, worst 448.5 ps
+     - 93, worst 366.8 ps, on clock pins of ``u_alloc.replay_records``
+   * - clock-pin slew at TT
+     - 43.5 ps, none over 60
+     - 366.0 ps, 23 pins over, the same ``replay_records`` leaf
+   * - DRC, LVS, routing layers, IR drop, equivalence, crossings, power
+     - pass
+     - pass
+
+The worst clock pins are the registers of ``u_alloc.replay_records`` on the
+gated replay clock, the same leaf that was worst in r30 (record
+``r30-eco-keep-r23.rst``), now at 366 ps; its cause in this tree was not
+looked into in this run. ``record`` fails because ``runs/signoff.csv``
+holds the release's figures, which this database does not repeat (cell
+area, power, setup, synthesized cells and wire length differ, since the RTL
+and the flow moved on after the release); the file was not renewed.
+
+What was learnt
+===============
+
+* The head of the repository builds a routed database again, and every
+  physical check but the clock-pin slew passes on it.
+* Without the region, setup at SS is where r26's global route put it: the
+  loop into the strand table misses by 220.5 ps at sign-off (-182.4 ps at
+  global route), worse than the release's -164.2 ps and r23's -89.5 ps.
+  The release database stays r18.
+
+Not run here: ``make signoff``'s own checks and view trial on this database
+(started, not waited for), the ECO.

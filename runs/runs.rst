@@ -388,7 +388,7 @@ Area is standard cells and macros together.
      - ``r33-read-region.rst``
    * - r34-head
      - ``5aa4de7`` (clean checkout, ``make signoff``, region off by default)
-     - the head of the repository from synthesis to GDS: placement, tree and global route repeat r25 and r26 exactly; -182.4 ps after the repair at global route (the loop into the strand table), hold +6.6 ps at FF with 615 buffers; detailed route 0 violations after 40 passes (3 h 18 min, 45.4 GB at 14 threads), the last two on M3 beside the grid's via stacks under an M5 strap; sign-off in the record
+     - the head of the repository from synthesis to GDS: placement, tree and global route repeat r25 and r26 exactly; -182.4 ps after the repair at global route (the loop into the strand table), hold +6.6 ps at FF with 615 buffers; detailed route 0 violations after 40 passes (3 h 18 min, 45.4 GB at 14 threads), the last two on M3 beside the grid's via stacks under an M5 strap; sign-off: setup -220.5 ps at SS on 278 endpoints (the loop into the strand table), hold -5.9 ps at FF on 3 scan links, 93 pins over the slew limit, 23 clock pins over 60 ps at TT (366.0 ps on ``replay_records``), DRC, LVS, IR drop and routing pass
      - 88,484 after placement
      - -182.4 (global-route estimate after repair, SS)
      - -7,409.9 (same)

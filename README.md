@@ -201,6 +201,13 @@ Placement, tree and global route repeated r25 and r26 exactly, with the
 repair at global route ending at -182.4 ps on the loop into the strand
 table and hold at +6.6 ps at FF; the detailed route ended with no violation
 after 40 passes (3 h 18 min at 14 threads, 45.4 GB).
+Sign-off on r34 (the whole `signoff run`, started beside `make signoff`'s
+views step) reads SIGNOFF FAIL: setup -220.5 ps at SS on 278 endpoints (the
+loop into the strand table), hold -5.9 ps at FF on 3 scan links, 93 pins
+over the slew limit, and 23 clock pins of the `replay_records` leaf at
+366.0 ps of slew at TT, where the release read 43.5 ps; DRC, LVS, IR drop
+and routing pass. It is worse than the release on setup, so the release
+database stays r18.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
