@@ -143,3 +143,10 @@ What was learnt
 
 Not run here: ``make signoff``'s own checks and view trial on this database
 (started, not waited for), the ECO.
+
+Files
+=====
+
+``r34-head/layout.png`` (the routed layout, coloured as r18's),
+``r34-head/worst_path.txt`` (sign-off's worst setup path at SS) and
+``r34-head/max_slew.txt`` (the head of sign-off's slew report at SS).
