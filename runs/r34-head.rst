@@ -125,8 +125,11 @@ reported here.
 
 The worst clock pins are the registers of ``u_alloc.replay_records`` on the
 gated replay clock, the same leaf that was worst in r30 (record
-``r30-eco-keep-r23.rst``), now at 366 ps; its cause in this tree was not
-looked into in this run. ``record`` fails because ``runs/signoff.csv``
+``r30-eco-keep-r23.rst``), now at 366 ps. Read on the final database
+afterwards (a scratch script): the leaf ``clkbuf_4_5__f_u_alloc.replay_gated_clk``
+(BUFx12) sits at (91.7, 68.4) um and drives 11 of those registers up to
+59.3 um away, the same pattern as r30's 53 um. It has its own row in
+``signoff/pending``; no fix was tried. ``record`` fails because ``runs/signoff.csv``
 holds the release's figures, which this database does not repeat (cell
 area, power, setup, synthesized cells and wire length differ, since the RTL
 and the flow moved on after the release); the file was not renewed.

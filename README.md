@@ -187,7 +187,7 @@ ahead of the global route (r32, record `runs/r32-table-padding.rst`), cost
 2.3% of wire and ended the repair at -31.5 ps, and its detailed route ran
 behind r27's (13,701 violations after the third iteration against 12,805),
 so it was stopped. None of the three is kept. Taking the room away in the
-two places alone (run r35, record `runs/r35-grt-local-room.rst`; the
+two places alone (run r35, commit `783a97d`, record `runs/r35-grt-local-room.rst`; the
 region adjustment serves in boxes clear of the macros, and wrapped the
 capacity round in r31 because its box reached them) left 1,850 gcells over
 capacity after 25 of the global router's extra iterations, and only 50 of
@@ -206,8 +206,12 @@ views step) reads SIGNOFF FAIL: setup -220.5 ps at SS on 278 endpoints (the
 loop into the strand table), hold -5.9 ps at FF on 3 scan links, 93 pins
 over the slew limit, and 23 clock pins of the `replay_records` leaf at
 366.0 ps of slew at TT, where the release read 43.5 ps; DRC, LVS, IR drop
-and routing pass. It is worse than the release on setup, so the release
-database stays r18.
+and routing pass. The clock-pin slew miss has its own row in
+`signoff/pending`: the leaf buffer of those registers sits up to 59.3 um
+from them. `record` also failed, since `runs/signoff.csv` holds the
+release's figures and was not renewed for r34. `make signoff`'s own checks
+and view trial on r34 did not finish in the session and have no result. It
+is worse than the release on setup, so the release database stays r18.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
