@@ -100,8 +100,10 @@ Rows from the architecture plan
        Slot 4 becomes X's fifth micro-op and the group is cut, although other
        clusters are idle.
      - high
-     - New-chain placement only uses a cluster with room left after the
-       extensions and followers that the group already sends there.
+     - Leaders are placed in slot order, each where a pick is left and the
+       room covers it and its followers. Room counts every micro-op of the
+       group whose cluster is fixed before the leader: the extensions of
+       older chains and the older leaders, each with its followers.
      - ``balance``
      - passes; the review-fault case fails ``balance``
    * - R7

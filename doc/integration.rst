@@ -151,6 +151,12 @@ The two clocks need no phase or frequency relation. Every crossing between
 them goes through a toggle handshake and two-stage synchronizers inside the
 block, and the constraints bound those paths to one core period.
 
+``core_clk`` must have a 50% duty cycle in the functional mode. The
+checkpoint macros' address, enables and word launch on its falling edge, and
+sign-off times those paths at exactly half the period, so any distortion of
+the duty cycle comes out of their slack. The hand-off Liberty models carry
+no arc for these paths, so the chip's own timing cannot see it.
+
 The block's own tree adds the insertion delay below between the clock port
 and the register clock pins. Every port budget counts from the mean arrival
 at the block's registers, so the chip's tree must deliver ``core_clk`` to
@@ -515,8 +521,9 @@ Reorder buffer
 checkpoint tag of the branch's group on ``rob_recover_tag`` and the slot of
 the branch in that group on ``rob_recover_slot``. Every branch of a group
 carries the same tag, and the slot picks the branch. The reorder buffer may
-only name a branch whose group has reached the cluster ports, which
-guarantees that its checkpoint has been written.
+only name a branch that has been on the cluster ports, in the request cycle
+or before, which guarantees that its checkpoint has been written. Where the
+rest of its group is still inside the unit, that rest is discarded.
 
 At most one request can be made a cycle. A request during the restore
 (R2 to R4) starts the restore again with its own tag and slot. Such a

@@ -160,7 +160,8 @@ Register ring
 The ring carries frames of five bytes, one byte in each cycle in which
 ``ring_in_valid`` is high. Bytes of one frame need not be in consecutive
 cycles. The ring master leaves at least 16 ``ring_clk`` cycles between the
-last byte of a frame and the first byte of the next.
+last byte of a frame and the first byte of the next. After ``rst_ring_n`` rises, the master sends no byte
+before the third ``ring_clk`` edge.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -368,7 +369,8 @@ Registers
      - ``CUTS``
      - RO
      - 0
-     - cycles in which stage P cut a group
+     - cycles in which stage P held back a slot, including cycles in which it
+       sent none and cycle R1
    * - 0x20 to 0x23
      - ``PICK_WAITS``
      - RO
@@ -386,10 +388,13 @@ Registers
      - checkpoint words written, including those of groups that a later
        recovery flushes before they reach the ports
 
-Counters are 32 bits, little endian, and wrap. An event is counted at the edge after the cycle in which it happens. Reading the lowest byte of a
-counter copies the whole counter into a snapshot, and the other three bytes
-read from that snapshot. Any other address reads 0 with status 3, and a write
-to it or to a read-only register is ignored with status 3.
+Counters are 32 bits, little endian, and wrap. An event is counted at the
+edge after the cycle in which it happens. Each counter has its own snapshot:
+reading the lowest byte of a counter copies the whole counter into it, and the
+other three bytes read from that snapshot. Bits that a register's row does not
+name read as 0, and writes to them are ignored. Any other address reads 0
+with status 3, and a write to it or to a read-only register is ignored with
+status 3.
 
 Meeting requests
 ================

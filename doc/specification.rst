@@ -158,18 +158,22 @@ New chains
 
 A slot that starts a new chain takes a chain from the picks. Picks are made
 one cycle ahead from the registered free list, less the chains already in the
-pick register, two per cluster (``PICKS_PER_CLUSTER``). A new chain is always
-empty and not busy. If the group needs more new chains than there are valid
-picks, it waits whole in stage A and tries again in the next cycle. The plan
-of a waiting group is made again in a registered step, so it costs one cycle
-more than the first plan: after the free edge that gives the group its last
-pick, the group reaches the ports at the fifth edge.
+pick register, two per cluster (``PICKS_PER_CLUSTER``). A pick stays in the
+register until a leader takes it, and an empty or taken pick is refilled at
+the next edge. A new chain is always empty and not busy. If the group needs
+more new chains than there are valid picks, it waits whole in stage A and
+tries again in the next cycle. After the free edge that gives the group its
+last pick, the pick register takes that chain at the next edge, and the group
+commits at the edge after and reaches the ports at the fourth edge.
 
 Which cluster a new chain goes to is chosen for balance. A slot that starts a
 new chain (a leader) is charged with its in-group followers, the younger
 slots of the group that join its chain. Leaders are placed in slot order, each
 in a cluster with a pick left and room for the leader and its followers, where
-room is four less the micro-ops that the group already sends there. When no
+room is four less the micro-ops that the group already sends there. These are
+the micro-ops of the group whose cluster is already fixed when the leader is
+placed, that is every slot that extends a chain from before the group, with
+its followers, and every older leader, with its followers. When no
 cluster has room, the leader goes to a cluster with a pick left and the most
 room, and stage P then cuts the group. The exact choice is the
 implementation's; the interface document lists the outcomes that are fixed.
@@ -219,7 +223,9 @@ of a consumption adds to the count at the same edge.
 In stage P the group is cut before the first slot that would give a cluster a
 fifth micro-op or a third copy, or for which the cluster has no credit left
 for the micro-op or one of its copies. The slots before the cut are sent. The
-rest waits in a one-group buffer in P and goes first in a later cycle.
+rest waits in a one-group buffer in P, is cut again by the same rule in the
+next cycle, and goes before the next group, which never shares an output cycle
+with it.
 
 Chain freeing
 -------------
