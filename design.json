@@ -7,6 +7,7 @@
     "rtl/ssu_ram_64x256.sv",
     "rtl/ssu_rename_in.sv",
     "rtl/ssu_depend.sv",
+    "rtl/ssu_place.sv",
     "rtl/ssu_strand_table.sv",
     "rtl/ssu_alloc.sv",
     "rtl/ssu_pack.sv",

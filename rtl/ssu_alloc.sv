@@ -1,6 +1,7 @@
 // Allocation loop: stage D (ssu_depend) works out what follows from the group alone and
 // registers it with the table reads. Stage A corrects those reads for the group committed one
-// edge earlier, settles outside targets and claims, and gives every leader its planned pick.
+// edge earlier, settles outside targets and claims, and places the leaders on the valid picks
+// by the room that the group leaves in each cluster (ssu_place).
 // At the commit edge the group is written into the strand and chain tables and loaded into the
 // steer register. The free list, the picks, the send hold-off and the replay after a restore
 // are kept here too.
@@ -75,10 +76,7 @@ module ssu_alloc
   strand_entry_t [SLOTS-1:0][1:0]            d_source_entries;
   logic          [SLOTS-1:0][1:0]            d_source_live;
   logic          [SLOTS-1:0][1:0][SLOTS-1:0] d_ahead_hit;
-  logic          [SLOTS-1:0]                 d_leader_estimate;
-  logic          [CLUSTERS-1:0]              d_extended_cluster;
-  logic          [CLUSTERS-1:0][CLUSTERS-1:0] d_cluster_order;
-  logic          [SLOTS-1:0][PICKS-1:0]      d_plan;
+  logic          [SLOTS-1:0][3:0]            d_root_size;
   logic                                      d_has_branch;
   logic          [5:0]                       d_branch_tag;
 
@@ -104,9 +102,7 @@ module ssu_alloc
     .source_entries      (d_source_entries),
     .source_live         (d_source_live),
     .ahead_hit           (d_ahead_hit),
-    .leader_estimate     (d_leader_estimate),
-    .extended_cluster    (d_extended_cluster),
-    .cluster_order       (d_cluster_order),
+    .root_size           (d_root_size),
     .has_branch          (d_has_branch),
     .branch_tag          (d_branch_tag)
   );
@@ -149,10 +145,7 @@ module ssu_alloc
   logic          [SLOTS-1:0][1:0][SLOTS-1:0][1:0] a_same_register;
   strand_entry_t [SLOTS-1:0][1:0]            a_source_entries;
   logic          [SLOTS-1:0][1:0][SLOTS-1:0] a_ahead_hit;
-  logic          [CLUSTERS-1:0][CLUSTERS-1:0] a_cluster_order;
-  logic          [SLOTS-1:0]                 a_leader_estimate;
-  logic          [CLUSTERS-1:0]              a_extended_cluster;
-  logic          [SLOTS-1:0][PICKS-1:0]      a_first_plan;
+  logic          [SLOTS-1:0][3:0]            a_root_size;
   logic                                      a_has_branch;
   logic          [5:0]                       a_branch_tag;
 
@@ -177,10 +170,7 @@ module ssu_alloc
     a_same_register <= d_same_register;
     a_source_entries <= d_source_entries;
     a_ahead_hit <= d_ahead_hit;
-    a_cluster_order <= d_cluster_order;
-    a_leader_estimate <= d_leader_estimate;
-    a_extended_cluster <= d_extended_cluster;
-    a_first_plan <= d_plan;
+    a_root_size <= d_root_size;
     a_has_branch <= d_has_branch;
     a_branch_tag <= d_branch_tag;
   end
@@ -318,100 +308,41 @@ module ssu_alloc
   // ---------------------------------------------------------------------------
   // New-chain placement
   //
-  // Every slot carries a planned pick, so stage A only checks that each leader's pick is
-  // valid. Stage D plans from its expected leaders as if every pick were valid. A group
-  // that stays in stage A is planned again from the leaders it actually had and the valid
-  // picks, which stay valid while it waits, so it gets through as soon as the picks allow.
-  // Picks are handed out in a fixed sequence: first picks of the clusters without expected
-  // extensions, then their second picks in reverse, then the same for the other clusters.
-  // Leaders take it from the front in slot order and the other slots from the back, so no
-  // two slots share a pick and a leader with followers mostly has its cluster to itself.
-  function automatic logic [SLOTS-1:0][PICKS-1:0] plan_picks(
-    input logic [SLOTS-1:0]                  leaders,
-    input logic [CLUSTERS-1:0][CLUSTERS-1:0] order,
-    input logic [CLUSTERS-1:0]               extended,
-    input logic [PICKS-1:0]                  valid
-  );
-    logic [2:0]            quiet;
-    logic [PICKS-1:0][2:0] place;
-    logic [PICKS-1:0][2:0] compact;
-    logic [SLOTS-1:0][2:0] slot_rank;
+  // The load of a cluster is what the group's outside extensions send there, each with its
+  // followers. A group waits only while it has more leaders than valid picks.
 
-    // Place of each pick in the sequence
-    quiet = '0;
-    for (int c = 0; c < CLUSTERS; c++)
-      quiet += {2'b0, ~extended[c]};
-    for (int c = 0; c < CLUSTERS; c++) begin
-      logic [2:0] position;
-      position = '0;
-      for (int i = 0; i < CLUSTERS; i++)
-        if (order[i][c])
-          position = 3'(i);
-      if (!extended[c]) begin
-        place[2 * c] = position;
-        place[2 * c + 1] = 3'(2 * quiet - 1) - position;
-      end else begin
-        place[2 * c] = quiet + position;
-        place[2 * c + 1] = 3'd7 - position + quiet;
-      end
-    end
-
-    // Valid picks close up
-    for (int k = 0; k < PICKS; k++) begin
-      compact[k] = '0;
-      for (int m = 0; m < PICKS; m++)
-        compact[k] += {2'b0, valid[m] & (place[m] < place[k])};
-    end
-
-    // Leaders take the sequence from the front in slot order, the other slots from the back
-    for (int j = 0; j < SLOTS; j++) begin
-      logic [2:0] ahead;
-      ahead = '0;
-      for (int k = 0; k < j; k++)
-        ahead += {2'b0, leaders[k]};
-      slot_rank[j] = leaders[j] ? ahead : 3'(7 - j) + ahead;
-    end
-
-    for (int j = 0; j < SLOTS; j++)
-      for (int k = 0; k < PICKS; k++)
-        plan_picks[j][k] = valid[k] & (compact[k] == slot_rank[j]);
-  endfunction
-
-  logic [SLOTS-1:0][PICKS-1:0] a_plan;
-  logic [SLOTS-1:0][PICKS-1:0] a_replan;
-  logic [SLOTS-1:0]            a_leader_seen;
-  logic                        a_first;
-
-  assign d_plan = plan_picks(d_leader_estimate, d_cluster_order, d_extended_cluster, '1);
-  assign a_replan = plan_picks(a_first ? a_leader_estimate : a_leader_seen, a_cluster_order,
-                               a_extended_cluster, pick_valid);
-
-  // The stage D plan rides in the D-to-A bank; the replan is registered every cycle and
-  // used from the second cycle on, which keeps the late load out of the plan registers.
-  logic [SLOTS-1:0][PICKS-1:0] a_later_plan;
-
-  always_ff @(posedge clk) begin
-    a_later_plan <= a_replan;
-    a_first <= load_a;
-    a_leader_seen <= leader;
-  end
-
-  assign a_plan = a_first ? a_first_plan : a_later_plan;
-
+  logic [CLUSTERS-1:0][3:0]      extension_load;
+  logic [SLOTS-1:0][PICKS-1:0]   take;
   logic [SLOTS-1:0][CHAIN_W-1:0] new_chain;
   logic [PICKS-1:0]              pick_taken;
   logic                          picks_fit;
 
   always_comb begin
-    picks_fit = 1'b1;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      extension_load[c] = '0;
+      for (int j = 0; j < SLOTS; j++)
+        if (outside_extend[j] && chain_cluster(target_chain[j]) == 2'(c))
+          extension_load[c] += a_root_size[j];
+    end
+  end
+
+  ssu_place u_place (
+    .leader     (leader),
+    .size       (a_root_size),
+    .load       (extension_load),
+    .pick_valid (pick_valid),
+    .take       (take)
+  );
+
+  always_comb begin
     pick_taken = '0;
     for (int j = 0; j < SLOTS; j++) begin
       new_chain[j] = '0;
       for (int k = 0; k < PICKS; k++)
-        new_chain[j] |= {CHAIN_W{a_plan[j][k]}} & pick_chain[k];
-      picks_fit &= ~leader[j] | (|(a_plan[j] & pick_valid));
-      pick_taken |= {PICKS{leader[j]}} & a_plan[j];
+        new_chain[j] |= {CHAIN_W{take[j][k]}} & pick_chain[k];
+      pick_taken |= take[j];
     end
+    picks_fit = $countones(leader) <= $countones(pick_valid);
   end
 
   assign event_pick_wait = a_valid & ~picks_fit;

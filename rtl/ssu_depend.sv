@@ -1,8 +1,8 @@
 // Stage D of the allocation loop: everything that follows from the group alone.
 // We find each slot's in-group producers, its in-group target and claim, the root of every
 // chain the group forms and the tail of that chain, and read the strand table for all 16
-// sources. Sources are also matched against the group now in stage A, and an estimate of
-// the leaders and of the clusters that outside extensions will load feeds the pick plan.
+// sources. Sources are also matched against the group now in stage A, and the size of every
+// chain the group starts or extends goes to the placement in stage A.
 module ssu_depend
   import ssu_pkg::*;
 (
@@ -23,9 +23,7 @@ module ssu_depend
   output strand_entry_t [SLOTS-1:0][1:0]                     source_entries,
   output logic          [SLOTS-1:0][1:0]                     source_live,
   output logic          [SLOTS-1:0][1:0][SLOTS-1:0]          ahead_hit,
-  output logic          [SLOTS-1:0]                          leader_estimate,
-  output logic          [CLUSTERS-1:0]                       extended_cluster,
-  output logic          [CLUSTERS-1:0][CLUSTERS-1:0]         cluster_order,
+  output logic          [SLOTS-1:0][3:0]                     root_size,
   output logic                                               has_branch,
   output logic          [5:0]                                branch_tag
 );
@@ -166,34 +164,13 @@ module ssu_depend
         source_live[j][a] = source_entries[j][a].tail & (|(busy & (CHAINS'(1) << source_entries[j][a].chain)));
   end
 
-  // Expected leaders and cluster order. This is only an estimate from the tail bits as
-  // they stand, so it misses free chains, claims and the group committing at this edge.
-  // Stage A decides on its own; a poor estimate costs balance, never correctness.
-  logic [SLOTS-1:0][1:0]    expected_candidate;
-  logic [CLUSTERS-1:0][1:0] rank;
-
+  // Micro-ops of each chain the group forms, counted at its root
   always_comb begin
-    extended_cluster = '0;
-    for (int j = 0; j < SLOTS; j++)
-      for (int a = 0; a < 2; a++)
-        expected_candidate[j][a] = outside_target[j][a] & source_entries[j][a].tail;
-    for (int j = 0; j < SLOTS; j++) begin
-      leader_estimate[j] = group_uops[j].valid & ~ingroup_extend[j] & ~(|expected_candidate[j]);
-      if (|expected_candidate[j])
-        extended_cluster[expected_candidate[j][0] ? chain_cluster(source_entries[j][0].chain)
-                                                  : chain_cluster(source_entries[j][1].chain)] = 1'b1;
+    for (int k = 0; k < SLOTS; k++) begin
+      root_size[k] = '0;
+      for (int j = k; j < SLOTS; j++)
+        root_size[k] += 4'(root[j][k]);
     end
-
-    // Clusters without expected extensions come first, each class in index order
-    for (int c = 0; c < CLUSTERS; c++) begin
-      rank[c] = '0;
-      for (int d = 0; d < CLUSTERS; d++)
-        if ((!extended_cluster[d] && extended_cluster[c]) || (extended_cluster[d] == extended_cluster[c] && d < c))
-          rank[c] += 2'd1;
-    end
-    for (int i = 0; i < CLUSTERS; i++)
-      for (int c = 0; c < CLUSTERS; c++)
-        cluster_order[i][c] = (rank[c] == i[1:0]);
   end
 
   // Oldest branch gives the checkpoint tag

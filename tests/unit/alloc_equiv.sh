@@ -9,7 +9,7 @@ out=${OUT_DIR:-$root/build/alloc/equiv_proof}
 mkdir -p "$out"
 git -C "$root" show "$reference:rtl/ssu_alloc.sv" > "$out/ssu_alloc_reference.sv"
 common="$root/rtl/ssu_pkg.sv $root/tb/models/ICGx1_ASAP7_75t_L.sv $root/rtl/ssu_clock_gate.sv"
-common="$common $root/rtl/ssu_strand_table.sv $root/rtl/ssu_depend.sv"
+common="$common $root/rtl/ssu_strand_table.sv $root/rtl/ssu_depend.sv $root/rtl/ssu_place.sv"
 cat > "$out/equiv.ys" <<SCRIPT
 read_slang $common $out/ssu_alloc_reference.sv --top ssu_alloc
 proc

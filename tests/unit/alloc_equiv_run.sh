@@ -13,7 +13,7 @@ grep -q "^module ssu_alloc_reference" "$out/ssu_alloc_reference.sv"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module alloc_equiv_tb -Mdir "$out" \
   "$rtl/ssu_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$rtl/ssu_clock_gate.sv" \
-  "$rtl/ssu_strand_table.sv" "$rtl/ssu_depend.sv" "$rtl/ssu_alloc.sv" "$out/ssu_alloc_reference.sv" \
+  "$rtl/ssu_strand_table.sv" "$rtl/ssu_depend.sv" "$rtl/ssu_place.sv" "$rtl/ssu_alloc.sv" "$out/ssu_alloc_reference.sv" \
   "$root/tests/unit/alloc_equiv_tb.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 "$out/Valloc_equiv_tb" ${CYCLES:+"+cycles=$CYCLES"} | tee "$out/run.log"
 grep -q "^PASS alloc_equiv_tb" "$out/run.log"

@@ -75,7 +75,7 @@ module alloc_rate_tb;
   logic                 before_wait;
   steered_t [SLOTS-1:0] before_steer;
   logic     [SLOTS-1:0] before_leader;
-  logic     [PICKS-1:0] before_plan0;
+  logic     [PICKS-1:0] before_take0;
   logic     [PICKS-1:0] before_pick_valid;
   logic     [CHAIN_W-1:0] before_chain0;
   logic                 before_free_empty;
@@ -101,7 +101,6 @@ module alloc_rate_tb;
   int   accepts;
   int   commits;
   int   wait_cycles;
-  int   waits_on_full;
   int   leaders_in_full;
   int   waited_groups;
   int   window_cycles;
@@ -169,8 +168,8 @@ module alloc_rate_tb;
         leaders_in_full++;
     end
     if (measuring && window_cycles < trace_cycles)
-      $display("trace %0d: accept %0d commit %0d wait %0d picks %b slot 0 plan %b chain %0d, free chain empty %0d busy %0d",
-               window_cycles, before_accept, before_commit, before_wait, before_pick_valid, before_plan0,
+      $display("trace %0d: accept %0d commit %0d wait %0d picks %b slot 0 pick %b chain %0d, free chain empty %0d busy %0d",
+               window_cycles, before_accept, before_commit, before_wait, before_pick_valid, before_take0,
                before_chain0, before_free_empty, before_free_busy);
     if (measuring) begin
       window_cycles++;
@@ -179,9 +178,6 @@ module alloc_rate_tb;
       if (before_wait) begin
         wait_cycles++;
         group_has_waited = 1'b1;
-        for (int k = 0; k < PICKS; k++)
-          if (before_plan0[k] && !before_pick_valid[k] && k / PICKS_PER_CLUSTER == full_cluster)
-            waits_on_full++;
       end
     end
 
@@ -196,7 +192,7 @@ module alloc_rate_tb;
     before_wait = event_pick_wait;
     before_steer = steer_slots;
     before_leader = dut.leader;
-    before_plan0 = dut.a_plan[0];
+    before_take0 = dut.take[0];
     before_pick_valid = dut.pick_valid;
     before_chain0 = dut.new_chain[0];
     before_free_empty = cl_empty[free_chain];
@@ -241,7 +237,7 @@ module alloc_rate_tb;
     arriving = '0;
     measuring = 1'b0;
     group_has_waited = 1'b0;
-    {accepts, commits, wait_cycles, waits_on_full, leaders_in_full, waited_groups, window_cycles} = '0;
+    {accepts, commits, wait_cycles, leaders_in_full, waited_groups, window_cycles} = '0;
     for (int x = 0; x < CHAINS; x++) begin
       queue_count[x] = 0;
       queue_wait[x] = 0;
@@ -342,8 +338,7 @@ module alloc_rate_tb;
 
     $display("rate: %0d cycles, %0d groups accepted, %0d committed, %0d pick-wait cycles, %0d groups waited",
              window_cycles, accepts, commits, wait_cycles, waited_groups);
-    $display("rate: %0d waits with slot 0 planned on an empty pick of cluster %0d, %0d leaders placed there",
-             waits_on_full, full_cluster, leaders_in_full);
+    $display("rate: %0d leaders placed in the nearly full cluster %0d", leaders_in_full, full_cluster);
     $display("rate: %.3f groups a cycle (accepted), %.3f (committed)",
              real'(accepts) / real'(window_cycles), real'(commits) / real'(window_cycles));
     if (commits == 0)
