@@ -2,8 +2,9 @@
 // registers at the south edge. P works on the cut buffer when it holds a
 // remainder, otherwise on the steer register, and sends the longest prefix of
 // slots that fits the lane limits and the credits left after what is already
-// packed. The rest waits in the cut buffer with its slot numbers. Credits are
-// taken when the packed lanes move into the output registers one cycle later.
+// packed, with the credits returned in the same cycle. The rest waits in the
+// cut buffer with its slot numbers. Credits are taken when the packed lanes
+// move into the output registers one cycle later.
 module ssu_pack
   import ssu_pkg::*;
 (
@@ -66,11 +67,15 @@ module ssu_pack
 
   // Room per cluster
   // Lanes already packed are loaded, and so paid for, at the edge that ends
-  // this cycle, so we take them off the counters before checking.
+  // this cycle, so we take them off the counters before checking. Credits
+  // returned in this cycle also count, because the lanes packed now load one
+  // edge after the return reaches the counter.
   logic [CLUSTERS-1:0][2:0] packed_uops;
   logic [CLUSTERS-1:0][1:0] packed_copies;
-  logic [CLUSTERS-1:0][2:0] uop_room;
-  logic [CLUSTERS-1:0][1:0] copy_room;
+  logic [CLUSTERS-1:0][2:0] uop_base;
+  logic [CLUSTERS-1:0][1:0] copy_base;
+  logic [CLUSTERS-1:0][7:0] uop_return_covers;
+  logic [CLUSTERS-1:0][3:0] copy_return_covers;
 
   always_comb begin
     for (int k = 0; k < CLUSTERS; k++) begin
@@ -83,8 +88,13 @@ module ssu_pack
 
       uop_left = uop_credit[k] - UOP_CREDIT_W'(packed_uops[k]);
       copy_left = copy_credit[k] - COPY_CREDIT_W'(packed_copies[k]);
-      uop_room[k] = (uop_left > UOP_CREDIT_W'(UOPS_PER_CLUSTER)) ? 3'(UOPS_PER_CLUSTER) : uop_left[2:0];
-      copy_room[k] = (copy_left > COPY_CREDIT_W'(COPIES_PER_CLUSTER)) ? 2'(COPIES_PER_CLUSTER) : copy_left[1:0];
+      uop_base[k] = (uop_left > UOP_CREDIT_W'(UOPS_PER_CLUSTER)) ? 3'(UOPS_PER_CLUSTER) : uop_left[2:0];
+      copy_base[k] = (copy_left > COPY_CREDIT_W'(COPIES_PER_CLUSTER)) ? 2'(COPIES_PER_CLUSTER) : copy_left[1:0];
+
+      for (int v = 0; v < 8; v++)
+        uop_return_covers[k][v] = cl_uop_credit[3*k +: 3] >= 3'(v);
+      for (int v = 0; v < 4; v++)
+        copy_return_covers[k][v] = cl_copy_credit[2*k +: 2] >= 2'(v);
     end
   end
 
@@ -112,37 +122,46 @@ module ssu_pack
   end
 
   // Cut
-  logic [SLOTS-1:0] slot_fails;
+  // The returns arrive at 680 ps, so they come in last. We work out early
+  // how much return each slot still needs, and keep slot s when the returns
+  // cover its micro-ops and copies, and those of the slots before it, in every
+  // cluster. That leaves no chain through the slots behind the returns.
   logic [SLOTS-1:0] keep;
   logic             cut;
 
   always_comb begin
-    logic blocked;
-
     for (int s = 0; s < SLOTS; s++) begin
-      logic too_many;
+      logic fits;
 
-      too_many = 1'b0;
+      fits = 1'b1;
       for (int k = 0; k < CLUSTERS; k++) begin
-        if (work_cluster[s] == 2'(k) && uops_before[s][k] >= uop_room[k])
-          too_many = 1'b1;
-        if (copies_before[s][k] + 4'(copies_here[s][k]) > 4'(copy_room[k]))
-          too_many = 1'b1;
-      end
-      slot_fails[s] = work_valid[s] & too_many;
-    end
+        logic [3:0] uops_upto;
+        logic [4:0] copies_upto;
+        logic [2:0] uop_shortfall;
+        logic [1:0] copy_shortfall;
 
-    blocked = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      blocked = blocked | slot_fails[s];
-      keep[s] = work_valid[s] & ~blocked;
+        uops_upto = 4'(uops_before[s][k]) + 4'(work_valid[s] & (work_cluster[s] == 2'(k)));
+        copies_upto = 5'(copies_before[s][k]) + 5'(copies_here[s][k]);
+        uop_shortfall = uops_upto[2:0] - uop_base[k];
+        copy_shortfall = copies_upto[1:0] - copy_base[k];
+
+        if (uops_upto > 4'(uop_base[k])
+            && !(uops_upto <= 4'(UOPS_PER_CLUSTER) && uop_return_covers[k][uop_shortfall]))
+          fits = 1'b0;
+        if (copies_upto > 5'(copy_base[k])
+            && !(copies_upto <= 5'(COPIES_PER_CLUSTER) && copy_return_covers[k][copy_shortfall]))
+          fits = 1'b0;
+      end
+      keep[s] = work_valid[s] & fits;
     end
   end
 
-  assign cut = |slot_fails;
+  assign cut = |(work_valid & ~keep);
   assign event_cut = cut;
 
   // Micro-op lanes
+  // Lane data is picked before the cut, so the returns reach only the valid
+  // bits. An idle lane can then carry a slot that waits in the cut buffer.
   logic [UOP_LANES-1:0]             next_uop_valid;
   logic [UOP_LANES-1:0][LANE_W-1:0] next_uop;
 
@@ -152,8 +171,8 @@ module ssu_pack
         next_uop_valid[4*k+i] = 1'b0;
         next_uop[4*k+i] = '0;
         for (int s = i; s < SLOTS; s++) begin
-          if (keep[s] && work_cluster[s] == 2'(k) && uops_before[s][k] == 3'(i)) begin
-            next_uop_valid[4*k+i] = 1'b1;
+          if (work_valid[s] && work_cluster[s] == 2'(k) && uops_before[s][k] == 3'(i)) begin
+            next_uop_valid[4*k+i] = next_uop_valid[4*k+i] | keep[s];
             next_uop[4*k+i] = next_uop[4*k+i] | {chain_queue(work_slots[s].chain), work_slots[s].uop};
           end
         end
@@ -171,13 +190,13 @@ module ssu_pack
         next_copy_valid[2*k+i] = 1'b0;
         next_copy[2*k+i] = '0;
         for (int s = 0; s < SLOTS; s++) begin
-          if (keep[s] && first_copy_here[s][k] && copies_before[s][k] == 4'(i)) begin
-            next_copy_valid[2*k+i] = 1'b1;
+          if (first_copy_here[s][k] && copies_before[s][k] == 4'(i)) begin
+            next_copy_valid[2*k+i] = next_copy_valid[2*k+i] | keep[s];
             next_copy[2*k+i] = next_copy[2*k+i] | {3'(s), work_cluster[s], work_slots[s].uop.src0};
           end
-          if (keep[s] && work_copy[s][1] && work_slots[s].copy1_from == 2'(k)
+          if (work_copy[s][1] && work_slots[s].copy1_from == 2'(k)
               && copies_before[s][k] + 4'(first_copy_here[s][k]) == 4'(i)) begin
-            next_copy_valid[2*k+i] = 1'b1;
+            next_copy_valid[2*k+i] = next_copy_valid[2*k+i] | keep[s];
             next_copy[2*k+i] = next_copy[2*k+i] | {3'(s), work_cluster[s], work_slots[s].uop.src1};
           end
         end

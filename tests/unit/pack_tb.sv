@@ -377,6 +377,10 @@ module pack_tb;
       copy_room[k] = model_copy_credit[k] - copies_packed;
       if (uop_room[k] < 0 || copy_room[k] < 0)
         fail($sformatf("cluster %0d: packed lanes exceed the credits", k));
+
+      // Returns of this cycle count for what P packs now
+      uop_room[k] += drive_uop_return[k];
+      copy_room[k] += drive_copy_return[k];
     end
     decide(work, uop_room, copy_room);
     if (sample_event_cut != decide_cut)
@@ -653,6 +657,56 @@ module pack_tb;
     run(1);
     extra_uop_return = 0;
     run(3);
+    hold_returns = 0;
+    drain();
+
+    // A micro-op credit returned in the cycle that ends at edge e loads the
+    // waiting micro-op at e+1, and only that one
+    run(10);
+    if (model_uop_credit[2] != UOP_CREDITS)
+      fail("cluster 2 credits not back before the return test");
+    hold_returns = 1;
+    for (int g = 0; g < 9; g++)
+      add_directed('{2, 2, 2, 2, -1, -1, -1, -1}, none, none);
+    run(16);
+    if (model_uop_credit[2] != 0 || buffer_empty() || cl_uop_valid != '0)
+      fail("cluster 2 not stalled on credits with a micro-op in the buffer");
+    extra_uop_return = 2;
+    step();
+    step();
+    if (cl_uop_valid != '0)
+      fail("micro-op sent at the edge that ends the return cycle");
+    step();
+    if (cl_uop_valid != UOP_LANES'(1) << 8)
+      fail($sformatf("micro-op lanes %h at the edge after the return, expected lane 8 alone", cl_uop_valid));
+    step();
+    if (cl_uop_valid != '0)
+      fail($sformatf("micro-op lanes %h at the second edge after the return, expected none", cl_uop_valid));
+    hold_returns = 0;
+    drain();
+
+    // The same for a copy credit
+    run(10);
+    if (model_copy_credit[1] != COPY_CREDITS)
+      fail("cluster 1 copy credits not back before the return test");
+    hold_returns = 1;
+    for (int g = 0; g < 5; g++)
+      add_directed('{0, 0, -1, -1, -1, -1, -1, -1}, '{1, 1, -1, -1, -1, -1, -1, -1}, none);
+    run(12);
+    if (model_copy_credit[1] != 0 || buffer_empty() || cl_copy_valid != '0)
+      fail("cluster 1 not stalled on copy credits with a copy in the buffer");
+    extra_copy_return = 1;
+    step();
+    step();
+    if (cl_copy_valid != '0)
+      fail("copy sent at the edge that ends the return cycle");
+    step();
+    if (cl_copy_valid != COPY_LANES'(1) << 2 || cl_uop_valid != UOP_LANES'(1))
+      fail($sformatf("copy lanes %h and micro-op lanes %h at the edge after the return, expected lane 2 and lane 0",
+                     cl_copy_valid, cl_uop_valid));
+    step();
+    if (cl_copy_valid != '0)
+      fail($sformatf("copy lanes %h at the second edge after the return, expected none", cl_copy_valid));
     hold_returns = 0;
     drain();
 
