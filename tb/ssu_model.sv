@@ -14,10 +14,37 @@ package ssu_model;
   bit trace = 0;
   longint now = 0;
 
+  // Groups that reach the ports at another edge than the specification's. They stay out of the
+  // error budget, so that the steering errors that follow a late commit cannot end the run before
+  // its own end checks. The run still fails at its end if any group missed its edge.
+  longint late_groups = 0;
+  longint early_groups = 0;
+  int timing_lines = 0;
+
+  function automatic void timing_figures();
+    $display("FIGURE late_groups %0d", late_groups);
+    $display("FIGURE early_groups %0d", early_groups);
+  endfunction
+
+  function automatic void timing_miss(bit late, string message);
+    if (late)
+      late_groups++;
+    else
+      early_groups++;
+    timing_lines++;
+
+    // Only the first misses are printed
+    if (timing_lines <= 40)
+      $display("timing: [%0d] %s", now, message);
+    else if (timing_lines == 41)
+      $display("timing: [%0d] further misses are counted only", now);
+  endfunction
+
   function automatic void fail(string message);
     error_count++;
     $display("[%0d] ERROR %s", now, message);
-    if (error_count >= 20) begin
+    if (error_count == 20) begin
+      timing_figures();
       $display("BENCH FAIL too many errors");
       $finish;
     end
@@ -107,8 +134,15 @@ package ssu_model;
     longint commit;
     longint take;
     bit timed;
+    int ahead;
     int leaders;
     int picks;
+    bit placed;
+
+    // Chains whose busy bit the model cannot know after a recovery, in the cycle before the
+    // commit (tail test) and in the cycle before that (picks)
+    logic [CHAINS-1:0] lead_doubt;
+    logic [CHAINS-1:0] pick_doubt;
     int new_in_cluster[CLUSTERS];
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] copied;
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] lag;
@@ -408,9 +442,6 @@ package ssu_model;
     cluster_counts_t uop_room[longint];
     cluster_counts_t copy_room[longint];
 
-    // Groups that reached the ports at another edge than the model's
-    longint late_groups = 0;
-    longint early_groups = 0;
     longint waits_seen = 0;
 
     // Figures and coverage
@@ -423,9 +454,19 @@ package ssu_model;
     longint extensions = 0;
     longint maybe_free_seen = 0;
     longint claimed_new = 0;
+    longint leaders_placed = 0;
+    longint leaders_crowded = 0;
+    longint placements_unknown = 0;
+    longint rests_checked = 0;
     longint copies_needed = 0;
     longint copies_extra = 0;
     int max_states = 0;
+
+    // Part of a cut group on the ports: its edge and the lanes and copy lanes it used
+    int cut_group = -1;
+    longint cut_step;
+    cluster_counts_t cut_uops;
+    cluster_counts_t cut_copies;
 
     // Held bits that the group before adds, which the next group's table read misses
     logic [ARCH_REGS-1:0][CLUSTERS-1:0] last_adds;
@@ -466,6 +507,7 @@ package ssu_model;
       end
       uop_room.delete();
       copy_room.delete();
+      cut_group = -1;
       holdoff = HOLDOFF_RESET;
       last_adds = '0;
       last_adds_group = -1;
@@ -572,21 +614,28 @@ package ssu_model;
       return 0;
     endfunction
 
-    // Valid picks in cycle t: the edge that starts it refills each cluster to two from the
-    // chains that were not busy in the cycle before, less those taken at that edge
+    // Valid picks of a cluster in cycle t: the edge that starts it refills the cluster to two
+    // from the chains that were not busy in the cycle before, less those that the group ahead
+    // takes at that edge
+    function int cluster_picks(int cluster, longint t, int ahead, logic [CHAINS-1:0] doubt, bit count_doubt);
+      int open;
+      open = 0;
+      for (int q = 0; q < CHAINS_PER_CLUSTER; q++) begin
+        int f;
+        f = cluster * CHAINS_PER_CLUSTER + q;
+        if (doubt[f] ? count_doubt : !busy_in(f, t - 1))
+          open++;
+      end
+      if (ahead >= 0 && groups.exists(ahead) && groups[ahead].commit == t)
+        open -= groups[ahead].new_in_cluster[cluster];
+      return open < 0 ? 0 : open > PICKS_PER_CLUSTER ? PICKS_PER_CLUSTER : open;
+    endfunction
+
     function int picks_in(longint t);
       int total;
       total = 0;
-      for (int k = 0; k < CLUSTERS; k++) begin
-        int open;
-        open = 0;
-        for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
-          if (!busy_in(k * CHAINS_PER_CLUSTER + q, t - 1))
-            open++;
-        if (front_valid && groups.exists(front_id) && groups[front_id].commit == t)
-          open -= groups[front_id].new_in_cluster[k];
-        total += open < 0 ? 0 : open > PICKS_PER_CLUSTER ? PICKS_PER_CLUSTER : open;
-      end
+      for (int k = 0; k < CLUSTERS; k++)
+        total += cluster_picks(k, t, front_valid ? front_id : -1, '0, 0);
       return total;
     endfunction
 
@@ -639,10 +688,10 @@ package ssu_model;
 
     // Edges of a group through the front of the pipeline. It enters the input register at its
     // accept edge or when the group ahead moves on, and stage A a cycle later or when the group
-    // ahead commits. It commits at the first edge at which it has a pick for every new chain
-    // and the steer register is free: in its first cycle in stage A against the picks of that
-    // cycle, later against a plan registered in the cycle before. Stage P takes it once the
-    // cut buffer has sent the group ahead.
+    // ahead commits. It commits at the first edge at which it has a pick for every new chain,
+    // both judged in the cycle that the edge ends, and the steer register is free. A chain that
+    // frees at edge f is a pick from f+1, so a group waiting for it commits at f+2 and is on the
+    // ports at f+4. Stage P takes it once the cut buffer has sent the group ahead.
     function void time_group(group_record group, longint step);
       longint steer_free;
       longint ahead_last;
@@ -652,7 +701,9 @@ package ssu_model;
       group.a_load = group.main_edge + 1;
       steer_free = -100;
       ahead_last = -100;
+      group.ahead = -1;
       if (front_valid && groups.exists(front_id)) begin
+        group.ahead = front_id;
         ahead = groups[front_id];
         if (ahead.a_load > group.main_edge)
           group.main_edge = ahead.a_load;
@@ -667,7 +718,7 @@ package ssu_model;
       for (longint t = group.a_load; t + 1 <= step - 2; t++) begin
         bit fit;
         group.leaders = leaders_in(group, t);
-        group.picks = picks_in(t == group.a_load ? t : t - 1);
+        group.picks = picks_in(t);
         fit = group.leaders <= group.picks;
         if (fit && t + 1 >= steer_free) begin
           group.commit = t + 1;
@@ -696,7 +747,8 @@ package ssu_model;
       time_group(group, step);
     endfunction
 
-    // Credit counters after edge `step` and the room that stage P saw in the cycle before
+    // Credit counters after edge `step` and the room that stage P saw in the cycle before. The
+    // room counts the returns of that cycle, which can pay for the load at the edge after it.
     function void count_credits(longint step, uop_lane_t uop_lanes[$], copy_lane_t copy_lanes[$]);
       cluster_counts_t uops_out;
       cluster_counts_t copies_out;
@@ -711,12 +763,12 @@ package ssu_model;
       foreach (copy_lanes[n])
         copies_out[copy_lanes[n].cluster]++;
       foreach (uop_left[k]) begin
-        uop_left[k] = uop_credit[k] - uops_out[k];
-        copy_left[k] = copy_credit[k] - copies_out[k];
-        uop_credit[k] = uop_left[k] + uop_returned[k] > UOP_CREDITS ? UOP_CREDITS : uop_left[k] + uop_returned[k];
-        copy_credit[k] = copy_left[k] + copy_returned[k] > COPY_CREDITS ? COPY_CREDITS : copy_left[k] + copy_returned[k];
-        uop_left[k] = uop_left[k] > UOPS_PER_CLUSTER ? UOPS_PER_CLUSTER : uop_left[k];
-        copy_left[k] = copy_left[k] > COPIES_PER_CLUSTER ? COPIES_PER_CLUSTER : copy_left[k];
+        uop_left[k] = uop_credit[k] - uops_out[k] + uop_returned[k];
+        copy_left[k] = copy_credit[k] - copies_out[k] + copy_returned[k];
+        uop_credit[k] = uop_left[k] > UOP_CREDITS ? UOP_CREDITS : uop_left[k];
+        copy_credit[k] = copy_left[k] > COPY_CREDITS ? COPY_CREDITS : copy_left[k];
+        uop_left[k] = uop_credit[k] > UOPS_PER_CLUSTER ? UOPS_PER_CLUSTER : uop_credit[k];
+        copy_left[k] = copy_credit[k] > COPIES_PER_CLUSTER ? COPIES_PER_CLUSTER : copy_credit[k];
       end
       uop_room[step - 1] = uop_left;
       copy_room[step - 1] = copy_left;
@@ -733,16 +785,50 @@ package ssu_model;
       end
     endfunction
 
-    // Whether stage P could send the first slot of a group in cycle c
-    function bit first_slot_fits(longint c, int cluster, int copies_from[CLUSTERS]);
+    // Whether stage P could send a slot in cycle c beside the lanes it already fills
+    function bit slot_fits(longint c, int cluster, int copies_from[CLUSTERS], cluster_counts_t uops_before,
+                           cluster_counts_t copies_before);
       if (!uop_room.exists(c))
         return 1;
-      if (uop_room[c][cluster] < 1)
+      if (uops_before[cluster] + 1 > uop_room[c][cluster])
         return 0;
       foreach (copies_from[k])
-        if (copies_from[k] > copy_room[c][k])
+        if (copies_before[k] + copies_from[k] > copy_room[c][k])
           return 0;
       return 1;
+    endfunction
+
+    function bit first_slot_fits(longint c, int cluster, int copies_from[CLUSTERS]);
+      cluster_counts_t none;
+      foreach (none[k])
+        none[k] = 0;
+      return slot_fits(c, cluster, copies_from, none, none);
+    endfunction
+
+    // A cut falls before the first slot that does not fit, and the rest is sent in the first
+    // cycle in which its first slot fits
+    function void check_rest(group_record group, longint step, int slot, int cluster, copy_lane_t copy_lanes[$]);
+      int copies_from[CLUSTERS];
+      longint due;
+      foreach (copies_from[k])
+        copies_from[k] = 0;
+      foreach (copy_lanes[m])
+        if (copy_lanes[m].copy.slot == 3'(slot))
+          copies_from[copy_lanes[m].cluster]++;
+      rests_checked++;
+
+      if (slot_fits(cut_step - 2, cluster, copies_from, cut_uops, cut_copies))
+        fail($sformatf("cut: group %0d was cut before slot %0d at edge %0d, although the slot fitted beside the %0d micro-ops that cluster %0d took there (room %0d)",
+                       group.id, slot, cut_step, cut_uops[cluster], cluster,
+                       uop_room.exists(cut_step - 2) ? uop_room[cut_step - 2][cluster] : -1));
+
+      due = cut_step - 1;
+      while (due <= step - 3 && !first_slot_fits(due, cluster, copies_from))
+        due++;
+      due += 2;
+      if (step != due)
+        fail($sformatf("cut: the rest of group %0d from slot %0d (cluster %0d) reached the ports at edge %0d, the credits let it go at %0d",
+                       group.id, slot, cluster, step, due));
     endfunction
 
     // The first micro-ops of a group reach the ports at the edge after stage P takes it, or
@@ -765,13 +851,9 @@ package ssu_model;
         due = c + 2;
       end
       if (group.commit == NEVER || step != due) begin
-        if (group.commit == NEVER || step < due)
-          early_groups++;
-        else
-          late_groups++;
-        if (early_groups + late_groups <= 3)
-          fail($sformatf("timing: group %0d (accepted at edge %0d, stage A from %0d) reached the ports at edge %0d; the specification commits it at %0d with %0d new chains against %0d valid picks and sends it at %0d",
-                         group.id, group.accept_step + 1, group.a_load, step, group.commit, group.leaders, group.picks, due));
+        timing_miss(group.commit != NEVER && step > due,
+                    $sformatf("group %0d (accepted at edge %0d, stage A from %0d) reached the ports at edge %0d; the specification commits it at %0d with %0d new chains against %0d valid picks and sends it at %0d",
+                              group.id, group.accept_step + 1, group.a_load, step, group.commit, group.leaders, group.picks, due));
 
         // Carry on from the edges the unit evidently took, so that one miss is reported once
         group.commit = step - 2;
@@ -923,6 +1005,139 @@ package ssu_model;
       end
     endfunction
 
+    // Chains of a group by the steering rule with the busy bits of the cycle before its commit.
+    // Slot s joins the chain that slot root[s] starts or extends, and outside[r] is the chain from
+    // before the group that root r extends (-1 for a leader). Returns 0 where a busy bit that
+    // decides a target is in doubt.
+    function bit chain_roots(group_record group, output int root[SLOTS], output int outside[SLOTS]);
+      bit slot_claimed[SLOTS];
+      logic [CHAINS-1:0] chain_claimed;
+      bit known;
+      known = 1;
+      chain_claimed = '0;
+      foreach (group.uops[j]) begin
+        uop_t uop;
+        int in_group;
+        int target;
+        int sources[2];
+        bit source_valid[2];
+        uop = group.uops[j];
+        slot_claimed[j] = 0;
+        root[j] = -1;
+        outside[j] = -1;
+        if (!uop.valid)
+          continue;
+        in_group = -1;
+        if (uop.src0_valid)
+          in_group = producer(group, j, uop.src0);
+        if (in_group < 0 && uop.src1_valid)
+          in_group = producer(group, j, uop.src1);
+        if (in_group >= 0) begin
+          root[j] = slot_claimed[in_group] ? j : root[in_group];
+          slot_claimed[in_group] = 1;
+          continue;
+        end
+
+        sources = '{int'(uop.src0), int'(uop.src1)};
+        source_valid = '{uop.src0_valid, uop.src1_valid};
+        target = -1;
+        for (int n = 0; n < 2 && target < 0; n++)
+          if (source_valid[n] && is_tail(group.prior, sources[n])) begin
+            int f;
+            f = flat_chain(int'(group.prior.chain[sources[n]]));
+            if (group.lead_doubt[f])
+              known = 0;
+            if (!group.surely_free[f])
+              target = int'(group.prior.chain[sources[n]]);
+          end
+        root[j] = j;
+        if (target >= 0 && !chain_claimed[flat_chain(target)]) begin
+          chain_claimed[flat_chain(target)] = 1'b1;
+          outside[j] = target;
+        end
+      end
+      return known;
+    endfunction
+
+    // New-chain placement, checked leader by leader in slot order against the clusters that the
+    // older leaders were seen to take
+    function void check_placement(group_record group);
+      int root[SLOTS];
+      int outside[SLOTS];
+      int size[SLOTS];
+      int fixed[CLUSTERS];
+      int picks[CLUSTERS];
+      bit known;
+
+      group.placed = 1;
+      known = chain_roots(group, root, outside);
+      for (int k = 0; k < CLUSTERS; k++) begin
+        picks[k] = cluster_picks(k, group.commit - 1, group.ahead, group.pick_doubt, 0);
+        if (cluster_picks(k, group.commit - 1, group.ahead, group.pick_doubt, 1) != picks[k])
+          known = 0;
+      end
+      if (!known) begin
+        placements_unknown++;
+        if (trace)
+          $display("[%0d] placement of group %0d not checked: busy bits in doubt after a recovery", now, group.id);
+        return;
+      end
+
+      foreach (size[s])
+        size[s] = 0;
+      foreach (root[s])
+        if (root[s] >= 0)
+          size[root[s]]++;
+      foreach (fixed[k])
+        fixed[k] = 0;
+      foreach (outside[r])
+        if (outside[r] >= 0) begin
+          int cluster;
+          cluster = cluster_of(outside[r]);
+          fixed[cluster] += size[r];
+        end
+
+      foreach (root[s]) begin
+        int cluster;
+        int most;
+        bit fits;
+        string rooms;
+        if (root[s] != s || outside[s] >= 0)
+          continue;
+        if (!group.delivered[s])
+          break;
+
+        fits = 0;
+        most = -100;
+        for (int k = 0; k < CLUSTERS; k++)
+          if (picks[k] > 0) begin
+            if (UOPS_PER_CLUSTER - fixed[k] >= size[s])
+              fits = 1;
+            if (UOPS_PER_CLUSTER - fixed[k] > most)
+              most = UOPS_PER_CLUSTER - fixed[k];
+          end
+        rooms = "";
+        for (int k = 0; k < CLUSTERS; k++)
+          rooms = {rooms, $sformatf(" %0d:%0d/%0d", k, UOPS_PER_CLUSTER - fixed[k], picks[k])};
+
+        if (!fits)
+          leaders_crowded++;
+        cluster = cluster_of(group.chains[s]);
+        if (picks[cluster] <= 0)
+          fail($sformatf("placement: group %0d slot %0d, a leader of %0d, took a chain in cluster %0d, which has no pick left (room/picks by cluster%s)",
+                         group.id, s, size[s], cluster, rooms));
+        else if (fits && UOPS_PER_CLUSTER - fixed[cluster] < size[s])
+          fail($sformatf("placement: group %0d slot %0d, a leader of %0d, went to cluster %0d with room %0d while a cluster with a pick had room (room/picks by cluster%s)",
+                         group.id, s, size[s], cluster, UOPS_PER_CLUSTER - fixed[cluster], rooms));
+        else if (!fits && UOPS_PER_CLUSTER - fixed[cluster] != most)
+          fail($sformatf("placement: group %0d slot %0d, a leader of %0d, went to cluster %0d with room %0d, not to one with the most room %0d (room/picks by cluster%s)",
+                         group.id, s, size[s], cluster, UOPS_PER_CLUSTER - fixed[cluster], most, rooms));
+        fixed[cluster] += size[s];
+        picks[cluster]--;
+        leaders_placed++;
+      end
+    endfunction
+
     // Match the copies one slot needs, and any extra ones it may have
     // A copy comes from the cluster of the register's chain. It is required where the
     // unit's held bits surely lack the reader's cluster, and allowed beyond that only for
@@ -1060,6 +1275,18 @@ package ssu_model;
       for (int e = 0; e < uop_lanes.size(); e++)
         items.push_back(expected.pop_front());
 
+      // Rest of a cut group
+      if (cut_group >= 0 && items[0].group == cut_group) begin
+        int lane;
+        lane = -1;
+        foreach (order[n])
+          if (order[n] == 0)
+            lane = n;
+        if (lane >= 0)
+          check_rest(groups[cut_group], step, items[0].slot, uop_lanes[lane].cluster, copy_lanes);
+      end
+      cut_group = -1;
+
       // Steering, copies and state in program order
       last_group = -1;
       for (int e = 0; e < items.size(); e++) begin
@@ -1093,6 +1320,10 @@ package ssu_model;
             for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
               group.free_at_start[k * CHAINS_PER_CLUSTER + q] = free_for_pick(chain_of(k, q), group);
           classify_chains(group);
+          foreach (group.lead_doubt[f]) begin
+            group.lead_doubt[f] = restored[f] && !group.surely_free[f];
+            group.pick_doubt[f] = restored[f] && (free_edge[f] == NEVER || free_edge[f] > group.commit - 2);
+          end
           view = '0;
           view.known = group.surely_busy | group.surely_free;
           view.busy = group.surely_busy;
@@ -1147,6 +1378,16 @@ package ssu_model;
         split_cycles++;
         groups[last_group].split = 1;
         last_disturbance = step;
+        cut_group = last_group;
+        cut_step = step;
+        foreach (cut_uops[k]) begin
+          cut_uops[k] = 0;
+          cut_copies[k] = 0;
+        end
+        foreach (uop_lanes[n])
+          cut_uops[uop_lanes[n].cluster]++;
+        foreach (copy_lanes[n])
+          cut_copies[copy_lanes[n].cluster]++;
       end
 
       foreach (copy_lanes[m]) begin
@@ -1178,6 +1419,7 @@ package ssu_model;
           group_record group;
           group = groups[items[e].group];
           group.views.delete();
+          check_placement(group);
           groups_completed++;
           if (quiet && !group.split && group.accept_step - 4 > last_disturbance &&
               int'(group.first_step - group.accept_step - 1) > max_latency)
@@ -1197,6 +1439,10 @@ package ssu_model;
       for (int s = 0; s <= slot; s++)
         if (group.uops[s].valid)
           join_chain(state, group.uops[s], group.chains[s]);
+      foreach (groups[id])
+        if (groups[id].started && !groups[id].placed)
+          check_placement(groups[id]);
+      cut_group = -1;
       expected.delete();
       foreach (clusters[k])
         clusters[k].flush(group_id, slot, now);

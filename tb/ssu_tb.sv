@@ -2756,14 +2756,14 @@ module ssu_tb;
              accepted_total, board.uops_delivered, board.copies_delivered, board.split_cycles, recoveries_taken,
              board.new_chains, board.extensions, board.maybe_free_seen, board.max_states);
     $display("ssu_tb: %0d cycles of waiting in stage A, %0d groups later and %0d earlier than the specification",
-             board.waits_seen, board.late_groups, board.early_groups);
-    if (board.late_groups + board.early_groups > 3)
-      fail($sformatf("timing: %0d groups later and %0d earlier than the specification in all", board.late_groups,
-                     board.early_groups));
-    if (error_count == 0)
+             board.waits_seen, late_groups, early_groups);
+    $display("ssu_tb: %0d leaders placed (%0d with no cluster of room), %0d groups with their placement in doubt, %0d rests after a cut",
+             board.leaders_placed, board.leaders_crowded, board.placements_unknown, board.rests_checked);
+    timing_figures();
+    if (error_count == 0 && late_groups + early_groups == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors", error_count);
+      $display("BENCH FAIL %0d errors, %0d groups late and %0d early", error_count, late_groups, early_groups);
     $finish;
   end
 
