@@ -1582,14 +1582,14 @@ module ssu_tb;
           fail($sformatf("bench: chains %0d and %0d free at edges %0d and %0d, expected %0d", chains[0], chains[1],
                          edges[0], edges[1], release_step + 2));
 
-        // The waiting group reaches the ports at the fifth edge after the free that gives it
+        // The waiting group reaches the ports at the fourth edge after the free that gives it
         // its last pick
         for (int n = 0; n < 20 && !board.groups[id].started; n++)
           cycles(1);
-        if (board.groups[id].first_step != edges[0] + 5 || board.groups[id].split)
+        if (board.groups[id].first_step != edges[0] + 4 || board.groups[id].split)
           fail($sformatf("chains: group %0d waiting for picks came out at %0d%s; chains %0d and %0d freed at edge %0d, so it is due at %0d",
                          id, board.groups[id].first_step, board.groups[id].split ? string'(" cut") : string'(""), chains[0], chains[1],
-                         edges[0], edges[0] + 5));
+                         edges[0], edges[0] + 4));
         checked++;
       end
     if (checked < CHAINS / 2)
