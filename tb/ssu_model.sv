@@ -852,8 +852,9 @@ package ssu_model;
       end
       if (group.commit == NEVER || step != due) begin
         timing_miss(group.commit != NEVER && step > due,
-                    $sformatf("group %0d (accepted at edge %0d, stage A from %0d) reached the ports at edge %0d; the specification commits it at %0d with %0d new chains against %0d valid picks and sends it at %0d",
-                              group.id, group.accept_step + 1, group.a_load, step, group.commit, group.leaders, group.picks, due));
+                    $sformatf("group %0d (accepted at edge %0d, stage A from %0d) reached the ports at edge %0d; the specification commits it at %0d with %0d new chains against %0d valid picks and sends it at %0d%s",
+                              group.id, group.accept_step + 1, group.a_load, step, group.commit, group.leaders, group.picks, due,
+                              due > group.take + 1 ? string'(" once the credits let its first slot go") : string'("")));
 
         // Carry on from the edges the unit evidently took, so that one miss is reported once
         group.commit = step - 2;
