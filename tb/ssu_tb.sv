@@ -1372,6 +1372,96 @@ module ssu_tb;
     drain();
   endtask
 
+  // A frozen cluster gives back the credit of its oldest micro-op or copy, as if it had issued it
+  function automatic void give_back(int cluster, bit copy);
+    if (copy) begin
+      void'(board.clusters[cluster].copies.pop_front());
+      board.clusters[cluster].copy_backlog++;
+      return;
+    end
+    foreach (board.clusters[cluster].queues[q])
+      if (board.clusters[cluster].queues[q].size() > 1) begin
+        void'(board.clusters[cluster].queues[q].pop_front());
+        board.clusters[cluster].uop_backlog++;
+        return;
+      end
+  endfunction
+
+  // Credits returned in a cycle serve the load at the next edge. Cluster 2 is frozen behind a
+  // chain of its own until its micro-op pool is out, or its copy pool with copies of its tail
+  // into cluster 0, and a group waits in the cut buffer. Then it gives one credit back.
+  task automatic credit_next_cycle();
+    int tails[CLUSTERS];
+    int tail_of[CLUSTERS];
+    uop_t uops[SLOTS];
+    bit ok;
+
+    tails = '{56, 57, 58, 59};
+    for (int copy = 0; copy < 2; copy++) begin
+      string kind;
+      longint taken;
+      longint returned;
+      longint seen;
+      int idle;
+
+      kind = copy ? "copy" : "micro-op";
+      drain();
+      set_clusters(0, 7, 0);
+      start_four_chains(tails, tail_of, ok);
+      board.clusters[2].frozen = 1;
+      if (!ok) begin
+        fail("stalls: the four chains of the credit case did not start in four clusters");
+        continue;
+      end
+
+      foreach (uops[s])
+        uops[s] = '0;
+      if (copy) begin
+        uops[0] = make_uop(1, tail_of[0], 1, tail_of[0], 1, tail_of[2], 0);
+        uops[1] = make_uop(1, tail_of[2], 1, tail_of[2], 0, 0, 0);
+        repeat (COPY_CREDITS + 2)
+          script_group(uops);
+      end else begin
+        for (int s = 0; s < 4; s++)
+          uops[s] = make_uop(1, tail_of[2], 1, tail_of[2], 0, 0, 0);
+        repeat (UOP_CREDITS / 4 + 2)
+          script_group(uops);
+      end
+
+      // Until nothing more goes to cluster 2
+      idle = 0;
+      for (int n = 0; n < 300 && (idle < 12 || script.size() > 0); n++) begin
+        taken = copy ? board.clusters[2].copies_taken : board.clusters[2].uops_taken;
+        cycles(1);
+        idle = (copy ? board.clusters[2].copies_taken : board.clusters[2].uops_taken) == taken ? idle + 1 : 0;
+      end
+      if ((copy ? board.clusters[2].copies_outstanding() : board.clusters[2].uops_outstanding()) !=
+          (copy ? COPY_CREDITS : UOP_CREDITS) || board.expected.size() == 0) begin
+        fail($sformatf("bench: cluster 2 stopped with %0d micro-ops and %0d copies out and %0d micro-ops left, not on an empty %s pool",
+                       board.clusters[2].uops_outstanding(), board.clusters[2].copies_outstanding(),
+                       board.expected.size(), kind));
+        script.delete();
+        continue;
+      end
+
+      // The next core step returns it in the cycle that ends at edge returned + 1
+      taken = copy ? board.clusters[2].copies_taken : board.clusters[2].uops_taken;
+      give_back(2, copy);
+      returned = step + 1;
+      seen = -1;
+      for (int n = 0; n < 10 && seen < 0; n++) begin
+        cycles(1);
+        if ((copy ? board.clusters[2].copies_taken : board.clusters[2].uops_taken) != taken)
+          seen = step;
+      end
+      if (seen != returned + 2)
+        fail($sformatf("stalls: cluster 2 returned a %s credit in the cycle that ends at edge %0d, and the waiting %s was loaded at edge %0d, expected %0d",
+                       kind, returned + 1, kind, seen, returned + 2));
+      script.delete();
+    end
+    drain();
+  endtask
+
   // Reset pulse of exactly the minimum length from a random point
   task automatic pulse_reset(bit core, bit ring);
     #(real'(below(10000)) / 1000.0);
@@ -1418,6 +1508,7 @@ module ssu_tb;
   endtask
 
   task automatic test_stalls();
+    credit_next_cycle();
     set_clusters(0, 7, 0);
     generator = GEN_CUT_READERS;
     branch_percent = 20;
@@ -1453,9 +1544,48 @@ module ssu_tb;
     script.push_back(bits);
   endtask
 
+  // Every chain takes one parked micro-op with no register, then the queues outside `busy`
+  // are let go, so their chains free and take each later micro-op and empty at once
+  task automatic hold_chains(input logic [CHAINS-1:0] busy);
+    uop_t uops[SLOTS];
+    int missing;
+
+    drain();
+    set_clusters(0, 7, 0);
+    foreach (board.clusters[k])
+      board.clusters[k].parked = '1;
+    generator = GEN_SCRIPT;
+    foreach (uops[s])
+      uops[s] = make_uop(0, 0, 0, 0, 0, 0, 0);
+    repeat (CHAINS / SLOTS)
+      script_group(uops);
+    for (int n = 0; n < 200 && (script.size() > 0 || offered != null || board.expected.size() > 0); n++)
+      cycles(1);
+    cycles(2);
+    missing = 0;
+    foreach (board.clusters[k])
+      foreach (board.clusters[k].queues[q])
+        if (board.clusters[k].queues[q].size() != 1)
+          missing++;
+    if (missing > 0)
+      fail($sformatf("bench: %0d queues do not hold exactly one micro-op after one new chain per queue", missing));
+    foreach (board.clusters[k])
+      board.clusters[k].parked = busy[k * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER];
+    cycles(10);
+  endtask
+
+  task automatic await_group(input int id);
+    for (int n = 0; n < 100 && !(board.groups.exists(id) && board.groups[id].started && !board.pending(id)); n++)
+      cycles(1);
+  endtask
+
   task automatic test_chains();
     longint start_count;
     uop_t uops[SLOTS];
+
+    nearly_full_cluster();
+    two_full_clusters();
+    late_groups();
 
     // Exhaustion: nothing drains, so chains run out and groups wait for picks
     set_clusters(0, 7, 1);
@@ -1582,18 +1712,257 @@ module ssu_tb;
           fail($sformatf("bench: chains %0d and %0d free at edges %0d and %0d, expected %0d", chains[0], chains[1],
                          edges[0], edges[1], release_step + 2));
 
-        // The waiting group reaches the ports at the fifth edge after the free that gives it
+        // The waiting group reaches the ports at the fourth edge after the free that gives it
         // its last pick
         for (int n = 0; n < 20 && !board.groups[id].started; n++)
           cycles(1);
-        if (board.groups[id].first_step != edges[0] + 5 || board.groups[id].split)
+        if (board.groups[id].first_step != edges[0] + 4 || board.groups[id].split)
           fail($sformatf("chains: group %0d waiting for picks came out at %0d%s; chains %0d and %0d freed at edge %0d, so it is due at %0d",
                          id, board.groups[id].first_step, board.groups[id].split ? string'(" cut") : string'(""), chains[0], chains[1],
-                         edges[0], edges[0] + 5));
+                         edges[0], edges[0] + 4));
         checked++;
       end
     if (checked < CHAINS / 2)
       fail($sformatf("chains: only %0d of %0d rounds of picks after a free came about", checked, CHAINS));
+    drain();
+  endtask
+
+  // Rename offers the scripted groups one a cycle. None of them may wait, so the window takes
+  // a group every cycle and each one reaches the ports at the fifth edge after its accept.
+  task automatic full_rate(input string label, input int window);
+    int first;
+    int late;
+    int late_id;
+    longint groups;
+    longint start;
+    longint taken;
+
+    offer_percent = 100;
+    generator = GEN_SCRIPT;
+    first = group_id;
+    cycles(10);
+    groups = accepted_total;
+    start = step;
+    cycles(window);
+    taken = accepted_total - groups;
+    script.delete();
+    for (int n = 0; n < 100 && (offered != null || board.expected.size() > 0); n++)
+      cycles(1);
+
+    late = 0;
+    late_id = -1;
+    for (int id = first; id <= board.last_accepted; id++) begin
+      if (!board.groups.exists(id))
+        continue;
+      if (board.groups[id].started && board.groups[id].first_step == board.groups[id].accept_step + 5 &&
+          !board.groups[id].split)
+        continue;
+      late++;
+      if (late_id < 0)
+        late_id = id;
+    end
+    if (taken != window || late > 0)
+      fail($sformatf("chains: %s took %0d groups in %0d cycles, expected one a cycle; %0d of %0d groups late or cut%s",
+                     label, taken, window, late, board.last_accepted - first + 1,
+                     late_id < 0 ? string'("") :
+                     $sformatf(", first group %0d, accepted at edge %0d, on the ports at edge %0d, expected %0d", late_id,
+                               board.groups[late_id].accept_step + 1, board.groups[late_id].first_step,
+                               board.groups[late_id].accept_step + 5)));
+  endtask
+
+  // One cluster has a single queue that issues at once, the others all of theirs. A leader
+  // alone or with three followers needs one pick, and there are seven.
+  task automatic nearly_full_cluster();
+    logic [CHAINS-1:0] busy;
+    uop_t uops[SLOTS];
+
+    for (int full = 0; full < CLUSTERS; full++) begin
+      busy = '0;
+      busy[full * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER - 1] = '1;
+      hold_chains(busy);
+      repeat (260) begin
+        foreach (uops[s])
+          uops[s] = '0;
+        uops[0] = make_uop(1, 40, 0, 0, 0, 0, 0);
+        if (chance(50))
+          for (int s = 1; s < 4; s++)
+            uops[s] = make_uop(1, 40 + s, 1, 39 + s, 0, 0, 0);
+        script_group(uops);
+      end
+      full_rate($sformatf("one leader a group with one free queue in cluster %0d", full), 240);
+    end
+    drain();
+  endtask
+
+  // Two clusters have every chain busy and the other two issue at once. Groups of two to four
+  // leaders fit the four picks of the free clusters with room, and so does one leader alone.
+  task automatic two_full_clusters();
+    logic [CHAINS-1:0] busy;
+    uop_t uops[SLOTS];
+
+    for (int first = 0; first < CLUSTERS; first++)
+      for (int second = first + 1; second < CLUSTERS; second++) begin
+        busy = '0;
+        busy[first * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER] = '1;
+        busy[second * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER] = '1;
+        hold_chains(busy);
+        repeat (150) begin
+          int size;
+          size = 2 + below(3);
+          foreach (uops[s])
+            uops[s] = s < size ? make_uop(1, 48 + s, 0, 0, 0, 0, 0) : '0;
+          script_group(uops);
+        end
+        full_rate($sformatf("two to four leaders a group with clusters %0d and %0d full", first, second), 120);
+        if (first == 0) begin
+          foreach (uops[s])
+            uops[s] = '0;
+          uops[0] = make_uop(1, 48, 0, 0, 0, 0, 0);
+          repeat (110)
+            script_group(uops);
+          full_rate($sformatf("one leader a group with clusters %0d and %0d full", first, second), 80);
+        end
+      end
+    drain();
+  endtask
+
+  // Clusters 1 and 2 keep two chains free and clusters 0 and 3 twelve. A group that was in
+  // stage D when the group ahead committed at edge t commits at t+1, unless it needs more new
+  // chains than there are valid picks.
+  //
+  // First a group ahead fills clusters 0 and 3 to three micro-ops each and sends a leader with
+  // a follower, which only clusters 1 and 2 have room for, and a group of three leaders comes
+  // right behind it. Clusters 0 and 3 hold two valid picks each throughout.
+  //
+  // Then random groups come every cycle. We count the picks only from chains that were free in
+  // both cycles before t, less those the group ahead took, so a chain freed an edge early or
+  // late never adds one. Busy history is kept for a few stretches per chain, so each group is
+  // checked as soon as it is out.
+  task automatic late_groups();
+    logic [CHAINS-1:0] busy;
+    uop_t uops[SLOTS];
+    int tails[CLUSTERS];
+    int first;
+    int next;
+    int checked;
+    int situations;
+    int late;
+
+    busy = '0;
+    for (int k = 0; k < CLUSTERS; k++)
+      for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+        busy[k * CHAINS_PER_CLUSTER + q] = (k == 1 || k == 2) ? q < CHAINS_PER_CLUSTER - 2 : q >= CHAINS_PER_CLUSTER - 4;
+    hold_chains(busy);
+
+    // Eight chains from nothing, two in each cluster; those in clusters 0 and 3 stay busy
+    board.clusters[0].parked = '1;
+    board.clusters[3].parked = '1;
+    foreach (uops[s])
+      uops[s] = make_uop(1, 24 + s, 0, 0, 0, 0, 0);
+    first = group_id + script.size();
+    script_group(uops);
+    await_group(first);
+    tails = '{-1, -1, -1, -1};
+    for (int r = 24; r < 32; r++)
+      if (is_tail(board.state, r))
+        tails[cluster_of(int'(board.state.chain[r]))] = r;
+    cycles(12);
+
+    situations = 0;
+    for (int round = 0; round < 4 && tails[0] >= 0 && tails[3] >= 0; round++) begin
+      int ahead;
+      int id;
+      foreach (uops[s])
+        uops[s] = make_uop(1, tails[s < 3 ? 0 : 3], 1, tails[s < 3 ? 0 : 3], 0, 0, 0);
+      uops[6] = make_uop(1, 40, 0, 0, 0, 0, 0);
+      uops[7] = make_uop(1, 41, 1, 40, 0, 0, 0);
+      ahead = group_id + script.size();
+      script_group(uops);
+      foreach (uops[s])
+        uops[s] = s < 3 ? make_uop(1, 42 + s, 0, 0, 0, 0, 0) : '0;
+      id = ahead + 1;
+      script_group(uops);
+      await_group(id);
+      cycles(12);
+      if (!board.groups.exists(id) || !board.groups[id].started || board.groups[ahead].split ||
+          board.groups[ahead].accept_step + 1 != board.groups[id].accept_step ||
+          cluster_of(board.groups[ahead].chains[6]) == 0 || cluster_of(board.groups[ahead].chains[6]) == 3) begin
+        fail($sformatf("bench: round %0d of three leaders behind a leader in cluster 1 or 2 did not come about", round));
+        continue;
+      end
+      situations++;
+      if (board.groups[id].split || board.groups[id].first_step != board.groups[ahead].first_step + 1)
+        fail($sformatf("chains: group %0d of three leaders, with two valid picks in each of clusters 0 and 3, reached the ports at edge %0d%s; group %0d ahead of it took a pick of cluster %0d and committed at edge %0d, so it commits at %0d and is due at %0d",
+                       id, board.groups[id].first_step, board.groups[id].split ? string'(" and was cut") : string'(""),
+                       ahead, cluster_of(board.groups[ahead].chains[6]), board.groups[ahead].first_step - 2,
+                       board.groups[ahead].first_step - 1, board.groups[ahead].first_step + 1));
+    end
+    if (situations == 0)
+      fail("bench: no group of three leaders followed one that took a pick of cluster 1 or 2");
+
+    foreach (board.clusters[k])
+      board.clusters[k].parked = busy[k * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER];
+    generator = GEN_RANDOM;
+    register_span = 16;
+    hole_percent = 40;
+    branch_percent = 0;
+    offer_percent = 100;
+    first = group_id;
+    next = first + 2;
+    checked = 0;
+    late = 0;
+
+    for (int n = 0; n < 500; n++) begin
+      if (n == 400)
+        generator = GEN_IDLE;
+      cycles(1);
+      while (board.groups.exists(next) && board.groups[next].started && !board.pending(next)) begin
+        group_record group;
+        group_record ahead;
+        int picks;
+        int leaders;
+        int open[CLUSTERS];
+        longint commit;
+        group = board.groups[next];
+        next++;
+        if (!board.groups.exists(group.previous) || !board.groups.exists(board.groups[group.previous].previous))
+          continue;
+        ahead = board.groups[group.previous];
+        if (!ahead.started || ahead.split || board.groups[ahead.previous].split)
+          continue;
+        commit = ahead.first_step - 2;
+        if (group.accept_step + 2 > commit)
+          continue;
+
+        picks = 0;
+        leaders = 0;
+        foreach (open[k]) begin
+          int left;
+          open[k] = 0;
+          for (int q = 0; q < CHAINS_PER_CLUSTER; q++)
+            if (!board.busy_in(k * CHAINS_PER_CLUSTER + q, commit - 1) && !board.busy_in(k * CHAINS_PER_CLUSTER + q, commit - 2))
+              open[k]++;
+          left = open[k] - ahead.new_in_cluster[k];
+          picks += left < 0 ? 0 : left > PICKS_PER_CLUSTER ? PICKS_PER_CLUSTER : left;
+          leaders += group.new_in_cluster[k];
+        end
+        if (leaders > picks)
+          continue;
+        checked++;
+        if (group.first_step != commit + 3) begin
+          late++;
+          if (late == 1)
+            fail($sformatf("chains: group %0d with %0d new chains against %0d valid picks or more reached the ports at edge %0d; group %0d ahead of it committed at edge %0d, so it commits at %0d and is due at %0d",
+                           group.id, leaders, picks, group.first_step, ahead.id, commit, commit + 1, commit + 3));
+        end
+      end
+    end
+    if (late > 1)
+      fail($sformatf("chains: %0d of %0d random groups with picks enough came out late", late, checked));
+    if (checked < 40)
+      fail($sformatf("chains: only %0d random groups could be timed against the group ahead", checked));
+    $display("[%0d] chains: %0d random groups timed against the group ahead", step, checked);
+    offer_percent = 100;
     drain();
   endtask
 
@@ -1987,6 +2356,8 @@ module ssu_tb;
     if (covered == 0)
       fail("balance: sixteen strands but no cluster holds four");
     drained_reader();
+    room_for_followers(0);
+    room_for_followers(1);
   endtask
 
   // A reader of a drained chain's tail starts a new chain, so it must not become the fifth
@@ -2062,6 +2433,136 @@ module ssu_tb;
     end
     if (!checked)
       $display("[%0d] balance: no reader of a drained chain in a full cluster came about", step);
+  endtask
+
+  // Room counts every micro-op whose cluster is fixed before a leader is placed. Clusters 1
+  // and 2 have every chain busy and clusters 0 and 3 all but two. A group starts four parked
+  // chains from nothing, two in each of clusters 0 and 3, and the group under test extends
+  // the two in cluster 3 and adds a follower, so cluster 3 has room for one more micro-op.
+  // With `back_to_back` the extensions come in a group of their own just ahead, and the group
+  // under test extends the tails that group has only just written.
+  task automatic room_for_followers(input bit back_to_back);
+    logic [CHAINS-1:0] busy;
+    uop_t uops[SLOTS];
+    int tails[$];
+    int first;
+    int ahead;
+    int id;
+    int count[CLUSTERS];
+    int leaders[CLUSTERS];
+    string placed;
+    string label;
+    group_record group;
+
+    label = back_to_back ? "extensions of fresh tails" : "leader with three followers";
+    busy = '1;
+    busy[0 +: CHAINS_PER_CLUSTER - 2] = '0;
+    busy[3 * CHAINS_PER_CLUSTER +: CHAINS_PER_CLUSTER - 2] = '0;
+    hold_chains(busy);
+
+    // New chains keep their micro-ops from here on
+    foreach (board.clusters[k])
+      board.clusters[k].parked = '1;
+
+    // r30 to r33 from nothing, and the two of them that went to cluster 3
+    foreach (uops[s])
+      uops[s] = '0;
+    for (int i = 0; i < 4; i++)
+      uops[i] = make_uop(1, 30 + i, 0, 0, 0, 0, 0);
+    first = group_id + script.size();
+    script_group(uops);
+    await_group(first);
+    for (int r = 30; r < 34; r++)
+      if (is_tail(board.state, r) && cluster_of(int'(board.state.chain[r])) == 3)
+        tails.push_back(r);
+    if (tails.size() != 2) begin
+      fail($sformatf("balance: %s: r30 to r33 from nothing left %0d tails in cluster 3, the case needs two",
+                     label, tails.size()));
+      drain();
+      return;
+    end
+    cycles(4);
+
+    foreach (uops[s])
+      uops[s] = '0;
+    if (back_to_back) begin
+      uops[0] = make_uop(1, 40, 1, tails[0], 0, 0, 0);
+      uops[1] = make_uop(1, 41, 1, tails[1], 0, 0, 0);
+      ahead = group_id + script.size();
+      script_group(uops);
+      foreach (uops[s])
+        uops[s] = '0;
+      uops[0] = make_uop(1, 42, 1, 40, 0, 0, 0);
+      uops[1] = make_uop(1, 43, 1, 41, 0, 0, 0);
+      uops[2] = make_uop(1, 44, 1, 42, 0, 0, 0);
+      for (int s = 3; s < 6; s++)
+        uops[s] = make_uop(1, 42 + s, 0, 0, 0, 0, 0);
+    end else begin
+      uops[0] = make_uop(1, 40, 1, tails[0], 0, 0, 0);
+      uops[1] = make_uop(1, 41, 1, tails[1], 0, 0, 0);
+      uops[2] = make_uop(1, 42, 1, 40, 0, 0, 0);
+      uops[3] = make_uop(1, 43, 0, 0, 0, 0, 0);
+      for (int s = 4; s < 7; s++)
+        uops[s] = make_uop(1, 40 + s, 1, 39 + s, 0, 0, 0);
+      uops[7] = make_uop(1, 47, 0, 0, 0, 0, 0);
+    end
+    id = group_id + script.size();
+    script_group(uops);
+    await_group(id);
+    if (!board.groups.exists(id) || !board.groups[id].started || board.pending(id)) begin
+      fail($sformatf("balance: %s: group %0d never came out whole", label, id));
+      drain();
+      return;
+    end
+
+    // Placement as sent
+    group = board.groups[id];
+    foreach (count[k]) begin
+      count[k] = 0;
+      leaders[k] = 0;
+    end
+    placed = "";
+    foreach (group.uops[s])
+      if (group.uops[s].valid) begin
+        count[cluster_of(group.chains[s])]++;
+        placed = {placed, $sformatf(" %0d", cluster_of(group.chains[s]))};
+      end
+    for (int s = 0; s < 3; s++)
+      if (cluster_of(group.chains[s]) != 3)
+        fail($sformatf("balance: %s: slot %0d of group %0d went to cluster %0d, but it extends a chain of cluster 3 (clusters by slot:%s)",
+                       label, s, id, cluster_of(group.chains[s]), placed));
+    foreach (count[k])
+      if (count[k] > UOPS_PER_CLUSTER)
+        fail($sformatf("balance: %s: group %0d sent %0d micro-ops to cluster %0d (clusters by slot:%s)",
+                       label, id, count[k], k, placed));
+    if (group.split)
+      fail($sformatf("balance: %s: group %0d was cut, from edge %0d to %0d (clusters by slot:%s)",
+                     label, id, group.first_step, group.last_step, placed));
+
+    if (!back_to_back) begin
+      // Slot 3 and its followers have room only in cluster 0, slot 7 then only in cluster 3
+      for (int s = 3; s < 7; s++)
+        if (cluster_of(group.chains[s]) != 0)
+          fail($sformatf("balance: %s: slot %0d of group %0d went to cluster %0d, expected cluster 0 (clusters by slot:%s)",
+                         label, s, id, cluster_of(group.chains[s]), placed));
+      if (cluster_of(group.chains[7]) != 3)
+        fail($sformatf("balance: %s: slot 7 of group %0d went to cluster %0d, expected cluster 3 (clusters by slot:%s)",
+                       label, id, cluster_of(group.chains[7]), placed));
+    end else begin
+      // Three leaders against two picks in each of clusters 0 and 3, where cluster 3 has room for one
+      for (int s = 3; s < 6; s++)
+        leaders[cluster_of(group.chains[s])]++;
+      if (leaders[0] != 2 || leaders[3] != 1)
+        fail($sformatf("balance: %s: group %0d placed its leaders %0d, %0d, %0d and %0d in clusters 0 to 3, expected two in cluster 0 and one in cluster 3 (clusters by slot:%s)",
+                       label, id, leaders[0], leaders[1], leaders[2], leaders[3], placed));
+      if (board.groups[ahead].accept_step + 1 != group.accept_step)
+        fail($sformatf("bench: %s: groups %0d and %0d were accepted at edges %0d and %0d, not back to back",
+                       label, ahead, id, board.groups[ahead].accept_step + 1, group.accept_step + 1));
+      else if (group.first_step != board.groups[ahead].first_step + 1)
+        fail($sformatf("balance: %s: group %0d reached the ports at edge %0d, expected %0d, the edge after group %0d ahead of it",
+                       label, id, group.first_step, board.groups[ahead].first_step + 1, ahead));
+    end
+    drain();
   endtask
 
   task automatic test_passthru();
