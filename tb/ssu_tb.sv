@@ -1585,7 +1585,7 @@ module ssu_tb;
 
     nearly_full_cluster();
     two_full_clusters();
-    late_groups();
+    waits_only_for_picks();
 
     // Exhaustion: nothing drains, so chains run out and groups wait for picks
     set_clusters(0, 7, 1);
@@ -1838,7 +1838,7 @@ module ssu_tb;
   // both cycles before t, less those the group ahead took, so a chain freed an edge early or
   // late never adds one. Busy history is kept for a few stretches per chain, so each group is
   // checked as soon as it is out.
-  task automatic late_groups();
+  task automatic waits_only_for_picks();
     logic [CHAINS-1:0] busy;
     uop_t uops[SLOTS];
     int tails[CLUSTERS];
