@@ -2033,7 +2033,9 @@ module ssu_tb;
   // next group but one. Four chains, one per cluster, are extended in every group, so a slot
   // that extends one of them goes to its cluster. For every register, slot and cluster, the
   // register is written in another cluster, read by that slot alone in this one, and read
-  // there again two groups later, when it must need no copy.
+  // there again two groups later, when it must need no copy. Either source can set the held
+  // bit, so the sweep is made twice, reading through src1 and then through src0, with the
+  // chain's tail on the other source.
   task automatic held_bits_sweep();
     int tails[CLUSTERS];
     int tail_of[CLUSTERS];
@@ -2044,11 +2046,15 @@ module ssu_tb;
     int checked;
     bit ok;
 
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 4; pass++) begin
       uop_t uops[SLOTS];
+      bit low_half;
+      bit through_src0;
+      low_half = pass % 2 == 0;
+      through_src0 = pass >= 2;
       drain();
       set_clusters(6, 7, 0);
-      tails = pass == 0 ? '{60, 61, 62, 63} : '{0, 1, 2, 3};
+      tails = low_half ? '{60, 61, 62, 63} : '{0, 1, 2, 3};
       start_four_chains(tails, tail_of, ok);
       if (!ok) begin
         fail("chains: the four chains for the held-bit sweep did not start in four clusters");
@@ -2059,12 +2065,15 @@ module ssu_tb;
       slots_read.delete();
       clusters_read.delete();
       clusters_written.delete();
-      for (int r = (pass == 0 ? 0 : 60); r < (pass == 0 ? 60 : 64); r++)
+      for (int r = (low_half ? 0 : 60); r < (low_half ? 60 : 64); r++)
         for (int j = 0; j < SLOTS; j++)
           for (int k = 0; k < CLUSTERS; k++) begin
+            uop_t reader;
             int m;
             int n;
             m = (k + 1) % CLUSTERS;
+            reader = through_src0 ? make_uop(1, tail_of[k], 1, r, 1, tail_of[k], 0)
+                                  : make_uop(1, tail_of[k], 1, tail_of[k], 1, r, 0);
 
             // Written in cluster m, whose chain gets its tail back in the same group
             foreach (uops[s])
@@ -2080,7 +2089,7 @@ module ssu_tb;
             // Read by slot j alone, in cluster k
             foreach (uops[s])
               uops[s] = '0;
-            uops[j] = make_uop(1, tail_of[k], 1, tail_of[k], 1, r, 0);
+            uops[j] = reader;
             n = 0;
             for (int x = 0; x < CLUSTERS; x++)
               if (x != k) begin
@@ -2096,7 +2105,7 @@ module ssu_tb;
             for (int x = 0; x < CLUSTERS; x++)
               uops[x] = make_uop(1, tail_of[x], 1, tail_of[x], 0, 0, 0);
             script_group(uops);
-            uops[k] = make_uop(1, tail_of[k], 1, tail_of[k], 1, r, 0);
+            uops[k] = reader;
             script_group(uops);
 
             slots_read.push_back(j);
