@@ -408,6 +408,17 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r35-grt-local-room.rst``
+   * - r36-room-rule
+     - ``ca8faf0`` (leaders placed by room in stage A, clean clone)
+     - global route (detailed route stopped with the machine in its first iteration): the placement of new chains puts the allocation loop a cycle over, 70-cell paths from ``record_chain`` to the strand table
+     - 92,011
+     - -1,118.7 (placement); -1,301.9 after repair at global route
+     - -1,065,769 (placement)
+     - -19.7 after repair at global route
+     - 0 after 15 extra iterations
+     -
+     - die 50,961
+     - ``r36-room-rule.rst``
 
 Other records
 =============
@@ -436,6 +447,10 @@ Other records
    * - ``review-faults-3``
      - ``d7f6020``
      - review-fault cases with the exact free model
+   * - ``review-faults-4``
+     - ``5f964e3``
+     - review-fault cases on the RTL that places leaders by room and the
+       bench with exact commit edges: 18 of 18 caught
    * - ``function-3.rst``
      - ``e5aea8e``
      - CI on a clean clone after the freeze: coverage in CI, mutants 30 of
@@ -477,6 +492,12 @@ Other records
      - directed bench cases for review rows U6 to U8 in ``ring`` and
        ``recovery``, each seen to fail on a bad input; RTL unchanged, bench
        otherwise as before (3 of 12 runs pass, figures 1.00, 4 and 4)
+   * - ``function-8.rst``
+     - ``5f964e3``
+     - bench with exact commit edges, coverage and mutants after the
+       allocation and stage P changes: 12 of 12 runs pass, figures 1.00, 4
+       and 4, no group late or early; 100% of lines and branches; mutants
+       29 of 30 and 20 of 20
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on
