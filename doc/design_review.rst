@@ -23,7 +23,8 @@ A review-fault case is a patch in ``tests/cases/review_faults`` that takes
 the row's fix back out of a copy of the RTL. ``make review-faults`` builds
 the bench on each patched copy and requires the runs the patch names to
 fail, and the same runs to pass on the unpatched design. The results in the
-table are from the run recorded in ``runs/review-faults-3``.
+table are from the run recorded in ``runs/review-faults-4``, and the bench
+results from run function-8.
 
 Rows from the architecture plan
 ===============================
@@ -46,7 +47,7 @@ Rows from the architecture plan
      - A one-group skid register in stage I, with ``rn_ready`` taken from the
        occupancy of I and its skid. Stage D reads the tables again in every
        cycle the group waits.
-     - ``stalls``
+     - ``stalls``, through its last register sweep and credit check
      - passes; the review-fault case fails ``stalls``
    * - R2
      - A ring reset alone clears the ring's request toggle while the core's
@@ -58,8 +59,9 @@ Rows from the architecture plan
        while the core is in reset. Each reset has a minimum length of 80 ns.
      - ``reset_core``, ``reset_ring``, ``reset_both``, with a
        CLEAR followed by a ring reset alone in ``reset_ring``
-     - passes; three review-fault cases (both halves, ring
-       reset alone, core reset alone) each fail a reset run
+     - passes, each run through its end checks; three review-fault cases
+       (both halves, ring reset alone, core reset alone) each fail a reset
+       run
    * - R3
      - Counters behind a clock gate enabled by their event get no clock
        during a synchronous reset while their event is idle, so they keep
@@ -114,8 +116,8 @@ Rows from the architecture plan
        names the slot, and recovery replays the records up to it.
      - ``workload`` (phase with branches in half the slots) and
        ``branches`` (recovery to every slot)
-     - passes; a cut at the second branch fails
-       ``workload``, a replay that ignores the slot fails ``branches``
+     - passes; a cut at the second branch fails ``workload`` and
+       ``branches``, a replay that ignores the slot fails ``branches``
    * - R8
      - A group is cut and written over two cycles. The next group is corrected
        only against the second part, misses a chain started in the first
@@ -124,7 +126,8 @@ Rows from the architecture plan
      - Stage D reads the tables again in every cycle the group waits, stage A
        commits the whole group at once, and the cut is made in stage P.
      - ``stalls``, with readers across the cut
-     - passes; the review-fault case fails ``stalls``
+     - passes through the run's end checks; the review-fault case fails
+       ``stalls``
    * - R9
      - A chain frees at the D-to-A edge while stage A extends it, the picks
        hand it out again, and one queue holds two chains.
@@ -216,10 +219,12 @@ Rows from the later review
        throughput for a group with slot 0 new, slots 1 to 3 following and
        slots 4 to 7 new.
      - high
-     - Follower counts from stage D are charged to the leader's cluster.
+     - Stage D counts the micro-ops of every chain the group forms, and
+       stage A charges a leader's followers to the cluster where it places
+       the leader, before the younger leaders are placed.
      - ``balance``, ``workload``
-     - passes; pick balancing without followers fails
-       ``balance``
+     - passes; the review-fault case (every leader placed as if alone)
+       fails ``balance``
    * - S4
      - A ring reset of 3.75 ns can be missed by the 10 ns ring clock, and an
        access is then repeated.
@@ -228,7 +233,7 @@ Rows from the later review
        cycles.
      - ``reset_ring`` at the minimum length in each handshake phase
      - passes; 80 ns pulses from random starts in every
-       reset run
+       reset run, and ``reset_ring`` reaches its ring reset after a CLEAR
    * - S5
      - A wrong-path group held on ``rn_uop`` while ``rn_ready`` is low would
        be accepted after the restore.
@@ -283,11 +288,106 @@ Faults found while building
        replan, and the unit runs at 0.57 groups a cycle where the
        specification's rule gives 1.0.
      - high
-     - none yet; it belongs with the wait rule (rows W1 to W6), which must
-       also plan the first cycle from the picks then valid
-     - ``tests/unit/alloc_rate_run.sh`` (three cases)
-     - fails on the RTL (0.572, 0.572 and 0.760 groups a cycle); the edge
-       study's in-cycle plan passes all three at 1.000
+     - Stage A places the leaders on the picks valid in the commit cycle,
+       so a group waits only while it has more leaders than valid picks.
+     - ``tests/unit/alloc_rate_run.sh`` (three cases) and the bench's exact
+       commit edges
+     - passes all three at 1.000 groups a cycle (0.572, 0.572 and 0.760
+       before)
+   * - B4
+     - Stage A places the leaders by the specification's rule in the commit
+       cycle. The rule is sequential in slot order, since a leader's room
+       depends on where the older leaders went, and the loads it starts
+       from depend on where the group just ahead placed its leaders, so the
+       placement (``ssu_place``) sits on the loop from one commit to the
+       next. The unit's own synthesis at SS reads -1,170.5 ps from
+       ``record_chain`` to the strand table (63 cells), where its worst
+       register path read +471.2 ps before.
+     - high
+     - none yet. The loop closes only if the placement leaves it, which
+       needs a placement rule with far fewer levels than a sequential one
+       or a pipeline that places each group from registers, with the
+       strand-table write and the loads of the next group taken off the
+       same cycle. Either changes the architecture and goes to review
+       first (rows P1 to P5).
+     - ``tests/unit/alloc_synth.tcl`` and ``alloc_sta.tcl``; run r36
+     - fails: r36 reads setup -1,118.7 ps at placement and -1,301.9 ps after
+       repair at global route, on 70-cell paths from ``record_chain`` to the
+       strand table
+
+Review of the placement rule
+============================
+
+The rule that places leaders by room (specification, section New chains) and
+its RTL (``ssu_place``, stage A's waits, stage P's credits) were reviewed
+against the requirements, the specification and the interface alone, with
+cases worked by hand and a brute-force count of placements (a scratch
+script, not kept). The rule keeps latency 4, recovery 4 and the chain
+budget, and no case deadlocks. The faults are below. None is fixed yet,
+since each fix changes stage A, which must first come off the loop (B4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - P1
+     - The loop from one commit to the next runs through the hit's chain,
+       the extension loads, the placement and the take of a pick into the
+       strand table. At about 37 ps a level at SS, stage A can take about
+       12 more levels than the loop had, and the placement alone takes
+       several times that.
+     - high
+     - Place from registers: stage D ranks the clusters and leaders, and
+       stage A gives each leader the pick of its rank. The loads that the
+       group just ahead adds must then reach stage D in time, or the rule
+       must say how they are counted.
+     - unit synthesis at SS, run r36
+     - fails (B4)
+   * - P2
+     - Worst fit in slot order cuts groups that fit. Slots 0 to 3 each start
+       a chain and slots 4 to 7 form a fifth chain, with every cluster empty
+       and every pick valid. The four singles take one cluster each, the
+       fifth chain finds room 3 everywhere, and stage P cuts every such
+       group (0.5 groups a cycle). Over all loads, picks and leader sizes
+       with a cut-free placement, worst fit cuts 7,827 of 192,463 cases and
+       best fit 1,739.
+     - high
+     - Best fit, or the leaders ranked largest first in stage D where the
+       rule allows it.
+     - worked case and brute-force count; not in the bench
+     - not fixed
+   * - P3
+     - Worst fit spreads the readers of one value over the clusters, so an
+       unrolled loop whose slots read one register needs a copy for each
+       cluster and meets the two-copy limit (0.5 groups a cycle).
+     - medium
+     - Among clusters with room, prefer the one that holds the leader's
+       sources.
+     - worked case; not in the bench
+     - not fixed
+   * - P4
+     - Ties go to the lowest cluster index, so with two four-micro-op chains
+       in every group clusters 0 and 1 take all of them and run out of
+       credits first (about 0.5 groups a cycle).
+     - medium
+     - Rotate the tie order.
+     - worked case; not in the bench
+     - not fixed
+   * - P5
+     - Stage P now counts the credits returned in the same cycle, so the
+       680 ps credit inputs reach the kept entries, the packed valids,
+       ``steer_ready`` and the cut buffer's clock-gate enable. The
+       specification's port budgets do not name these endpoints.
+     - low
+     - Name them in the specification, section Port budgets.
+     - reading of ``ssu_pack``
+     - not fixed
 
 Review of a proposed wait rule (not adopted)
 ============================================

@@ -830,6 +830,15 @@ In the unit's own synthesis at SS (``tests/unit/alloc_synth.tcl`` and
 392 to 328 ps after the port, no register path gets slower, and the unit
 grows by 280 um\ :sup:`2`, about 0.6% of the core.
 
+A fifth change brings the RTL to three rules of this specification that it
+missed: new chains are placed by room (section New chains), a group waits
+only while it has more leaders than valid picks, and a credit returned in a
+cycle counts for the next load (section Port limits). Directed bench cases
+for each rule fail on the RTL before the change and pass after it. The
+netlist grows to 80,421 cells and fills 47.2% of the frozen core, so the
+outline stays. The placement puts the allocation loop about a cycle over
+its budget (run r36, design review row B4), which is open.
+
 The outline stays at its frozen size through every change after the freeze,
 and the flow sets it from its settings rather than sizing the core from the
 synthesized cells again. Runs r22 to r24 still sized it, and the larger
