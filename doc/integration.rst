@@ -770,7 +770,7 @@ and ``slack``, ``electrical``, ``bench``, ``coverage`` and ``mutants``
 stayed open on their rows. The pending list was renewed after the run. What
 still misses is summarized below.
 
-.. list-table:: Open rows of ``signoff/pending``, run r18
+.. list-table:: Misses of release 1.0, run r18
    :header-rows: 1
 
    * - check
@@ -801,29 +801,28 @@ still misses is summarized below.
      - Long nets of stage D, the worst on the nets of the worst setup path.
      - The delays on these nets are extrapolated beyond the Liberty
        tables, so the timing of their paths is less certain.
-   * - exact commit edges (bench and gate-level bench), coverage and
-       mutants
-     - 9 of 12 bench runs fail the exact commit-edge check, on the RTL and
-       on both netlists; coverage and mutants cannot be measured while they
-       fail (last 100% of lines and branches, and 30 of 30 and 20 of 20
-       mutants)
+   * - exact commit edges and the rate with one cluster nearly full
+       (release RTL)
+     - 9 of 12 bench runs fail the exact commit-edge check on release
+       1.0's RTL and netlists, and with 15 of one cluster's 16 queues busy
+       it steers 0.57 groups a cycle against 1.0
      - Stage A's first plan counts every pick as valid, so a group with
-       enough valid picks can still wait a cycle or two for the replan.
-       The exact rule would cost the loop 7 or more gate levels (run record
-       *edge-study*), so the wait rule is the likely change.
-     - A group can reach the cluster ports up to two cycles later than the
-       specification says after a pick wait. The handshake and every
-       figure of the workload (1.00 groups a cycle, latency 4, recovery 4)
-       are unaffected.
-   * - rate with one cluster nearly full (found after the release)
-     - 0.57 groups a cycle in ``tests/unit/alloc_rate_run.sh``, against
-       1.0 by the specification's rule
-     - The same first plan: with 15 of one cluster's 16 queues busy, each
-       one-leader group can be handed that cluster's empty pick and waits
-       a cycle for its replan (design review row B3).
-     - When one cluster holds nearly all of its chains for long, the unit
-       can steer only about one group in two cycles, within the port
-       limits.
+       enough valid picks can wait a cycle or two for the replan (design
+       review row B3). The RTL at the head of the repository meets the
+       rule, but its layout does not yet meet timing (below).
+     - A group can reach the cluster ports up to two cycles later than
+       the specification says after a pick wait, and a long-full cluster
+       halves the rate. The handshake and the workload's figures
+       (1.00 groups a cycle, latency 4, recovery 4) are unaffected.
+
+The RTL at the head of the repository differs from the release's in
+stage A and stage P: new chains are placed by room, a group waits only
+while it has more leaders than valid picks, and a returned credit counts
+for the next load. All twelve bench runs pass on it with exact commit
+edges. Its allocation loop is about a cycle too long (run r36: -1,301.9 ps
+at SS after repair at global route, design review row B4), so there is no
+database of it to hand off, and the views and figures above stay those of
+release 1.0.
 
 Port-register skew, which was open in r13, passes in r18 at every corner
 (28.1 ps at SS against 62.5 ps), as do r13's pass-through hold misses.
