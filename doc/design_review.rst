@@ -323,8 +323,9 @@ its RTL (``ssu_place``, stage A's waits, stage P's credits) were reviewed
 against the requirements, the specification and the interface alone, with
 cases worked by hand and a brute-force count of placements (a scratch
 script, not kept). The rule keeps latency 4, recovery 4 and the chain
-budget, and no case deadlocks. The faults are below. None is fixed yet,
-since each fix changes stage A, which must first come off the loop (B4).
+budget, and no case deadlocks. The faults are below. P1 to P4 are not
+fixed, since each fix changes stage A, which must first come off the loop
+(B4).
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +388,8 @@ since each fix changes stage A, which must first come off the loop (B4).
      - low
      - Name them in the specification, section Port budgets.
      - reading of ``ssu_pack``
-     - not fixed
+     - the specification names them; their timing is judged with the
+       rest at sign-off
 
 Review of a proposed wait rule (not adopted)
 ============================================

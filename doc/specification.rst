@@ -761,8 +761,10 @@ the launching register or setup at the capturing one.
      - 5,681
 
 The cluster inputs are the tightest. ``cl_empty`` has 510 ps to reach the
-free-list register through the free test, and the credit returns have the
-same to reach the credit counters. The pass-through has one flop stage, so
+free-list register through the free test. The credit returns have the same
+to reach the credit counters and, since a return counts for the next load,
+everything that stage P's cut decides: the output registers' valid bits, the
+cut buffer and the enable of its clock gate, and the ready to stage A. The pass-through has one flop stage, so
 each of its two halves has 624 ps for the wire across the block.
 
 Floorplan
