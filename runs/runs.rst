@@ -498,6 +498,10 @@ Other records
        allocation and stage P changes: 12 of 12 runs pass, figures 1.00, 4
        and 4, no group late or early; 100% of lines and branches; mutants
        29 of 30 and 20 of 20
+   * - ``function-9.rst``
+     - ``a7c7faa``
+     - the held-bit sweep through source 0 as well: mutants 30 of 30 and
+       20 of 20, coverage 100%, 12 of 12 runs exact
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on

@@ -32,8 +32,8 @@ threshold voltage (filler counts as LVT).
   (`rtl/ssu_place.sv`), a group waits only while it has more leaders than
   valid picks, and a credit returned in a cycle counts for the next load.
   All twelve bench runs pass with exact commit edges, with 100% line and
-  branch coverage and 29 of 30 and 20 of 20 mutants (run function-8,
-  commit `5f964e3`). Its layout misses timing by about a cycle: run r36
+  branch coverage and 30 of 30 and 20 of 20 mutants (run function-9,
+  commit `a7c7faa`). Its layout misses timing by about a cycle: run r36
   (commit `ca8faf0`, the same RTL, record `runs/r36-room-rule.rst`) reads
   setup -1,118.7 ps at placement and -1,301.9 ps at SS after repair at
   global route, on 70-cell paths from `record_chain` through the placement
@@ -79,10 +79,10 @@ figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-8 | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-8 | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-8 | met |
-| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-8; r18 | met at the head, not laid out |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-9 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-9 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-9 | met |
+| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-9; r18 | met at the head, not laid out |
 | 800 MHz at SS, setup and hold, func and shift | head RTL: setup -1,301.9 ps at global route (r36, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r36 flow log; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
@@ -93,8 +93,8 @@ figures are in `runs/signoff.csv`.
 | detailed routing without violations | 0 after 17 passes; DRC and LVS pass | r18 | met in the release |
 | signals on M1 to M7, M8 and M9 power only | pass | sign-off `routing`, r18 | met |
 | static IR drop at most 2.4% per rail | 1.55% VDD, 1.26% VSS at 45.59 mW | sign-off `ir`, r18 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20 | sign-off `mutants`, function-8 | met |
-| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-8 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, function-9 | met |
+| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-9 | met |
 | each review fix caught by a bench run when taken out | 18 of 18 cases caught, each failing the runs its patch names, with the unpatched design passing them | `make review-faults`, run review-faults-4 | met |
 | equivalence, RTL match, crossings | pass | sign-off, r18 | met |
 | own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r18 | met |
