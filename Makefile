@@ -4,7 +4,7 @@ CORES ?= 8
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: all bench check-function elaborate-sizes flow-checks ci review-faults signoff clean
+.PHONY: all bench check-function elaborate-sizes alloc-timing flow-checks ci review-faults signoff clean
 
 all: flow-ci
 
@@ -20,12 +20,17 @@ include flow/views.mk
 include flow/power.mk
 include flow/signoff.mk
 
-# The bench and mutants run beside the flow (make -j2 ci): neither reads the other's results
-ci: check-function elaborate-sizes flow-checks
+# The bench and mutants, the allocation unit's timing and the flow run side by side
+# (make -j3 ci): none reads another's results
+ci: check-function elaborate-sizes alloc-timing flow-checks
 
 # The RTL elaborates at 14 to 20 chains per cluster and refuses a checkpoint word over 2,048 bits
 elaborate-sizes:
 	tests/unit/elaborate_sizes.sh
+
+# The allocation loop closes in one cycle at SS in the unit's own synthesis (about 25 minutes)
+alloc-timing:
+	tests/unit/alloc_timing.sh
 
 flow-checks:
 	$(MAKE) flow-ci

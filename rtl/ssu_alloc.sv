@@ -1,10 +1,9 @@
-// Allocation loop: stage D (ssu_depend) works out what follows from the group alone and
+// Allocation loop. Stage D (ssu_depend) works out what follows from the group alone and
 // registers it with the table reads. Stage A corrects those reads for the group committed one
-// edge earlier, settles outside targets and claims, and places the leaders on the valid picks
-// by the room that the group leaves in each cluster (ssu_place).
-// At the commit edge the group is written into the strand and chain tables and loaded into the
-// steer register. The free list, the picks, the send hold-off and the replay after a restore
-// are kept here too.
+// edge earlier, settles outside targets and claims, places the leaders on the valid picks
+// (ssu_place) and loads the steer register. The group's table write follows one edge later in
+// stage W, so that the placement ends at local registers, and stage D takes that write by
+// register match. The free list, the picks, the send hold-off and the replay are kept here too.
 module ssu_alloc
   import ssu_pkg::*;
 (
@@ -44,7 +43,13 @@ module ssu_alloc
 
   // Tables
   strand_entry_t [ARCH_REGS-1:0] strand;
+  strand_entry_t [ARCH_REGS-1:0] strand_view;
+  strand_entry_t [ARCH_REGS-1:0] strand_partial;
+  logic          [SLOTS-1:0]     written;
+  logic          [SLOTS-1:0][5:0] written_dest;
+  strand_entry_t [SLOTS-1:0]     written_entries;
   logic          [CHAINS-1:0]    busy;
+  logic          [CHAINS-1:0]    busy_view;
 
   // Picks, one register of two per cluster
   logic [PICKS-1:0]              pick_valid;
@@ -87,8 +92,11 @@ module ssu_alloc
 
   ssu_depend u_depend (
     .group_uops          (group_uops),
-    .strand_entries      (strand),
-    .busy                (busy),
+    .strand_entries      (strand_partial),
+    .busy                (busy_view),
+    .written             (written),
+    .written_dest        (written_dest),
+    .written_entries     (written_entries),
     .ahead_dest          (a_dest),
     .ahead_last_writer   (a_last_writer),
     .ingroup_extend      (d_ingroup_extend),
@@ -205,7 +213,6 @@ module ssu_alloc
   end
 
   logic [SLOTS-1:0][1:0][CHAIN_W-1:0] source_chain;
-  logic [SLOTS-1:0][1:0][CLUSTERS-1:0] source_held;
   logic [SLOTS-1:0][1:0] candidate_commit;
   logic [SLOTS-1:0][1:0] candidate_load;
   logic [SLOTS-1:0][1:0] candidate_hold;
@@ -266,22 +273,16 @@ module ssu_alloc
       candidate <= candidate_load;
   end
 
-  logic [SLOTS-1:0][1:0][5:0]           source_register;
-  logic [SLOTS-1:0][1:0][ARCH_REGS-1:0] source_select;
-
   always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
         logic               hit;
         logic [CHAIN_W-1:0] hit_chain;
-        source_register[j][a] = (a == 0) ? a_uops[j].src0 : a_uops[j].src1;
-        source_select[j][a] = ARCH_REGS'(1) << source_register[j][a];
         hit = a_hit[j][a];
         hit_chain = '0;
         for (int p = 0; p < SLOTS; p++)
           hit_chain |= {CHAIN_W{a_ahead_hit[j][a][p]}} & record_chain[p];
         source_chain[j][a] = hit ? hit_chain : a_source_entries[j][a].chain;
-        source_held[j][a] = hit ? CLUSTERS'(1 << chain_cluster(hit_chain)) : a_source_entries[j][a].held;
       end
   end
 
@@ -311,18 +312,46 @@ module ssu_alloc
   // The load of a cluster is what the group's outside extensions send there, each with its
   // followers. A group waits only while it has more leaders than valid picks.
 
-  logic [CLUSTERS-1:0][3:0]      extension_load;
+  logic [CLUSTERS-1:0][2:0]      extension_load;
   logic [SLOTS-1:0][PICKS-1:0]   take;
-  logic [SLOTS-1:0][CHAIN_W-1:0] new_chain;
+  logic [SLOTS-1:0][SLOTS-1:0]   rank_is;
+  logic [PICKS-1:0][SLOTS-1:0]   taken_by;
   logic [PICKS-1:0]              pick_taken;
   logic                          picks_fit;
 
+  // Clusters of the outside targets, one-hot. A hit takes its cluster from the write record,
+  // which keeps the chain numbers off the way into the loads.
+  logic [SLOTS-1:0][CLUSTERS-1:0]      record_cluster;
+  logic [SLOTS-1:0][1:0][CLUSTERS-1:0] source_cluster;
+  logic [SLOTS-1:0][CLUSTERS-1:0]      target_cluster;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int a = 0; a < 2; a++) begin
+        logic [CLUSTERS-1:0] hit_cluster;
+        hit_cluster = '0;
+        for (int p = 0; p < SLOTS; p++)
+          hit_cluster |= {CLUSTERS{a_ahead_hit[j][a][p]}} & record_cluster[p];
+        source_cluster[j][a] = a_hit[j][a] ? hit_cluster
+                                           : CLUSTERS'(1 << chain_cluster(a_source_entries[j][a].chain));
+      end
+      target_cluster[j] = candidate[j][0] ? source_cluster[j][0] : source_cluster[j][1];
+    end
+  end
+
+  // Loads count the micro-ops whose root extends a chain of the cluster. Loads over 4 leave
+  // no room, and the placement holds them at 4.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      extension_load[c] = '0;
-      for (int j = 0; j < SLOTS; j++)
-        if (outside_extend[j] && chain_cluster(target_chain[j]) == 2'(c))
-          extension_load[c] += a_root_size[j];
+      logic [SLOTS-1:0] joins;
+      logic [3:0]       count;
+      for (int i = 0; i < SLOTS; i++) begin
+        joins[i] = 1'b0;
+        for (int k = 0; k <= i; k++)
+          joins[i] |= a_root[i][k] & outside_extend[k] & target_cluster[k][c];
+      end
+      count = 4'($countones(joins));
+      extension_load[c] = (count > 4'd4) ? 3'd4 : count[2:0];
     end
   end
 
@@ -331,17 +360,15 @@ module ssu_alloc
     .size       (a_root_size),
     .load       (extension_load),
     .pick_valid (pick_valid),
+    .rank_is    (rank_is),
+    .taken_by   (taken_by),
     .take       (take)
   );
 
   always_comb begin
     pick_taken = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      new_chain[j] = '0;
-      for (int k = 0; k < PICKS; k++)
-        new_chain[j] |= {CHAIN_W{take[j][k]}} & pick_chain[k];
+    for (int j = 0; j < SLOTS; j++)
       pick_taken |= take[j];
-    end
     picks_fit = $countones(leader) <= $countones(pick_valid);
   end
 
@@ -354,40 +381,101 @@ module ssu_alloc
   // ---------------------------------------------------------------------------
   // Stage A: chains, clusters and copies
 
-  logic [SLOTS-1:0][CHAIN_W-1:0]  own_chain;
   logic [SLOTS-1:0][CHAIN_W-1:0]  slot_chain;
   logic [SLOTS-1:0][CLUSTERS-1:0] slot_cluster;
   logic [SLOTS-1:0][1:0]          copy_needed;
   logic [SLOTS-1:0][1:0][1:0]     copy_from;
 
+  // Each slot finds the pick of its root through the root's rank, which settles early, so
+  // that the chain and cluster follow the event positions by one select each
   always_comb begin
-    for (int j = 0; j < SLOTS; j++)
-      own_chain[j] = outside_extend[j] ? target_chain[j] : new_chain[j];
     for (int j = 0; j < SLOTS; j++) begin
-      slot_chain[j] = '0;
-      for (int k = 0; k <= j; k++)
-        slot_chain[j] |= {CHAIN_W{a_root[j][k]}} & own_chain[k];
-      slot_cluster[j] = CLUSTERS'(1 << chain_cluster(slot_chain[j]));
+      logic [SLOTS-1:0]    root_rank;
+      logic                root_extends;
+      logic [CHAIN_W-1:0]  root_chain;
+      logic [CLUSTERS-1:0] root_cluster;
+      logic [PICKS-1:0]    slot_pick;
+      root_rank = '0;
+      root_extends = 1'b0;
+      root_chain = '0;
+      root_cluster = '0;
+      for (int k = 0; k <= j; k++) begin
+        root_rank |= {SLOTS{a_root[j][k]}} & rank_is[k];
+        root_extends |= a_root[j][k] & outside_extend[k];
+        root_chain |= {CHAIN_W{a_root[j][k]}} & target_chain[k];
+        root_cluster |= {CLUSTERS{a_root[j][k]}} & target_cluster[k];
+      end
+      for (int k = 0; k < PICKS; k++)
+        slot_pick[k] = |(root_rank & taken_by[k]);
+      slot_chain[j] = root_extends ? root_chain : '0;
+      slot_cluster[j] = root_extends ? root_cluster : '0;
+      for (int k = 0; k < PICKS; k++)
+        slot_chain[j] |= {CHAIN_W{slot_pick[k]}} & pick_chain[k];
+      for (int c = 0; c < CLUSTERS; c++)
+        slot_cluster[j][c] |= slot_pick[2 * c] | slot_pick[2 * c + 1];
     end
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
-        logic [CHAIN_W-1:0]  producer_chain;
+        logic [CLUSTERS-1:0] producer_cluster;
         logic [CLUSTERS-1:0] held;
-        producer_chain = '0;
+        logic [CLUSTERS-1:0] from;
+        producer_cluster = '0;
         for (int k = 0; k < j; k++)
-          producer_chain |= {CHAIN_W{a_producer_root[j][a][k]}} & own_chain[k];
-        held = a_outside_read[j][a] ? source_held[j][a] : CLUSTERS'(1 << chain_cluster(producer_chain));
+          producer_cluster |= {CLUSTERS{a_producer_root[j][a][k]}} & slot_cluster[k];
+        if (!a_outside_read[j][a])
+          held = producer_cluster;
+        else if (a_hit[j][a])
+          held = source_cluster[j][a];
+        else
+          held = a_source_entries[j][a].held;
+        from = a_outside_read[j][a] ? source_cluster[j][a] : producer_cluster;
         copy_needed[j][a] = (a_outside_read[j][a] | (|a_producer_root[j][a])) & ~(|(held & slot_cluster[j]));
-        copy_from[j][a] = a_outside_read[j][a] ? chain_cluster(source_chain[j][a]) : chain_cluster(producer_chain);
+        copy_from[j][a] = {from[3] | from[2], from[3] | from[1]};
       end
   end
 
   // ---------------------------------------------------------------------------
-  // Table writes, shared by a commit and a replay (which never meet)
+  // Stage W register: what the table write needs beyond the steer register, which holds the
+  // committed group's micro-ops and chains for exactly this cycle
+
+  logic                   w_valid;
+  logic [SLOTS-1:0]       w_last_writer;
+  logic [SLOTS-1:0]       w_last_in_chain;
+  logic [SLOTS-1:0]       w_leader;
+  logic [SLOTS-1:0][1:0]  w_extend_source;
+  logic [SLOTS-1:0][1:0]  w_outside_read;
+  logic [CHAINS-1:0]      w_busy_before;
+  logic                   w_has_branch;
+  logic [5:0]             w_branch_tag;
+  logic                   record_gated_clk;
+
+  // A group that commits at the edge of a recovery request is discarded, so it writes nothing
+  always_ff @(posedge clk) begin
+    if (reset | flush)
+      w_valid <= 1'b0;
+    else
+      w_valid <= commit;
+  end
+
+  always_ff @(posedge record_gated_clk) begin
+    w_last_writer <= a_last_writer;
+    w_last_in_chain <= a_last_in_chain;
+    w_leader <= leader;
+    w_outside_read <= a_outside_read;
+    w_busy_before <= busy_view;
+    w_has_branch <= a_has_branch;
+    w_branch_tag <= a_branch_tag;
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++)
+        w_extend_source[j][a] <= target_select[j][a] & outside_extend[j];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table writes, shared by stage W and a replay (which never meet)
   //
-  // Source k is slot k of the committing group or replay record k. Only the last writer
-  // of a register and the last slot of a chain write, so every register and chain has
-  // at most one source and the selects can simply be ORed.
+  // Source k is slot k of the group in W or replay record k. Only the last writer of a
+  // register and the last slot of a chain write, so every register and chain has at most one
+  // source and the selects can simply be ORed.
 
   record_t [SLOTS-1:0] replay_records;
   logic    [2:0]       replay_slot;
@@ -411,25 +499,24 @@ module ssu_alloc
   end
 
   logic                          table_update;
-  logic [SLOTS-1:0]              touch_valid;
-  logic [SLOTS-1:0][CHAIN_W-1:0] touch_chain;
   logic [SLOTS-1:0]              restart_valid;
   logic [SLOTS-1:0][CHAIN_W-1:0] restart_chain;
+  logic [SLOTS-1:0]              touch_valid;
 
-  assign table_update = commit | replay;
+  assign table_update = w_valid | replay;
 
+  // Chains that the replay marks busy, or that the group in W starts. The chains that a group
+  // extends are busy already and are touched at its commit.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       if (replay) begin
         touch_valid[k] = replay_last_of_chain[k];
-        touch_chain[k] = replay_records[k].chain;
         restart_valid[k] = replay_apply[k];
         restart_chain[k] = replay_records[k].chain;
       end else begin
-        touch_valid[k] = outside_extend[k] | leader[k];
-        touch_chain[k] = own_chain[k];
-        restart_valid[k] = pick_taken[k];
-        restart_chain[k] = pick_chain[k];
+        touch_valid[k] = w_valid & w_leader[k];
+        restart_valid[k] = w_valid & w_leader[k];
+        restart_chain[k] = steer_slots[k].chain;
       end
     end
   end
@@ -442,48 +529,56 @@ module ssu_alloc
   logic          [ARCH_REGS-1:0][CLUSTERS-1:0] held_add;
 
   for (genvar r = 0; r < ARCH_REGS; r++) begin : g_register
-    logic [SLOTS-1:0]    commit_select;
-    logic [SLOTS-1:0]    root_select;
+    logic [SLOTS-1:0]    write_select;
     logic [SLOTS-1:0]    replay_select;
     logic [CHAIN_W-1:0]  chain;
     logic                tail;
     logic                clear;
     logic [CLUSTERS-1:0] add;
 
-    // The chain of a written register is taken straight from its writer's root, which
-    // saves a select level on the loop.
     always_comb begin
-      root_select = '0;
       chain = '0;
       tail = 1'b0;
       clear = 1'b0;
       add = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        commit_select[k] = a_last_writer[k] & (a_uops[k].dest == 6'(r));
+        write_select[k] = w_valid & w_last_writer[k] & (steer_slots[k].uop.dest == 6'(r));
         replay_select[k] = replay_last_writer[k] & (replay_records[k].dest == 6'(r));
-        root_select |= {SLOTS{commit_select[k]}} & a_root[k];
         clear |= restart_valid[k] & (strand[r].chain == restart_chain[k]);
-      end
-      for (int k = 0; k < SLOTS; k++) begin
         if (replay) begin
           chain |= {CHAIN_W{replay_select[k]}} & replay_records[k].chain;
           tail |= replay_select[k] & replay_last_of_chain[k];
         end else begin
-          chain |= {CHAIN_W{root_select[k]}} & own_chain[k];
-          tail |= commit_select[k] & a_last_in_chain[k];
+          chain |= {CHAIN_W{write_select[k]}} & steer_slots[k].chain;
+          tail |= write_select[k] & w_last_in_chain[k];
         end
       end
       for (int j = 0; j < SLOTS; j++)
         for (int a = 0; a < 2; a++) begin
-          clear |= ~replay & source_select[j][a][r] & target_select[j][a] & outside_extend[j];
-          add |= {CLUSTERS{~replay & source_select[j][a][r] & a_outside_read[j][a]}} & slot_cluster[j];
+          logic [5:0] source;
+          source = (a == 0) ? steer_slots[j].uop.src0 : steer_slots[j].uop.src1;
+          if (source == 6'(r)) begin
+            clear |= ~replay & w_extend_source[j][a];
+            add |= {CLUSTERS{~replay & w_outside_read[j][a]}} & CLUSTERS'(1 << chain_cluster(steer_slots[j].chain));
+          end
         end
     end
 
-    assign strand_write[r] = replay ? (|replay_select) : commit & (|commit_select);
+    assign strand_write[r] = replay ? (|replay_select) : (|write_select);
     assign strand_write_entry[r] = {chain, tail, CLUSTERS'(1 << chain_cluster(chain))};
     assign tail_clear[r] = table_update & clear;
     assign held_add[r] = {CLUSTERS{table_update}} & add;
+    assign strand_partial[r] = {strand[r].chain, strand[r].tail & ~tail_clear[r], strand[r].held | held_add[r]};
+  end
+
+  // The group in W as stage D sees it: its last writers of each register
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      written[k] = w_valid & w_last_writer[k];
+      written_dest[k] = steer_slots[k].uop.dest;
+      written_entries[k] = {steer_slots[k].chain, w_last_in_chain[k],
+                            CLUSTERS'(1 << chain_cluster(steer_slots[k].chain))};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -505,7 +600,8 @@ module ssu_alloc
     .write_entries (strand_write_entry),
     .tail_clear    (tail_clear),
     .held_add      (held_add),
-    .entries       (strand)
+    .entries       (strand),
+    .next_entries  (strand_view)
   );
 
   // Slot records of the restored checkpoint, held for the replay
@@ -531,6 +627,8 @@ module ssu_alloc
   logic [CHAINS-1:0]      steer_chains;
   logic [CHAINS-1:0]      holdoff_done;
   logic [CHAINS-1:0]      chain_touch;
+  logic [CHAINS-1:0]      restart_touch;
+  logic [CHAINS-1:0]      extend_touch;
   logic [CHAINS-1:0][2:0] holdoff_count;
 
   assign chain_free = busy & ~inflight_chains & ~steer_chains & cl_empty & holdoff_done;
@@ -538,16 +636,21 @@ module ssu_alloc
   for (genvar x = 0; x < CHAINS; x++) begin : g_chain
     chain_entry_t restored;
     logic [SLOTS-1:0] select;
+    logic [SLOTS-1:0] extend_select;
 
     assign restored = restore_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W];
     assign holdoff_done[x] = (holdoff_count[x] == 3'd0);
 
     always_comb begin
-      for (int k = 0; k < SLOTS; k++)
-        select[k] = touch_valid[k] & (touch_chain[k] == CHAIN_W'(x));
+      for (int k = 0; k < SLOTS; k++) begin
+        select[k] = touch_valid[k] & (restart_chain[k] == CHAIN_W'(x));
+        extend_select[k] = outside_extend[k] & (target_chain[k] == CHAIN_W'(x));
+      end
     end
 
-    assign chain_touch[x] = table_update & (|select);
+    assign restart_touch[x] = table_update & (|select);
+    assign extend_touch[x] = commit & (|extend_select);
+    assign chain_touch[x] = restart_touch[x] | extend_touch[x];
 
     // The extension wins over a free at the same edge
     always_ff @(posedge clk) begin
@@ -561,6 +664,9 @@ module ssu_alloc
         busy[x] <= 1'b0;
     end
   end
+
+  // Stage D reads the chains that the write of this cycle starts as busy already
+  assign busy_view = busy | restart_touch;
 
   // Free test without the queue's empty bit, for the candidates
   assign chain_settled = busy & ~inflight_chains & ~steer_chains & holdoff_done;
@@ -596,15 +702,12 @@ module ssu_alloc
   // ---------------------------------------------------------------------------
   // Picks: a pick stays until a leader takes it, and an empty or taken pick is refilled
   // with the lowest free queue of its cluster that is not picked already. Chains that the
-  // replay is about to mark busy are kept out as well.
+  // table write of this cycle starts are kept out as well.
 
   logic [CHAINS-1:0] pick_exclude;
 
   always_comb begin
-    pick_exclude = busy;
-    for (int i = 0; i < SLOTS; i++)
-      if (replay && replay_apply[i])
-        pick_exclude[replay_records[i].chain] = 1'b1;
+    pick_exclude = busy_view;
     for (int k = 0; k < PICKS; k++)
       if (pick_valid[k])
         pick_exclude[pick_chain[k]] = 1'b1;
@@ -661,8 +764,6 @@ module ssu_alloc
   // ---------------------------------------------------------------------------
   // Write record for the next group's correction
 
-  logic record_gated_clk;
-
   ssu_clock_gate u_record_gate (
     .clk         (clk),
     .enable      (commit),
@@ -673,6 +774,7 @@ module ssu_alloc
 
   always_ff @(posedge record_gated_clk) begin
     record_chain <= slot_chain;
+    record_cluster <= slot_cluster;
   end
 
   // ---------------------------------------------------------------------------
@@ -716,18 +818,22 @@ module ssu_alloc
   // ---------------------------------------------------------------------------
   // Checkpoint
 
-  assign ckpt_write = commit & a_has_branch;
-  assign ckpt_tag = a_branch_tag;
+  // Formed in stage W, where the strand table still holds the state before the group. The
+  // chain table has taken the frees of the commit edge by then, so its state before the group
+  // was kept at that edge.
+  assign ckpt_write = w_valid & w_has_branch;
+  assign ckpt_tag = w_branch_tag;
 
   always_comb begin
     ckpt_word = '0;
     for (int r = 0; r < ARCH_REGS; r++)
       ckpt_word[CKPT_STRAND_LSB + r * STRAND_ENTRY_W +: STRAND_ENTRY_W] = strand[r];
     for (int x = 0; x < CHAINS; x++)
-      ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W] = busy[x];
+      ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W] = w_busy_before[x];
     for (int j = 0; j < SLOTS; j++)
       ckpt_word[CKPT_RECORD_LSB + j * RECORD_W +: RECORD_W] =
-        {a_uops[j].valid, a_uops[j].dest_valid, leader[j], a_uops[j].dest, slot_chain[j]};
+        {steer_slots[j].uop.valid, steer_slots[j].uop.dest_valid, w_leader[j], steer_slots[j].uop.dest,
+         steer_slots[j].chain};
   end
 
 endmodule

@@ -1,14 +1,18 @@
 // Stage D of the allocation loop: everything that follows from the group alone.
 // We find each slot's in-group producers, its in-group target and claim, the root of every
 // chain the group forms and the tail of that chain, and read the strand table for all 16
-// sources. Sources are also matched against the group now in stage A, and the size of every
-// chain the group starts or extends goes to the placement in stage A.
+// sources. The table write of this cycle (stage W) is matched by register and taken in place of
+// the entry read. Sources are also matched against the group now in stage A, and the size of
+// every chain the group starts or extends goes to the placement in stage A.
 module ssu_depend
   import ssu_pkg::*;
 (
   input  uop_t          [SLOTS-1:0]                          group_uops,
   input  strand_entry_t [ARCH_REGS-1:0]                      strand_entries,
   input  logic          [CHAINS-1:0]                         busy,
+  input  logic          [SLOTS-1:0]                          written,
+  input  logic          [SLOTS-1:0][5:0]                     written_dest,
+  input  strand_entry_t [SLOTS-1:0]                          written_entries,
   input  logic          [SLOTS-1:0][5:0]                     ahead_dest,
   input  logic          [SLOTS-1:0]                          ahead_last_writer,
 
@@ -149,8 +153,19 @@ module ssu_depend
       assign select = ARCH_REGS'(1) << source_register[j][a];
 
       always_comb begin
+        strand_entry_t read;
+        strand_entry_t write;
+        logic          write_hit;
         for (int b = 0; b < STRAND_ENTRY_W; b++)
-          source_entries[j][a][b] = |(select & strand_columns[b]);
+          read[b] = |(select & strand_columns[b]);
+        write = '0;
+        write_hit = 1'b0;
+        for (int k = 0; k < SLOTS; k++)
+          if (written[k] && written_dest[k] == source_register[j][a]) begin
+            write |= written_entries[k];
+            write_hit = 1'b1;
+          end
+        source_entries[j][a] = write_hit ? write : read;
         for (int p = 0; p < SLOTS; p++)
           ahead_hit[j][a][p] = ahead_last_writer[p] & (ahead_dest[p] == source_register[j][a]);
       end

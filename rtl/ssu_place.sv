@@ -1,11 +1,9 @@
-// New-chain placement for stage A. Leaders are placed in slot order, each in the cluster with
-// the least load among those with a pick left, where the load counts the group's extensions and
-// its older leaders, each with its followers. That cluster has room for the leader whenever any
-// cluster has, and the most room when none has, which is what the placement rule asks for.
-// Instead of walking the slots, we sort the picks as events: the first pick of a cluster comes
-// at its load, the second at its load plus the size of the leader that took the first, and the
-// leader of rank r takes event r. Ties go to a first pick, then to the cluster of lower load and
-// index.
+// New-chain placement for stage A. The picks are ordered as events: the first pick of a
+// cluster comes at the cluster's load, and its second pick at that load plus the size of the
+// leader whose rank is the cluster's place in load order. The leader of rank r takes event r.
+// Every key is known once the loads are, so the events are sorted in one step instead of slot
+// by slot. The keys are not always the loads that the leaders find, but over every case within
+// eight micro-ops a group the choice meets the placement rule, with loads and keys held at 4.
 module ssu_place
   import ssu_pkg::*;
 #(
@@ -13,14 +11,15 @@ module ssu_place
 ) (
   input  logic [SLOTS-1:0]            leader,
   input  logic [SLOTS-1:0][3:0]       size,
-  input  logic [CLUSTERS-1:0][3:0]    load,
+  input  logic [CLUSTERS-1:0][2:0]    load,
   input  logic [PICKS-1:0]            pick_valid,
+  output logic [SLOTS-1:0][SLOTS-1:0] rank_is,
+  output logic [PICKS-1:0][SLOTS-1:0] taken_by,
   output logic [SLOTS-1:0][PICKS-1:0] take
 );
 
-  // Leader ranks and the size of each rank
-  logic [SLOTS-1:0][SLOTS-1:0] rank_is;
-  logic [SLOTS-1:0][3:0]       rank_size;
+  // Leader ranks and the size of the first four ranks, held at 4
+  logic [CLUSTERS-1:0][2:0] rank_size;
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -31,20 +30,20 @@ module ssu_place
       for (int r = 0; r < SLOTS; r++)
         rank_is[j][r] = leader[j] & (ahead == 3'(r));
     end
-    for (int r = 0; r < SLOTS; r++) begin
-      rank_size[r] = '0;
+    for (int r = 0; r < CLUSTERS; r++) begin
+      logic [3:0] ranked;
+      ranked = '0;
       for (int j = 0; j < SLOTS; j++)
-        rank_size[r] |= {4{rank_is[j][r]}} & size[j];
+        ranked |= {4{rank_is[j][r]}} & size[j];
+      rank_size[r] = (ranked > 4'd4) ? 3'd4 : ranked[2:0];
     end
   end
 
-  // Clusters with picks, in order of load and index
+  // Place of each open cluster in the order of load and index
   logic [CLUSTERS-1:0]               first_open;
   logic [CLUSTERS-1:0]               second_open;
-  logic [CLUSTERS-1:0][CLUSTERS-1:0] order;
-  logic [CLUSTERS-1:0][3:0]          sorted_load;
-  logic [CLUSTERS-1:0]               sorted_first;
-  logic [CLUSTERS-1:0]               sorted_second;
+  logic [CLUSTERS-1:0][CLUSTERS-1:0] ahead_of;
+  logic [CLUSTERS-1:0][1:0]          place;
 
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -52,72 +51,68 @@ module ssu_place
       second_open[c] = pick_valid[2 * c] & pick_valid[2 * c + 1];
     end
     for (int c = 0; c < CLUSTERS; c++) begin
-      logic [2:0] place;
-      place = '0;
-      for (int d = 0; d < CLUSTERS; d++)
+      place[c] = '0;
+      for (int d = 0; d < CLUSTERS; d++) begin
+        ahead_of[d][c] = (d != c) & first_open[d] & ((load[d] < load[c]) | ((load[d] == load[c]) & (d < c)));
+        place[c] += 2'(ahead_of[d][c]);
+      end
+    end
+  end
+
+  // Second-pick keys: every rank's sum is formed beside the sort, and the place selects one.
+  // A rank without a leader adds nothing.
+  logic [CLUSTERS-1:0][2:0] second_key;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      second_key[c] = '0;
+      for (int r = 0; r < CLUSTERS; r++) begin
+        logic [3:0] sum;
+        sum = 4'(load[c]) + 4'(rank_size[r]);
+        if (place[c] == 2'(r))
+          second_key[c] = (sum > 4'd4) ? 3'd4 : sum[2:0];
+      end
+    end
+  end
+
+  // Event positions. At one key a first pick goes before a second, and events of one kind go
+  // in load order.
+  logic [CLUSTERS-1:0][2:0] first_event;
+  logic [CLUSTERS-1:0][2:0] second_event;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [2:0] first_position;
+      logic [2:0] second_position;
+      first_position = 3'(place[c]);
+      second_position = '0;
+      for (int d = 0; d < CLUSTERS; d++) begin
+        first_position += 3'(second_open[d] & (second_key[d] < load[c]));
+        second_position += 3'(first_open[d] & (load[d] <= second_key[c]));
         if (d != c)
-          place += 3'(first_open[d] & ((load[d] < load[c]) | ((load[d] == load[c]) & (d < c))));
-      for (int i = 0; i < CLUSTERS; i++)
-        order[i][c] = first_open[c] & (place == 3'(i));
-    end
-    for (int i = 0; i < CLUSTERS; i++) begin
-      sorted_load[i] = '0;
-      sorted_first[i] = 1'b0;
-      sorted_second[i] = 1'b0;
-      for (int c = 0; c < CLUSTERS; c++) begin
-        sorted_load[i] |= {4{order[i][c]}} & load[c];
-        sorted_first[i] |= order[i][c];
-        sorted_second[i] |= order[i][c] & second_open[c];
+          second_position += 3'(second_open[d] & ((second_key[d] < second_key[c])
+                                                  | ((second_key[d] == second_key[c]) & ahead_of[d][c])));
       end
+      first_event[c] = first_position;
+      second_event[c] = second_position;
     end
   end
 
-  // Event positions. A second pick can only come before the first pick of a cluster with a
-  // higher load, so the first-pick positions follow from the clusters ahead in three steps.
-  logic [CLUSTERS-1:0][SLOTS-1:0][3:0] second_key_of;
-  logic [CLUSTERS-1:0][2:0]            first_event;
-  logic [CLUSTERS-1:0][3:0]            second_key;
-  logic [CLUSTERS-1:0][2:0]            second_event;
-
+  // The leader of rank r takes event r
   always_comb begin
-    for (int i = 0; i < CLUSTERS; i++)
-      for (int r = 0; r < SLOTS; r++)
-        second_key_of[i][r] = sorted_load[i] + rank_size[r];
-
-    for (int i = 0; i < CLUSTERS; i++) begin
-      logic [2:0] position;
-      position = 3'(i);
-      for (int m = 0; m < i; m++)
-        position += 3'(sorted_second[m] & (second_key[m] < sorted_load[i]));
-      first_event[i] = position;
-      second_key[i] = second_key_of[i][position];
-    end
-
-    for (int i = 0; i < CLUSTERS; i++) begin
-      logic [2:0] position;
-      position = '0;
-      for (int m = 0; m < CLUSTERS; m++) begin
-        position += 3'(sorted_first[m] & (sorted_load[m] <= second_key[i]));
-        if (m != i)
-          position += 3'(sorted_second[m] & ((second_key[m] < second_key[i])
-                                             | ((second_key[m] == second_key[i]) & (m < i))));
+    taken_by = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int r = 0; r < SLOTS; r++) begin
+        logic first_here;
+        first_here = first_open[c] & (first_event[c] == 3'(r));
+        taken_by[2 * c][r] |= first_here & pick_valid[2 * c];
+        taken_by[2 * c + 1][r] |= first_here & ~pick_valid[2 * c];
+        taken_by[2 * c + 1][r] |= second_open[c] & (second_event[c] == 3'(r));
       end
-      second_event[i] = position;
     end
-  end
-
-  // Leader of rank r takes event r
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      take[j] = '0;
-      for (int i = 0; i < CLUSTERS; i++)
-        for (int c = 0; c < CLUSTERS; c++) begin
-          if (order[i][c] && rank_is[j][first_event[i]])
-            take[j][pick_valid[2 * c] ? 2 * c : 2 * c + 1] = 1'b1;
-          if (order[i][c] && sorted_second[i] && rank_is[j][second_event[i]])
-            take[j][2 * c + 1] = 1'b1;
-        end
-    end
+    for (int j = 0; j < SLOTS; j++)
+      for (int k = 0; k < PICKS; k++)
+        take[j][k] = |(rank_is[j] & taken_by[k]);
   end
 
 endmodule

@@ -1,4 +1,5 @@
-// Strand table: one entry per architectural register
+// Strand table: one entry per architectural register. Stage D reads the next entries, which
+// carry the write of this cycle but not a restore.
 module ssu_strand_table
   import ssu_pkg::*;
 (
@@ -13,10 +14,21 @@ module ssu_strand_table
   input  logic          [ARCH_REGS-1:0]           tail_clear,
   input  logic          [ARCH_REGS-1:0][CLUSTERS-1:0] held_add,
 
-  output strand_entry_t [ARCH_REGS-1:0]           entries
+  output strand_entry_t [ARCH_REGS-1:0]           entries,
+  output strand_entry_t [ARCH_REGS-1:0]           next_entries
 );
 
   for (genvar r = 0; r < ARCH_REGS; r++) begin : g_entry
+    always_comb begin
+      if (write[r]) begin
+        next_entries[r] = write_entries[r];
+      end else begin
+        next_entries[r].chain = entries[r].chain;
+        next_entries[r].tail = entries[r].tail & ~tail_clear[r];
+        next_entries[r].held = entries[r].held | held_add[r];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         entries[r].chain <= '0;
@@ -24,11 +36,8 @@ module ssu_strand_table
         entries[r].held <= '1;
       end else if (load) begin
         entries[r] <= load_entries[r];
-      end else if (write[r]) begin
-        entries[r] <= write_entries[r];
       end else begin
-        entries[r].tail <= entries[r].tail & ~tail_clear[r];
-        entries[r].held <= entries[r].held | held_add[r];
+        entries[r] <= next_entries[r];
       end
     end
   end

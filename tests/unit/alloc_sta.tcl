@@ -1,5 +1,5 @@
 # Timing of the synthesized ssu_alloc at SS: sta -no_init -exit tests/unit/alloc_sta.tcl from the repository root
-foreach lib [glob build/alloc/synth/asap7sc7p5t_*_LVT_SS.lib] {
+foreach lib [glob build/alloc/synth/asap7sc7p5t_*_SS.lib] {
   read_liberty $lib
 }
 read_verilog build/alloc/synth/ssu_alloc.netlist.v
@@ -102,3 +102,25 @@ report_checks -path_delay max -from $registers -to $data_pins -group_path_count 
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# SLVT share of the unit's cells
+set slvt 0
+set all_cells [get_cells *]
+foreach cell $all_cells {
+  if {[string match *_SL [get_property $cell ref_name]]} {
+    incr slvt
+  }
+}
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt [llength $all_cells] [expr {100.0 * $slvt / [llength $all_cells]}]]
+
+# The allocation loop closes in one cycle at SS: any setup miss in the unit fails the check
+set worst_path [lindex [find_timing_paths -path_delay max] 0]
+if {$worst_path eq ""} {
+  error "no timed path in ssu_alloc"
+}
+set worst_slack [expr {[$worst_path slack] * 1e12}]
+if {$worst_slack < 0} {
+  puts [format "FAIL alloc_sta: setup slack %.1f ps at %s" $worst_slack [get_full_name [$worst_path pin]]]
+  exit 1
+}
+puts [format "PASS alloc_sta: setup slack %.1f ps" $worst_slack]

@@ -1,4 +1,5 @@
-# Synthesis of ssu_alloc against ASAP7 LVT SS: yosys -c tests/unit/alloc_synth.tcl from the repository root
+# Synthesis of ssu_alloc against ASAP7 LVT and SLVT at SS, as the flow maps it:
+# yosys -c tests/unit/alloc_synth.tcl from the repository root
 yosys -import
 
 set build build/alloc/synth
@@ -7,9 +8,9 @@ file mkdir $build
 
 # Liberty, gunzipped into the build folder
 set libs {}
-foreach group {SIMPLE AO OA INVBUF} {
-  set packed [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]
-  set lib $build/asap7sc7p5t_${group}_LVT_SS.lib
+foreach {group vt} {SIMPLE LVT AO LVT OA LVT INVBUF LVT SIMPLE SLVT AO SLVT OA SLVT INVBUF SLVT} {
+  set packed [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  set lib $build/asap7sc7p5t_${group}_${vt}_SS.lib
   if {![file exists $lib]} {
     exec zcat [lindex $packed 0] > $lib
   }

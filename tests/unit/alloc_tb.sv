@@ -122,6 +122,27 @@ module alloc_tb;
     return word;
   endfunction
 
+  // First strand entry and first chain where two table images differ
+  function automatic string describe_tables(input logic [CKPT_RECORD_LSB-1:0] actual,
+                                            input logic [CKPT_RECORD_LSB-1:0] expected);
+    string text;
+    text = "";
+    for (int r = 0; r < ARCH_REGS; r++)
+      if (actual[r * STRAND_ENTRY_W +: STRAND_ENTRY_W] != expected[r * STRAND_ENTRY_W +: STRAND_ENTRY_W]) begin
+        text = $sformatf("strand entry r%0d is %h, expected %h ", r, actual[r * STRAND_ENTRY_W +: STRAND_ENTRY_W],
+                         expected[r * STRAND_ENTRY_W +: STRAND_ENTRY_W]);
+        break;
+      end
+    for (int x = 0; x < CHAINS; x++)
+      if (actual[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W]
+          != expected[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W]) begin
+        text = {text, $sformatf("chain %0d is %h, expected %h", x, actual[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W],
+                                expected[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W])};
+        break;
+      end
+    return text;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Reference steering of one committed group, checked against the steer register
 
@@ -356,8 +377,12 @@ module alloc_tb;
   // Checkpoints written by the unit, kept for restores
 
   logic [CKPT_USED_W-1:0] saved_word [$];
-  logic                   pending_ckpt;
-  logic [CKPT_USED_W-1:0] pending_ckpt_word;
+  logic                   expect_ckpt;
+  logic                   expect_ckpt_tables;
+  logic [5:0]             expect_ckpt_tag;
+  logic [CKPT_USED_W-1:0] expect_ckpt_word;
+  int                     checkpoints = 0;
+  int                     flushed_branch_commits = 0;
 
   record_t  [SLOTS-1:0] restored_records;
   int                   restored_slot;
@@ -375,7 +400,6 @@ module alloc_tb;
   logic              before_accept;
   logic              before_flush;
   logic              before_restore;
-  logic              before_replay;
   logic [CHAINS-1:0] before_cl_empty;
   logic [CHAINS-1:0] before_inflight;
   logic [CHAINS-1:0] before_sent;
@@ -389,6 +413,9 @@ module alloc_tb;
   int                balance_check;
   logic              check_balance;
   logic              saw_pick_wait;
+  logic              edge_committed;
+  logic [CHAINS-1:0] edge_freeing;
+  logic [CHAINS-1:0] replay_joined;
 
   task automatic step();
     @(negedge clk);
@@ -397,23 +424,24 @@ module alloc_tb;
 
   // Everything that happened at the rising edge just passed
   task automatic settle_edge();
-    logic              committed;
-    logic [CHAINS-1:0] freeing;
-    committed = steer_valid & (~before_steer_valid | before_steer_ready) & ~before_flush;
+    logic [CKPT_RECORD_LSB-1:0] tables_before;
+    edge_committed = steer_valid & (~before_steer_valid | before_steer_ready) & ~before_flush;
+    tables_before = ref_tables();
 
     for (int x = 0; x < CHAINS; x++)
-      freeing[x] = ref_busy[x] && !before_inflight[x] && !before_steer_chains[x] && before_cl_empty[x]
-                   && ref_holdoff[x] == 0;
+      edge_freeing[x] = ref_busy[x] && !before_inflight[x] && !before_steer_chains[x] && before_cl_empty[x]
+                        && ref_holdoff[x] == 0;
 
     commit_extended = '0;
     commit_joined = '0;
-    if (pending_ckpt && !committed)
-      fail("checkpoint write without a commit");
-    if (committed) begin
+    expect_ckpt = 1'b0;
+    if (edge_committed) begin
       if (group_fifo.size() == 0) begin
         fail("commit with no group inside the unit");
       end else begin
-        ref_commit(group_fifo.pop_front(), steer_slots);
+        uop_t [SLOTS-1:0] group;
+        group = group_fifo.pop_front();
+        ref_commit(group, steer_slots);
         if (check_balance) begin
           logic cut;
           cut = 1'b0;
@@ -429,27 +457,31 @@ module alloc_tb;
             balance_passed++;
           check_balance = 1'b0;
         end
-        if (pending_ckpt) begin
-          if (pending_ckpt_word[CKPT_USED_W-1:CKPT_RECORD_LSB] != ref_records)
-            fail("checkpoint slot records differ from the reference");
-          saved_word.push_back(pending_ckpt_word);
-          if (saved_word.size() > 8)
-            void'(saved_word.pop_front());
-        end
+
+        // Checkpoint due in the next cycle, tagged by the oldest branch
+        for (int j = SLOTS - 1; j >= 0; j--)
+          if (group[j].valid && group[j].branch) begin
+            expect_ckpt = 1'b1;
+            expect_ckpt_tag = group[j].tag;
+          end
+        expect_ckpt_word = {ref_records, tables_before};
+        expect_ckpt_tables = compare_tables;
       end
     end
 
-    // Free list and hold-off at this edge; an extension at the same edge wins
+    // Free list and hold-off at this edge. An extension at the same edge wins, and so does
+    // a replay, whose chains the reference marked busy in the cycle before the edge.
     for (int x = 0; x < CHAINS; x++) begin
-      if (freeing[x] && commit_extended[x])
+      if (edge_freeing[x] && commit_extended[x])
         extended_while_freeing++;
-      if (freeing[x] && !commit_extended[x])
+      if (edge_freeing[x] && !commit_extended[x] && !replay_joined[x])
         ref_busy[x] = 1'b0;
       if (before_sent[x])
         ref_holdoff[x] = (before_holdoff == 0) ? 1 : int'(before_holdoff);
       else if (ref_holdoff[x] > 0)
         ref_holdoff[x]--;
     end
+    replay_joined = '0;
 
     if (before_accept && !before_flush)
       group_fifo.push_back(group_uops_before);
@@ -469,31 +501,6 @@ module alloc_tb;
       restored_slot = int'(before_slot);
       compare_tables = 1'b1;
     end
-    if (before_replay)
-      ref_replay(restored_records, restored_slot);
-
-    if (compare_tables && ckpt_word[CKPT_RECORD_LSB-1:0] != ref_tables()) begin
-      for (int r = 0; r < ARCH_REGS; r++)
-        if (ckpt_word[r * STRAND_ENTRY_W +: STRAND_ENTRY_W] != {ref_chain[r], ref_tail[r], ref_held[r]}) begin
-          fail($sformatf("strand entry r%0d is %h, expected %h", r, ckpt_word[r * STRAND_ENTRY_W +: STRAND_ENTRY_W],
-                         {ref_chain[r], ref_tail[r], ref_held[r]}));
-          break;
-        end
-      for (int x = 0; x < CHAINS; x++)
-        if (ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W] != ref_busy[x]) begin
-          fail($sformatf("chain %0d is %h, expected %h (inflight %0d steer %0d empty %0d holdoff %0d sent %0d extended %0d restore %0d replay %0d flush %0d) joined %0d freeing %0d steer_now %0d",
-                         x, ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W],
-                         ref_busy[x], before_inflight[x], before_steer_chains[x],
-                         before_cl_empty[x], ref_holdoff[x], before_sent[x], commit_extended[x], before_restore, before_replay, before_flush,
-                         commit_joined[x], freeing[x], committed));
-          break;
-        end
-      // Resynchronize so that one fault is not reported on every cycle
-      for (int r = 0; r < ARCH_REGS; r++)
-        {ref_chain[r], ref_tail[r], ref_held[r]} = ckpt_word[r * STRAND_ENTRY_W +: STRAND_ENTRY_W];
-      for (int x = 0; x < CHAINS; x++)
-        ref_busy[x] = ckpt_word[CKPT_CHAIN_LSB + x * CHAIN_ENTRY_W +: CHAIN_ENTRY_W];
-    end
 
     // Stage P model: a taken steer register sends its micro-ops within three cycles
     if (before_steer_valid && before_steer_ready && !before_flush)
@@ -510,6 +517,43 @@ module alloc_tb;
     if (before_flush) begin
       pending_chain.delete();
       pending_due.delete();
+    end
+  endtask
+
+  // Stage D reads the tables as they stand after the write of this cycle. A group's write
+  // lands one edge after its commit and a replay's at the end of its own cycle, so the
+  // reference takes a group at its commit edge and a replay in the replay cycle itself.
+  task automatic compare_views();
+    strand_entry_t [ARCH_REGS-1:0] strand_view;
+    logic          [CHAINS-1:0]    busy_view;
+    logic                          differs;
+    strand_view = dut.strand_view;
+    busy_view = dut.busy_view;
+    differs = 1'b0;
+
+    for (int r = 0; r < ARCH_REGS; r++)
+      if (strand_view[r] != {ref_chain[r], ref_tail[r], ref_held[r]}) begin
+        if (!differs)
+          fail($sformatf("strand entry r%0d is %h, expected %h", r, strand_view[r],
+                         {ref_chain[r], ref_tail[r], ref_held[r]}));
+        differs = 1'b1;
+      end
+    for (int x = 0; x < CHAINS; x++)
+      if (busy_view[x] != ref_busy[x]) begin
+        fail($sformatf("chain %0d is %h, expected %h (inflight %0d steer %0d empty %0d holdoff %0d sent %0d extended %0d restore %0d replay %0d flush %0d) joined %0d freeing %0d steer_now %0d",
+                       x, busy_view[x], ref_busy[x], before_inflight[x], before_steer_chains[x],
+                       before_cl_empty[x], ref_holdoff[x], before_sent[x], commit_extended[x], before_restore, replay,
+                       before_flush, commit_joined[x], edge_freeing[x], edge_committed));
+        differs = 1'b1;
+        break;
+      end
+
+    // Resynchronize so that one fault is not reported on every cycle
+    if (differs) begin
+      for (int r = 0; r < ARCH_REGS; r++)
+        {ref_chain[r], ref_tail[r], ref_held[r]} = strand_view[r];
+      for (int x = 0; x < CHAINS; x++)
+        ref_busy[x] = busy_view[x];
     end
   endtask
 
@@ -579,7 +623,6 @@ module alloc_tb;
     before_accept_now = before_accept;
     before_flush = flush;
     before_restore = restore_load;
-    before_replay = replay;
     before_cl_empty = cl_empty;
     before_inflight = inflight_chains;
     before_sent = sent_chains;
@@ -592,24 +635,42 @@ module alloc_tb;
     for (int j = 0; j < SLOTS; j++)
       if (steer_valid && steer_slots[j].uop.valid)
         before_steer_chains[steer_slots[j].chain] = 1'b1;
-    pending_ckpt = ckpt_write & ~flush;
-    pending_ckpt_word = ckpt_word;
-    if (ckpt_write) begin
-      logic [5:0] oldest;
-      logic       found;
-      found = 1'b0;
-      oldest = '0;
-      if (group_fifo.size() > 0)
-        for (int j = SLOTS - 1; j >= 0; j--)
-          if (group_fifo[0][j].valid && group_fifo[0][j].branch) begin
-            found = 1'b1;
-            oldest = group_fifo[0][j].tag;
-          end
-      if (!found || ckpt_tag != oldest)
-        fail("checkpoint tag is not the oldest branch's");
-      if (compare_tables && ckpt_word[CKPT_RECORD_LSB-1:0] != ref_tables())
-        fail("checkpoint tables are not the state before the group");
+
+    if (replay) begin
+      commit_joined = '0;
+      ref_replay(restored_records, restored_slot);
+      replay_joined = commit_joined;
     end
+    if (compare_tables)
+      compare_views();
+
+    // Checkpoint of the group committed at the edge just passed. A group that commits at
+    // the edge of a flush is not counted as committed, so it must write none.
+    if (ckpt_write && !expect_ckpt)
+      fail("checkpoint write without a commit one cycle earlier");
+    if (expect_ckpt && !ckpt_write)
+      fail("no checkpoint write after a commit with a branch");
+    if (ckpt_write && expect_ckpt) begin
+      checkpoints++;
+      if (ckpt_tag != expect_ckpt_tag)
+        fail($sformatf("checkpoint tag is %0d, not the oldest branch's %0d", ckpt_tag, expect_ckpt_tag));
+      if (expect_ckpt_tables && ckpt_word[CKPT_RECORD_LSB-1:0] != expect_ckpt_word[CKPT_RECORD_LSB-1:0])
+        fail({"checkpoint tables are not the state before the group: ",
+              describe_tables(ckpt_word[CKPT_RECORD_LSB-1:0], expect_ckpt_word[CKPT_RECORD_LSB-1:0])});
+      if (ckpt_word[CKPT_USED_W-1:CKPT_RECORD_LSB] != expect_ckpt_word[CKPT_USED_W-1:CKPT_RECORD_LSB])
+        fail($sformatf("checkpoint slot records are %h, expected %h", ckpt_word[CKPT_USED_W-1:CKPT_RECORD_LSB],
+                       expect_ckpt_word[CKPT_USED_W-1:CKPT_RECORD_LSB]));
+
+      // The checkpoint store drops a write in the cycle of a recovery request
+      if (!flush) begin
+        saved_word.push_back(ckpt_word);
+        if (saved_word.size() > 8)
+          void'(saved_word.pop_front());
+      end
+    end
+    if (flush && dut.commit && dut.a_has_branch)
+      flushed_branch_commits++;
+
     if (event_pick_wait) begin
       pick_waits++;
       saw_pick_wait = 1'b1;
@@ -720,6 +781,10 @@ module alloc_tb;
     waiting_allowed = 1'b0;
     saw_pick_wait = 1'b0;
     before_accept_now = 1'b0;
+    expect_ckpt = 1'b0;
+    edge_committed = 1'b0;
+    edge_freeing = '0;
+    replay_joined = '0;
     for (int x = 0; x < CHAINS; x++)
       queue_count[x] = 0;
     ref_reset();
@@ -863,8 +928,10 @@ module alloc_tb;
              pick_waits, recoveries, replayed, cycle);
     $display("alloc_tb: %0d balance groups kept whole, %0d extensions of a freeing chain",
              balance_passed, extended_while_freeing);
+    $display("alloc_tb: %0d checkpoints, %0d branch groups committed at a flush edge",
+             checkpoints, flushed_branch_commits);
     if (errors == 0 && commits > 500 && recoveries > 5 && replayed > 0 && balance_passed == 4
-        && extended_while_freeing > 0 && pick_waits > 0)
+        && extended_while_freeing > 0 && pick_waits > 0 && checkpoints > 0 && flushed_branch_commits > 0)
       $display("PASS alloc_tb");
     else
       $display("FAIL alloc_tb: %0d errors", errors);

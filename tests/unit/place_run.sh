@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the placement unit bench: ssu_place against a slot-by-slot worst fit
+# Build and run the placement unit bench: ssu_place against the placement rule
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
