@@ -379,10 +379,12 @@ module ssu_alloc
   assign commit = a_valid & picks_fit & steer_free;
 
   // ---------------------------------------------------------------------------
-  // Stage A: chains and clusters
+  // Stage A: chains, clusters and copies
 
   logic [SLOTS-1:0][CHAIN_W-1:0]  slot_chain;
   logic [SLOTS-1:0][CLUSTERS-1:0] slot_cluster;
+  logic [SLOTS-1:0][1:0]          copy_needed;
+  logic [SLOTS-1:0][1:0][1:0]     copy_from;
 
   // Each slot finds the pick of its root through the root's rank, which settles early, so
   // that the chain and cluster follow the event positions by one select each
@@ -412,6 +414,24 @@ module ssu_alloc
       for (int c = 0; c < CLUSTERS; c++)
         slot_cluster[j][c] |= slot_pick[2 * c] | slot_pick[2 * c + 1];
     end
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++) begin
+        logic [CLUSTERS-1:0] producer_cluster;
+        logic [CLUSTERS-1:0] held;
+        logic [CLUSTERS-1:0] from;
+        producer_cluster = '0;
+        for (int k = 0; k < j; k++)
+          producer_cluster |= {CLUSTERS{a_producer_root[j][a][k]}} & slot_cluster[k];
+        if (!a_outside_read[j][a])
+          held = producer_cluster;
+        else if (a_hit[j][a])
+          held = source_cluster[j][a];
+        else
+          held = a_source_entries[j][a].held;
+        from = a_outside_read[j][a] ? source_cluster[j][a] : producer_cluster;
+        copy_needed[j][a] = (a_outside_read[j][a] | (|a_producer_root[j][a])) & ~(|(held & slot_cluster[j]));
+        copy_from[j][a] = {from[3] | from[2], from[3] | from[1]};
+      end
   end
 
   // ---------------------------------------------------------------------------
@@ -779,51 +799,13 @@ module ssu_alloc
     .gated_clk   (steer_gated_clk)
   );
 
-  // The copies follow from the slots' clusters, so they are worked out behind the register
-  // from what the sources read, which keeps them off the end of the loop
-  uop_t               [SLOTS-1:0]                      steer_uop;
-  logic               [SLOTS-1:0][CHAIN_W-1:0]         steer_chain;
-  logic               [SLOTS-1:0][1:0]                 steer_reads;
-  logic               [SLOTS-1:0][1:0]                 steer_outside;
-  logic               [SLOTS-1:0][1:0][CLUSTERS-1:0]   steer_held;
-  logic               [SLOTS-1:0][1:0][CLUSTERS-1:0]   steer_source_cluster;
-  logic               [SLOTS-1:0][1:0][SLOTS-1:0]      steer_producer;
-
   always_ff @(posedge steer_gated_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
-      steer_uop[j] <= a_uops[j];
-      steer_chain[j] <= slot_chain[j];
-      for (int a = 0; a < 2; a++) begin
-        steer_reads[j][a] <= a_outside_read[j][a] | (|a_producer_root[j][a]);
-        steer_outside[j][a] <= a_outside_read[j][a];
-        steer_held[j][a] <= a_hit[j][a] ? source_cluster[j][a] : a_source_entries[j][a].held;
-        steer_source_cluster[j][a] <= source_cluster[j][a];
-        steer_producer[j][a] <= a_producer_root[j][a];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      logic [CLUSTERS-1:0] own_cluster;
-      own_cluster = CLUSTERS'(1 << chain_cluster(steer_chain[j]));
-      steer_slots[j].uop = steer_uop[j];
-      steer_slots[j].chain = steer_chain[j];
-      for (int a = 0; a < 2; a++) begin
-        logic [CLUSTERS-1:0] producer_cluster;
-        logic [CLUSTERS-1:0] held;
-        logic [CLUSTERS-1:0] from;
-        producer_cluster = '0;
-        for (int k = 0; k < SLOTS; k++)
-          producer_cluster |= {CLUSTERS{steer_producer[j][a][k]}} & CLUSTERS'(1 << chain_cluster(steer_chain[k]));
-        held = steer_outside[j][a] ? steer_held[j][a] : producer_cluster;
-        from = steer_outside[j][a] ? steer_source_cluster[j][a] : producer_cluster;
-        steer_slots[j].copy_valid[a] = steer_reads[j][a] & ~(|(held & own_cluster));
-        if (a == 0)
-          steer_slots[j].copy0_from = {from[3] | from[2], from[3] | from[1]};
-        else
-          steer_slots[j].copy1_from = {from[3] | from[2], from[3] | from[1]};
-      end
+      steer_slots[j].uop <= a_uops[j];
+      steer_slots[j].chain <= slot_chain[j];
+      steer_slots[j].copy_valid <= copy_needed[j];
+      steer_slots[j].copy0_from <= copy_from[j][0];
+      steer_slots[j].copy1_from <= copy_from[j][1];
     end
   end
 
