@@ -1628,6 +1628,7 @@ module ssu_tb;
     drain();
     picks_after_free();
     held_bits_sweep();
+    tail_kept_sweep();
 
     // One long chain against a shared pool
     set_clusters(0, 1, 0);
@@ -2131,6 +2132,103 @@ module ssu_tb;
         fail($sformatf("chains: %0d of %0d held-bit reads went to their clusters in pass %0d", checked,
                        slots_read.size(), pass));
     end
+  endtask
+
+  // A register keeps its tail bit when a slot names it without extending its chain. For every
+  // register x, one group starts two chains with tails x and y. In the next group a slot names
+  // x on src1 behind y on src0, so it extends y's chain (variant 0), or it does so after an
+  // older slot has claimed y's chain and starts a new one (variant 1). A slot that reads x
+  // alone must then still extend x's chain. In variant 2 an older slot claims x's chain itself,
+  // so that reader must start a new chain. Up to two empty groups go before the reader, so that
+  // it reads the table both before and after the middle group's table write. Slow clusters keep
+  // both chains busy throughout, so the model judges every reader against a known busy bit.
+  task automatic tail_kept_sweep();
+    int first[$];
+    int registers[$];
+    int variants[$];
+    int distances[$];
+    int checked;
+    longint start_time;
+
+    drain();
+    start_time = step;
+    set_clusters(10, 7, 0);
+    generator = GEN_SCRIPT;
+    for (int x = 0; x < ARCH_REGS; x++)
+      for (int variant = 0; variant < 3; variant++)
+        for (int distance = 0; distance < 3; distance++) begin
+          uop_t uops[SLOTS];
+          int y;
+          int spare0;
+          int spare1;
+          y = (x + 21) % ARCH_REGS;
+          spare0 = (x + 42) % ARCH_REGS;
+          spare1 = (x + 43) % ARCH_REGS;
+          first.push_back(group_id + script.size());
+          registers.push_back(x);
+          variants.push_back(variant);
+          distances.push_back(distance);
+
+          // Chains with tails x and y
+          foreach (uops[s])
+            uops[s] = '0;
+          uops[0] = make_uop(1, x, 0, 0, 0, 0, 0);
+          uops[1] = make_uop(1, y, 0, 0, 0, 0, 0);
+          script_group(uops);
+
+          // x named by a slot that extends or loses y's chain, or claimed by an older slot
+          foreach (uops[s])
+            uops[s] = '0;
+          case (variant)
+            0: uops[0] = make_uop(1, y, 1, y, 1, x, 0);
+            1: begin
+              uops[0] = make_uop(1, spare0, 1, y, 0, 0, 0);
+              uops[1] = make_uop(1, spare1, 1, y, 1, x, 0);
+            end
+            default: begin
+              uops[0] = make_uop(1, spare0, 1, x, 0, 0, 0);
+              uops[1] = make_uop(1, spare1, 1, x, 0, 0, 0);
+            end
+          endcase
+          script_group(uops);
+
+          // Reader of x alone
+          foreach (uops[s])
+            uops[s] = '0;
+          repeat (distance)
+            script_group(uops);
+          uops[0] = make_uop(1, x, 1, x, 0, 0, 0);
+          script_group(uops);
+        end
+    while (script.size() > 0)
+      cycles(10);
+    drain();
+
+    // A round counts once both chains were busy for the model where they were read
+    checked = 0;
+    foreach (first[t]) begin
+      int reader;
+      int x_chain;
+      int y_chain;
+      bit joined;
+      reader = first[t] + 2 + distances[t];
+      if (!(board.groups.exists(reader) && board.groups[reader].started && board.groups[first[t] + 1].started))
+        continue;
+      x_chain = board.groups[first[t]].chains[0];
+      y_chain = board.groups[first[t]].chains[1];
+      if (!board.groups[first[t] + 1].surely_busy[flat_chain(y_chain)] ||
+          !board.groups[reader].surely_busy[flat_chain(x_chain)])
+        continue;
+      joined = board.groups[reader].chains[0] == x_chain;
+      if (joined != (variants[t] != 2))
+        fail($sformatf("chains: group %0d slot 0 reads r%0d alone and went to chain %0d, but should %s chain %0d (variant %0d, %0d empty groups ahead)",
+                       reader, registers[t], board.groups[reader].chains[0], variants[t] != 2 ? "extend" : "leave",
+                       x_chain, variants[t], distances[t]));
+      checked++;
+    end
+    if (checked != first.size())
+      fail($sformatf("chains: only %0d of %0d kept-tail rounds read busy chains", checked, first.size()));
+    $display("[%0d] chains: %0d kept-tail rounds in %0d cycles", step, checked, step - start_time);
   endtask
 
   // Every register written and read from every slot, behind clusters slow enough to keep chains busy
