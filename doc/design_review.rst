@@ -23,8 +23,8 @@ A review-fault case is a patch in ``tests/cases/review_faults`` that takes
 the row's fix back out of a copy of the RTL. ``make review-faults`` builds
 the bench on each patched copy and requires the runs the patch names to
 fail, and the same runs to pass on the unpatched design. The results in the
-table are from the run recorded in ``runs/review-faults-4``, and the bench
-results from run function-8.
+table are from the run recorded in ``runs/review-faults-5``, and the bench
+results from run function-10.
 
 Rows from the architecture plan
 ===============================
@@ -304,16 +304,14 @@ Faults found while building
        ``record_chain`` to the strand table (63 cells), where its worst
        register path read +471.2 ps before.
      - high
-     - none yet. The loop closes only if the placement leaves it, which
-       needs a placement rule with far fewer levels than a sequential one
-       or a pipeline that places each group from registers, with the
-       strand-table write and the loads of the next group taken off the
-       same cycle. Either changes the architecture and goes to review
-       first (rows P1 to P5).
-     - ``tests/unit/alloc_synth.tcl`` and ``alloc_sta.tcl``; run r36
-     - fails: r36 reads setup -1,118.7 ps at placement and -1,301.9 ps after
-       repair at global route, on 70-cell paths from ``record_chain`` to the
-       strand table
+     - The strand and chain table write moves to the edge after the commit
+       (stage W), and stage D takes it by register match, so the loop ends
+       at the picks, the write record and the steer register. The
+       placement orders the picks as events with keys known once the loads
+       are (specification, sections Pipeline and New chains). Reviewed in
+       rows V1 onwards.
+     - ``tests/unit/alloc_timing.sh`` (fails below zero slack); run r37
+     - the unit check passes at +120.7 ps (35 cells) and fails on the RTL before the change at -722.1 ps; the layout still misses: r37 reads -136.2 ps at placement, -165.7 ps after the clock tree and -184.1 ps in the setup repair at global route, on paths of about 40 cells inside the allocation logic; open
 
 Review of the placement rule
 ============================
@@ -323,9 +321,9 @@ its RTL (``ssu_place``, stage A's waits, stage P's credits) were reviewed
 against the requirements, the specification and the interface alone, with
 cases worked by hand and a brute-force count of placements (a scratch
 script, not kept). The rule keeps latency 4, recovery 4 and the chain
-budget, and no case deadlocks. The faults are below. P1 to P4 are not
-fixed, since each fix changes stage A, which must first come off the loop
-(B4).
+budget, and no case deadlocks. The faults are below. P2 to P4 are not
+fixed: each changes the placement rule itself, and stage W and the event
+placement (B4) keep the rule as it is.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +342,12 @@ fixed, since each fix changes stage A, which must first come off the loop
        12 more levels than the loop had, and the placement alone takes
        several times that.
      - high
-     - Place from registers: stage D ranks the clusters and leaders, and
-       stage A gives each leader the pick of its rank. The loads that the
-       group just ahead adds must then reach stage D in time, or the rule
-       must say how they are counted.
-     - unit synthesis at SS, run r36
-     - fails (B4)
+     - Take the table write off the cycle (stage W) and sort the picks in
+       one step with keys fixed by the loads, as in B4. Placing from
+       registers in stage D was not taken, since the loads that the group
+       just ahead adds reach stage D only in the cycle of its commit.
+     - ``tests/unit/alloc_timing.sh``, run r37
+     - unit check passes; layout open (B4)
    * - P2
      - Worst fit in slot order cuts groups that fit. Slots 0 to 3 each start
        a chain and slots 4 to 7 form a fifth chain, with every cluster empty
@@ -390,6 +388,73 @@ fixed, since each fix changes stage A, which must first come off the loop
      - reading of ``ssu_pack``
      - the specification names them; their timing is judged with the
        rest at sign-off
+
+Review of stage W and the event placement
+=========================================
+
+Stage W, stage D's register match and the event placement (row B4) were
+reviewed against the requirements, the specification and the RTL by a
+reviewer who had no part in them. The review ran the new stage A beside the
+one before it on the same random traffic, with recoveries, second requests,
+restores and queues that drain at random: 7 runs of 300,000 to 400,000
+cycles gave no difference in any steered slot, copy, wait or checkpoint
+(the checkpoint one cycle later), and each of 8 faults put into the new
+logic was caught. It also traced the chain budget again (out of the free
+list at t+1, busy at t+2, picked again for t+7, so 8 x (5 + r) + 16 <= 4 x C
+still holds at r = 1) and the checkpoint against the earliest recovery of
+its branch (written at X+2, read at X+4 at the earliest). The faults found
+are below. V1 was found on a later form of the change, which also moved the
+copies behind the steer register, and that form was withdrawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - V1
+     - With the copies formed behind the steer register, the path from the
+       steer register through the copy logic into stage P's cut arrives at
+       469 ps in the unit synthesis, and neither unit check times it
+       (``pack_sta.tcl`` charges the steer register 60 ps). Charged at
+       469 ps, stage P keeps +61.9 ps before wires.
+     - medium
+     - The copies are registered in stage A again. Run r38 of that form
+       read -211.7 ps after the clock tree repair, against -165.7 ps for
+       run r37 without it.
+     - runs r37 and r38
+     - form withdrawn
+   * - V2
+     - The interface said that a request drops a pending checkpoint write.
+       The checkpoint is now captured at the edge after the commit and
+       written one edge later, and only the one captured at the edge that
+       ends the request cycle is dropped. A request one cycle later lets it
+       be written and counted.
+     - low
+     - The interface, section Meeting requests, names both cases, and the
+       specification's recovery timeline says which checkpoint is written.
+     - reading of ``ssu_checkpoint``; not in the bench
+     - text fixed
+   * - V3
+     - The recovery timeline said that a group committed at X1 writes no
+       tables, but the busy bits of the chains it extends are touched at
+       X1. They are overwritten at X3, and the picks are held in reset
+       until then, so nothing reaches the ports.
+     - low
+     - The timeline states it.
+     - reading of ``ssu_alloc``
+     - text fixed
+   * - V4
+     - The pipeline table listed the copies in stage A for the withdrawn
+       form, which had them in stage P.
+     - low
+     - Withdrawn with V1; the copies are in stage A.
+     - reading
+     - no change needed
 
 Review of a proposed wait rule (not adopted)
 ============================================

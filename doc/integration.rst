@@ -817,12 +817,12 @@ still misses is summarized below.
 
 The RTL at the head of the repository differs from the release's in
 stage A and stage P: new chains are placed by room, a group waits only
-while it has more leaders than valid picks, and a returned credit counts
-for the next load. All twelve bench runs pass on it with exact commit
-edges. Its allocation loop is about a cycle too long (run r36: -1,301.9 ps
-at SS after repair at global route, design review row B4), so there is no
-database of it to hand off, and the views and figures above stay those of
-release 1.0.
+while it has more leaders than valid picks, a returned credit counts for
+the next load, and the table write follows the commit by one edge (stage
+W). All twelve bench runs pass on it with exact commit edges. Its layout (run r37) still misses setup at SS
+(-184.1 ps at SS in the setup repair at global route, design review row B4) and has not been routed, so there is
+no database of it to hand off, and the views and figures above stay those
+of release 1.0.
 
 Port-register skew, which was open in r13, passes in r18 at every corner
 (28.1 ps at SS against 62.5 ps), as do r13's pass-through hold misses.

@@ -404,8 +404,10 @@ Meeting requests
 
    * - case
      - outcome
-   * - recovery request while a checkpoint write is pending
-     - the write is dropped; the read for the recovery goes ahead
+   * - recovery request in the cycle after a branch group's commit, when its checkpoint is captured
+     - that checkpoint is dropped and not counted; the read for the recovery goes ahead
+   * - recovery request in a later cycle
+     - the group's checkpoint is written and counted before the read
    * - second request during a restore (R2 to R4)
      - the restore starts again at R2 with the new tag and slot
    * - request in the cycle a group is accepted

@@ -181,6 +181,16 @@ For example, slot 0 starts a chain, slots 1 to 3 each extend the slot before,
 and slots 4 to 7 each start a chain: slot 0 goes to a cluster with room 4, and
 slots 4 to 7 go to the other three clusters, so the group is not cut.
 
+The unit makes its choice without walking the slots, so that the placement
+fits the allocation loop. It orders the picks as events: the first pick of
+each cluster comes at the cluster's load, and its second pick at that load
+plus the size of the leader whose rank is the cluster's place in load order,
+with loads and sums held at 4. The leader of rank r takes event r. At one key
+a first pick goes before a second, and clusters go in load order and then by
+index. These keys are not always the loads that the leaders find, but for
+every group of up to eight micro-ops the choice meets the rule above
+(``tests/unit/place_run.sh`` checks every such case).
+
 Copies
 ------
 
@@ -257,8 +267,11 @@ Checkpoints
 A group that carries one or more branches writes one checkpoint, at the
 address given by the tag of its oldest branch. The checkpoint is the steering
 state as it stood before the group plus a record per slot. It is complete when
-stage A commits the group and is written at the end of stage P, before the
-group can reach the output register.
+stage A commits the group, is captured at the edge that ends stage P (with
+the group's table write, stage W below) and is written into the macros at the
+edge that ends stage O, as the group reaches the ports. Its branch leaves the
+output register one edge later at the earliest, so any recovery for that
+branch finds the checkpoint written.
 
 .. list-table:: Checkpoint word
    :header-rows: 1
@@ -341,13 +354,13 @@ Edges are counted from E0, the edge that accepts a group.
      - input register and a one-group skid register at the north edge; ``rn_ready`` from their occupancy
    * - D
      - E1
-     - in-group producer matrix, in-group targets, claims and followers; strand table reads for 16 sources, repeated in every cycle the group waits
+     - in-group producer matrix, in-group targets, claims and followers; strand table reads for 16 sources, taking the table write of the group in W by register match, repeated in every cycle the group waits
    * - A
      - E2
-     - correction for the group committed in the previous cycle, tail test, external claims, new-chain placement, copies, and the table update for the whole group
+     - correction for the group committed in the previous cycle, tail test, external claims, new-chain placement, copies; the commit loads the picks, the write record and the steer register
    * - P
      - E3
-     - port limits, credits and the cut, lane packing, checkpoint staging
+     - port limits, credits and the cut, lane packing; in its first cycle (stage W) the strand and chain table write for the whole group and the checkpoint capture
    * - O
      - E4
      - output registers at the south edge
@@ -355,14 +368,21 @@ Edges are counted from E0, the edge that accepts a group.
 A group that meets no stall is on the cluster ports from E4, so its latency is
 four cycles against the limit of six. The allocation loop (stage A) closes in
 one cycle because the next group's targets depend on what this one claims and
-picks. Port limits and the cut sit in P, which stalls the front through a
-register.
+picks. The loop runs from the write record and the picks through the loads,
+the placement and the take back into them, and ends at registers beside it.
+The table write, which fans out over the whole strand table, comes one edge
+later in stage W. The next group then sees the commit through the write
+record, and the group after it through stage D's register match, so every
+group is steered from the same table state as before. Stage W always follows
+its commit by one edge, even when P stalls, because the steer register holds
+the group until the next commit. Port limits and the cut sit in P, which
+stalls the front through a register.
 
 Chain budget
 ------------
 
-With the cluster issuing at once, a chain picked in cycle t is busy from t+1,
-on the ports in t+3, and its queue is seen empty in t+5; it is picked again for
+With the cluster issuing at once, a chain taken in cycle t is out of the free
+list from t+1 (busy from t+2, once stage W writes it), on the ports in t+3, and its queue is seen empty in t+5; it is picked again for
 t+7. Eight new chains a cycle then hold 8 x 5 busy chains, plus up to 16 in
 the two pick sets. With r extra cycles of queue wait on the workload, full
 throughput needs 8 x (5 + r) + 16 <= 4 x C. At C = 14 this allows r = 0, and
@@ -694,8 +714,13 @@ counts from X1 to the accepting edge.
      - Nothing is loaded into the output registers, so their valids are low
        in R2, and the group that was on them in R1 counts as delivered.
        ``rn_ready`` goes low. The I, D, A and P registers, the cut
-       buffer and any group accepted at X1 are emptied. A checkpoint write
-       captured at X1 is dropped. The tag and slot are registered.
+       buffer and any group accepted at X1 are emptied. A group that stage A
+       commits at X1 writes no strand table and no checkpoint, and the busy
+       bits of the chains it extends, which are touched at X1, are
+       overwritten at X3 like the table write of the group committed one
+       edge before, which lands at X1. A checkpoint captured at X1 is
+       dropped, and one captured earlier is written and counted. The tag and slot are
+       registered.
    * - X2
      - The macros read the word at the tag (launched on the falling edge in
        R2).
@@ -832,14 +857,26 @@ In the unit's own synthesis at SS (``tests/unit/alloc_synth.tcl`` and
 392 to 328 ps after the port, no register path gets slower, and the unit
 grows by 280 um\ :sup:`2`, about 0.6% of the core.
 
-A fifth change brings the RTL to three rules of this specification that it
-missed: new chains are placed by room (section New chains), a group waits
-only while it has more leaders than valid picks, and a credit returned in a
-cycle counts for the next load (section Port limits). Directed bench cases
-for each rule fail on the RTL before the change and pass after it. The
-netlist grows to 80,421 cells and fills 47.2% of the frozen core, so the
-outline stays. The placement puts the allocation loop about a cycle over
-its budget (run r36, design review row B4), which is open.
+A fifth change places new chains by room (section New chains), lets a group
+wait only while it has more leaders than valid picks, and counts a credit
+returned in a cycle for the next load (section Port limits, credits and the
+cut), because the RTL before it did not meet those three rules. The netlist
+grows to 80,421 cells and fills 47.2% of the frozen core, so the outline
+stays.
+
+A sixth change shortens the allocation loop so that it can close in one
+cycle, because the fifth put the placement in series with the strand table
+write and left the loop about a cycle over its budget at SS (run r36 read
+-1,301.9 ps at global route; design review rows B4 and P1). The table write of a group moves to the edge after its commit (stage W, section
+Pipeline), so the loop ends at the picks, the write record and the steer
+register beside it. The placement orders the picks as events with keys that
+are known as soon as the loads are, instead of walking the slots (section
+New chains keeps the rule, and its outcome stays within it). In the unit's
+own synthesis at SS (``tests/unit/alloc_timing.sh``, LVT and SLVT as the
+flow maps them, no wires) the worst path takes 35 cells at +120.7 ps, where
+the RTL before the change reads -722.1 ps on 62 cells. The netlist
+synthesizes to 82,813 cells and fills 46.3% of the frozen core, so the
+outline stays.
 
 The outline stays at its frozen size through every change after the freeze,
 and the flow sets it from its settings rather than sizing the core from the

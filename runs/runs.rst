@@ -419,6 +419,32 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r36-room-rule.rst``
+   * - r37-stage-w
+     - ``e4ba369`` (stage W and the event placement, clean clone)
+     - global route, in the setup repair at the time of the record: the loop
+       about 40 cells inside the allocation logic, the table write off it;
+       -165.7 ps after the clock tree repair, -184.1 ps in the setup repair at global route
+     - 94,005
+     - -136.2
+     - -14,676
+     - +13.7 (placement, FF -40.7 before repair at global route)
+     - 0 after 10 extra iterations
+     -
+     - die 50,961
+     - ``r37-stage-w.rst``
+   * - r38-copies
+     - ``ab49c65`` (copies behind the steer register, clean clone)
+     - global route, stopped in the setup repair: -211.7 ps after the clock
+       tree repair (r37: -165.7), the copy logic in stage P's cut; withdrawn
+       (``5f52505``)
+     - 96,897
+     - -131.9
+     - -21,955
+     - +13.3 (placement)
+     - 0
+     -
+     - die 50,961
+     - ``r38-copies.rst``
 
 Other records
 =============
@@ -451,6 +477,10 @@ Other records
      - ``5f964e3``
      - review-fault cases on the RTL that places leaders by room and the
        bench with exact commit edges: 18 of 18 caught
+   * - ``review-faults-5``
+     - ``b3a5380``
+     - review-fault cases on the RTL with stage W, with the R5, R6 and S3
+       patches moved to its ports: 17 of 17 caught, the unpatched design passing
    * - ``function-3.rst``
      - ``e5aea8e``
      - CI on a clean clone after the freeze: coverage in CI, mutants 30 of
@@ -502,6 +532,11 @@ Other records
      - ``a7c7faa``
      - the held-bit sweep through source 0 as well: mutants 30 of 30 and
        20 of 20, coverage 100%, 12 of 12 runs exact
+   * - ``function-10.rst``
+     - ``e4ba369``, ``ab49c65``, ``b3a5380``
+     - bench, coverage and mutants on the RTL with stage W: 30 of 30 on
+       ``e4ba369``; survivor 29 on ``ab49c65`` and the bench case that kills
+       it; survivor 14 on the head
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on

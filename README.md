@@ -27,51 +27,45 @@ threshold voltage (filler counts as LVT).
   bench runs miss the exact commit edges on it), steers 0.57 groups a cycle
   while one cluster is nearly full, and places new chains without counting
   room.
-- **The head of the repository** meets those rules of the specification:
-  leaders are placed by room from the state of the commit edge
-  (`rtl/ssu_place.sv`), a group waits only while it has more leaders than
-  valid picks, and a credit returned in a cycle counts for the next load.
-  All twelve bench runs pass with exact commit edges, with 100% line and
-  branch coverage and 30 of 30 and 20 of 20 mutants (run function-9,
-  commit `a7c7faa`). Its layout misses timing by about a cycle: run r36
-  (commit `ca8faf0`, the same RTL, record `runs/r36-room-rule.rst`) reads
-  setup -1,118.7 ps at placement and -1,301.9 ps at SS after repair at
-  global route, on 70-cell paths from `record_chain` through the placement
-  into the strand table. The run was stopped in detailed routing, and
-  sign-off has not judged this RTL's layout. The placement rule is
-  sequential in slot order and starts from the loads that the group just
-  ahead leaves, so it sits on the loop from one commit to the next. Closing
-  it needs a placement made from registers, an architecture change that is
-  open (`doc/design_review.rst`, rows B4 and P1 to P5).
+- **The head of the repository** meets those rules of the specification
+  (leaders placed by room, waits only for missing picks, a returned credit
+  used the next cycle) and shortens the allocation loop: the table write
+  follows the commit by one edge (stage W), stage D takes it by register
+  match, and the placement sorts the picks as events with keys fixed by
+  the loads (`rtl/ssu_place.sv`). All twelve bench runs pass with exact
+  commit edges, with 100% line and branch coverage and 29 of 30 and 20 of
+  20 mutants (run function-10, commit `b3a5380`). The unit's own synthesis
+  at SS passes at +120.7 ps (`make alloc-timing`, in CI), where the RTL
+  before the change fails at -722.1 ps. Its layout, run r37 (commit
+  `e4ba369`, the same RTL, record `runs/r37-stage-w.rst`), misses setup at
+  SS: -136.2 ps at placement, -165.7 ps after the clock tree and -184.1 ps
+  in the setup repair at global route (still running when this was
+  written), where r36 read -1,118.7 and -1,301.9 ps before the change. It
+  has not been routed or judged by sign-off.
 
 What is open, with its figure and cause (`signoff/pending`):
 
-- Setup at SS: r36 as above on the head RTL. Before the placement change
-  the best routed figure was -89.5 ps on 93 endpoints (run r23, commit
-  `01ba2e5`, on a die 2.4% larger than the locked outline) and the release
-  reads -164.2 ps on 104, with the loop from the candidate registers into
-  the strand table limiting through the long nets of the table, which
-  spans the core width. The attempts on that loop are in their run
-  records: ECOs on the routed database (r21, r24, r30), the late `cl_empty`
-  select (r23), our own repair at global route (r26), the table in a
-  placement region (r27 to r29, r31 to r33, r35; its detailed route did
-  not converge) and `make signoff` without the region (r34, -220.5 ps).
-- Hold at FF: -2.0 ps on one scan input in the release, -5.9 ps on three
-  scan links in r34.
-- Slew: 152 pins over 320 ps at SS in the release (r34: 93).
-- Clock-pin slew at TT: 23 pins of one `replay_records` leaf at up to
-  366.0 ps in r34 (the release: 43.5 ps, none over), whose leaf buffer sits
-  up to 59.3 um from its registers.
+- Setup at SS: r37 as above. The loop, about 40 cells from the candidate
+  registers through the tail test, the ranks and loads, the event sort and
+  the take into the steer register, is about 275 ps longer placed than in
+  the unit's synthesis (scan flops with a slow edge at D, repair buffers on
+  high-fanout nets, the wire to the steer register).
+- Hold at FF, slew and clock-pin slew: the release's and run r34's figures
+  stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
+  clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
+  layout of the head has reached sign-off to judge them again.
+- A surviving mutant (function-10): stage W's tail clear for a register
+  extended from outside, stuck at 0 for register 43. It survives because no bench case reads such a register alone two groups after the extension; the case is being added.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height).
-Five changes came after the freeze, each with its reason in the
+Six changes came after the freeze, each with its reason in the
 specification, section Outline: the hold-off counters' clock gate
 (`5703cfe`), the registered candidates of stage A (`5d86b62`), the credit
 counters' flush select (`7924379`), the candidates' late `cl_empty` select
-(`01ba2e5`) and the allocation and stage P rules (`ac0e29c`, `0ba3953`).
-The flow sets the frozen core from its settings (commit `e006479`), where
-the head's netlist fills 47.2%.
+(`01ba2e5`), the allocation and stage P rules (`ac0e29c`, `0ba3953`) and
+stage W with the event placement (`e4ba369`). The flow sets the frozen core
+from its settings (commit `e006479`), where the head's netlist fills 46.3%.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
@@ -79,23 +73,23 @@ figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-9 | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-9 | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-9 | met |
-| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-9; r18 | met at the head, not laid out |
-| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -1,301.9 ps at global route (r36, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r36 flow log; sign-off `slack`, r18 | open |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-10 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
+| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-10; r18 | met at the head, not laid out |
+| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -184.1 ps in the setup repair at global route (r37, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r37 flow log; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
 | slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
-| SLVT share at most 25% of instances | 13.03% of 88,875 cells (r36 at placement: 15.4%) | own check, r18 | met |
-| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% (r36: 47.22%) | own check, r18 | met |
-| about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist (r36: 80,421 synthesized) | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
+| SLVT share at most 25% of instances | 13.03% of 88,875 cells (r37 at placement: 13.0%) | own check, r18 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% (r37: 46.3%) | own check, r18 | met |
+| about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist (r37: 82,813 synthesized) | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
 | detailed routing without violations | 0 after 17 passes; DRC and LVS pass | r18 | met in the release |
 | signals on M1 to M7, M8 and M9 power only | pass | sign-off `routing`, r18 | met |
 | static IR drop at most 2.4% per rail | 1.55% VDD, 1.26% VSS at 45.59 mW | sign-off `ir`, r18 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, function-9 | met |
-| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-9 | met |
-| each review fix caught by a bench run when taken out | 18 of 18 cases caught, each failing the runs its patch names, with the unpatched design passing them | `make review-faults`, run review-faults-4 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20, one survivor listed under Status | sign-off `mutants`, function-10 | met |
+| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-10 | met |
+| each review fix caught by a bench run when taken out | 17 of 17 cases caught, each failing the runs its patch names, with the unpatched design passing them | `make review-faults`, run review-faults-5 | met |
 | equivalence, RTL match, crossings | pass | sign-off, r18 | met |
 | own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r18 | met |
 | hand-off views agree with sign-off's port timing within 5 ps | within 4.8 ps at SS and FF, every row | `make try-views`, r18 | met |
@@ -134,7 +128,7 @@ with its figure and cause.
 
 The test command, which `.ci/run` calls on a clean checkout:
 
-    make -j2 ci CORES=8 SIGNOFF_CORES=6
+    make -j3 ci CORES=8 SIGNOFF_CORES=6
 
 It runs, side by side:
 
@@ -151,6 +145,11 @@ It runs, side by side:
   chain traced from port to port, routing layers).
 - `make check-floorplan-faults`, `make flow-faults` and the elaboration check
   at 14, 16, 20 and 240 chains per cluster.
+- `make alloc-timing` (`tests/unit/alloc_timing.sh`): the allocation unit's
+  own synthesis at SS, mapped to LVT and SLVT as the flow maps it, and its
+  timing with the specification's 35 ps of uncertainty and no wires. It
+  fails when any path of the unit, the allocation loop among them, misses
+  the 1.25 ns cycle (about 25 minutes, one thread).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 (`make flow-final`), the hand-off views (`make views`: GDS, LEF abstract,
@@ -200,11 +199,11 @@ bad views), `tests/unit/alloc_equiv_run.sh` (the allocation unit beside
 its copy at an earlier commit on random inputs), `tests/unit/alloc_equiv.sh`
 and `tests/unit/pack_equiv.sh` (the allocation unit and stage P proved
 equal to their copies at an earlier commit with Yosys),
-`tests/unit/alloc_synth.tcl` and `alloc_sta.tcl` (the allocation unit's
-own synthesis and timing at SS), `tests/unit/alloc_rate_run.sh` (the
-allocation unit's rate with one cluster nearly full), `tests/unit/place_run.sh`
-(the placement against a sequential model of the rule on 200,000 random
-groups), and
+`tests/unit/alloc_run.sh` (the allocation unit against its reference
+tables cycle by cycle), `tests/unit/alloc_rate_run.sh` (the allocation
+unit's rate with one cluster nearly full), `tests/unit/place_run.sh` (the
+placement judged by the specification's room rule in every group of up to
+eight micro-ops, 853,136 cases, and 20,000 random groups), and
 `scripts/rc_fit.py` and `scripts/rc_correlation.tcl` (the wire RC fit and
 its check against sign-off's extraction).
 
