@@ -1629,6 +1629,7 @@ module ssu_tb;
     picks_after_free();
     held_bits_sweep();
     tail_kept_sweep();
+    extended_tail_sweep();
 
     // One long chain against a shared pool
     set_clusters(0, 1, 0);
@@ -2229,6 +2230,93 @@ module ssu_tb;
     if (checked != first.size())
       fail($sformatf("chains: only %0d of %0d kept-tail rounds read busy chains", checked, first.size()));
     $display("[%0d] chains: %0d kept-tail rounds in %0d cycles", step, checked, step - start_time);
+  endtask
+
+  // A register loses its tail bit when a slot extends its chain from outside, since the
+  // slot's destination becomes the tail. Each round starts eight chains, one per slot, and the
+  // next group extends each of them in the same slot through one source, into a register that
+  // the round does not read. One empty group later, and once more one group after that, a slot
+  // that reads the old tail alone must start a new chain. Over the rounds every register is
+  // extended from every slot through each source. The table write selects each slot and source
+  // on its own, so a fault in one of them shows only where that slot extends.
+  task automatic extended_tail_sweep();
+    int first[$];
+    int sources[$];
+    int checked;
+    int wanted;
+    longint start_time;
+
+    drain();
+    start_time = step;
+    set_clusters(10, 7, 0);
+    generator = GEN_SCRIPT;
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < ARCH_REGS; b++) begin
+        uop_t uops[SLOTS];
+        first.push_back(group_id + script.size());
+        sources.push_back(a);
+
+        // One chain per slot, with its tail in the slot's old_tail
+        foreach (uops[s])
+          uops[s] = make_uop(1, (b + 8 * s) % ARCH_REGS, 0, 0, 0, 0, 0);
+        script_group(uops);
+
+        // Each chain extended in its own slot through source a
+        foreach (uops[s]) begin
+          int x;
+          x = (b + 8 * s) % ARCH_REGS;
+          uops[s] = a == 0 ? make_uop(1, (x + 1) % ARCH_REGS, 1, x, 0, 0, 0)
+                           : make_uop(1, (x + 1) % ARCH_REGS, 0, 0, 1, x, 0);
+        end
+        script_group(uops);
+
+        // Readers of each old tail alone, after one and after two groups
+        foreach (uops[s])
+          uops[s] = '0;
+        script_group(uops);
+        for (int n = 2; n < 4; n++) begin
+          foreach (uops[s])
+            uops[s] = make_uop(1, (b + 8 * s + n) % ARCH_REGS, 1, (b + 8 * s) % ARCH_REGS, 0, 0, 0);
+          script_group(uops);
+        end
+      end
+    while (script.size() > 0)
+      cycles(10);
+    drain();
+
+    // A slot counts once its chain was busy for the model at the extension and at both readers
+    checked = 0;
+    wanted = 0;
+    foreach (first[t])
+      for (int s = 0; s < SLOTS; s++) begin
+        int old_chain;
+        int old_tail;
+        bit busy;
+        wanted++;
+        if (!(board.groups.exists(first[t] + 4) && board.groups[first[t] + 4].started &&
+              board.groups[first[t]].started && board.groups[first[t] + 1].started &&
+              board.groups[first[t] + 3].started))
+          continue;
+        old_chain = board.groups[first[t]].chains[s];
+        old_tail = board.groups[first[t]].uops[s].dest;
+        busy = board.groups[first[t] + 1].surely_busy[flat_chain(old_chain)];
+        for (int n = 3; n < 5; n++)
+          busy &= board.groups[first[t] + n].surely_busy[flat_chain(old_chain)];
+        if (!busy)
+          continue;
+        if (board.groups[first[t] + 1].chains[s] != old_chain)
+          fail($sformatf("chains: group %0d slot %0d reads r%0d through src%0d and went to chain %0d, but should extend chain %0d",
+                         first[t] + 1, s, old_tail, sources[t], board.groups[first[t] + 1].chains[s], old_chain));
+        for (int n = 3; n < 5; n++)
+          if (board.groups[first[t] + n].chains[s] == old_chain)
+            fail($sformatf("chains: group %0d slot %0d reads r%0d alone and extended chain %0d, whose tail moved to r%0d in group %0d slot %0d through src%0d",
+                           first[t] + n, s, old_tail, old_chain, (old_tail + 1) % ARCH_REGS, first[t] + 1, s,
+                           sources[t]));
+        checked++;
+      end
+    if (checked != wanted)
+      fail($sformatf("chains: only %0d of %0d extended tails were read on busy chains", checked, wanted));
+    $display("[%0d] chains: %0d extended tails read twice in %0d cycles", step, checked, step - start_time);
   endtask
 
   // Every register written and read from every slot, behind clusters slow enough to keep chains busy
