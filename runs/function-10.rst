@@ -3,7 +3,7 @@ function-10: mutants on the RTL with stage W
 =======================================================
 
 ``signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants``
-on the RTL with stage W and the event placement, three times.
+on the RTL with stage W and the event placement, four times.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +29,16 @@ on the RTL with stage W and the event placement, three times.
      - 16 of 16; 100% of lines and branches
      - 29 of 30, 20 of 20
      - 14: the same term stuck at 0 for register 43
+   * - ``ee78a28`` (bench with ``extended_tail_sweep``)
+     - 6
+     - 16 of 16; 100% of lines and branches
+     - 30 of 30, 20 of 20
+     - none
+   * - ``ee78a28`` (bench with ``extended_tail_sweep``)
+     - 6
+     - 16 of 16; 100% of lines and branches
+     - 30 of 30, 20 of 20
+     - none
 
 The mutants are drawn from the RTL, so each commit gets its own set. Both
 survivors sit in stage W's tail clear for a register read by the group in W.
@@ -39,7 +49,16 @@ copy of the RTL with the mutation (15 errors, the first
 ``ERROR steering: group 21377 slot 0 went to chain 7 ... src0 31/1``).
 Survivor 14 keeps the tail of a register through which a slot extends its
 chain, so a reader two groups later would extend a chain whose tail has
-moved. No bench case had it at the time of the run.
+moved. It is narrower than the line suggests: the fault sits in one
+unrolled iteration, slot 4's source 1, and the existing sweep extends
+through slot 0's source 0 only. The ``chains`` run now extends every
+register's chain from every slot through each source into another register
+and reads the old tail alone one and two groups later
+(``extended_tail_sweep``, commit ``ee78a28``). It fails on a copy of the RTL
+with that fault (6 errors, the first ``ERROR steering: group 22937 slot 4
+went to chain 3 ... src0 43/1``) and passes on the RTL. On ``ee78a28`` the same sign-off run
+at 6 threads gives 16 of 16 bench items, 100% of lines and branches and 30
+of 30 and 20 of 20 mutants with no survivor (``build/signoff/function-12``).
 
 Each run ends SIGNOFF PARTIAL (exit 0), 5 passed, and simulates the twelve
 runs in about 7 minutes beside the flow runs r37 and r38.

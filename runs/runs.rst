@@ -533,10 +533,11 @@ Other records
      - the held-bit sweep through source 0 as well: mutants 30 of 30 and
        20 of 20, coverage 100%, 12 of 12 runs exact
    * - ``function-10.rst``
-     - ``e4ba369``, ``ab49c65``, ``b3a5380``
+     - ``e4ba369`` to ``ee78a28``
      - bench, coverage and mutants on the RTL with stage W: 30 of 30 on
        ``e4ba369``; survivor 29 on ``ab49c65`` and the bench case that kills
-       it; survivor 14 on the head
+       it; survivor 14 on ``b3a5380`` and the bench case that kills it;
+       30 of 30 and 20 of 20 on ``ee78a28``
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on

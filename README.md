@@ -33,8 +33,8 @@ threshold voltage (filler counts as LVT).
   follows the commit by one edge (stage W), stage D takes it by register
   match, and the placement sorts the picks as events with keys fixed by
   the loads (`rtl/ssu_place.sv`). All twelve bench runs pass with exact
-  commit edges, with 100% line and branch coverage and 29 of 30 and 20 of
-  20 mutants (run function-10, commit `b3a5380`). The unit's own synthesis
+  commit edges, with 100% line and branch coverage and 30 of 30 and 20 of
+  20 mutants (run record function-10, commit `ee78a28`). The unit's own synthesis
   at SS passes at +120.7 ps (`make alloc-timing`, in CI), where the RTL
   before the change fails at -722.1 ps. Its layout, run r37 (commit
   `e4ba369`, the same RTL, record `runs/r37-stage-w.rst`), misses setup at
@@ -54,8 +54,6 @@ What is open, with its figure and cause (`signoff/pending`):
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
   clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
   layout of the head has reached sign-off to judge them again.
-- A surviving mutant (function-10): stage W's tail clear for a register
-  extended from outside, stuck at 0 for register 43. It survives because no bench case reads such a register alone two groups after the extension; the case is being added.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height).
@@ -87,7 +85,7 @@ figures are in `runs/signoff.csv`.
 | detailed routing without violations | 0 after 17 passes; DRC and LVS pass | r18 | met in the release |
 | signals on M1 to M7, M8 and M9 power only | pass | sign-off `routing`, r18 | met |
 | static IR drop at most 2.4% per rail | 1.55% VDD, 1.26% VSS at 45.59 mW | sign-off `ir`, r18 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20, one survivor listed under Status | sign-off `mutants`, function-10 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, function-10 (commit `ee78a28`) | met |
 | line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-10 | met |
 | each review fix caught by a bench run when taken out | 17 of 17 cases caught, each failing the runs its patch names, with the unpatched design passing them | `make review-faults`, run review-faults-5 | met |
 | equivalence, RTL match, crossings | pass | sign-off, r18 | met |
