@@ -311,7 +311,7 @@ Faults found while building
        are (specification, sections Pipeline and New chains). Reviewed in
        rows V1 onwards.
      - ``tests/unit/alloc_timing.sh`` (fails below zero slack); run r37
-     - the unit check passes at +120.7 ps (35 cells) and fails on the RTL before the change at -722.1 ps; the layout still misses: r37 reads -136.2 ps at placement, -165.7 ps after the clock tree and -184.1 ps in the setup repair at global route, on paths of about 40 cells inside the allocation logic; open
+     - the unit check passes at +120.7 ps (35 cells) and fails on the RTL before the change at -722.1 ps; the layout still misses: r37 reads -136.2 ps at placement, -165.7 ps after the clock tree and -184.2 ps after the setup repair at global route, on paths of about 40 cells inside the allocation logic; open
 
 Review of the placement rule
 ============================

@@ -421,9 +421,9 @@ Area is standard cells and macros together.
      - ``r36-room-rule.rst``
    * - r37-stage-w
      - ``e4ba369`` (stage W and the event placement, clean clone)
-     - global route, in the setup repair at the time of the record: the loop
+     - global route, its repair still running at the time of the record: the loop
        about 40 cells inside the allocation logic, the table write off it;
-       -165.7 ps after the clock tree repair, -184.1 ps in the setup repair at global route
+       -165.7 ps after the clock tree repair, -184.2 ps after the setup repair at global route
      - 94,005
      - -136.2
      - -14,676

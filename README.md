@@ -38,9 +38,8 @@ threshold voltage (filler counts as LVT).
   at SS passes at +120.7 ps (`make alloc-timing`, in CI), where the RTL
   before the change fails at -722.1 ps. Its layout, run r37 (commit
   `e4ba369`, the same RTL, record `runs/r37-stage-w.rst`), misses setup at
-  SS: -136.2 ps at placement, -165.7 ps after the clock tree and -184.1 ps
-  in the setup repair at global route (still running when this was
-  written), where r36 read -1,118.7 and -1,301.9 ps before the change. It
+  SS: -136.2 ps at placement, -165.7 ps after the clock tree and -184.2 ps
+  after the setup repair at global route, where r36 read -1,118.7 and -1,301.9 ps before the change. It
   has not been routed or judged by sign-off.
 
 What is open, with its figure and cause (`signoff/pending`):
@@ -75,7 +74,7 @@ figures are in `runs/signoff.csv`.
 | port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
 | every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-10; r18 | met at the head, not laid out |
-| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -184.1 ps in the setup repair at global route (r37, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r37 flow log; sign-off `slack`, r18 | open |
+| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -184.2 ps after the setup repair at global route (r37, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r37 flow log; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
 | slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
