@@ -300,9 +300,8 @@ Faults found while building
        depends on where the older leaders went, and the loads it starts
        from depend on where the group just ahead placed its leaders, so the
        placement (``ssu_place``) sits on the loop from one commit to the
-       next. The unit's own synthesis at SS reads -1,170.5 ps from
-       ``record_chain`` to the strand table (63 cells), where its worst
-       register path read +471.2 ps before.
+       next. The unit's own synthesis at SS (LVT and SLVT, as the flow
+       maps it) reads -722.1 ps into the strand table (62 cells).
      - high
      - The strand and chain table write moves to the edge after the commit
        (stage W), and stage D takes it by register match, so the loop ends
@@ -323,7 +322,8 @@ cases worked by hand and a brute-force count of placements (a scratch
 script, not kept). The rule keeps latency 4, recovery 4 and the chain
 budget, and no case deadlocks. The faults are below. P2 to P4 are not
 fixed: each changes the placement rule itself, and stage W and the event
-placement (B4) keep the rule as it is.
+placement (B4) keep the rule as it is. The event placement gives the same
+outcome as the slot-by-slot worst fit in the worked cases of P2 to P4.
 
 .. list-table::
    :header-rows: 1
