@@ -41,7 +41,7 @@ region off, locked outline). From 18:45 run r38 shared the machine, and from
    * - global route
      - 0 overflow after 10 extra iterations, 1,767,829 um, 40.2% of the
        tracks; setup -352.2 before repair, -212.2 after the load and slew
-       repair, -184.2 after the setup repair (TNS -31,926), unchanged by useful skew on 96 registers; a second setup pass and the hold repair were running at 22:10, when this record was written; hold at FF -40.7 before the hold repair
+       repair, -184.2 after the setup repair (TNS -31,926), unchanged by useful skew on 96 registers; the second setup pass after it read -180.9 ps (TNS -57.0 ns by its own count) after 600 iterations at 22:32, when the session ended the run, before the hold repair; hold at FF -40.7 before the hold repair
      - 0 overflow after 15 extra iterations, 1,801,320 um; setup -1,301.9
        after repair
 

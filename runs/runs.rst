@@ -423,7 +423,8 @@ Area is standard cells and macros together.
      - ``e4ba369`` (stage W and the event placement, clean clone)
      - global route, its repair still running at the time of the record: the loop
        about 40 cells inside the allocation logic, the table write off it;
-       -165.7 ps after the clock tree repair, -184.2 ps after the setup repair at global route
+       -165.7 ps after the clock tree repair, -184.2 ps after the setup repair
+       at global route, -180.9 ps in the second pass when the run was ended
      - 94,005
      - -136.2
      - -14,676
