@@ -11,6 +11,15 @@ the RTL through the flow to see how much of that survives wires, scan flops
 and the clock tree. The head's RTL (``5f52505`` and after) is the same as
 this commit's.
 
+Before the commit, uncommitted forms of the RTL were judged by the unit's
+synthesis and by trial flows to placement (scratch clones, not kept): the
+first form, with the loads summed from chain numbers, read -563.3 ps in the
+unit (LVT only); the second, with one-hot clusters from the write record,
+read -256.3 ps (LVT) and +15.0 ps (LVT and SLVT) in the unit and -155.0 ps
+at placement; a third, forming every slot's second-pick key beside the sort,
+read -423.9 and -154.5 ps in the unit and was dropped. This commit read
++120.7 ps, and its trial placement equals r37's below.
+
 Run
 ===
 
