@@ -267,11 +267,11 @@ Checkpoints
 A group that carries one or more branches writes one checkpoint, at the
 address given by the tag of its oldest branch. The checkpoint is the steering
 state as it stood before the group plus a record per slot. It is complete when
-stage A commits the group, is captured at the edge that ends stage P (with
-the group's table write, stage W below) and is written into the macros at the
-edge that ends stage O, as the group reaches the ports. Its branch leaves the
-output register one edge later at the earliest, so any recovery for that
-branch finds the checkpoint written.
+stage A commits the group, is captured at the edge after the commit, with
+the group's table write (stage W, the first cycle of stage P), and is written
+into the macros one edge later, even while stage P still holds the group. Its
+branch leaves the output register one edge later at the earliest, so any
+recovery for that branch finds the checkpoint written.
 
 .. list-table:: Checkpoint word
    :header-rows: 1

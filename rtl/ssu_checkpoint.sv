@@ -1,7 +1,8 @@
 // Checkpoint store. Eight 64x256 macros share one address and hold one word
-// per tag. A checkpoint from stage A is captured at the rising edge, then
-// launched from falling-edge registers beside the macros in the next cycle, so
-// the macros write at the end of stage P with half a cycle of hold margin. A
+// per tag. A checkpoint is captured at the edge after its group's commit
+// (stage W), then launched from falling-edge registers beside the macros in
+// the next cycle, so the macros write one edge after the capture, whether or
+// not stage P still holds the group, with half a cycle of hold margin. A
 // recovery request reads the word at its tag and steps the allocator through
 // restore and replay.
 module ssu_checkpoint
