@@ -365,10 +365,15 @@ module ssu_alloc
     .take       (take)
   );
 
+  // A pick is taken when its event has a leader of that rank, which the ranks give early
+  logic [SLOTS-1:0] rank_held;
+
   always_comb begin
-    pick_taken = '0;
+    rank_held = '0;
     for (int j = 0; j < SLOTS; j++)
-      pick_taken |= take[j];
+      rank_held |= rank_is[j];
+    for (int k = 0; k < PICKS; k++)
+      pick_taken[k] = |(taken_by[k] & rank_held);
     picks_fit = $countones(leader) <= $countones(pick_valid);
   end
 
@@ -387,41 +392,57 @@ module ssu_alloc
   logic [SLOTS-1:0][1:0][1:0]     copy_from;
 
   // Each slot finds the pick of its root through the root's rank, which settles early, so
-  // that the chain and cluster follow the event positions by one select each
+  // that the chain and cluster follow the event positions by one select each. The cluster of
+  // each event is formed once, and every slot and in-group producer selects it by the rank of
+  // its root, so that the copies do not wait for the slot clusters.
+  logic [SLOTS-1:0][CLUSTERS-1:0]      event_cluster;
+  logic [SLOTS-1:0][SLOTS-1:0]         root_rank;
+  logic [SLOTS-1:0]                    root_extends;
+  logic [SLOTS-1:0][CLUSTERS-1:0]      root_cluster;
+
+  always_comb begin
+    for (int r = 0; r < SLOTS; r++)
+      for (int c = 0; c < CLUSTERS; c++)
+        event_cluster[r][c] = taken_by[2 * c][r] | taken_by[2 * c + 1][r];
+  end
+
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      logic [SLOTS-1:0]    root_rank;
-      logic                root_extends;
       logic [CHAIN_W-1:0]  root_chain;
-      logic [CLUSTERS-1:0] root_cluster;
       logic [PICKS-1:0]    slot_pick;
-      root_rank = '0;
-      root_extends = 1'b0;
+      root_rank[j] = '0;
+      root_extends[j] = 1'b0;
       root_chain = '0;
-      root_cluster = '0;
+      root_cluster[j] = '0;
       for (int k = 0; k <= j; k++) begin
-        root_rank |= {SLOTS{a_root[j][k]}} & rank_is[k];
-        root_extends |= a_root[j][k] & outside_extend[k];
+        root_rank[j] |= {SLOTS{a_root[j][k]}} & rank_is[k];
+        root_extends[j] |= a_root[j][k] & outside_extend[k];
         root_chain |= {CHAIN_W{a_root[j][k]}} & target_chain[k];
-        root_cluster |= {CLUSTERS{a_root[j][k]}} & target_cluster[k];
+        root_cluster[j] |= {CLUSTERS{a_root[j][k]}} & target_cluster[k];
       end
       for (int k = 0; k < PICKS; k++)
-        slot_pick[k] = |(root_rank & taken_by[k]);
-      slot_chain[j] = root_extends ? root_chain : '0;
-      slot_cluster[j] = root_extends ? root_cluster : '0;
+        slot_pick[k] = |(root_rank[j] & taken_by[k]);
+      slot_chain[j] = root_extends[j] ? root_chain : '0;
       for (int k = 0; k < PICKS; k++)
         slot_chain[j] |= {CHAIN_W{slot_pick[k]}} & pick_chain[k];
-      for (int c = 0; c < CLUSTERS; c++)
-        slot_cluster[j][c] |= slot_pick[2 * c] | slot_pick[2 * c + 1];
+      slot_cluster[j] = root_extends[j] ? root_cluster[j] : '0;
+      for (int r = 0; r < SLOTS; r++)
+        slot_cluster[j] |= {CLUSTERS{root_rank[j][r]}} & event_cluster[r];
     end
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
+        logic [SLOTS-1:0]    producer_rank;
         logic [CLUSTERS-1:0] producer_cluster;
         logic [CLUSTERS-1:0] held;
         logic [CLUSTERS-1:0] from;
+        producer_rank = '0;
         producer_cluster = '0;
-        for (int k = 0; k < j; k++)
-          producer_cluster |= {CLUSTERS{a_producer_root[j][a][k]}} & slot_cluster[k];
+        for (int k = 0; k < j; k++) begin
+          producer_rank |= {SLOTS{a_producer_root[j][a][k]}} & rank_is[k];
+          producer_cluster |= {CLUSTERS{a_producer_root[j][a][k] & outside_extend[k]}} & target_cluster[k];
+        end
+        for (int r = 0; r < SLOTS; r++)
+          producer_cluster |= {CLUSTERS{producer_rank[r]}} & event_cluster[r];
         if (!a_outside_read[j][a])
           held = producer_cluster;
         else if (a_hit[j][a])

@@ -75,26 +75,66 @@ module ssu_place
     end
   end
 
-  // Event positions. At one key a first pick goes before a second, and events of one kind go
-  // in load order.
-  logic [CLUSTERS-1:0][2:0] first_event;
-  logic [CLUSTERS-1:0][2:0] second_event;
+  // Event positions, one-hot. At one key a first pick goes before a second, and events of one
+  // kind go in load order. Each position is a count of the events ahead, formed as two small
+  // one-hot counts and their convolution, so that no binary sum has to be decoded again.
+  logic [CLUSTERS-1:0][SLOTS-1:0] first_at;
+  logic [CLUSTERS-1:0][SLOTS-1:0] second_at;
+
+  function automatic logic [3:0] count3(input logic [2:0] bits);
+    count3[0] = ~bits[0] & ~bits[1] & ~bits[2];
+    count3[1] = (bits[0] & ~bits[1] & ~bits[2]) | (~bits[0] & bits[1] & ~bits[2]) | (~bits[0] & ~bits[1] & bits[2]);
+    count3[2] = (bits[0] & bits[1] & ~bits[2]) | (bits[0] & ~bits[1] & bits[2]) | (~bits[0] & bits[1] & bits[2]);
+    count3[3] = bits[0] & bits[1] & bits[2];
+  endfunction
+
+  function automatic logic [4:0] count4(input logic [3:0] bits);
+    logic [2:0] low;
+    low = (bits[0] & bits[1]) ? 3'b100 : (bits[0] | bits[1]) ? 3'b010 : 3'b001;
+    count4 = '0;
+    for (int i = 0; i < 3; i++) begin
+      logic [2:0] high;
+      high = (bits[2] & bits[3]) ? 3'b100 : (bits[2] | bits[3]) ? 3'b010 : 3'b001;
+      for (int h = 0; h < 3; h++)
+        count4[i + h] |= low[i] & high[h];
+    end
+  endfunction
 
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      logic [2:0] first_position;
-      logic [2:0] second_position;
-      first_position = 3'(place[c]);
-      second_position = '0;
+      logic [2:0] ahead_bits;
+      logic [2:0] second_before_first;
+      logic [3:0] first_before_second;
+      logic [2:0] second_before_second;
+      logic [3:0] ahead_count;
+      logic [3:0] first_extra;
+      logic [4:0] second_first;
+      logic [3:0] second_second;
+      int n;
+      n = 0;
       for (int d = 0; d < CLUSTERS; d++) begin
-        first_position += 3'(second_open[d] & (second_key[d] < load[c]));
-        second_position += 3'(first_open[d] & (load[d] <= second_key[c]));
-        if (d != c)
-          second_position += 3'(second_open[d] & ((second_key[d] < second_key[c])
-                                                  | ((second_key[d] == second_key[c]) & ahead_of[d][c])));
+        first_before_second[d] = first_open[d] & (load[d] <= second_key[c]);
+        if (d != c) begin
+          ahead_bits[n] = ahead_of[d][c];
+          second_before_first[n] = second_open[d] & (second_key[d] < load[c]);
+          second_before_second[n] = second_open[d] & ((second_key[d] < second_key[c])
+                                                      | ((second_key[d] == second_key[c]) & ahead_of[d][c]));
+          n++;
+        end
       end
-      first_event[c] = first_position;
-      second_event[c] = second_position;
+      ahead_count = count3(ahead_bits);
+      first_extra = count3(second_before_first);
+      second_first = count4(first_before_second);
+      second_second = count3(second_before_second);
+      first_at[c] = '0;
+      second_at[c] = '0;
+      for (int p = 0; p < 4; p++)
+        for (int q = 0; q < 4; q++)
+          first_at[c][p + q] |= ahead_count[p] & first_extra[q];
+      for (int p = 0; p < 5; p++)
+        for (int q = 0; q < 4; q++)
+          if (p + q < SLOTS)
+            second_at[c][p + q] |= second_first[p] & second_second[q];
     end
   end
 
@@ -104,10 +144,10 @@ module ssu_place
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int r = 0; r < SLOTS; r++) begin
         logic first_here;
-        first_here = first_open[c] & (first_event[c] == 3'(r));
+        first_here = first_open[c] & first_at[c][r];
         taken_by[2 * c][r] |= first_here & pick_valid[2 * c];
         taken_by[2 * c + 1][r] |= first_here & ~pick_valid[2 * c];
-        taken_by[2 * c + 1][r] |= second_open[c] & (second_event[c] == 3'(r));
+        taken_by[2 * c + 1][r] |= second_open[c] & second_at[c][r];
       end
     end
     for (int j = 0; j < SLOTS; j++)
