@@ -213,64 +213,53 @@ module ssu_alloc
   end
 
   logic [SLOTS-1:0][1:0][CHAIN_W-1:0] source_chain;
-  logic [SLOTS-1:0][1:0] candidate_commit;
-  logic [SLOTS-1:0][1:0] candidate_load;
-  logic [SLOTS-1:0][1:0] candidate_hold;
 
-  // cl_empty comes straight from the port and settles last. Each next value is therefore
-  // formed from the early terms for both an empty and a filled queue, and the empty bit of
-  // the source's chain picks one just ahead of the commit select.
+  // cl_empty comes straight from the port and settles last. The early terms of each next value
+  // are formed here, and the free test and the final select are a unit of their own
+  // (ssu_candidate_next), which synthesis keeps apart, so that the port's late bits meet a
+  // balanced select and a gate or two, instead of being folded deep into the table reads.
+  logic [SLOTS-1:0][1:0][CHAIN_W-1:0] load_chain;
+  logic [SLOTS-1:0][1:0]              commit_kept;
+  logic [SLOTS-1:0][1:0]              commit_freeable;
+  logic [SLOTS-1:0][1:0]              load_kept;
+  logic [SLOTS-1:0][1:0]              candidate_next;
+
   always_comb begin
     for (int j = 0; j < SLOTS; j++)
       for (int a = 0; a < 2; a++) begin
-        logic              hit_live;
-        logic [CHAINS-1:0] load_select;
-        logic [CHAINS-1:0] hold_select;
-        logic              load_settled;
-        logic              load_empty;
-        logic              hold_settled;
-        logic              hold_empty;
-        logic              commit_if_empty;
-        logic              commit_if_queued;
-        logic              load_if_empty;
-        logic              load_if_queued;
-
+        logic hit_live;
         hit_live = 1'b0;
         for (int p = 0; p < SLOTS; p++)
           hit_live |= d_ahead_hit[j][a][p] & a_last_in_chain[p];
+        load_chain[j][a] = d_source_entries[j][a].chain;
 
-        // Free test by the chain of the source's table entry and of its registered source
-        load_select = CHAINS'(1) << d_source_entries[j][a].chain;
-        hold_select = CHAINS'(1) << source_chain[j][a];
-        load_settled = |(chain_settled & load_select);
-        load_empty = |(cl_empty & load_select);
-        hold_settled = |(chain_settled & hold_select);
-        hold_empty = |(cl_empty & hold_select);
-
-        // New group behind a committing one, which is the record the hit reads
-        commit_if_queued = d_outside_target[j][a]
+        // New group behind a committing one, which is the record the hit reads. A hit's chain
+        // is the committing group's, which does not free at this edge.
+        commit_kept[j][a] = d_outside_target[j][a]
           & (d_hit[j][a] ? hit_live : d_source_live[j][a] & ~(|extended_by[j][a]));
-        commit_if_empty = d_outside_target[j][a]
-          & (d_hit[j][a] ? hit_live : d_source_live[j][a] & ~load_settled & ~(|extended_by[j][a]));
-        candidate_commit[j][a] = load_empty ? commit_if_empty : commit_if_queued;
+        commit_freeable[j][a] = ~d_hit[j][a];
 
         // New group into an empty register
-        load_if_queued = d_outside_target[j][a] & d_source_live[j][a];
-        load_if_empty = load_if_queued & ~load_settled;
-        candidate_load[j][a] = load_empty ? load_if_empty : load_if_queued;
-
-        // Waiting group, which loses a candidate when the chain of its tail frees
-        candidate_hold[j][a] = hold_empty ? candidate[j][a] & ~hold_settled : candidate[j][a];
+        load_kept[j][a] = d_outside_target[j][a] & d_source_live[j][a];
       end
   end
 
+  ssu_candidate_next u_candidate_next (
+    .cl_empty        (cl_empty),
+    .settled         (chain_settled),
+    .commit          (commit),
+    .waiting         (a_valid),
+    .load_chain      (load_chain),
+    .hold_chain      (source_chain),
+    .commit_kept     (commit_kept),
+    .commit_freeable (commit_freeable),
+    .load_kept       (load_kept),
+    .candidate       (candidate),
+    .candidate_next  (candidate_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (commit)
-      candidate <= candidate_commit;
-    else if (a_valid)
-      candidate <= candidate_hold;
-    else
-      candidate <= candidate_load;
+    candidate <= candidate_next;
   end
 
   always_comb begin
@@ -855,6 +844,49 @@ module ssu_alloc
       ckpt_word[CKPT_RECORD_LSB + j * RECORD_W +: RECORD_W] =
         {steer_slots[j].uop.valid, steer_slots[j].uop.dest_valid, w_leader[j], steer_slots[j].uop.dest,
          steer_slots[j].chain};
+  end
+
+endmodule
+
+// Next value of stage A's candidate bits. A source keeps its candidate unless the chain of its
+// table entry (a new group) or of its registered source (a waiting group) frees at this edge.
+// Synthesis keeps this unit apart (keep_hierarchy), because cl_empty arrives at 680 ps and a
+// select mapped together with the table reads puts it at the bottom of a deep cone.
+(* keep_hierarchy *)
+module ssu_candidate_next
+  import ssu_pkg::*;
+(
+  input  logic [CHAINS-1:0]                     cl_empty,
+  input  logic [CHAINS-1:0]                     settled,
+  input  logic                                  commit,
+  input  logic                                  waiting,
+  input  logic [SLOTS-1:0][1:0][CHAIN_W-1:0]    load_chain,
+  input  logic [SLOTS-1:0][1:0][CHAIN_W-1:0]    hold_chain,
+  input  logic [SLOTS-1:0][1:0]                 commit_kept,
+  input  logic [SLOTS-1:0][1:0]                 commit_freeable,
+  input  logic [SLOTS-1:0][1:0]                 load_kept,
+  input  logic [SLOTS-1:0][1:0]                 candidate,
+  output logic [SLOTS-1:0][1:0]                 candidate_next
+);
+
+  logic [CHAINS-1:0] freeing;
+
+  assign freeing = settled & cl_empty;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++)
+      for (int a = 0; a < 2; a++) begin
+        logic load_freed;
+        logic hold_freed;
+        load_freed = |(freeing & (CHAINS'(1) << load_chain[j][a]));
+        hold_freed = |(freeing & (CHAINS'(1) << hold_chain[j][a]));
+        if (commit)
+          candidate_next[j][a] = commit_kept[j][a] & ~(commit_freeable[j][a] & load_freed);
+        else if (waiting)
+          candidate_next[j][a] = candidate[j][a] & ~hold_freed;
+        else
+          candidate_next[j][a] = load_kept[j][a] & ~load_freed;
+      end
   end
 
 endmodule
