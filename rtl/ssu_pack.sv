@@ -215,9 +215,13 @@ module ssu_pack
     end
   end
 
+  // The buffer's clock runs whenever P works on a group, a superset of the cut, because the
+  // cut settles behind the credit returns and a gate enable has to settle ahead of the gated
+  // clock's early edge. Without a cut every remainder slot is invalid, and the buffer is read
+  // only while steer_ready is low, which a cut alone sets.
   ssu_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (cut),
+    .enable      (|work_valid),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (buffer_clk)
