@@ -75,6 +75,8 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export LOOP_REGION          ?= 0
 export LOOP_REGION_DENSITY  ?= 0.50
 export LOOP_REGION_CELLS    ?= u_alloc.u_strand_table.*
+export LOOP_REGION_FREE     ?=
+export LOOP_REGION_MIDDLE   ?= 0.5
 export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10
 
@@ -106,6 +108,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SSU_FLOW_SDC           = $(SDC_FILE)
+export CTS_REPAIR_ITERATIONS ?= 400
 
 # Global route with our own layer adjustments, then our own repair on its
 # estimate in place of the flow's incremental repair

@@ -183,8 +183,11 @@ source $::env(SSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup and hold at SS and FF together, each with its margin
-repair_timing_helper
+# Setup and hold at SS and FF together, each with its margin. The setup
+# repair is bounded: in run r37 and the runs after it the worst slack stopped
+# moving within 400 iterations while the repair went on for most of an hour,
+# and the full repair follows on the global route's parasitics.
+repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
 global_connect

@@ -17,6 +17,20 @@ proc is_loop_cell {name} {
   return 0
 }
 
+# Registers whose fan-in stays out of the region: every register outside it
+# when LOOP_REGION_FREE is empty, otherwise those that it names
+proc is_free_cell {name} {
+  if {$::env(LOOP_REGION_FREE) eq ""} {
+    return 1
+  }
+  foreach pattern $::env(LOOP_REGION_FREE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_sequential {master} {
   if {[$master isBlock]} {
     return 1
@@ -39,7 +53,11 @@ proc is_sequential {master} {
 # outside the loop stays free, and so do the tree and repair buffers that
 # come later; the region is INCLUSIVE so that they can still go inside.
 # LOOP_REGION_CELLS names the registers whose fan-in joins the region: all of
-# u_alloc, or the strand table alone.
+# u_alloc, or the strand table alone. LOOP_REGION_FREE names the registers
+# whose fan-in is left free (the stage D register and the strand table for
+# the stage A loop, whose cones would otherwise take in the table reads),
+# and LOOP_REGION_MIDDLE the height of the region's centre as a share of the
+# core's.
 if {$::env(LOOP_REGION)} {
   set loop_starts {}
   set other_starts [all_outputs]
@@ -60,7 +78,7 @@ if {$::env(LOOP_REGION)} {
     }
     if {[is_loop_cell $name] && ![$master isBlock]} {
       lappend loop_starts {*}$pins
-    } else {
+    } elseif {[is_free_cell $name]} {
       lappend other_starts {*}$pins
     }
   }
@@ -127,7 +145,7 @@ if {$::env(LOOP_REGION)} {
   set left [expr {$inner_west + 2.0}]
   set right [expr {$inner_east - 2.0}]
   set height [expr {$member_area / $loop_density / ($right - $left)}]
-  set middle [expr {($core_bottom + $core_top) / 2}]
+  set middle [expr {$core_bottom + $::env(LOOP_REGION_MIDDLE) * ($core_top - $core_bottom)}]
   set bottom [expr {max($core_bottom, $middle - $height / 2)}]
   set top [expr {min($core_top, $middle + $height / 2)}]
 
