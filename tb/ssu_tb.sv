@@ -1629,6 +1629,7 @@ module ssu_tb;
     picks_after_free();
     held_bits_sweep();
     tail_kept_sweep();
+    kept_tail_slot_sweep();
     extended_tail_sweep();
 
     // One long chain against a shared pool
@@ -2230,6 +2231,111 @@ module ssu_tb;
     if (checked != first.size())
       fail($sformatf("chains: only %0d of %0d kept-tail rounds read busy chains", checked, first.size()));
     $display("[%0d] chains: %0d kept-tail rounds in %0d cycles", step, checked, step - start_time);
+  endtask
+
+  // The table write clears a tail for each slot and source on its own, so the kept tail is
+  // swept over every slot and source as well. Each round names eight registers x, one per slot
+  // j, on source a of a middle group whose slot j targets another chain. On src1 that is a live
+  // outside tail y on src0, started in a second group. On src0 it is the destination of an
+  // older slot of the middle group, in two in-group chains of four. Slot 0 has no older slot,
+  // and a valid src0 with a live tail would be its target, so it keeps x in the src0 field with
+  // the valid bit clear. Readers of each x alone follow zero, one or two empty groups later, so
+  // they see the middle group through the write record, through stage D's register match and
+  // in the table.
+  task automatic kept_tail_slot_sweep();
+    int first[$];
+    int starts[$];
+    int sources[$];
+    int distances[$];
+    int checked;
+    int wanted;
+    longint start_time;
+
+    drain();
+    start_time = step;
+    set_clusters(10, 7, 0);
+    generator = GEN_SCRIPT;
+    for (int b = 0; b < ARCH_REGS; b++)
+      for (int a = 0; a < 2; a++)
+        for (int distance = 0; distance < 3; distance++) begin
+          uop_t uops[SLOTS];
+          int x[SLOTS];
+          int y[SLOTS];
+          int z[SLOTS];
+          foreach (x[s]) begin
+            x[s] = (b + 8 * s) % ARCH_REGS;
+            y[s] = (x[s] + 1) % ARCH_REGS;
+            z[s] = (x[s] + 2) % ARCH_REGS;
+          end
+          first.push_back(group_id + script.size());
+          starts.push_back(a == 1 ? 2 : 1);
+          sources.push_back(a);
+          distances.push_back(distance);
+
+          // One chain per slot with its tail in x, and for src1 one more with its tail in y
+          foreach (uops[s])
+            uops[s] = make_uop(1, x[s], 0, 0, 0, 0, 0);
+          script_group(uops);
+          if (a == 1) begin
+            foreach (uops[s])
+              uops[s] = make_uop(1, y[s], 0, 0, 0, 0, 0);
+            script_group(uops);
+          end
+
+          // Slot j names x on source a and joins another target
+          foreach (uops[s])
+            if (a == 1)
+              uops[s] = make_uop(1, z[s], 1, y[s], 1, x[s], 0);
+            else if (s == 0)
+              uops[s] = make_uop(1, z[s], 0, x[s], 0, 0, 0);
+            else
+              uops[s] = make_uop(1, z[s], 1, x[s], 1, z[s == 4 ? 0 : s - 1], 0);
+          script_group(uops);
+
+          // Readers of each x alone
+          foreach (uops[s])
+            uops[s] = '0;
+          repeat (distance)
+            script_group(uops);
+          foreach (uops[s])
+            uops[s] = make_uop(1, x[s], 1, x[s], 0, 0, 0);
+          script_group(uops);
+        end
+    while (script.size() > 0)
+      cycles(10);
+    drain();
+
+    // A slot counts once its chains were busy for the model at the middle group and the reader
+    checked = 0;
+    wanted = 0;
+    foreach (first[t])
+      for (int j = 0; j < SLOTS; j++) begin
+        int middle;
+        int reader;
+        int x_chain;
+        bit busy;
+        wanted++;
+        middle = first[t] + starts[t];
+        reader = middle + 1 + distances[t];
+        if (!(board.groups.exists(reader) && board.groups[reader].started && board.groups[middle].started &&
+              board.groups[first[t]].started && board.groups[middle - 1].started))
+          continue;
+        x_chain = board.groups[first[t]].chains[j];
+        busy = board.groups[middle].surely_busy[flat_chain(x_chain)] &&
+               board.groups[reader].surely_busy[flat_chain(x_chain)];
+        if (sources[t] == 1)
+          busy &= board.groups[middle].surely_busy[flat_chain(board.groups[first[t] + 1].chains[j])];
+        if (!busy)
+          continue;
+        if (board.groups[reader].chains[j] != x_chain)
+          fail($sformatf("chains: group %0d slot %0d reads r%0d alone and went to chain %0d, but should extend chain %0d, which group %0d slot %0d named through src%0d without extending it (%0d empty groups ahead)",
+                         reader, j, board.groups[first[t]].uops[j].dest, board.groups[reader].chains[j], x_chain,
+                         middle, j, sources[t], distances[t]));
+        checked++;
+      end
+    if (checked != wanted)
+      fail($sformatf("chains: only %0d of %0d kept tails named by every slot were read on busy chains", checked, wanted));
+    $display("[%0d] chains: %0d kept tails named by every slot and source in %0d cycles", step, checked, step - start_time);
   endtask
 
   // A register loses its tail bit when a slot extends its chain from outside, since the
