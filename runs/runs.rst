@@ -446,6 +446,54 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r38-copies.rst``
+   * - r39-one-hot
+     - ``1e96c95`` RTL (one-hot event positions, clusters by rank; work-tree copy)
+     - clock tree, stopped in its repair at -101.0 ps on the cut buffer's gate
+       enable; the loop's registers at the east edge, the steer register at
+       the south
+     - 96,393
+     - -46.4
+     - -1,171
+     - 
+     -
+     -
+     - die 50,961
+     - ``r39-one-hot.rst``
+   * - r40-stage-a-region
+     - ``1e96c95`` RTL with stage A's loop region (settings of ``21ae5db``; work-tree copy)
+     - clock tree, stopped in its repair at -88.8 ps on the same gate enable
+     - 95,209
+     - -36.6
+     - -1,215
+     -
+     -
+     -
+     - die 50,961
+     - ``r40-stage-a-region.rst``
+   * - r41-stage-a-loop
+     - ``ba56b9f`` RTL, flow ``21ae5db`` with stage A's loop region (work-tree copy)
+     - global route: -58.2 ps after the clock tree, -136.6 ps after the setup
+       repair at global route (r37: -184.2); skew of 50 to 70 ps between the
+       ungated and gated registers of the loop
+     - 91,998
+     - -24.9
+     - -194
+     - -104.0 (FF, before repair at global route)
+     - 0 after 10 extra iterations
+     -
+     - die 50,961
+     - ``r41-stage-a-loop.rst``
+   * - r42-no-region
+     - ``ba56b9f`` RTL without the region (work-tree copy)
+     - detailed placement: the loop spread from the east edge to the south
+     - 92,730
+     - -201.0
+     - -33,255
+     -
+     -
+     -
+     - die 50,961
+     - ``r42-no-region.rst``
 
 Other records
 =============
@@ -539,6 +587,11 @@ Other records
        ``e4ba369``; survivor 29 on ``ab49c65`` and the bench case that kills
        it; survivor 14 on ``b3a5380`` and the bench case that kills it;
        30 of 30 and 20 of 20 on ``ee78a28``
+   * - ``function-11.rst``
+     - ``ba56b9f`` and ``fbbfa4c``
+     - bench, coverage and mutants on the shortened loop: survivor 31 (a
+       tail clear forced for one slot and field) on ``ba56b9f`` and the
+       bench sweep that kills it; 30 of 30 and 20 of 20 on ``fbbfa4c``
    * - ``alloc-equiv.rst``
      - ``5d86b62``
      - stage A from registered candidates, run beside the frozen RTL on
