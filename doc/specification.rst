@@ -878,6 +878,22 @@ the RTL before the change reads -722.1 ps on 62 cells. The netlist
 synthesizes to 82,813 cells and fills 46.3% of the frozen core, so the
 outline stays.
 
+A seventh change keeps the function of the sixth and shortens the paths on
+which its layout (run r37) missed setup by 184 ps at global route. The event
+positions are formed as one-hot counts, the clusters of each slot and of
+each in-group producer are selected by the rank of their root from one
+cluster per event, and a pick counts as taken when its event's rank has a
+leader. The candidates' next values are selected in a unit of their own,
+which synthesis keeps apart, so that ``cl_empty`` meets a balanced free
+test instead of the bottom of the table-read cone. Stage P clocks its cut
+buffer whenever it works on a group, because the cut settles behind the
+credit returns, too late for a clock gate's enable. The placement and
+allocation units are proved equal to the sixth change's, and stage P's
+outputs likewise. In the unit's own synthesis the worst path takes 32 cells
+at +185.9 ps, and ``cl_empty`` reaches the candidates in 8 cells. The
+netlist synthesizes to 80,815 cells and fills 45.8% of the frozen core, so
+the outline stays.
+
 The outline stays at its frozen size through every change after the freeze,
 and the flow sets it from its settings rather than sizing the core from the
 synthesized cells again. Runs r22 to r24 still sized it, and the larger
@@ -1012,30 +1028,34 @@ into the centre column.
 Placement regions
 -----------------
 
-Left to itself, the placer did not keep the tables in the centre column. In
+Left to itself, the placer did not keep the loop in the centre column. In
 run r13 the strand table's registers sat in three groups, in the west and
 east channels beside the macros and in the middle, because each entry's bits
 go to all eight macros through the checkpoint word and the read-back. The
 worst setup path, from ``record_live[2]`` to ``entries[356]``, crossed the
-core five times, about 700 um of wire, and most of the 348 failing endpoints
-at SS were on paths like it. Two placement constraints were written to
-hold the plan's column and the pass-through bus in place. Both are part of
-the flow, and the loop region is off by default (``LOOP_REGION``, below).
-The loop region first took every ``u_alloc`` register and its
-own logic (run r15): it kept the loop inside the column, but the placer
-piled its members against the region's walls (51 bins of 10 um over 60%
-cell area, up to 76%) and detailed routing did not converge, and at 35% in
-the full column height global placement diverged (run r27). The region now
-takes the strand table alone (``LOOP_REGION_CELLS``), which is the part
-that the macros pulled apart. On the locked outline that cut the global
-route's wire by 11% and its setup miss before repair from -536.5 ps to
--34.0 ps (runs r26 and r27). Its detailed route did not converge (331
-violations after 17 iterations and 5 h 9 min), and neither a larger region
-(r28), padding (r29, r32), less global-route room on M4 and M5 (r31) nor the
-table's read multiplexers in the region (r33) gave a placement that both
-kept the repaired setup near r27's and was routed to the end. So the flow
-places without the loop region by default (``LOOP_REGION = 0``), as the
-release did (r18), and ``LOOP_REGION=1`` gives r27's placement.
+core five times, about 700 um of wire. Two placement constraints were
+written to hold the plan's column and the pass-through bus in place. The
+loop region first took every ``u_alloc`` register and its own logic (run
+r15): it kept the loop inside the column, but the placer piled its members
+against the region's walls (51 bins of 10 um over 60% cell area, up to 76%)
+and detailed routing did not converge. It then took the strand table alone
+(run r27), which cut the global route's setup miss before repair from
+-536.5 ps to -34.0 ps, but its detailed route did not converge either (331
+violations after 17 iterations and 5 h 9 min), and the release (r18) and
+run r34 were placed without it.
+
+Since stage W took the table write off the allocation loop, the loop runs
+from stage A's registers through the placement back into them and into the
+steer register. Without a region, run r39 put the candidates, the picks and
+the write record at the east edge beside the ``rob`` pins and the steer
+register at the south beside the packing logic, so the worst paths ended on
+wires of up to 100 um, and the same RTL placed at -201.0 ps in run r42. The
+region now takes stage A's loop registers (``LOOP_REGION_CELLS``) and leaves
+the fan-in of the stage D register and the strand table free
+(``LOOP_REGION_FREE``), so that the table reads stay out. Run r41 placed at
+-24.9 ps with it. Its densest 10 um bins hold 68.9% cell area (19 bins over
+60%, where r42 has none), so whether it routes is open until a detailed
+route of it has run.
 
 .. list-table:: Placement constraints
    :header-rows: 1
@@ -1045,11 +1065,14 @@ release did (r18), and ``LOOP_REGION=1`` gives r27's placement.
      - area
      - place
    * - loop region (inclusive)
-     - the 704 ``u_alloc.u_strand_table`` registers and every logic cell
-       whose fan-out reaches only them, 21,661 cells (run r27)
-     - 2,634 um\ :sup:`2`
-     - between the inner macros (102.7 um wide), centred at mid-height, as
-       tall as the members need at 50% density (51.3 um)
+     - stage A's candidates, picks, write record, steer register, stage W
+       registers, chain table, ``a_valid`` and clock gates, and every logic
+       cell whose fan-out reaches only them and not the stage D register or
+       the strand table, 16,725 cells (run r41)
+     - 1,962 um\ :sup:`2`
+     - between the inner macros (102.7 um wide), centred at 40% of the core
+       height above the packing logic, as tall as the members need at 50%
+       density (38.2 um)
    * - pass-through band
      - the 768 ``u_passthru`` registers, placed and held through global
        placement, then free to legalize
@@ -1057,12 +1080,12 @@ release did (r18), and ``LOOP_REGION=1`` gives r27's placement.
      - 12 rows (3.24 um) along the south edge between the lower corner
        macros, bit i at the i-th slot from the west, 3.27 um apart
 
-The region leaves the column above and below it to the rest of the loop,
-the rename registers under the ``rn`` pins, packing and the output
-registers over the ``cl`` pins. Logic cells that also feed registers
-outside the table stay free (6,587 cells), and so do the tree and repair
-buffers that come later, which may still be placed inside because the
-region is inclusive.
+The region leaves the column above it to the tables and stage D, the
+rename registers under the ``rn`` pins, and below it packing and the output
+registers over the ``cl`` pins. Logic cells that also feed the stage D
+register or the strand table stay free (22,411 cells), and so do the tree
+and repair buffers that come later, which may still be placed inside
+because the region is inclusive.
 
 The pass-through registers were pulled straight across the corner macros in
 r13 and legalized up to 60 um away, into the channels at mid-height, where

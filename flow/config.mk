@@ -60,23 +60,27 @@ export PLACE_DENSITY        = 0.50
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
-# A region for the strand table and the logic that feeds only it (centre
-# column), and the pass-through registers in a band along the south edge, as
-# the specification's floorplan section derives them. The whole loop in the
-# column at 50% (run r15) filled its walls to 76% in 10 um bins and detailed
-# routing did not converge, and at 35% global placement diverged (run r27).
-# The table alone (run r27) cut the global route's wirelength by 11% and its
-# setup miss before repair from -536 to -34 ps, but its detailed route did
-# not converge (331 violations after 17 iterations and 5 h 9 min), and none
-# of the variants after it (runs r28 to r33) was routed to the end. So the
-# region is off by default, and make signoff builds the placement that
-# routes (run r34); LOOP_REGION=1 gives r27's.
+# A region for stage A's loop and the logic that feeds only it, in the
+# centre column above the packing logic, and the pass-through registers in a
+# band along the south edge, as the specification's floorplan section
+# derives them. Left free, the placer put the loop's registers at the east
+# edge beside the rob pins and the steer register at the south beside the
+# packing logic, and the same RTL placed at -201.0 ps without the region and
+# -24.9 ps with it (runs r42 and r41). The fan-in of the stage D register and
+# of the strand table stays out of the region. Regions of earlier loops did
+# not route: every u_alloc register at 50% (run r15), and the strand table
+# alone (run r27, 331 violations after 17 iterations); this one has not been
+# routed yet. LOOP_REGION_CELLS=u_alloc.u_strand_table.* with
+# LOOP_REGION_FREE empty and LOOP_REGION_MIDDLE=0.5 gives r27's region, and
+# LOOP_REGION=0 the placement of run r34.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
-export LOOP_REGION          ?= 0
+export LOOP_REGION          ?= 1
 export LOOP_REGION_DENSITY  ?= 0.50
-export LOOP_REGION_CELLS    ?= u_alloc.u_strand_table.*
-export LOOP_REGION_FREE     ?=
-export LOOP_REGION_MIDDLE   ?= 0.5
+export LOOP_REGION_CELLS    ?= u_alloc.candidate* u_alloc.record_* u_alloc.pick_* u_alloc.steer_* \
+                               u_alloc.w_* u_alloc.busy* u_alloc.a_valid* u_alloc.u_a_gate.* \
+                               u_alloc.u_record_gate.* u_alloc.u_steer_gate.*
+export LOOP_REGION_FREE     ?= u_alloc.a_* u_alloc.u_strand_table.*
+export LOOP_REGION_MIDDLE   ?= 0.40
 export PASS_BAND_ROWS       ?= 12
 export HOLD_SLACK_MARGIN    = 10
 

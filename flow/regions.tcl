@@ -45,19 +45,19 @@ proc is_sequential {master} {
 
 # Allocation loop
 #
-# In run r13 the strand table's registers were spread from the west channel
-# to the east one, since each entry's bits go to all eight macros, and the
-# worst path crossed the core five times (about 700 um). The loop's registers
+# Left free, the placer spreads the loop: in run r13 the strand table's
+# registers went from the west channel to the east one, and in run r39 stage
+# A's registers sat at the east edge beside the rob pins while the steer
+# register sat at the south beside the packing logic. The loop's registers
 # and the logic that feeds only them are kept in a region in the centre
-# column, between the inner macros. A cell in the fan-in of a register
-# outside the loop stays free, and so do the tree and repair buffers that
-# come later; the region is INCLUSIVE so that they can still go inside.
-# LOOP_REGION_CELLS names the registers whose fan-in joins the region: all of
-# u_alloc, or the strand table alone. LOOP_REGION_FREE names the registers
-# whose fan-in is left free (the stage D register and the strand table for
-# the stage A loop, whose cones would otherwise take in the table reads),
-# and LOOP_REGION_MIDDLE the height of the region's centre as a share of the
-# core's.
+# column, between the inner macros. LOOP_REGION_CELLS names the loop's
+# registers (stage A's by default; the strand table alone in run r27). A
+# cell in the fan-in of a register that LOOP_REGION_FREE names stays free
+# (the stage D register and the strand table, whose cones would take in the
+# table reads), or of any register outside the loop when it is empty, and
+# so do the tree and repair buffers that come later; the region is INCLUSIVE
+# so that they can still go inside. LOOP_REGION_MIDDLE sets the height of
+# the region's centre as a share of the core's.
 if {$::env(LOOP_REGION)} {
   set loop_starts {}
   set other_starts [all_outputs]
