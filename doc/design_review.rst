@@ -310,7 +310,7 @@ Faults found while building
        are (specification, sections Pipeline and New chains). Reviewed in
        rows V1 onwards.
      - ``tests/unit/alloc_timing.sh`` (fails below zero slack); run r37
-     - the unit check passes at +120.7 ps (35 cells) and fails on the RTL before the change at -722.1 ps; the layout still misses: r37 reads -136.2 ps at placement, -165.7 ps after the clock tree and -184.2 ps after the setup repair at global route, on paths of about 40 cells inside the allocation logic; open
+     - the unit check passes (+185.9 ps with the seventh change, +120.7 ps on ``e4ba369``) and fails on the RTL before the change at -722.1 ps; the layout still misses: run r41 (the seventh change, stage A's loop region) reads -24.9 ps at placement, -58.2 ps after the clock tree and -136.6 ps after the setup repair at global route (r37: -136.2, -165.7 and -184.2); open
 
 Review of the placement rule
 ============================
@@ -346,7 +346,7 @@ outcome as the slot-by-slot worst fit in the worked cases of P2 to P4.
        one step with keys fixed by the loads, as in B4. Placing from
        registers in stage D was not taken, since the loads that the group
        just ahead adds reach stage D only in the cycle of its commit.
-     - ``tests/unit/alloc_timing.sh``, run r37
+     - ``tests/unit/alloc_timing.sh``, runs r37 and r41
      - unit check passes; layout open (B4)
    * - P2
      - Worst fit in slot order cuts groups that fit. Slots 0 to 3 each start

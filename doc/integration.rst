@@ -819,8 +819,9 @@ The RTL at the head of the repository differs from the release's in
 stage A and stage P: new chains are placed by room, a group waits only
 while it has more leaders than valid picks, a returned credit counts for
 the next load, and the table write follows the commit by one edge (stage
-W). All twelve bench runs pass on it with exact commit edges. Its layout (run r37) still misses setup at SS
-(-184.2 ps at SS after the setup repair at global route, design review row B4) and has not been routed, so there is
+W). All twelve bench runs pass on it with exact commit edges. Its layout
+(run r41) still misses setup at SS (-136.6 ps after the setup repair at
+global route, design review row B4) and has not been routed, so there is
 no database of it to hand off, and the views and figures above stay those
 of release 1.0.
 

@@ -31,24 +31,30 @@ threshold voltage (filler counts as LVT).
   (leaders placed by room, waits only for missing picks, a returned credit
   used the next cycle) and shortens the allocation loop: the table write
   follows the commit by one edge (stage W), stage D takes it by register
-  match, and the placement sorts the picks as events with keys fixed by
-  the loads (`rtl/ssu_place.sv`). All twelve bench runs pass with exact
-  commit edges, with 100% line and branch coverage and 30 of 30 and 20 of
-  20 mutants (run record function-10, commit `ee78a28`). The unit's own synthesis
-  at SS passes at +120.7 ps (`make alloc-timing`, in CI), where the RTL
-  before the change fails at -722.1 ps. Its layout, run r37 (commit
-  `e4ba369`, the same RTL, record `runs/r37-stage-w.rst`), misses setup at
-  SS: -136.2 ps at placement, -165.7 ps after the clock tree and -184.2 ps
-  after the setup repair at global route, where r36 read -1,118.7 and -1,301.9 ps before the change. It
-  has not been routed or judged by sign-off.
+  match, the placement sorts the picks as events with keys fixed by the
+  loads (`rtl/ssu_place.sv`), and the seventh change after the freeze
+  shortens those paths with the function kept (proved equal by
+  `tests/unit/place_equiv.sh` and `tests/unit/alloc_equiv.sh`). All twelve
+  bench runs pass with exact commit edges, with 100% line and branch
+  coverage and 30 of 30 and 20 of 20 mutants (run record function-11,
+  commit `fbbfa4c`). The unit's own synthesis at SS passes at +185.9 ps
+  (`make alloc-timing`, in CI). Its layout, run r41 (RTL of `ba56b9f`, the
+  head's, with stage A's loop region, record `runs/r41-stage-a-loop.rst`),
+  misses setup at SS: -24.9 ps at placement, -58.2 ps after the clock tree
+  and -136.6 ps after the setup repair at global route, where r37 (the
+  RTL before the seventh change) read -136.2, -165.7 and -184.2 ps. It has
+  not been routed or judged by sign-off.
 
 What is open, with its figure and cause (`signoff/pending`):
 
-- Setup at SS: r37 as above. The loop, about 40 cells from the candidate
-  registers through the tail test, the ranks and loads, the event sort and
-  the take into the steer register, is about 275 ps longer placed than in
-  the unit's synthesis (scan flops with a slow edge at D, repair buffers on
-  high-fanout nets, the wire to the steer register).
+- Setup at SS: r41 as above. The clock tree gives the loop's ungated
+  registers (the candidates) their clock 50 to 70 ps after the steer
+  register and the write record behind their clock gates, and the global
+  route's wires cost about 80 ps more than the placement estimate, of which
+  the repair wins back most.
+- Routing of stage A's loop region: its densest 10 um bins hold 68.9% cell
+  area (19 bins over 60%); regions of earlier loops (r15, r27) did not
+  complete detailed routing. No detailed route of it has run.
 - Hold at FF, slew and clock-pin slew: the release's and run r34's figures
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
   clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
@@ -56,13 +62,14 @@ What is open, with its figure and cause (`signoff/pending`):
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height).
-Six changes came after the freeze, each with its reason in the
+Seven changes came after the freeze, each with its reason in the
 specification, section Outline: the hold-off counters' clock gate
 (`5703cfe`), the registered candidates of stage A (`5d86b62`), the credit
 counters' flush select (`7924379`), the candidates' late `cl_empty` select
-(`01ba2e5`), the allocation and stage P rules (`ac0e29c`, `0ba3953`) and
-stage W with the event placement (`e4ba369`). The flow sets the frozen core
-from its settings (commit `e006479`), where the head's netlist fills 46.3%.
+(`01ba2e5`), the allocation and stage P rules (`ac0e29c`, `0ba3953`),
+stage W with the event placement (`e4ba369`) and the shortened loop
+(`1e96c95`, `cfa9e30`, `ba56b9f`). The flow sets the frozen core from its
+settings (commit `e006479`), where the head's netlist fills 45.8%.
 
 Figures below come from run r18 (commit `5d86b62`) unless another run is
 named; the run table is `runs/runs.rst` and the release run's sign-off
@@ -70,22 +77,22 @@ figures are in `runs/signoff.csv`.
 
 | target | measured | from | state |
 |---|---|---|---|
-| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-10 | met |
-| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
-| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-10 | met |
-| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-10; r18 | met at the head, not laid out |
-| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -184.2 ps after the setup repair at global route (r37, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r37 flow log; sign-off `slack`, r18 | open |
+| throughput, 1 group a cycle on the workload | 1.00 groups a cycle | sign-off `bench`, r18 and function-11 | met |
+| port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
+| recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
+| every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-11; r18 | met at the head, not laid out |
+| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -136.6 ps after the setup repair at global route (r41, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r41 flow log; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
 | slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
-| SLVT share at most 25% of instances | 13.03% of 88,875 cells (r37 at placement: 13.0%) | own check, r18 | met |
-| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% (r37: 46.3%) | own check, r18 | met |
-| about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist (r37: 82,813 synthesized) | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
+| SLVT share at most 25% of instances | 13.03% of 88,875 cells (r41 at placement: 13.3%) | own check, r18 | met |
+| core 1.6 times as wide as high, 47% utilization at the start | 279.936 x 174.960 um core, 46.19% (r41: 45.8%) | own check, r18 | met |
+| about 50,000 instances (first estimate, corrected below) | 75,684 synthesized cells, 88,875 in the final netlist (r41: 80,815 synthesized) | sign-off `size`, r18 | corrected estimate: the design's full function at C = 16 |
 | detailed routing without violations | 0 after 17 passes; DRC and LVS pass | r18 | met in the release |
 | signals on M1 to M7, M8 and M9 power only | pass | sign-off `routing`, r18 | met |
 | static IR drop at most 2.4% per rail | 1.55% VDD, 1.26% VSS at 45.59 mW | sign-off `ir`, r18 | met |
-| mutants: 85% of 30, and 70% of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, function-10 (commit `ee78a28`) | met |
-| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-10 | met |
+| mutants: 85% of 30, and 70% of 20 in control logic | 30 of 30 and 20 of 20 | sign-off `mutants`, function-11 (commit `fbbfa4c`) | met |
+| line and branch coverage 90% | 100% of lines and branches | sign-off `coverage`, function-11 | met |
 | each review fix caught by a bench run when taken out | 17 of 17 cases caught, each failing the runs its patch names, with the unpatched design passing them | `make review-faults`, run review-faults-5 | met |
 | equivalence, RTL match, crossings | pass | sign-off, r18 | met |
 | own scripts: scan shift through every chain, four-state reset check | pass (16 of 16 chains, no unknown control bit after reset) | `make own-checks`, r18 | met |
@@ -155,10 +162,10 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours, and ends with `make try-views` against its own timing. From
-commit `5aa4de7` it builds `base` without the strand table region
-(`LOOP_REGION=1` gives run r27's placement, whose detailed route did not
-converge), so that the database routes; run r34 is its run from a clean
-checkout (record `runs/r34-head.rst`). The
+commit `6ed6de0` it places stage A's loop in a region of the centre column
+(run r41's placement, not yet routed); `LOOP_REGION=0` gives the placement
+without a region that run r34 routed from a clean checkout (record
+`runs/r34-head.rst`). The
 timing ECO, `make flow-eco`, runs a pass for each corner and mode in
 `ECO_PASSES` (the routed extraction in a session of its own, then repair
 with that SPEF and the SDC read as sign-off reads them, and legalization of
@@ -193,9 +200,10 @@ out of the RTL must fail its bench runs, about 15 minutes),
 `make loop-picture RUN=name` (the allocation loop and its worst paths on
 the layout), `make views-faults` (the LEF check and the view trial fail on
 bad views), `tests/unit/alloc_equiv_run.sh` (the allocation unit beside
-its copy at an earlier commit on random inputs), `tests/unit/alloc_equiv.sh`
-and `tests/unit/pack_equiv.sh` (the allocation unit and stage P proved
-equal to their copies at an earlier commit with Yosys),
+its copy at an earlier commit on random inputs), `tests/unit/alloc_equiv.sh`,
+`tests/unit/place_equiv.sh` and `tests/unit/pack_equiv.sh` (the allocation
+unit, the placement and stage P proved equal to their copies at an earlier
+commit with Yosys),
 `tests/unit/alloc_run.sh` (the allocation unit against its reference
 tables cycle by cycle), `tests/unit/alloc_rate_run.sh` (the allocation
 unit's rate with one cluster nearly full), `tests/unit/place_run.sh` (the
