@@ -381,8 +381,8 @@ outcome as the slot-by-slot worst fit in the worked cases of P2 to P4.
    * - P5
      - Stage P now counts the credits returned in the same cycle, so the
        680 ps credit inputs reach the kept entries, the packed valids,
-       ``steer_ready`` and the cut buffer's clock-gate enable. The
-       specification's port budgets do not name these endpoints.
+       ``steer_ready`` and the cut buffer. The specification's port
+       budgets do not name these endpoints.
      - low
      - Name them in the specification, section Port budgets.
      - reading of ``ssu_pack``

@@ -789,7 +789,7 @@ The cluster inputs are the tightest. ``cl_empty`` has 510 ps to reach the
 free-list register through the free test. The credit returns have the same
 to reach the credit counters and, since a return counts for the next load,
 everything that stage P's cut decides: the output registers' valid bits, the
-cut buffer and the enable of its clock gate, and the ready to stage A. The pass-through has one flop stage, so
+cut buffer's valid bits, and the ready to stage A. The pass-through has one flop stage, so
 each of its two halves has 624 ps for the wire across the block.
 
 Floorplan
@@ -887,9 +887,13 @@ leader. The candidates' next values are selected in a unit of their own,
 which synthesis keeps apart, so that ``cl_empty`` meets a balanced free
 test instead of the bottom of the table-read cone. Stage P clocks its cut
 buffer whenever it works on a group, because the cut settles behind the
-credit returns, too late for a clock gate's enable. The placement and
-allocation units are proved equal to the sixth change's, and stage P's
-outputs likewise. In the unit's own synthesis the worst path takes 32 cells
+credit returns, too late for a clock gate's enable; the buffer then loads
+with every group but is read only after a cut. The placement and
+allocation units are proved equal to the sixth change's. Stage P's equivalence
+proof cannot see a clock gate's enable, so it leaves only that enable
+unproven and does not speak for the buffer; a cycle-by-cycle comparison with
+the sixth change's stage P on 300,000 random cycles (a scratch bench, not
+kept) and the twelve bench runs showed no difference at its outputs. In the unit's own synthesis the worst path takes 32 cells
 at +185.9 ps, and ``cl_empty`` reaches the candidates in 8 cells. The
 netlist synthesizes to 80,815 cells and fills 45.8% of the frozen core, so
 the outline stays.
@@ -1053,9 +1057,14 @@ wires of up to 100 um, and the same RTL placed at -201.0 ps in run r42. The
 region now takes stage A's loop registers (``LOOP_REGION_CELLS``) and leaves
 the fan-in of the stage D register and the strand table free
 (``LOOP_REGION_FREE``), so that the table reads stay out. Run r41 placed at
--24.9 ps with it. Its densest 10 um bins hold 68.9% cell area (19 bins over
-60%, where r42 has none), so whether it routes is open until a detailed
-route of it has run.
+-24.9 ps with it. The region is sized from the members' cell area at 50%,
+but global placement counts pin density as well and raised its target to
+0.56 to 0.59, so the members fill the region to about 55%. Its densest
+10 um bins hold 68.9% cell area at placement (19 bins over 60%, 6 of them
+in the region; r42 has 3) and 73.6% after the clock tree (35 bins over
+60%), close to r15's 76%, and 17 of its bins carry more than 19 signal pins
+per square micron, where run r23 routed clean at 18.6. Whether it routes is
+open until a detailed route of it has run.
 
 .. list-table:: Placement constraints
    :header-rows: 1
@@ -1067,8 +1076,9 @@ route of it has run.
    * - loop region (inclusive)
      - stage A's candidates, picks, write record, steer register, stage W
        registers, chain table, ``a_valid`` and clock gates, and every logic
-       cell whose fan-out reaches only them and not the stage D register or
-       the strand table, 16,725 cells (run r41)
+       cell in their fan-in that does not also feed the stage D register or
+       the strand table, 16,725 cells (run r41; 5,676 of them also feed
+       other registers, most of them the checkpoint word)
      - 1,962 um\ :sup:`2`
      - between the inner macros (102.7 um wide), centred at 40% of the core
        height above the packing logic, as tall as the members need at 50%

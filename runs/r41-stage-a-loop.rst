@@ -38,7 +38,8 @@ eight threads from 04:31.
      - 91,998 cells, setup -24.9, TNS -194; 13.3% SLVT
      - 94,005 cells, setup -136.2, TNS -14,676; 13.0% SLVT
    * - clock tree
-     - setup -51.7 after 433 iterations of repair, -58.2 after the hold
+     - setup -51.5 after 738 iterations of repair (400 and one more for each
+       endpoint left), -58.2 after the hold
        repair (3,831 hold buffers); 26 min in all
      - setup -165.7 after repair, 3,886 hold buffers; 57 min
    * - global route
@@ -77,8 +78,12 @@ their clock gates, get it at 317 to 336 ps (read on the clock-tree database
 with placement parasitics: ``candidate[6]`` to ``steer_slots[317]`` -58.2
 ps, of which 69 ps is skew). The global route's wires cost another 80 ps,
 which the setup repair wins back to -136.6 ps, 48 ps better than r37. The
-densest 10 um bins hold 68.9% cell area (19 bins over 60%, r37 12, r42
-none), so whether the region routes is open.
+densest 10 um bins hold 68.9% cell area (19 bins over 60%, 6 of them in the
+region; r37 12, r42 3) and 73.6% after the clock tree (35 bins over 60%);
+17 of the region's bins carry more than 19 signal pins per square micron
+(r42: 1). Global placement raised its target density for the region to
+0.56 to 0.59, so the members fill the region to about 55%. Whether the
+region routes is open.
 
 Not run at the time of the record: the useful skew and the passes after it
 at global route, detailed route, sign-off. The layout picture and the
