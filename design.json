@@ -9,6 +9,7 @@
     "rtl/ssu_depend.sv",
     "rtl/ssu_place.sv",
     "rtl/ssu_strand_table.sv",
+    "rtl/ssu_candidate_next.sv",
     "rtl/ssu_alloc.sv",
     "rtl/ssu_pack.sv",
     "rtl/ssu_checkpoint.sv",

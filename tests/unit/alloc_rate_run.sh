@@ -11,7 +11,7 @@ build() {
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module alloc_rate_tb -Mdir "$2" \
     "$1/ssu_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$1/ssu_clock_gate.sv" \
-    "$1/ssu_strand_table.sv" "$1/ssu_depend.sv" "$1/ssu_place.sv" "$1/ssu_alloc.sv" \
+    "$1/ssu_strand_table.sv" "$1/ssu_depend.sv" "$1/ssu_place.sv" "$1/ssu_candidate_next.sv" "$1/ssu_alloc.sv" \
     "$root/tests/unit/alloc_rate_tb.sv" > "$2/build.log" 2>&1 || { tail -30 "$2/build.log"; exit 1; }
 }
 

@@ -27,7 +27,7 @@ set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_
 
 # Read and elaborate
 read_liberty -lib $seq_lib
-read_slang --keep-hierarchy rtl/ssu_pkg.sv rtl/ssu_clock_gate.sv rtl/ssu_strand_table.sv rtl/ssu_depend.sv rtl/ssu_place.sv rtl/ssu_alloc.sv \
+read_slang --keep-hierarchy rtl/ssu_pkg.sv rtl/ssu_clock_gate.sv rtl/ssu_strand_table.sv rtl/ssu_depend.sv rtl/ssu_place.sv rtl/ssu_candidate_next.sv rtl/ssu_alloc.sv \
   --top ssu_alloc
 hierarchy -top ssu_alloc
 
