@@ -456,6 +456,82 @@ copies behind the steer register, and that form was withdrawn.
      - reading
      - no change needed
 
+Review of the seventh change and stage A's region
+=================================================
+
+The seventh change after the freeze (specification, section Outline), stage
+A's placement region (section Placement regions) and the bound on the clock
+tree's repair were reviewed against the requirements, the specification and
+the RTL by a reviewer who had no part in them. The review ran the placement
+and allocation units of ``ba56b9f`` beside those of ``650afa4`` on 400,000
+random cycles without a mismatch (a mutated placement gave 69,560), stage P
+beside its earlier copy with the real clock-gate model on 300,000 cycles
+with no output difference, re-ran the region script on run r41's database,
+and read the port budgets at placement and after the clock tree
+(``cl_empty`` to the candidates +44.8 ps, ``rob`` to the hold-off counters
++50.8 ps after the tree). The faults are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - X1
+     - Stage P's equivalence proof treats every register as loaded every
+       cycle, so it cannot see a clock gate's enable: a copy whose cut
+       buffer never loads is "proved" equal as well. The claim that it
+       proves every register equal does not hold.
+     - medium
+     - The specification rests stage P's claim on the cycle comparison
+       and the bench; a project bench that compares stage P cycle by cycle
+       is not written.
+     - the reviewer's comparison (scratch, not kept); the twelve bench runs
+     - text fixed; bench open
+   * - X2
+     - ``ssu_candidate_next`` sat in ``ssu_alloc.sv``, against one module
+       per file.
+     - low
+     - Its own file, in every file list.
+     - reading
+     - fixed
+   * - X3
+     - The port budgets still named the cut buffer's gate enable among the
+       endpoints of the credit returns.
+     - low
+     - Dropped from the specification and row P5.
+     - reading
+     - text fixed
+   * - X4
+     - The region is sized from cell area at 50%, but global placement
+       raised its target to 0.56 to 0.59, and after the clock tree its
+       densest bins reach 73.6%, close to run r15's 76%, which did not
+       route. ``make signoff`` now builds this placement.
+     - medium
+     - Kept, since the same RTL places at -201.0 ps without the region
+       (r42). ``LOOP_REGION=0`` gives the free placement; the figures are
+       in the specification.
+     - a detailed route of the region (not run)
+     - open
+   * - X5
+     - The specification said that the region takes only logic that feeds
+       its registers alone; 5,676 members also feed other registers.
+     - low
+     - The text states the rule as the script applies it.
+     - reading of ``regions.tcl`` on r41
+     - text fixed
+   * - X6
+     - Two figures were wrong: r42 has 3 bins over 60%, not none, and r41's
+       clock-tree repair ended at -51.5 ps after 738 iterations.
+     - low
+     - Corrected.
+     - the runs' logs
+     - fixed
+
 Review of a proposed wait rule (not adopted)
 ============================================
 

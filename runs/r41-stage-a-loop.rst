@@ -45,8 +45,10 @@ eight threads from 04:31.
    * - global route
      - 0 overflow after 10 extra iterations, 1,881,146 um, 43.2% of the
        tracks; setup -282.5 before repair, -243.3 after the load and slew
-       repair, -136.6 after the setup repair (TNS -12,491); hold at FF
-       -104.0 before the hold repair
+       repair, -136.6 after the setup repair (TNS -12,491), unchanged by
+       useful skew (54 buffers in front of 146 registers), -114.7 after the
+       second setup pass (TNS -13,880); hold at FF -104.1 before the hold
+       repair
      - 0 overflow, 1,767,829 um, 40.2%; setup -352.2 before repair,
        -212.2, -184.2
 
@@ -77,7 +79,11 @@ five delay buffers at the root of the register tree and get their clock at
 their clock gates, get it at 317 to 336 ps (read on the clock-tree database
 with placement parasitics: ``candidate[6]`` to ``steer_slots[317]`` -58.2
 ps, of which 69 ps is skew). The global route's wires cost another 80 ps,
-which the setup repair wins back to -136.6 ps, 48 ps better than r37. The
+which the setup repair wins back to -136.6 ps and its second pass after the
+useful skew to -114.7 ps, against r37's -184.2 and -180.9 ps. After that
+pass the worst endpoint is a candidate register (``candidate[6]``), on the
+path from the table write of stage W through the restart compare of all 64
+chains and the busy view into stage D's live test. The
 densest 10 um bins hold 68.9% cell area (19 bins over 60%, 6 of them in the
 region; r37 12, r42 3) and 73.6% after the clock tree (35 bins over 60%);
 17 of the region's bins carry more than 19 signal pins per square micron
@@ -85,6 +91,7 @@ region; r37 12, r42 3) and 73.6% after the clock tree (35 bins over 60%);
 0.56 to 0.59, so the members fill the region to about 55%. Whether the
 region routes is open.
 
-Not run at the time of the record: the useful skew and the passes after it
-at global route, detailed route, sign-off. The layout picture and the
+The run was stopped at 06:27 in the hold repair at global route, to give
+its threads to run r43. Not run: the hold and slew repairs at global route,
+detailed route, sign-off. The layout picture and the
 timing excerpt are from the placement.

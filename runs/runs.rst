@@ -472,8 +472,9 @@ Area is standard cells and macros together.
      - ``r40-stage-a-region.rst``
    * - r41-stage-a-loop
      - ``ba56b9f`` RTL, flow ``21ae5db`` with stage A's loop region (work-tree copy)
-     - global route: -58.2 ps after the clock tree, -136.6 ps after the setup
-       repair at global route (r37: -184.2); skew of 50 to 70 ps between the
+     - global route, stopped in its hold repair: -58.2 ps after the clock
+       tree, -136.6 ps after the setup repair at global route (r37: -184.2)
+       and -114.7 ps after the second pass; skew of 50 to 70 ps between the
        ungated and gated registers of the loop
      - 91,998
      - -24.9
