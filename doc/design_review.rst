@@ -310,7 +310,7 @@ Faults found while building
        are (specification, sections Pipeline and New chains). Reviewed in
        rows V1 onwards.
      - ``tests/unit/alloc_timing.sh`` (fails below zero slack); run r37
-     - the unit check passes (+185.9 ps with the seventh change, +120.7 ps on ``e4ba369``) and fails on the RTL before the change at -722.1 ps; the layout still misses: run r41 (the seventh change, stage A's loop region) reads -24.9 ps at placement, -58.2 ps after the clock tree and -136.6 ps after the setup repair at global route (r37: -136.2, -165.7 and -184.2); open
+     - the unit check passes (+185.9 ps with the seventh change, +120.7 ps on ``e4ba369``) and fails on the RTL before the change at -722.1 ps; the layout still misses: run r41 (the seventh change, stage A's loop region) reads -24.9 ps at placement, -58.2 ps after the clock tree and -114.7 ps after the setup repairs at global route (r37: -136.2, -165.7 and -184.2); open
 
 Review of the placement rule
 ============================

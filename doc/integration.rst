@@ -820,7 +820,7 @@ stage A and stage P: new chains are placed by room, a group waits only
 while it has more leaders than valid picks, a returned credit counts for
 the next load, and the table write follows the commit by one edge (stage
 W). All twelve bench runs pass on it with exact commit edges. Its layout
-(run r41) still misses setup at SS (-136.6 ps after the setup repair at
+(run r41) still misses setup at SS (-114.7 ps after the setup repair at
 global route, design review row B4) and has not been routed, so there is
 no database of it to hand off, and the views and figures above stay those
 of release 1.0.

@@ -39,19 +39,22 @@ threshold voltage (filler counts as LVT).
   coverage and 30 of 30 and 20 of 20 mutants (run record function-11,
   commit `fbbfa4c`). The unit's own synthesis at SS passes at +185.9 ps
   (`make alloc-timing`, in CI). Its layout, run r41 (RTL of `ba56b9f`, the
-  head's, with stage A's loop region, record `runs/r41-stage-a-loop.rst`),
-  misses setup at SS: -24.9 ps at placement, -58.2 ps after the clock tree
-  and -136.6 ps after the setup repair at global route, where r37 (the
-  RTL before the seventh change) read -136.2, -165.7 and -184.2 ps. It has
-  not been routed or judged by sign-off.
+  head's, which `e2c98da` only splits into one more file; stage A's loop
+  region; record `runs/r41-stage-a-loop.rst`), misses setup at SS: -24.9
+  ps at placement, -58.2 ps after the clock tree, -136.6 ps after the setup
+  repair at global route and -114.7 ps after its second pass, where r37
+  (the RTL before the seventh change) read -136.2, -165.7, -184.2 and
+  -180.9 ps. It has not been routed or judged by sign-off.
 
 What is open, with its figure and cause (`signoff/pending`):
 
 - Setup at SS: r41 as above. The clock tree gives the loop's ungated
   registers (the candidates) their clock 50 to 70 ps after the steer
   register and the write record behind their clock gates, and the global
-  route's wires cost about 80 ps more than the placement estimate, of which
-  the repair wins back most.
+  route's wires cost about 80 ps more than the placement estimate. After
+  the repair the worst path runs from stage W's table write through the
+  restart compare of all 64 chains into stage D's live test and a
+  candidate.
 - Routing of stage A's loop region: its densest 10 um bins hold 68.9% cell
   area (19 bins over 60%); regions of earlier loops (r15, r27) did not
   complete detailed routing. No detailed route of it has run.
@@ -81,7 +84,7 @@ figures are in `runs/signoff.csv`.
 | port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
 | every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-11; r18 | met at the head, not laid out |
-| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -136.6 ps after the setup repair at global route (r41, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r41 flow log; sign-off `slack`, r18 | open |
+| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -114.7 ps after the second setup pass at global route (r41, not routed); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r41 flow log; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
 | slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
