@@ -495,6 +495,19 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r42-no-region.rst``
+   * - r43-restart-compare
+     - ``f3eb548`` (branch ``stage-d-restart-compare``, trial; work-tree copy)
+     - clock tree, its repair at -111.7 ps in stage P at the time of the
+       record: the candidates at +27.3 ps, but a region 7,000 cells larger
+       pushes stage P's port paths and counters over
+     - 98,391
+     - -54.6
+     - -2,599
+     -
+     -
+     -
+     - die 50,961
+     - ``r43-restart-compare.rst``
 
 Other records
 =============
