@@ -32,7 +32,7 @@ Run
 ``make flow-ci CORES=6`` with the defaults of ``6ed6de0`` (stage A's region
 on) on a copy of the work tree with the trial RTL, started at 05:53 on 30
 December 2026 and placed by 06:23; the clock-tree stage from 06:28 at eight
-threads, beside the landing checks.
+threads, beside the landing checks, stopped at 07:37.
 
 .. code-block:: text
 
@@ -54,7 +54,8 @@ threads, beside the landing checks.
        candidates +27.3
      - steer register -24.9
    * - clock tree repair
-     - -111.7 after 630 iterations, worst in stage P's packed valids
+     - -100.4 at the end of the setup repair, worst in stage P's packed
+       valids; stopped at 07:37 in the hold repair
      - -51.5 after 738 iterations
 
 Diagnosis

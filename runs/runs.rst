@@ -497,9 +497,9 @@ Area is standard cells and macros together.
      - ``r42-no-region.rst``
    * - r43-restart-compare
      - ``f3eb548`` (branch ``stage-d-restart-compare``, trial; work-tree copy)
-     - clock tree, its repair at -111.7 ps in stage P at the time of the
-       record: the candidates at +27.3 ps, but a region 7,000 cells larger
-       pushes stage P's port paths and counters over
+     - clock tree, stopped in its hold repair after the setup repair ended
+       at -100.4 ps in stage P: the candidates at +27.3 ps, but a region
+       7,000 cells larger pushes stage P's port paths and counters over
      - 98,391
      - -54.6
      - -2,599
