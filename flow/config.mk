@@ -127,6 +127,7 @@ export GLOBAL_ROUTE_ARGS       ?= -congestion_iterations 30 -congestion_report_i
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+export PREROUTE_SETUP_REPAIR ?= 0
 export PREROUTE_SKEW_AIM      ?= 60
 export PREROUTE_HOLD_MARGIN   ?= 10
 export PREROUTE_HOLD_ITERATIONS ?= 600

@@ -43,29 +43,37 @@ repair_design_helper
 reroute_changed repair_design
 report_grt after_repair_design
 
-# Setup
-repair_timing_helper -setup
-reroute_changed repair_setup
-report_grt after_repair_setup
-
-# Useful skew where setup repair fell short. The aim covers the difference
-# between this estimate and sign-off's routed extraction on the loop (62 ps
-# in runs r22 and r23), and the paths out of a delayed register keep as much.
-source [file join [file dirname [info script]] .. scripts useful_skew.tcl]
-set skew_aim $::env(PREROUTE_SKEW_AIM)
-if {[useful_skew grt [expr {$skew_aim - 10}] $skew_aim $skew_aim 25 BUFx4_ASAP7_75t_L] > 0} {
-  reroute_changed skew
-  report_grt after_skew
+# Setup repair and useful skew on the global route's estimate are off by
+# default (PREROUTE_SETUP_REPAIR=0). On run r44's resistance-aware route the
+# setup repair ran 99 minutes, reached -102.1 ps in its own estimate and
+# ended at -113.8 ps (TNS -11,568 ps) once its changed nets were rerouted,
+# where the slew repair had left -110.0 ps (TNS -10,434 ps before it), and
+# useful skew then gained nothing.
+if {[env_var_equals PREROUTE_SETUP_REPAIR 1]} {
+  # Setup
   repair_timing_helper -setup
-  reroute_changed repair_setup_skew
-  report_grt after_repair_setup_skew
-}
+  reroute_changed repair_setup
+  report_grt after_repair_setup
 
-# Timing repair resizes drivers down and adds buffers without a slew check,
-# so the load and slew repair runs again after it
-repair_design_helper
-reroute_changed repair_design_late
-report_grt after_repair_design_late
+  # Useful skew where setup repair fell short. The aim covers the difference
+  # between this estimate and sign-off's routed extraction on the loop (62 ps
+  # in runs r22 and r23), and the paths out of a delayed register keep as much.
+  source [file join [file dirname [info script]] .. scripts useful_skew.tcl]
+  set skew_aim $::env(PREROUTE_SKEW_AIM)
+  if {[useful_skew grt [expr {$skew_aim - 10}] $skew_aim $skew_aim 25 BUFx4_ASAP7_75t_L] > 0} {
+    reroute_changed skew
+    report_grt after_skew
+    repair_timing_helper -setup
+    reroute_changed repair_setup_skew
+    report_grt after_repair_setup_skew
+  }
+
+  # Timing repair resizes drivers down and adds buffers without a slew check,
+  # so the load and slew repair runs again after it
+  repair_design_helper
+  reroute_changed repair_design_late
+  report_grt after_repair_design_late
+}
 
 # Hold, with the constraints read again above. At a 20 ps margin (run r27's
 # first global route) 6,716 endpoints were under it, every real miss was
