@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 set split_nets 0
 set split_buffers 0
 set split_groups {}
+set driver_moves {}
 dict for {name net} $leaf_nets {
   set sinks {}
   set driver {}
@@ -99,6 +100,17 @@ dict for {name net} $leaf_nets {
     set parent_net [[$driver_inst findITerm A] getNet]
   }
   set groups [leaf_groups $sinks 20.0]
+  if {$parent_net ne "NULL"} {
+    # The first group stays on the leaf's own driver, which moves to that
+    # group's centre. Left where the tree builder put it, one such driver in
+    # runs r30 and r34 stood 53 um east of its four registers (x = 36 to
+    # 38 um), and sign-off read their clock pins at up to 366 ps of slew at
+    # TT against 60 ps.
+    set first [lindex $groups 0]
+    lappend driver_moves [list $driver_inst \
+      [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / [llength $first]}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / [llength $first]}]]
+  }
   foreach group [lrange $groups [expr {$parent_net eq "NULL" ? 0 : 1}] end] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
@@ -116,6 +128,26 @@ dict for {name net} $leaf_nets {
   }
   incr split_nets
 }
+
+# Leaf drivers to their groups' centres; detailed placement legalizes them
+# after the repair below
+set moved_far 0.0
+foreach move $driver_moves {
+  lassign $move inst x y
+  set master [$inst getMaster]
+  set old_box [$inst getBBox]
+  set old_x [expr {([$old_box xMin] + [$old_box xMax]) / 2.0 / $dbu}]
+  set old_y [expr {([$old_box yMin] + [$old_box yMax]) / 2.0 / $dbu}]
+  set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
+  if {$distance > $moved_far} {
+    set moved_far $distance
+  }
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+puts [format "Clock tree: %d leaf drivers moved to their first group's centre, the farthest by %.1f um" \
+  [llength $driver_moves] $moved_far]
 
 # The pin moves leave the estimate stale, which insert_buffer refuses (EST-0104)
 estimate_parasitics -placement
