@@ -61,20 +61,21 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # A region for stage A's loop and the logic that feeds only it, in the
-# centre column above the packing logic, and the pass-through registers in a
-# band along the south edge, as the specification's floorplan section
-# derives them. Left free, the placer put the loop's registers at the east
-# edge beside the rob pins and the steer register at the south beside the
-# packing logic, and the same RTL placed at -201.0 ps without the region and
-# -24.9 ps with it (runs r42 and r41). The fan-in of the stage D register and
-# of the strand table stays out of the region. Regions of earlier loops did
-# not route: every u_alloc register at 50% (run r15), and the strand table
-# alone (run r27, 331 violations after 17 iterations); this one has not been
-# routed yet. LOOP_REGION_CELLS=u_alloc.u_strand_table.* with
-# LOOP_REGION_FREE empty and LOOP_REGION_MIDDLE=0.5 gives r27's region, and
-# LOOP_REGION=0 the placement of run r34.
+# centre column above the packing logic (LOOP_REGION=1), as the
+# specification's floorplan section derives it. Left free, the placer puts
+# the loop's registers at the east edge beside the rob pins and the steer
+# register at the south beside the packing logic: the RTL of the head placed
+# at -201.0 ps without the region and -24.9 ps with it (runs r42 and r41).
+# No region of the loop has routed: every u_alloc register at 50% (run r15),
+# the strand table alone (run r27, 331 violations after 17 iterations) and
+# this one (run r45, 6,583 violations after 7 iterations, nearly all at the
+# strand table's read multiplexers north and south of it), while placements
+# without a region routed (runs r23 and r34). So the region is off by
+# default; the pass-through band below is placed either way.
+# LOOP_REGION_CELLS=u_alloc.u_strand_table.* with LOOP_REGION_FREE empty and
+# LOOP_REGION_MIDDLE=0.5 gives r27's region.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
-export LOOP_REGION          ?= 1
+export LOOP_REGION          ?= 0
 export LOOP_REGION_DENSITY  ?= 0.50
 export LOOP_REGION_CELLS    ?= u_alloc.candidate* u_alloc.record_* u_alloc.pick_* u_alloc.steer_* \
                                u_alloc.w_* u_alloc.busy* u_alloc.a_valid* u_alloc.u_a_gate.* \
