@@ -1606,13 +1606,16 @@ at -27.5 ps where sign-off read -89.5 ps on the routed database, and it
 read the 19 pass-through hold misses that sign-off found as passing. Our
 step reads the constraints again on the global route's parasitics, so that
 the port budgets follow the clock arrival as sign-off measures it. It
-repairs load and slew, then setup with the 40 ps margin, then gives useful
-skew to the registers still within 50 ps (aiming at 60 ps, the gap between
-this estimate and sign-off's extraction of the loop, and only where the
-paths out of the register keep 60 ps). It then repairs load and slew
-again, since timing repair leaves slew unchecked, and repairs hold with
-the flow's 10 ps margin. Each step legalizes and global-routes again only
-what it changed.
+repairs load and slew, then hold with the flow's 10 ps margin; setup is
+repaired at placement and after the clock tree only. Each step legalizes
+and global-routes again only what it changed. With
+``PREROUTE_SETUP_REPAIR=1`` it also repairs setup with the 40 ps margin
+after the slew repair, gives useful skew to the registers still within
+50 ps (aiming at 60 ps, and only where the paths out of the register keep
+60 ps), repairs setup again and then load and slew again, before the hold
+repair; on the resistance-aware route of run r44 this took 99 minutes and
+ended 3.8 ps worse than where the slew repair had left it, so it is off by
+default.
 
 Verification plan
 =================

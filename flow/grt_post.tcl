@@ -1,13 +1,11 @@
 # Repair on the global route, in place of the flow's own incremental repair
 #
-# The flow's repair ran with the constraints read at the clock tree stage,
-# and then set up and hold in one pass. Run r22's global route ended at
-# -27.5 ps of setup by its own estimate where sign-off read -89.5 ps on the
-# routed database (r23), all in the allocation loop, with 156 slew misses and
-# 19 hold misses on the pass-through inputs that the flow read as passing.
-# Here the constraints are read again on the global route's parasitics, so
-# that the port budgets follow the clock arrival as sign-off measures it,
-# and useful skew and a slew repair follow the timing repair.
+# The constraints are read again on the global route's parasitics, so that
+# the port budgets follow the clock arrival as sign-off measures it (the
+# flow's own step kept those of the clock tree stage). The step repairs load
+# and slew, then hold. With PREROUTE_SETUP_REPAIR=1 it repairs setup, gives
+# useful skew, repairs setup and then load and slew again between those two;
+# the specification's section on the flow gives why that is off by default.
 
 proc report_grt {label} {
   foreach corner $::env(CORNERS) {
@@ -43,12 +41,7 @@ repair_design_helper
 reroute_changed repair_design
 report_grt after_repair_design
 
-# Setup repair and useful skew on the global route's estimate are off by
-# default (PREROUTE_SETUP_REPAIR=0). On run r44's resistance-aware route the
-# setup repair ran 99 minutes, reached -102.1 ps in its own estimate and
-# ended at -113.8 ps (TNS -11,568 ps) once its changed nets were rerouted,
-# where the slew repair had left -110.0 ps (TNS -10,434 ps before it), and
-# useful skew then gained nothing.
+# Setup repair and useful skew, off by default (PREROUTE_SETUP_REPAIR=0)
 if {[env_var_equals PREROUTE_SETUP_REPAIR 1]} {
   # Setup
   repair_timing_helper -setup

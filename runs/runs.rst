@@ -522,6 +522,22 @@ Area is standard cells and macros together.
      -
      - die 50,961
      - ``r44-resistance-aware.rst``
+   * - r45-head-layout
+     - ``f303218``, ``442730b`` from the clock tree (clean clone, loop
+       region on)
+     - detailed route, stopped by the machine in its eighth iteration at
+       6,583 violations, most at the strand table's read multiplexers north
+       and south of the loop region; clock tree -63.7 ps; global route
+       without setup repair -113.3 ps after the slew and hold repairs, hold
+       at FF +10.0 ps
+     - 91,998 at placement
+     - -113.3 (global-route estimate after repair, SS)
+     - -11,162 (same)
+     - +10.0 (same, FF)
+     - 0
+     - 6,583 (router, iteration 7)
+     - die 50,961
+     - ``r45-head-layout.rst``
 
 Other records
 =============
