@@ -310,7 +310,7 @@ Faults found while building
        are (specification, sections Pipeline and New chains). Reviewed in
        rows V1 onwards.
      - ``tests/unit/alloc_timing.sh`` (fails below zero slack); run r37
-     - the unit check passes (+185.9 ps with the seventh change, +120.7 ps on ``e4ba369``) and fails on the RTL before the change at -722.1 ps; the layout still misses: run r41 (the seventh change, stage A's loop region) reads -24.9 ps at placement, -58.2 ps after the clock tree and -114.7 ps after the setup repairs at global route (r37: -136.2, -165.7 and -184.2); open
+     - the unit check passes (+185.9 ps with the seventh change, +120.7 ps on ``e4ba369``) and fails on the RTL before the change at -722.1 ps; the layout still misses: run r41 (the seventh change, stage A's loop region) reads -24.9 ps at placement, -58.2 ps after the clock tree and -114.7 ps after the setup repairs at global route (r37: -136.2, -165.7 and -184.2), and r45 -113.3 ps at global route without setup repair, with a detailed route that did not converge in the region's placement (X4); open
 
 Review of the placement rule
 ============================
@@ -514,11 +514,14 @@ and read the port budgets at placement and after the clock tree
        densest bins reach 73.6%, close to run r15's 76%, which did not
        route. ``make signoff`` now builds this placement.
      - medium
-     - Kept, since the same RTL places at -201.0 ps without the region
-       (r42). ``LOOP_REGION=0`` gives the free placement; the figures are
-       in the specification.
-     - a detailed route of the region (not run)
-     - open
+     - The region's first detailed route (run r45) did not converge: 82
+       of the 7,584 violations after its sixth iteration lay inside the
+       region and most at the strand table's read multiplexers north and
+       south of it, 6,583 after the seventh. The region is off by default
+       (``LOOP_REGION=1`` turns it on), at the loop placement's cost
+       (-201.0 ps without it in r42, -24.9 ps with it in r41).
+     - run r45's detailed route and its sixth-iteration report
+     - fixed by dropping the region; the loop's setup stays open (B4)
    * - X5
      - The specification said that the region takes only logic that feeds
        its registers alone; 5,676 members also feed other registers.

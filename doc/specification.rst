@@ -1064,8 +1064,13 @@ but global placement counts pin density as well and raised its target to
 10 um bins hold 68.9% cell area at placement (19 bins over 60%, 6 of them
 in the region; r42 has 3) and 73.6% after the clock tree (35 bins over
 60%), close to r15's 76%, and 17 of its bins carry more than 19 signal pins
-per square micron, where run r23 routed clean at 18.6. Whether it routes is
-open until a detailed route of it has run.
+per square micron, where run r23 routed clean at 18.6. Its first detailed
+route (run r45) did not converge: 7,584 violations after the sixth
+iteration, 82 of them inside the region and most at the strand table's read
+multiplexers, which the region leaves free, in the column north and south
+of it, and 6,583 after the seventh. So the flow places without the loop
+region by default, as the release and run r34 were placed, and
+``LOOP_REGION=1`` turns it on.
 
 .. list-table:: Placement constraints
    :header-rows: 1
@@ -1074,7 +1079,7 @@ open until a detailed route of it has run.
      - members
      - area
      - place
-   * - loop region (inclusive)
+   * - loop region (inclusive; off by default, ``LOOP_REGION=1``)
      - stage A's candidates, picks, write record, steer register, stage W
        registers, chain table, ``a_valid`` and clock gates, and every logic
        cell in their fan-in that does not also feed the stage D register or
@@ -1091,7 +1096,7 @@ open until a detailed route of it has run.
      - 12 rows (3.24 um) along the south edge between the lower corner
        macros, bit i at the i-th slot from the west, 3.27 um apart
 
-The region leaves the column above it to the tables and stage D, the
+When it is on, the region leaves the column above it to the tables and stage D, the
 rename registers under the ``rn`` pins, and below it packing and the output
 registers over the ``cl`` pins. Logic cells that also feed the stage D
 register or the strand table stay free (22,411 cells), and so do the tree
