@@ -38,23 +38,23 @@ threshold voltage (filler counts as LVT).
   bench runs pass with exact commit edges, with 100% line and branch
   coverage and 30 of 30 and 20 of 20 mutants (run record function-11,
   commit `fbbfa4c`). The unit's own synthesis at SS passes at +185.9 ps
-  (`make alloc-timing`, in CI). Its layout, run r41 (RTL of `ba56b9f`, the
-  head's, which `e2c98da` only splits into one more file; stage A's loop
-  region; record `runs/r41-stage-a-loop.rst`), misses setup at SS: -24.9
-  ps at placement, -58.2 ps after the clock tree, -136.6 ps after the setup
-  repair at global route and -114.7 ps after its second pass, where r37
-  (the RTL before the seventh change) read -136.2, -165.7, -184.2 and
-  -180.9 ps. Run r44 repeated r41 from a clean checkout of `82ea145`
-  (the same figures up to the global route) and then took the global route
-  of commit `809577d`, which routes the worst tenth of the nets, clock nets
-  among them, with the layers' resistance in the cost: -109.4 ps before
-  repair in place of -282.5 ps, hold at FF -27.4 ps in place of -104.0 ps,
-  and -113.8 ps after its setup repair (99 minutes) and useful skew, about
-  r41's figure after two passes; it was stopped in its second pass
-  (record `runs/r44-resistance-aware.rst`). No layout of the head
-  has been routed in detail or judged by sign-off, so the last finished
-  layout is still release 1.0's (`5d86b62`, run r18), whose RTL breaks the
-  rules above.
+  (`make alloc-timing`, in CI). Its layouts:
+  - In stage A's loop region (runs r41, r44 and r45, records in `runs/`)
+    it places at -24.9 ps and reads -58.2 to -63.7 ps after the clock
+    tree and -113.3 to -114.7 ps at global route, whatever the repairs
+    there. Run r45, from a clean checkout of `f303218` with the flow of
+    `442730b`, reached the detailed route, which did not converge: 6,583
+    violations after seven iterations, most at the strand table's read
+    multiplexers north and south of the region, as the regions of r15 and
+    r27 did not route either.
+  - From commit `b410e33` the flow places without the region. Run r46
+    (`make signoff` on a clean checkout of `b410e33`, record
+    `runs/r46-no-region.rst`) places at -201.0 ps and reads -304.5 ps after
+    the clock tree and -286.8 ps at global route (hold at FF +10.0 ps, no
+    slew miss); its detailed route had not finished when this was written.
+  So no layout of the head has been judged by sign-off, and the last
+  finished layout is still release 1.0's (`5d86b62`, run r18), whose RTL
+  breaks the rules above.
 
 What is open, with its figure and cause (`signoff/pending`):
 
