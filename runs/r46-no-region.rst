@@ -40,8 +40,12 @@ on 1 January 2027, the rest at 06:36.
        61 slew misses; load and slew repair 225 buffers on 122 nets:
        -286.8, no slew miss; hold repair 241 endpoints, 248 buffers: hold
        at FF +10.0, at SS +12.4
-   * - detailed route (12 threads)
-     - running
+   * - detailed route (12 threads, from 07:43)
+     - violations after each iteration: 72,085 (38 min), 28,524, 28,310,
+       4,167 (10:09), 1,934, 1,016, 886, 770, 638, 582, 353, 244, 182
+       (11:29); running when this was recorded, as r23's (73,592, 29,717,
+       29,586, 4,153) and r34's (75,438, 30,422, 29,947, 4,699) had run,
+       where r45's in the region read 89,372, 44,268, 44,274 and 14,550
 
 The global route's excerpt is ``r46-no-region/grt.txt``; the layout
 picture (``make record RUN=r46-no-region RECORD_STAGE=5_1_grt``) and the

@@ -538,6 +538,22 @@ Area is standard cells and macros together.
      - 6,583 (router, iteration 7)
      - die 50,961
      - ``r45-head-layout.rst``
+   * - r46-no-region
+     - ``b410e33`` (clean clone, ``make signoff``, loop region off by
+       default)
+     - detailed route (running when recorded): the head's RTL without the
+       loop region places as r42 (-201.0 ps), -304.5 ps after the clock
+       tree, -286.8 ps at global route with no overflow; hold at FF +10.0
+       ps and no slew miss after the repairs there; detailed route 72,085
+       violations after the first iteration, 182 after the 13th
+     - 92,730 at placement
+     - -286.8 (global-route estimate after repair, SS)
+     - -47,195 (same)
+     - +10.0 (same, FF)
+     - 0
+     - 182 (router, iteration 13)
+     - die 50,961
+     - ``r46-no-region.rst``
 
 Other records
 =============

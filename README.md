@@ -51,39 +51,43 @@ threshold voltage (filler counts as LVT).
     (`make signoff` on a clean checkout of `b410e33`, record
     `runs/r46-no-region.rst`) places at -201.0 ps and reads -304.5 ps after
     the clock tree and -286.8 ps at global route (hold at FF +10.0 ps, no
-    slew miss); its detailed route had not finished when this was written.
+    slew miss), slower than the release's -164.2 ps. Its detailed route
+    converges as r23's and r34's did (72,085 violations after the first
+    iteration, 4,167 after the fourth, 182 after the 13th), and had not
+    finished when this was written.
   So no layout of the head has been judged by sign-off, and the last
   finished layout is still release 1.0's (`5d86b62`, run r18), whose RTL
   breaks the rules above.
 
 What is open, with its figure and cause (`signoff/pending`):
 
-- Setup at SS: r41 and r44 as above. The clock tree gives the loop's
-  ungated registers (the candidates) their clock 50 to 70 ps after the
-  steer register and the write record behind their clock gates. With the
-  old global route the loop's wires lay on M2 and M3 and cost about 80 ps
-  more than the placement estimate, and after r41's repairs the worst path
-  ran from stage W's table write through the restart compare of all 64
-  chains into stage D's live test and a candidate. With the
-  resistance-aware route (r44) the worst path runs from a candidate
-  through the placement into the steer register's copy fields, and the
-  setup repair's gains on its 442 failing endpoints are lost again when
-  the changed nets are rerouted (-109.4 ps before it, -113.8 ps after).
+- Setup at SS, as above. In every layout of the head the worst paths run
+  from the candidate registers through the placement into the steer
+  register's copy fields, the write record and the checkpoint word, and
+  the clock tree gives the ungated candidates their clock later than the
+  gated steer register and write record (50 to 70 ps in the region, 94 ps
+  in r46). Without the region (r46) the loop spreads over the core, those
+  paths run through about 40 cells and long wires, and the paths into the
+  candidates from the replay records read -226 ps as well, so the clock
+  skew alone does not explain the miss. In the region the setup repair at
+  global route gained nothing that lasted (r44), and the region did not
+  route (r45).
 - A trial that matches stage W's table write in stage D by compare (run
   r43, commit `f3eb548` on branch `stage-d-restart-compare`) takes the candidates off that
   path but grows the region by 7,000 cells into the packing logic and
   places worse (-54.6 ps), so it is not on the main line.
-- Routing of stage A's loop region: in run r41 (`ba56b9f`) its densest
-  10 um bins hold 68.9% cell area at placement (19 bins over 60%) and
-  73.6% after the clock tree; regions of earlier loops (r15, r27) did not
-  complete detailed routing. No detailed route of it has run.
+- Routing of stage A's loop region: run r45's detailed route did not
+  converge (6,583 violations after seven iterations, most at the strand
+  table's read multiplexers north and south of the region), as r15's and
+  r27's regions had not, so the flow places without it by default.
 - Hold at FF, slew and clock-pin slew: the release's and run r34's figures
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
   clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
   layout of the head has reached sign-off to judge them again; the flow's
-  own estimate at r44's global route (commit `809577d`) reads hold at FF
-  -27.4 ps before any hold repair and no slew miss after its load and
-  slew repair.
+  own estimate at r46's global route reads hold at FF +10.0 ps after its
+  hold repair and no slew miss after its load and slew repair, and from
+  commit `442730b` the clock tree hook moves each split leaf's kept driver
+  to its register group.
 
 **RTL freeze.** The RTL was frozen at commit `d01618e` with the outline: die
 284.256 x 179.280 um, core 279.936 x 174.960 um (width 1.6 times height).
@@ -106,7 +110,7 @@ figures are in `runs/signoff.csv`.
 | port latency at most 6 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
 | recovery, next group accepted within 5 cycles | 4 cycles | sign-off `bench`, r18 and function-11 | met |
 | every group at the edge the specification gives it | head RTL: 12 of 12 bench runs, no group late or early; release: 9 of 12 runs fail | sign-off `bench`, function-11; r18 | met at the head, not laid out |
-| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -113.8 ps after the setup repair and useful skew at global route (r44, not routed; r41 -114.7 ps after its second pass); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r44 and r41 flow logs; sign-off `slack`, r18 | open |
+| 800 MHz at SS, setup and hold, func and shift | head RTL: setup -286.8 ps at global route without the loop region (r46, the flow's default), -113.3 ps in the region (r45, which did not route); release: setup -164.2 ps at SS on 104 endpoints, met at TT (+111.2 ps) and FF (+184.8 ps), hold -2.0 ps at FF on one scan input; best routed setup: -89.5 ps (r23, `01ba2e5`) | r46 and r45 flow logs; sign-off `slack`, r18 | open |
 | clock-pin slew at most 60 ps at TT | 43.5 ps, none over (r34: 23 pins over) | sign-off `clocks`, r18 | met in the release |
 | port registers within 62.5 ps of the mean arrival | 28.1 ps at SS, none over | sign-off `clocks`, r18 | met |
 | slew and capacitance within Liberty's limits, a buffer at each port | 152 pins over 320 ps at SS (worst 448.5 ps); capacitance and port buffers pass | sign-off `electrical`, r18 | open |
@@ -193,12 +197,12 @@ Liberty at SS and at FF, final netlist, SPEF and both SDC files in
 project's own scripts (`make own-checks`: scan shift simulation through all
 16 chains, four-state reset check in Icarus, SLVT share and outline). It
 takes hours, and ends with `make try-views` against its own timing. From
-commit `6ed6de0` it places stage A's loop in a region of the centre column
-(run r41's placement, not yet routed), and from commit `809577d` its global
-route weighs the layers' resistance for the worst tenth of the nets (run
-r44; `ENABLE_RESISTANCE_AWARE=0` gives the old route); `LOOP_REGION=0` gives the placement
-without a region that run r34 routed from a clean checkout (record
-`runs/r34-head.rst`). The
+commit `b410e33` it places without stage A's loop region (run r46;
+`LOOP_REGION=1` gives the region of runs r41 to r45, which did not route
+in r45), and from commit `809577d` its global route weighs the layers'
+resistance for the worst tenth of the nets (`ENABLE_RESISTANCE_AWARE=0`
+gives the old route); the repair at global route fixes load, slew and hold,
+and setup only with `PREROUTE_SETUP_REPAIR=1`. The
 timing ECO, `make flow-eco`, runs a pass for each corner and mode in
 `ECO_PASSES` (the routed extraction in a session of its own, then repair
 with that SPEF and the SDC read as sign-off reads them, and legalization of
