@@ -819,11 +819,12 @@ The RTL at the head of the repository differs from the release's in
 stage A and stage P: new chains are placed by room, a group waits only
 while it has more leaders than valid picks, a returned credit counts for
 the next load, and the table write follows the commit by one edge (stage
-W). All twelve bench runs pass on it with exact commit edges. Its layout
-(run r41) still misses setup at SS (-114.7 ps after the setup repair at
-global route, design review row B4) and has not been routed, so there is
-no database of it to hand off, and the views and figures above stay those
-of release 1.0.
+W). All twelve bench runs pass on it with exact commit edges. No layout of
+it has been judged by sign-off: placed in stage A's loop region it reads
+about -113 ps at global route but does not route (run r45), and placed
+without the region, as the flow does by default, it reads -286.8 ps at
+global route (run r46), slower than the release (design review row B4).
+So the views and figures above stay those of release 1.0.
 
 Port-register skew, which was open in r13, passes in r18 at every corner
 (28.1 ps at SS against 62.5 ps), as do r13's pass-through hold misses.
