@@ -1070,7 +1070,10 @@ iteration, 82 of them inside the region and most at the strand table's read
 multiplexers, which the region leaves free, in the column north and south
 of it, and 6,583 after the seventh. So the flow places without the loop
 region by default, as the release and run r34 were placed, and
-``LOOP_REGION=1`` turns it on.
+``LOOP_REGION=1`` turns it on. Without it (run r46) the route reached 164
+violations after 14 iterations, all at the pins of the same read
+multiplexers (``AO32x1`` trees, six pins in eight sites), and stood still
+there.
 
 .. list-table:: Placement constraints
    :header-rows: 1

@@ -43,9 +43,11 @@ on 1 January 2027, the rest at 06:36.
    * - detailed route (12 threads, from 07:43)
      - violations after each iteration: 72,085 (38 min), 28,524, 28,310,
        4,167 (10:09), 1,934, 1,016, 886, 770, 638, 582, 353, 244, 182
-       (11:29); running when this was recorded, as r23's (73,592, 29,717,
-       29,586, 4,153) and r34's (75,438, 30,422, 29,947, 4,699) had run,
-       where r45's in the region read 89,372, 44,268, 44,274 and 14,550
+       (11:29), 164, 164 (12:16); the first four as r23's (73,592,
+       29,717, 29,586, 4,153) and r34's (75,438, 30,422, 29,947, 4,699),
+       where r45's in the region read 89,372, 44,268, 44,274 and 14,550;
+       the 15th changed no wire (1,578,388 um), and each late
+       iteration took 22 to 25 minutes on about one thread
 
 The global route's excerpt is ``r46-no-region/grt.txt``; the layout
 picture (``make record RUN=r46-no-region RECORD_STAGE=5_1_grt``) and the
@@ -54,6 +56,35 @@ timing excerpt (the same database with the global route's parasitics,
 placement's.
 
 .. image:: r46-no-region/layout.png
+
+Detailed route
+==============
+
+The router's report after its 11th iteration (``5_route_drc.rpt-10``, 353
+violations) puts 224 of them in x 90 to 120 um, y 140 to 160 um, 86 in
+x 140 to 150, y 130 to 140, and 30 at x 80 to 90, y 30 to 50 beside the
+inner west macro ``u_checkpoint.g_ram[1]`` (its ``read_data`` nets among
+the sources). The first box holds 1,966 cells at 39.7% cell area, 608 of
+them ``AO32x1`` with 139 ``OR4x1``, 144 ``XNOR2x2`` and 175 ``BUFx2``
+(read on the global-route database); the second 276 cells, 96 of them
+``AO32x1``. Those are the strand table's read multiplexers, the same logic
+where r45's route stalled, and ``AO32x1`` puts six pins in eight sites.
+The 164 left after the 14th iteration are by type and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      5      0      2      0
+   EOL                 13      4      0      4      0      1
+   Metal Spacing        1     15      0      1      0      1
+   Short               32      5      0      2      0      0
+   eolKeepOut          42     18      0     15      0      3
+
+So without the region the router clears all but a core of the read
+multiplexers' pin access, and with it (r45) it cleared far less. The next
+step is at those cells: more room between the pins of the multiplexer
+trees (padding by master for ``AO32x1``, or a wider cell), judged by the
+router's reports after its fifth and tenth iterations.
 
 Placement
 =========

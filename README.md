@@ -52,9 +52,12 @@ threshold voltage (filler counts as LVT).
     `runs/r46-no-region.rst`) places at -201.0 ps and reads -304.5 ps after
     the clock tree and -286.8 ps at global route (hold at FF +10.0 ps, no
     slew miss), slower than the release's -164.2 ps. Its detailed route
-    converges as r23's and r34's did (72,085 violations after the first
-    iteration, 4,167 after the fourth, 182 after the 13th), and had not
-    finished when this was written.
+    went as r23's and r34's did to the fourth iteration (72,085 violations
+    after the first, 4,167 after the fourth) and reached 164 after the
+    14th, but the 15th changed no wire: the violations left are at the
+    pins of the strand table's read multiplexers (`AO32x1` trees), the
+    logic where r45 stalled, and the route had not finished when this
+    was written.
   So no layout of the head has been judged by sign-off, and the last
   finished layout is still release 1.0's (`5d86b62`, run r18), whose RTL
   breaks the rules above.
@@ -76,10 +79,13 @@ What is open, with its figure and cause (`signoff/pending`):
   r43, commit `f3eb548` on branch `stage-d-restart-compare`) takes the candidates off that
   path but grows the region by 7,000 cells into the packing logic and
   places worse (-54.6 ps), so it is not on the main line.
-- Routing of stage A's loop region: run r45's detailed route did not
+- Detailed routing of the head: in the loop region (r45) it did not
   converge (6,583 violations after seven iterations, most at the strand
   table's read multiplexers north and south of the region), as r15's and
-  r27's regions had not, so the flow places without it by default.
+  r27's regions had not, so the flow places without it by default; without
+  the region (r46) 164 violations at the same multiplexers' pins stood
+  still from the 14th iteration. The mend to try is more room between the
+  pins of those trees (padding or a wider cell for `AO32x1`).
 - Hold at FF, slew and clock-pin slew: the release's and run r34's figures
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
   clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
