@@ -54,9 +54,9 @@ threshold voltage (filler counts as LVT).
     slew miss), slower than the release's -164.2 ps. Its detailed route
     went as r23's and r34's did to the fourth iteration (72,085 violations
     after the first, 4,167 after the fourth) and reached 164 after the
-    14th, but the 15th changed no wire: the violations left are at the
-    pins of the strand table's read multiplexers (`AO32x1` trees), the
-    logic where r45 stalled, and the route had not finished when this
+    14th, but the 15th changed no wire: most of the violations left are
+    at the pins of the strand table's read multiplexers (`AO32x1` trees),
+    the logic where r45 stalled, and the route had not finished when this
     was written.
   So no layout of the head has been judged by sign-off, and the last
   finished layout is still release 1.0's (`5d86b62`, run r18), whose RTL
