@@ -521,10 +521,10 @@ and read the port budgets at placement and after the clock tree
        (``LOOP_REGION=1`` turns it on), at the loop placement's cost
        (-201.0 ps without it in r42, -24.9 ps with it in r41).
      - run r45's detailed route and its sixth-iteration report; run r46's
-       report after its 11th iteration
-     - region dropped; without it (run r46) the route reached 164
-       violations at the same multiplexers' pins and stood still there, so
-       routing stays open; the loop's setup stays open (B4)
+       reports after its 11th and 16th iterations
+     - region dropped; without it (run r46) the route reached 161
+       violations after 16 iterations, 160 at the same multiplexers' pins,
+       so routing stays open; the loop's setup stays open (B4)
    * - X5
      - The specification said that the region takes only logic that feeds
        its registers alone; 5,676 members also feed other registers.

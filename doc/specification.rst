@@ -1071,9 +1071,9 @@ multiplexers, which the region leaves free, in the column north and south
 of it, and 6,583 after the seventh. So the flow places without the loop
 region by default, as the release and run r34 were placed, and
 ``LOOP_REGION=1`` turns it on. Without it (run r46) the route reached 164
-violations after 14 iterations, most of them at the pins of the same read
-multiplexers (``AO32x1`` trees, six pins in eight sites), and stood still
-there.
+violations after 14 iterations and 161 after 16, 160 of them at the pins
+of the same read multiplexers (``AO32x1`` trees, six pins in eight
+sites).
 
 .. list-table:: Placement constraints
    :header-rows: 1

@@ -43,7 +43,7 @@ on 1 January 2027, the rest at 06:36.
    * - detailed route (12 threads, from 07:43)
      - violations after each iteration: 72,085 (38 min), 28,524, 28,310,
        4,167 (10:09), 1,934, 1,016, 886, 770, 638, 582, 353, 244, 182
-       (11:29), 164, 164 (12:16); the first four as r23's (73,592,
+       (11:29), 164, 164 (12:16), 161 (13:03); the first four as r23's (73,592,
        29,717, 29,586, 4,153) and r34's (75,438, 30,422, 29,947, 4,699),
        where r45's in the region read 89,372, 44,268, 44,274 and 14,550;
        the 15th changed no wire (1,578,388 um), and each late
@@ -80,6 +80,9 @@ The 164 left after the 14th iteration are by type and layer:
    Short               32      5      0      2      0      0
    eolKeepOut          42     18      0     15      0      3
 
+After the 16th iteration (``5_route_drc.rpt-15``) 161 were left, 127 of
+them in the first box, 29 in the second and 4 of the other 5 beside the
+second, at x 145 um, y 140 um; the ones beside the macro had cleared.
 So without the region the router clears all but a core of the read
 multiplexers' pin access, and with it (r45) it cleared far less. The next
 step is at those cells: more room between the pins of the multiplexer

@@ -545,14 +545,15 @@ Area is standard cells and macros together.
        loop region places as r42 (-201.0 ps), -304.5 ps after the clock
        tree, -286.8 ps at global route with no overflow; hold at FF +10.0
        ps and no slew miss after the repairs there; detailed route 72,085
-       violations after the first iteration, 164 after the 14th and no
-       wire changed in the 15th, at the strand table's read multiplexers
+       violations after the first iteration, 164 after the 14th and 161
+       after the 16th, 160 of them at the strand table's read
+       multiplexers
      - 92,730 at placement
      - -286.8 (global-route estimate after repair, SS)
      - -47,195 (same)
      - +10.0 (same, FF)
      - 0
-     - 164 (router, iterations 14 and 15)
+     - 161 (router, iteration 16)
      - die 50,961
      - ``r46-no-region.rst``
 
