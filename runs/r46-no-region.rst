@@ -125,3 +125,19 @@ through stage D, read -226.2 ps with the capture clock at 319.6 ps. So the
 miss is the loop's length in logic and wire once it is spread over the
 core, about 200 ps without the region's placement and with the skew on
 top, not a repair that stopped short.
+
+Not run
+=======
+
+When this was recorded the detailed route was in its 17th iteration, so
+the run has no routed database yet. Not run: the rest of the detailed
+route, the final report and GDS, the hand-off views, sign-off and the
+project's own checks. The make target goes on into them if the route
+ends; a stop of the machine ends the run, and the route then starts again
+from the global route's database.
+
+The same commit passed the landing checks' test command
+(``make -j3 ci``, at 6 and 4 threads in place of 8 and 6) on a clean
+clone beside this run: bench 16 of 16, coverage, mutants, the allocation
+unit's timing (+185.9 ps), stage P's cycle comparison and the flow checks
+to placement with the region off.
