@@ -136,8 +136,8 @@ project's own checks. The make target goes on into them if the route
 ends; a stop of the machine ends the run, and the route then starts again
 from the global route's database.
 
-The same commit passed the landing checks' test command
-(``make -j3 ci``, at 6 and 4 threads in place of 8 and 6) on a clean
-clone beside this run: bench 16 of 16, coverage, mutants, the allocation
+Commit ``061a9d7`` (this run's flow, with documents changed after it)
+passed the landing checks' test command (``make -j3 ci``, at 6 and 4
+threads in place of 8 and 6) on a clean clone beside this run: bench 16 of 16, coverage, mutants, the allocation
 unit's timing (+185.9 ps), stage P's cycle comparison and the flow checks
 to placement with the region off.
