@@ -58,6 +58,7 @@ threshold voltage (filler counts as LVT).
     table's read multiplexers (`AO32x1` trees), the logic where r45
     stalled; each late iteration takes over 20 minutes, and the route had
     not finished when this was written.
+
   So no layout of the head has been judged by sign-off, and the last
   finished layout is still release 1.0's (`5d86b62`, run r18), whose RTL
   breaks the rules above.
@@ -84,8 +85,8 @@ What is open, with its figure and cause (`signoff/pending`):
   table's read multiplexers north and south of the region), as r15's and
   r27's regions had not, so the flow places without it by default; without
   the region (r46) about 160 violations at the same multiplexers' pins
-  stood from the 14th iteration to the 16th. The mend to try is more room between the
-  pins of those trees (padding or a wider cell for `AO32x1`).
+  stood from the 14th iteration to the 16th. The mend to try is more room
+  between the pins of those trees (padding or a wider cell for `AO32x1`).
 - Hold at FF, slew and clock-pin slew: the release's and run r34's figures
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
   clock pins of one `replay_records` leaf over 60 ps at TT in r34). No
