@@ -43,7 +43,7 @@ on 1 January 2027, the rest at 06:36.
    * - detailed route (12 threads, from 07:43)
      - violations after each iteration: 72,085 (38 min), 28,524, 28,310,
        4,167 (10:09), 1,934, 1,016, 886, 770, 638, 582, 353, 244, 182
-       (11:29), 164, 164 (12:16), 161 (13:03); the first four as r23's (73,592,
+       (11:29), 164, 164 (12:16), 161 (13:03), 161 (13:40); the first four as r23's (73,592,
        29,717, 29,586, 4,153) and r34's (75,438, 30,422, 29,947, 4,699),
        where r45's in the region read 89,372, 44,268, 44,274 and 14,550;
        the 15th changed no wire (1,578,388 um), and each late
@@ -129,7 +129,7 @@ top, not a repair that stopped short.
 Not run
 =======
 
-When this was recorded the detailed route was in its 17th iteration, so
+When this was recorded the detailed route was in its 18th iteration, so
 the run has no routed database yet. Not run: the rest of the detailed
 route, the final report and GDS, the hand-off views, sign-off and the
 project's own checks. The make target goes on into them if the route

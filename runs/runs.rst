@@ -546,14 +546,14 @@ Area is standard cells and macros together.
        tree, -286.8 ps at global route with no overflow; hold at FF +10.0
        ps and no slew miss after the repairs there; detailed route 72,085
        violations after the first iteration, 164 after the 14th and 161
-       after the 16th, 160 of them at the strand table's read
+       after the 16th and 17th, 160 of them at the strand table's read
        multiplexers
      - 92,730 at placement
      - -286.8 (global-route estimate after repair, SS)
      - -47,195 (same)
      - +10.0 (same, FF)
      - 0
-     - 161 (router, iteration 16)
+     - 161 (router, iterations 16 and 17)
      - die 50,961
      - ``r46-no-region.rst``
 

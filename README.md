@@ -54,7 +54,7 @@ threshold voltage (filler counts as LVT).
     slew miss), slower than the release's -164.2 ps. Its detailed route
     went as r23's and r34's did to the fourth iteration (72,085 violations
     after the first, 4,167 after the fourth) and reached 164 after the
-    14th, and 161 after the 16th, 160 of them at the pins of the strand
+    14th, and 161 after the 16th and the 17th, 160 of them at the pins of the strand
     table's read multiplexers (`AO32x1` trees), the logic where r45
     stalled; each late iteration takes over 20 minutes, and the route had
     not finished when this was written.
@@ -85,7 +85,7 @@ What is open, with its figure and cause (`signoff/pending`):
   table's read multiplexers north and south of the region), as r15's and
   r27's regions had not, so the flow places without it by default; without
   the region (r46) about 160 violations at the same multiplexers' pins
-  stood from the 14th iteration to the 16th. The mend to try is more room
+  stood from the 14th iteration to the 17th. The mend to try is more room
   between the pins of those trees (padding or a wider cell for `AO32x1`).
 - Hold at FF, slew and clock-pin slew: the release's and run r34's figures
   stand (-2.0 ps on one scan input; 152 data pins over 320 ps at SS; 23
